@@ -113,3 +113,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_slot_cycles"
 max = 48000
+
+# outline fixed at RTL freeze: die 2,412.24 x 2,304.84 um at 48% utilization; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 5559828
