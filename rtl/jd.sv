@@ -55,7 +55,7 @@ module jd (
   output logic [7:0]  scan_out
 );
 
-  // Scan outputs are stitched in the layout.
+  // Scan outputs are stitched, and scan_mode wired to the reset bypass muxes, in the layout.
   assign scan_out = 8'd0;
 
   // Resets
@@ -71,28 +71,24 @@ module jd (
   jd_rst_sync u_rst_core (
     .clk       (clk_core),
     .rst_pin_n (core_rst_n),
-    .scan_mode (scan_mode),
     .rst_n     (core_rst_sync_n)
   );
 
   jd_rst_sync u_rst_ctl (
     .clk       (clk_ctl),
     .rst_pin_n (ctl_rst_n),
-    .scan_mode (scan_mode),
     .rst_n     (ctl_rst_sync_n)
   );
 
   jd_rst_sync u_rst_fifo_rx (
     .clk       (rx_clk),
     .rst_pin_n (fifo_rst_pin_n),
-    .scan_mode (scan_mode),
     .rst_n     (fifo_wrst_n)
   );
 
   jd_rst_sync u_rst_fifo_core (
     .clk       (clk_core),
     .rst_pin_n (fifo_rst_pin_n),
-    .scan_mode (scan_mode),
     .rst_n     (fifo_rrst_n)
   );
 
