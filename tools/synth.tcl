@@ -51,10 +51,9 @@ if {$units} {
 # Reset synchronizers
 # Built flat, the core reset's scan bypass was merged with the next gate into an
 # a222oi whose extra term ANDs the reset pin with stage2_n, so the raw pin reached
-# every clk_core flop even with scan_mode held low, and signoff's reset crossing
-# check failed on 1,610 of them. Kept as its own module, the FIFO's core-side
-# synchronizer still came out as such an a222oi (94 flops reached by rx_rst_n),
-# so the RTL now instantiates the bypass as a mux2 cell, marked dont_touch below.
+# every clk_core flop even with scan_mode held low. The bypass is now added in the
+# layout's scan stage, which finds the two flops of each synchronizer by name, so
+# the module is kept.
 set_keep_hierarchy jd_rst_sync*
 
 # Design
@@ -71,14 +70,6 @@ puts "clock gates kept: [llength $gates]"
 if {[llength $gates]} {
     set_dont_touch $gates
 }
-
-# Reset synchronizer bypass muxes, the only mux2 cells that the RTL instantiates
-set bypasses [get_cells -hierarchical -quiet -filter "ref_name =~ sky130_fd_sc_hd__mux2_*"]
-puts "reset bypass muxes kept: [llength $bypasses]"
-if {[llength $bypasses] != 4} {
-    error "expected the 4 reset bypass muxes, found [llength $bypasses]"
-}
-set_dont_touch $bypasses
 
 if {$units} {
     synthesize
