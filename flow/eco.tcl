@@ -80,22 +80,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-  # Sign-off's DRC found npc.2 markers wherever an and2_0 abuts another cell,
-  # because its nitride poly cut is taller than its neighbours'. Every and2_0
-  # becomes an and2_1, which has the same outline and the usual cut.
-  if {$round == 1} {
-    set and2 [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
-    set swapped 0
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0"} {
-        if {![$inst swapMaster $and2]} {
-          error "cannot swap [$inst getName] to and2_1"
-        }
-        incr swapped
-      }
-    }
-    puts "eco round 1: $swapped and2_0 cells swapped to and2_1"
-  }
   if {[dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > 0} {
     repair_design_free -slew_margin 10 -cap_margin 10
   }

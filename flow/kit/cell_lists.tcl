@@ -31,6 +31,19 @@ foreach cell $cells {
     }
 }
 
+# Kept out of synthesis and repair
+# Sign-off's DRC found npc.2 markers wherever an and2_0 abuts another cell,
+# because its nitride poly cut is taller than its neighbours'.
+set barred {}
+foreach cell $cells {
+    if {$cell eq "sky130_fd_sc_hd__and2_0"} {
+        lappend barred $cell
+    }
+}
+if {[llength $barred] != 1} {
+    error "sky130_fd_sc_hd__and2_0 is not in the Liberty"
+}
+
 if {[llength $removed] == 0 || [llength $clock_only] == 0} {
     error "cell lists came out empty; check the Liberty path $kit/lib"
 }
@@ -45,7 +58,7 @@ close $file
 
 # Everything that data logic may not use
 set file [open $out/dont_use.txt w]
-puts $file [join [lsort [concat $removed $clock_only]] \n]
+puts $file [join [lsort [concat $removed $clock_only $barred]] \n]
 close $file
 
 puts "cell lists: [llength $cells] cells, [llength $removed] removed, [llength $clock_only] for clock nets only"
