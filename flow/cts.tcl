@@ -57,9 +57,12 @@ read_constraints
 propagate_clocks
 
 # Repair
-# The hold margin covers the fast corner's spread after routing.
+# Setup repair neither sizes down nor removes buffers here. With both allowed it
+# resized every cell for area as well as slack and took up to 1.2 ns from paths
+# that met at placement, which the placement stage could not foresee. The hold
+# margin covers the fast corner's spread after routing.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_size_down -skip_buffer_removal
 repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement -verbose

@@ -17,7 +17,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # this stage's estimate passed, so repair keeps that much in hand. It runs
 # again after timing repair, whose sizing for hold can leave a weak driver.
 repair_design_free -slew_margin 20 -cap_margin 10
-repair_timing -setup
+repair_timing -setup -skip_size_down -skip_buffer_removal
 repair_timing -hold -hold_margin 0.15
 repair_design_free -slew_margin 20 -cap_margin 10
 detailed_placement
