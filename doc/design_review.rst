@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 saw only the requirements and the plan. Each finding below came with a
 concrete failing case. A second reading of the plan added the cases R2-1 to
-R2-6. The last column names the test or run that covers the finding, and says
-where that is not landed yet.
+R2-6, and a review of the R = 2 schedules added R2S-1 to R2S-9. The last
+column names the test or run that covers the finding, and says where that is
+not landed yet.
 
 First review
 ------------
@@ -187,3 +188,208 @@ Second review
      - The specification bounds the port skew to 0.4 ns, and the constraints
        add it to the uncertainty of every path between the two clocks.
      - ``signoff run --early`` and the full run's slack.
+
+R = 2 schedules, attempts 1 and 3
+---------------------------------
+
+Attempts 1 and 3 of *Pass schedule, R = 2, 3 and 4* (section R = 2
+attempts) were reviewed before either is built, independently of the schedule
+work. The review used the requirements, the *Joint detector specification*
+(Algorithm, Memory use, Passes and schedule, Back-to-back slots), the *Joint
+detector interface* (Responses, Soft symbols), *Floorplan and clocking*
+(Macro columns) and that schedule record. The RTL's latencies were read from
+the pass engine (``jd_seq``), the array (``jd_array``, ``jd_rot_cell``) and
+``jd_backsub``, and the model's figures were checked by running the R = 2
+schedule model (``python3 model/schedule_r2.py`` with its ``--slots``,
+``--cell-latency`` and ``--vector-latency`` options). Nothing was built or
+simulated beyond that model, so every RTL figure below is a count made from
+the code, not a measurement. Fields are numbered 1 and 2 as in the schedule
+record, and times are in core cycles after field 2's last chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R2S-1
+     - Both attempts. The model loads and unloads a row's band and vector
+       parts side by side and drains 16-cycle cells. In the RTL, ``jd_seq``
+       loads and unloads one position a cycle through each cell's single row
+       port (54 positions for every generator row, 54 - k - j for row j in
+       Schur step k), and the cells take 24 cycles. Counted from the pass
+       engine, a factor pass at R = 2 then takes about 2,300 cycles more than
+       the model's 34,760 (630 in the generator, 1,670 in the Schur steps).
+       The same count gives 1,940 at R = 4, where the RTL measures 2,823, so
+       it is a lower bound. Attempt 1 then ends at about 48,300 in every
+       slot, even with the RTL back-substitution's one cycle a row (about 320
+       cycles less a job) credited to all three MAC jobs. Attempt 3 ends at
+       about 49,400 for a slot alone, and its array needs about 54,900 cycles
+       a slot against the slot period of 52,735, so every slot starts later
+       than the one before until the sample FIFO overflows.
+     - serious
+     - The model must take the pass engine's real costs (serial loads and
+       unloads, cell latency 24, the 33-cycle drain and 7-cycle flush of a
+       Schur pass) before either attempt is chosen. Attempt 1 then needs a
+       shorter factor pass, for example band and vector loads in the same
+       cycle, which needs a second write port on each cell's row. Attempt 3
+       has no such room (see the verdict).
+     - Schedule model with the RTL's pass costs (not written yet), then the
+       ``workload`` run built at ROT_CELLS = 2.
+   * - R2S-2
+     - Both attempts. A sym_tready stall in slot s now drops or delays slot
+       s+1. In attempt 1 the MAC frees b_w for slot s+1's field 2 chips only
+       after back-substitution 1 (20,775 to 29,495). Slot s+1's chip 0
+       arrives at 30,395 and chip 16 at 31,372, so sym_tready low for 1,880
+       cycles during field 1's symbols overflows the FIFO and slot s+1 is
+       dropped. Low for 1,890 cycles during field 2's symbols, it delays slot
+       s+1's matched filter past its 827 cycles of slack before the y_A move,
+       and slot s+1 ends after 48,000 although its own symbols never stall.
+       In attempt 3 u_resp is freed only after back-substitution 1 (36,834).
+       A stall of 2,000 cycles there puts slot s+1's last response beat 934
+       cycles past its deadline and slot s+1 at 48,052, and one of 2,970
+       cycles makes slot s+2 overflow. The R = 4 model takes about 5,200
+       cycles before an overrun. The ``stall`` run has two slots, so it sees
+       none of this.
+     - moderate
+     - The interface must state the longest time sym_tready may stay low
+       without the following slots missing the bound or being dropped, and
+       the chosen schedule must meet it.
+     - ``stall`` run with a third slot and a stall at the stated limit, in
+       the R = 2 build.
+   * - R2S-3
+     - Attempt 1. At DEPTH = 1, with any channel of two or more taps (R01
+       not zero), field 1's z is the generator's ``y_k = R00^-H b_k``, while
+       the forward substitution gives ``z_k = R00^-H (b_k - R01^H z_(k-1))``
+       for every k from 1 on. At DEPTH = 4 the two agree in exact arithmetic
+       for blocks 0 to 3 only, because early stop leaves y_A[k] for k of 4
+       or more after three steps, while the forward substitution uses the
+       repeated block row. Field 2 therefore solves ``(Rd^H Rd) d = T^H x``
+       with Rd the early-stopped factor. That is a different estimator from
+       field 1's and from the specification's Algorithm, not a rounding
+       difference, and the bit-exact comparison fails on every symbol of
+       field 2.
+     - serious
+     - The specification must define field 2's result by the forward
+       substitution, and the reference model must get that path. Both
+       fields' errors are then measured against the Accuracy limits at
+       DEPTH 1 to 4 on the specification's 15 channels before attempt 1 is
+       chosen.
+     - Model accuracy test for each depth and field (not written yet),
+       bit-exact testbench comparison against the new reference.
+   * - R2S-4
+     - Attempt 1. Each entry of b = T^H x is the product of a code's
+       response column and a 31-chip window, so across codes b spans twice
+       the spread of the column norms in dB, where y and z span it once. At
+       the testbench's levels (largest column norm 25,000 in array units,
+       chips of rms 400) b reaches about 2^29 in store units and needs a
+       right shift of about 15 bits to fit a 16-bit part. With one shift for
+       all codes, a code 30 dB below the strongest keeps about 4 bits of b,
+       and one 20 dB below about 7. Neither the record nor SCALE defines the
+       shift, its rounding or its saturation.
+     - moderate
+     - Define b's conversion in the specification, model it bit-exact, and
+       include slots with a 20 to 30 dB spread of code powers in the
+       accuracy measurement of R2S-3.
+     - Model test with a weak code, ``saturate`` run extended to b.
+   * - R2S-5
+     - Both attempts. Attempt 1 reads chips on port 1 of u_burst2, and
+       attempt 3 reads rotations on port 1 of u_burst2 and u_factor0 to
+       u_factor3. Columns 1 and 5 turn port 0 toward the channels, so the
+       port 1 data pins of u_burst2, u_factor2 and u_factor3 lie on the west
+       and east core edges, with only the 14.72 um routing strip beyond them.
+       Port 1 of u_factor0 and u_factor1 faces the wide channel, which
+       carries the 123 south-edge signals. Each read port adds 43 nets (32
+       data, 9 address, chip select and clock), and the outline is frozen.
+     - moderate
+     - Attempt 1 reads each window's 31 chips on port 0 into the
+       back-substitution's 32-entry window, and the response on port 1 of
+       u_resp, which faces the north half of the first channel where only
+       u_burst1's port 0 runs. Attempt 3 reads its rotations on port 0 where
+       that port is idle (u_burst2 during the replay streams, the factor
+       macros between back-substitution 1's reads, at a cost of up to 448
+       cycles of back-substitution 1), with a table of every port's use by
+       phase.
+     - Floorplan rules script with the list of dual-port macros, global
+       route with no overflow.
+   * - R2S-6
+     - Attempt 3. Field 2's y has no macro during its generator replay (0 to
+       6,890), which reads and writes its 352 words in every pass. u_z still
+       holds field 1's y, which the factor pass's Schur steps stream as y_B
+       from 7,244 on, and has 160 free words. u_gen_a holds A, u_gen_b the
+       496 generator rotations, u_burst2 field 2's chips, u_burst1 takes the
+       next slot's chips from 122 on, and the factor macros have one port.
+     - serious
+     - Keep field 1's y only as y_A in u_resp after the move, so that u_z
+       takes field 2's y, and let the first pass of Schur step 1 stream its
+       B vector parts from the y_A copy (u_resp in the factor pass, u_burst2
+       in the replay) into u_z. No cycle is added, but the sequencer needs
+       that source, and the replay's first pass must read its rotations on
+       another port than its stream.
+     - Word occupancy check in the schedule model (one owner for every word
+       at every time, not written yet), ``workload`` run in the R = 2 build.
+   * - R2S-7
+     - Attempt 3. The array cannot take a stored rotation. ``jd_array``
+       requires rows of 25 elements or more, and a rotation cell gets its
+       rotation only from the vectoring cell, in two parts at fixed times
+       after the row's first element asks at the pivot position. The replay
+       streams vector parts alone, 22 entries a row in the generator and 21,
+       20 and 19 in Schur steps 1 to 3, with no pivot entry. Padding the rows
+       to 25 costs 768 + 1,920 = 2,688 array cycles a slot, ten times the
+       267 that attempt 3 leaves.
+     - serious
+     - Each rotation cell needs a rotation input from the store that holds
+       two rotations, so that rows of 19 entries can follow each other. This
+       changes ``jd_rot_cell``, ``jd_array`` and ``jd_seq``, and the model
+       must count any wait for the rotation reads.
+     - Bit-exact testbench comparison of field 2 against the slot model, and
+       an assertion in the array that no row starts while the previous
+       row's rotation is still in use.
+   * - R2S-8
+     - Attempt 3. u_resp holds field 1's z until back-substitution 1 has
+       read it (36,834), which is 6,439 cycles into the next response's
+       8,000-cycle window (the next field 2 starts at 30,395). An estimator
+       whose response is ready earlier then has 1,561 cycles for 496 beats,
+       and at one beat every four cycles its last beat arrives about 420
+       cycles after the deadline. The interface holds resp_tready low only
+       while the response macro holds a response still needed, and today it
+       rises once the second generator phase of the previous slot ends.
+     - moderate
+     - The interface must say when resp_tready rises in each slot and what
+       beat rate the estimator must sustain, or the schedule must free
+       u_resp before the next field 2 starts.
+     - ``workload`` run with each response offered as early as the port
+       allows, at one beat every four cycles.
+   * - R2S-9
+     - Both attempts. The model's steadiness flag depends on the slot count.
+       With ``--slots 8`` attempt 1 reports that slots are not sustained and
+       the bound is missed, because the eighth slot ends at 46,938 against
+       46,937 for the first, a one-cycle jitter from rounding chip times up.
+       The model's test pins six slots, so the flag can change when the
+       count does.
+     - minor
+     - Allow the one cycle of rounding when latencies are compared, or
+       compare each factor pass start with its response deadline slot by
+       slot, and judge the bound by the largest latency.
+     - R = 2 model test at 6 to 12 slots.
+
+Resets, register writes in mid-slot and whole-slot drops were worked through
+both attempts and gave no failing case beyond those above, because each
+slot's settings travel with its jobs and the present rule frees u_resp when
+its slot is dropped.
+
+Verdict. Attempt 1 cannot go to build as it stands. It changes what field
+2's symbols are (R2S-3), and on the pass engine's real costs its margin of
+1,063 cycles is gone (R2S-1). It can be taken further once the model carries
+the RTL's costs and still shows a margin with a shorter factor pass, the
+field 2 definition and b's format (R2S-4) meet the Accuracy limits at every
+depth, the chip reads move to port 0 (R2S-5) and the interface states a stall
+limit (R2S-2). Attempt 3 cannot go to build either. It keeps field 2
+bit-exact, but it leaves the array 267 cycles a slot, and the RTL's known
+costs exceed that by about 2,200 cycles a slot before any rotation path or
+padding is added (R2S-1, R2S-7). Its storage plan also needs the change of
+R2S-6. It is worth taking further only if the factor pass becomes faster by
+more than that. ROT_CELLS stays 4, and case R2-4 stays open.
