@@ -257,17 +257,26 @@ signoff: eco
 	exit $$status
 
 # Hand-off views
-# Each corner's Liberty is written in a session of its own, because a session
-# with several corners gives every view the slow corner's clock latency.
+# They are built from the last sign-off run's own extraction, so make signoff
+# must have run on the same layout. Each corner's Liberty is written in a
+# session of its own, because a session with several corners gives every view
+# the slow corner's clock latency.
 HANDOFF_DIR := $(JD_BUILD)/handoff
-handoff_command = mkdir -p $(HANDOFF_DIR) $(PNR_DIR)/logs && \
-	$(call router_command,flow/handoff.tcl,$(PNR_DIR)/logs/handoff.log) && \
+SIGNOFF_DIR ?= build/signoff/jd
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_SPEF := $(HANDOFF_CORNERS:%=$(SIGNOFF_DIR)/parasitics/%.spef)
+handoff_env = JD_HANDOFF_PARASITICS=$(SIGNOFF_DIR)/parasitics
+handoff_command = rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR) $(PNR_DIR)/logs && \
+	$(handoff_env) $(call router_command,flow/handoff.tcl,$(PNR_DIR)/logs/handoff.log) && \
 	for corner in ss tt ff; do \
-	  JD_HANDOFF_CORNER=$$corner $(call router_command,flow/handoff.tcl,$(PNR_DIR)/logs/handoff_$$corner.log); \
-	done
+	  $(handoff_env) JD_HANDOFF_CORNER=$$corner $(call router_command,flow/handoff.tcl,$(PNR_DIR)/logs/handoff_$$corner.log); \
+	done && \
+	python3 scripts/scan_shift/trace_chains.py $(HANDOFF_DIR)/jd.v --order $(HANDOFF_DIR)/jd_scan_chains.txt
 
 handoff: eco
-	$(call stamped,handoff,$(PNR_DIR)/8_eco.odb $(PNR_DIR)/jd.gds flow/handoff.tcl $(STAGE_COMMON),$(HANDOFF_DIR)/jd.v,$(handoff_command))
+	@ls $(HANDOFF_SPEF) > /dev/null || { echo "handoff: no sign-off extraction in $(SIGNOFF_DIR), run make signoff first"; exit 1; }
+	$(call stamped,handoff,$(PNR_DIR)/8_eco.odb $(PNR_DIR)/jd.gds $(HANDOFF_SPEF) flow/handoff.tcl scripts/scan_shift/trace_chains.py $(STAGE_COMMON),$(HANDOFF_DIR)/jd_scan_chains.txt,$(handoff_command))
+	@ls $(HANDOFF_DIR)
 
 # Layout picture and global-route congestion map for the documents
 image: eco

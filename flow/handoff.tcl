@@ -6,6 +6,11 @@ set pnr $build/pnr
 set handoff $build/handoff
 file mkdir $handoff
 
+# Every view uses sign-off's own extraction. The flow's reads about 10% less
+# capacitance on the clock nets, which moved the port figures of the views by
+# up to 0.2 ns against sign-off's (runs/handoff-check.rst).
+set parasitics $::env(JD_HANDOFF_PARASITICS)
+
 # Liberty of one corner
 # The session loads that corner alone, and an SDC without set_driving_cell,
 # since the top drives the pins with its own cells.
@@ -14,16 +19,15 @@ if {[info exists ::env(JD_HANDOFF_CORNER)]} {
   set kit [expr {[info exists ::env(JD_KIT)] ? $::env(JD_KIT) : "$build/kit"}]
   set cells_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
   set corner_names {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
-  set rc_rules {ss max tt nom ff min}
   set corner_name [dict get $corner_names $corner]
   set_thread_count $::env(JD_THREADS)
 
   read_liberty $cells_dir/lib/sky130_fd_sc_hd__$corner_name.lib
   read_liberty $kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
   read_db $pnr/8_eco.odb
-  read_spef $pnr/8_eco_[dict get $rc_rules $corner].spef
+  read_spef $parasitics/$corner_name.spef
 
-  set sdc_dir $handoff/sdc_$corner
+  set sdc_dir $build/handoff_sdc/$corner
   file mkdir $sdc_dir
   foreach name {jd_func.sdc jd_ports.sdc} {
     set lines {}
@@ -51,7 +55,35 @@ source $root/flow/setup.tcl
 propagate_clocks
 
 file copy -force $pnr/jd.gds $handoff/jd.gds
-write_abstract_lef -bloat_occupied_layers $handoff/jd.lef
+
+# Abstract
+# The abstract writer blocks every layer it finds in use, met5 and the wells
+# included. Only li1 to met4 are blocked over the whole block, because met5
+# belongs to the chip outside our straps, which stand in the abstract as the
+# supply pins.
+write_abstract_lef -bloat_occupied_layers $handoff/jd_full.lef
+set blocked {li1 met1 met2 met3 met4}
+set lines {}
+set in_obs 0
+set keep 1
+foreach line [split [read [open $handoff/jd_full.lef]] \n] {
+  set words [regexp -all -inline {\S+} $line]
+  if {[lindex $words 0] eq "OBS"} {
+    set in_obs 1
+  } elseif {$in_obs && [lindex $words 0] eq "END"} {
+    set in_obs 0
+    set keep 1
+  } elseif {$in_obs && [lindex $words 0] eq "LAYER"} {
+    set keep [expr {[lindex $words 1] in $blocked}]
+  }
+  if {$keep} {
+    lappend lines $line
+  }
+}
+set out [open $handoff/jd.lef w]
+puts -nonewline $out [join $lines \n]
+close $out
+file delete $handoff/jd_full.lef
 
 # Fill and taps carry no signal, so the top's netlist leaves them out.
 set physical {}
@@ -64,8 +96,8 @@ foreach master [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $handoff/jd.v
 
-foreach {corner rules} {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} {
-  file copy -force $pnr/8_eco_$rules.spef $handoff/jd_$corner.spef
+foreach corner {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} {
+  file copy -force $parasitics/$corner.spef $handoff/jd_$corner.spef
 }
 
 # Port budgets come out as plain delays against each clock.
