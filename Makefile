@@ -45,7 +45,7 @@ define stamped
 endef
 
 .PHONY: kit synth floorplan pdn place cts grt route final eco ci-flow check-flow check-flow-bad check-floorplan \
-	early signoff handoff image versions clean scan-sim scan-sim-bad
+	early signoff handoff handoff-check handoff-check-bad image versions clean scan-sim scan-sim-bad
 
 # Run-time kit views
 KIT_SOURCES := flow/kit/cell_lists.tcl flow/kit/cell_views.tcl flow/kit/sram_views.tcl flow/kit/layer_rc.tcl flow/kit/layer_rc_fit.tcl \
@@ -277,6 +277,48 @@ handoff: eco
 	@ls $(HANDOFF_SPEF) > /dev/null || { echo "handoff: no sign-off extraction in $(SIGNOFF_DIR), run make signoff first"; exit 1; }
 	$(call stamped,handoff,$(PNR_DIR)/8_eco.odb $(PNR_DIR)/jd.gds $(HANDOFF_SPEF) flow/handoff.tcl scripts/scan_shift/trace_chains.py $(STAGE_COMMON),$(HANDOFF_DIR)/jd_scan_chains.txt,$(handoff_command))
 	@ls $(HANDOFF_DIR)
+
+# Read-back of the hand-off views
+# The abstract is held to the routed DEF. Each Liberty is timed as a cell in a
+# test top, with the block's constraints, and its port slacks are compared
+# with sign-off's own, and its pin capacitance with the block's SPEF.
+HANDOFF_CHECK_DIR := $(JD_BUILD)/handoff_check
+handoff_check_run = JD_HANDOFF_CORNER=$(1) JD_CHECK_DESIGN=$(2) JD_SIGNOFF=$(SIGNOFF_DIR) $(3) \
+	$(call router_command,scripts/handoff_check.tcl,$(HANDOFF_CHECK_DIR)/$(4).log)
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 scripts/check_lef.py --lef $(HANDOFF_DIR)/jd.lef --def $(PNR_DIR)/8_eco.def
+	@for corner in ss tt ff; do \
+	  for design in block top; do \
+	    $(call handoff_check_run,$$corner,$$design,,$${corner}_$$design) \
+	      || { grep -h -E '^(FAIL|Error)' $(HANDOFF_CHECK_DIR)/$${corner}_$$design.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/handoff_compare.py --check-dir $(HANDOFF_CHECK_DIR) --signoff-dir $(SIGNOFF_DIR) ss tt ff \
+	  | tee $(HANDOFF_CHECK_DIR)/compare.txt
+
+# Both checks must fail on tests/cases/handoff_bad: a slow-corner view whose
+# setup arc of sym_tready is 0.2 ns longer, and an abstract with met5 blocked
+# and one pin moved.
+HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
+
+handoff-check-bad: handoff-check
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	python3 tests/cases/handoff_bad/make_bad.py --lib $(HANDOFF_DIR)/jd_ss_100C_1v60.lib \
+	  --lef $(HANDOFF_DIR)/jd.lef --out $(HANDOFF_BAD_DIR)
+	@if python3 scripts/check_lef.py --lef $(HANDOFF_BAD_DIR)/jd.lef --def $(PNR_DIR)/8_eco.def \
+	  > $(HANDOFF_BAD_DIR)/check_lef.txt; then \
+	  echo "check_lef passed the bad abstract"; exit 1; \
+	fi; \
+	cat $(HANDOFF_BAD_DIR)/check_lef.txt
+	@$(call handoff_check_run,ss,top,JD_CHECK_NAME=bad JD_HANDOFF_LIB=$(HANDOFF_BAD_DIR)/jd_ss_100C_1v60.lib,bad/ss_top)
+	@if python3 scripts/handoff_compare.py --check-dir $(HANDOFF_CHECK_DIR) --signoff-dir $(SIGNOFF_DIR) \
+	  --name bad ss > $(HANDOFF_BAD_DIR)/compare.txt; then \
+	  echo "handoff_check passed the view with the longer setup arc"; exit 1; \
+	fi; \
+	grep -E 'OVER|FAIL' $(HANDOFF_BAD_DIR)/compare.txt; \
+	echo "handoff-check-bad: both checks reject the bad views"
 
 # Layout picture and global-route congestion map for the documents
 image: eco
