@@ -109,10 +109,14 @@ set_mode func
 
 # Pin order
 # Each edge is listed from its start: west and east from the south, south
-# from the west.
+# from the west. The supplies are the met5 straps of the abstract, so they
+# are left out.
 set die [[ord::get_db_block] getDieArea]
 set pins {}
 foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach pin [$bterm getBPins] {
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
