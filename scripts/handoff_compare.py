@@ -67,7 +67,7 @@ def main():
             if reason is None and (reference is None or value == ""):
                 reason = "no figure"
             if reason:
-                rows.append((names[corner], port, figure, value, reference, source, "", f"not compared: {reason}"))
+                rows.append((names[corner], port, figure, value, reference, source, None, f"not compared: {reason}"))
                 if reason == "no figure":
                     misses += 1
                 continue
@@ -75,7 +75,7 @@ def main():
             verdict = "ok" if abs(difference) <= tolerance else "OVER"
             misses += verdict != "ok"
             compared += 1
-            rows.append((names[corner], port, figure, value, reference, source, f"{difference:+.4f}", verdict))
+            rows.append((names[corner], port, figure, value, reference, source, difference, verdict))
 
     print(f"{'corner':<13} {'port':<14} {'figure':<15} {'view':>10} {'reference':>10} {'from':<11} {'diff':>8}  verdict")
     for corner, port, figure, value, reference, source, difference, verdict in rows:
@@ -84,7 +84,7 @@ def main():
         figure = "capacitance_ff" if scale == 1000 else figure
         value = f"{float(value) * scale:.4f}" if value not in ("", None) else "-"
         reference = f"{float(reference) * scale:.4f}" if reference is not None else "-"
-        difference = f"{float(difference) * scale:+.4f}" if difference else ""
+        difference = f"{difference * scale:+.4f}" if difference is not None else ""
         print(f"{corner:<13} {port:<14} {figure:<15} {value:>10} {reference:>10} {source:<11} {difference:>8}  {verdict}")
 
     if misses:
