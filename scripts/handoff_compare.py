@@ -52,6 +52,7 @@ def main():
     names = {"ss": "ss_100C_1v60", "tt": "tt_025C_1v80", "ff": "ff_n40C_1v95"}
     rows = []
     misses = 0
+    missing = 0
     compared = 0
     for corner in args.corners:
         view = read_figures(f"{args.check_dir}/{args.name or corner}_top.tsv")
@@ -70,6 +71,7 @@ def main():
                 rows.append((names[corner], port, figure, value, reference, source, None, f"not compared: {reason}"))
                 if reason == "no figure":
                     misses += 1
+                    missing += 1
                 continue
             difference = float(value) - float(reference)
             verdict = "ok" if abs(difference) <= tolerance else "OVER"
@@ -89,7 +91,7 @@ def main():
 
     if misses:
         print(f"FAIL handoff_check: {misses} figures over {SLACK_TOLERANCE_NS} ns or "
-              f"{CAPACITANCE_TOLERANCE_PF * 1000} fF, or missing, of {compared + misses}")
+              f"{CAPACITANCE_TOLERANCE_PF * 1000} fF, or missing, of {compared + missing}")
         sys.exit(1)
     print(f"PASS handoff_check: {compared} figures within {SLACK_TOLERANCE_NS} ns and "
           f"{CAPACITANCE_TOLERANCE_PF * 1000} fF at {len(args.corners)} corners")
