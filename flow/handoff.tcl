@@ -8,7 +8,8 @@ file mkdir $handoff
 
 # Every view uses sign-off's own extraction. The flow's reads about 10% less
 # capacitance on the clock nets, which moved the port figures of the views by
-# up to 0.2 ns against sign-off's (runs/handoff-check.rst).
+# up to 0.2 ns against sign-off's (run record "Hand-off views of release-4
+# and their read-back").
 set parasitics $::env(JD_HANDOFF_PARASITICS)
 
 # Liberty of one corner
