@@ -1,56 +1,280 @@
 Integration notes
 =================
 
-These notes are for the modem top that instantiates ``jd``. The hand-off
-views are built by ``make handoff`` into ``build/jd/handoff/``: the GDS, the
-LEF abstract, Liberty views for the three sign-off corners, the final netlist,
-the extracted SPEF for each corner, the SDC of both modes and the pin order.
+``jd`` is hardened flat as one block of 2,412.24 by 2,304.84 um. Its 230
+signal pins sit on the west (samples and responses), east (soft symbols)
+and south (registers, scan, clk_core, clk_ctl and the core and register
+resets) edges, and its supply comes in on met5 straps that run the full
+width of the block. rx_clk and rx_rst_n are on the west edge with the
+samples. These notes are for the engineers of the modem top. Figures come
+from run release-4 (``make signoff`` at commit e837c19) until the release
+run renews them.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/jd/handoff/`` from the
+release run's databases. Timing views and SPEF come from sign-off's own
+extraction, so ``make signoff`` must have run on the same layout first.
+
+=============================  ===============================================
+file                           content
+=============================  ===============================================
+``jd.gds``                     the merged layout that sign-off checked, with
+                               the SRAMs and the pin shapes also on the
+                               drawing layers
+``jd.lef``                     abstract: signal pins on their layers and
+                               places (met2 on the south edge, met3 on the
+                               others), li1 and met1 to met4 blocked over the
+                               whole block, the met5 straps as pins VDD and
+                               VSS
+``jd_ss_100C_1v60.lib``,       timing views of the func mode, one corner
+``jd_tt_025C_1v80.lib``,       each, with setup and hold of the inputs, clock
+``jd_ff_n40C_1v95.lib``        to output of the outputs, pin capacitance and
+                               the clock pins' insertion delay
+``jd.v``                       final netlist, without fill, tap and decap
+                               cells
+``jd_ss_100C_1v60.spef`` ...   sign-off's extraction: max RC at ss, nominal
+                               at tt, min at ff
+``jd_func.sdc``,               the block's constraints of both modes as
+``jd_shift.sdc``               sign-off read them, budgets tied to their
+                               reference registers
+``jd_pins.txt``                pin order by edge, with layer and centre
+``jd_scan_chains.txt``         flops of each scan chain from scan_in to
+                               scan_out
+=============================  ===============================================
+
+``make handoff-check`` reads the views back. The abstract is compared with
+the routed DEF, and each Liberty view is timed as a cell in a test top with
+the block's budgets. On release-4 its 75 port slacks were within 10 ps of
+sign-off's and its pin capacitances equal to the extraction's (record
+*Hand-off views of release-4 and their read-back*).
+
+Two rules apply when the top times the block from the views. The top must
+put its own 5% OCV derate on the ``jd`` cell as on any other cell, because
+the views' setup and hold arcs already hold the block's derate but their
+clock-to-output arcs do not. Without it the outputs read about 0.3 ns
+optimistic at ss. And the views cover the func mode only, so shift is timed
+flat, with ``jd.v``, the SPEF and ``jd_shift.sdc``.
 
 Clocks
 ------
 
-The block takes three clocks at its south edge. clk_ctl must come from the
-modem's clock unit as clk_core divided by two, with rising edges aligned.
-The block's crossings between the two are ordinary synchronous paths, closed
-with 0.4 ns of port-to-port skew added to their uncertainty, so the top must
-deliver the two rising edges to the block's pins within 0.4 ns of each other
-at every corner. rx_clk is asynchronous and needs no relation to either.
+========  =============================================  ==========
+clock     source                                         period
+========  =============================================  ==========
+clk_core  port, 78.125 MHz                                12.8 ns
+clk_ctl   clk_core divided by two in the clock unit,     25.6 ns
+          fixed phase, rising edges aligned
+rx_clk    RF front end, asynchronous to both             65.104 ns
+========  =============================================  ==========
 
-The ports' budgets count from the mean clock arrival at the block's port
-registers, so the top's own latency to the clock pins is added to the
-budgets in the usual way.
+clk_ctl and clk_core are timed inside the block as related clocks, and
+paths between them are ordinary synchronous paths. The constraints add
+0.4 ns to the uncertainty of every such path, for setup and hold, so the
+top must deliver the rising edges of clk_core and clk_ctl to the block's
+two pins within 0.4 ns of each other at every corner. rx_clk needs no
+relation to either, since it only crosses through the sample FIFO.
+
+The block's trees are deep. Inside it, clk_ctl and rx_clk carry delay cells
+so that their registers are clocked close to the clk_core registers. The
+mean arrival at the registers, from the clock pin with sign-off's drivers,
+was:
+
+========  ============  ============  ============
+clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+========  ============  ============  ============
+clk_core  4.418 ns      2.460 ns      1.633 ns
+clk_ctl   4.301 ns      2.403 ns      1.609 ns
+rx_clk    4.214 ns      2.368 ns      1.580 ns
+========  ============  ============  ============
+
+The port budgets below count from that mean arrival, not from the pin. A
+top register that talks to a block port and is clocked at the time of the
+block's pin therefore launches about 4.4 ns early at ss, which the Liberty
+views account for.
+
+Port budgets and loads
+----------------------
+
+The block was closed with these budgets in the func mode. Every minimum
+delay is 0 ns. Every data input was driven by a sky130_fd_sc_hd__buf_4 and
+every clock pin by a clkbuf_8, and every net had a slew limit of 0.5 ns.
+The slacks are sign-off's, setup at ss and hold at ff, and for an input they
+are the worst that sign-off's table of endpoints lists for it.
+
+========================  ====  ========  ========  ======  ===========  ==========
+ports                     dir   clock     budget    load    setup slack  hold slack
+========================  ====  ========  ========  ======  ===========  ==========
+rx_valid, rx_first,       in    rx_clk    26.0 ns           34.29 ns     0.145 ns
+rx_field, rx_i, rx_q
+resp_tvalid, resp_tdata,  in    clk_core  4.5 ns            2.43 ns      0.163 ns
+resp_tlast
+resp_tready               out   clk_core  4.5 ns    10 fF   5.72 ns      0.621 ns
+sym_tready                in    clk_core  7.0 ns            1.50 ns      0.199 ns
+sym_tvalid, sym_tdata,    out   clk_core  7.0 ns    25 fF   4.01 ns      0.300 ns
+sym_tlast, sym_tuser
+axil_* inputs             in    clk_ctl   10.2 ns           9.54 ns      0.127 ns
+axil_* outputs, irq       out   clk_ctl   10.2 ns   15 fF   12.44 ns     0.255 ns
+========================  ====  ========  ========  ======  ===========  ==========
+
+sym_tready carries the block's worst setup path (1.50 ns at ss, into the
+sym_tdata registers), so the demodulator's 7.0 ns is the budget with least
+room. The resets have no budget. Each is bounded to
+12.8 ns from its pin to its synchronizers and has no hold check. scan_in and
+scan_out are bounded to 12.8 ns in func (scan_out loaded with 10 fF), and
+have 20 ns budgets against clk_core at 50 ns in shift.
 
 Resets
 ------
 
-The three resets are asynchronous and active low. Each is synchronized
-inside the block, so the top may drive them from any domain. Their effects
-are in the specification's reset table. The core and rx resets both clear the
-sample FIFO, on both sides.
+The three resets are active low and asynchronous at the pins. Each passes a
+two-flop synchronizer on the clock of its domain, which delays assertion and
+release by two clock edges, so the clocks must run while a reset is low.
+The sample FIFO takes the AND of core_rst_n and rx_rst_n on both of its
+sides, so either of these two reaches clk_core and rx_clk logic. The
+shortest pulses verified are those of the testbench: 24 clk_core cycles on
+core_rst_n, 110 rx_clk cycles on rx_rst_n and 10 clk_ctl cycles on
+ctl_rst_n. No port accepts a transfer while the logic behind it is in reset.
 
-In test mode (scan_mode high) the block's reset synchronizers are bypassed,
-so the reset pins act directly on the flops. The tester must hold them high
-while shifting.
+==========  ==================================================================
+reset       what it does alone
+==========  ==================================================================
+core_rst_n  Clears the sequencer, array, back-substitution, burst writer,
+            response input and symbol output, and the sample FIFO on both
+            sides. Slots in flight and a partial response are discarded with
+            no flag and no count, and the pairing of responses with slots
+            starts again. resp_tready and sym_tvalid are low. Registers keep
+            their values, SLOT_COUNT included.
+ctl_rst_n   Sets every register and STATUS to its reset value. Slots in
+            flight finish with their own copies of DEPTH, CODE_MASK and
+            SCALE, and later slots take the reset values unless they are
+            written again. The AXI4-Lite ready signals and irq are low.
+rx_rst_n    Clears the sample FIFO on both sides. The slot being received is
+            dropped with STATUS.FRAMING and counted in DROP_COUNT, and it
+            still takes its response.
+==========  ==================================================================
 
-Power
------
+At power-up the top must keep this order:
 
-The supply pins are the met5 straps, vccd1 and vssd1, which run north to
-south across the block. The block meets its static drop limit of 3% of the
-supply with each rail fed only at the two ends of each met5 strap, on the
-west and east edges. The top's own drop from its bumps to those points comes
-on top of the block's, so the top must budget for it separately. The figure
-assumes 4 mW for every active SRAM macro.
+1. Start the three clocks with all three resets low.
+2. Release ctl_rst_n, and write DEPTH, CODE_MASK, SCALE and IRQ_EN. A write
+   applies to slots whose first chip reaches the core at least 4 clk_core
+   cycles after its write response.
+3. Release core_rst_n and rx_rst_n, in either order. The block ignores
+   chips until two rx_clk edges after both are high.
+4. Start the channel estimator's response stream with the first slot sent
+   after that. Responses pair with slots by count from the end of the core
+   reset.
 
-Nothing but the block's grid uses met5 inside the outline, and signals use
-met1 to met4 only, so the top may route over the block on met5 only where
-its own straps leave room.
+A core reset in operation therefore needs the estimator to drop the response
+it is sending and start again with the next slot, and the demodulator to
+expect a slot cut short without sym_tlast. A register reset needs the
+configuration written again. A front-end reset needs nothing from the top.
+
+Streams and slots
+-----------------
+
+The response of a slot (496 beats) must deliver its last beat at most
+8,000 clk_core cycles after the first chip of the slot's second field. Then,
+with sym_tready high, the last symbol leaves within 48,000 clk_core cycles
+of the slot's last chip. The testbench's workload run, three slots back to
+back with each response at that deadline, measured 39,180 cycles at most.
+
+The block has no time-out. A late response holds back its slot's first pass
+by as much as it is late, so that slot's 48,000-cycle bound no longer
+holds. With slots back to back the schedule leaves 4,014 cycles of the slot
+period (*Joint detector specification*, Cycle budget). A response later
+than that keeps the burst macros busy into the next slot, whose chips then
+wait in the sample FIFO and, once it overflows, that slot is dropped. We
+have not simulated a late response.
+
+Both streams are AXI4-Stream and take back-pressure:
+
+* resp_tready is low during a core reset and while the response macro still
+  holds a response that its slot needs, that is until both generator
+  phases of that slot are done or the slot is dropped. It is high otherwise,
+  also before the response's slot has started.
+* The block holds sym_tvalid and its data until sym_tready. While sym_tready
+  is low the back-substitution waits and the burst macros are freed later.
+  The testbench held sym_tready low for 15,000 cycles across a slot boundary,
+  and both slots came out right. If it stays low long enough for the next
+  slot's chips to overflow the sample FIFO, that slot is dropped.
+
+A slot is dropped whole, with no symbols, when the sample FIFO overflows
+(STATUS.OVERRUN), on a framing error or a front-end reset (STATUS.FRAMING),
+or when its response has resp_tlast in the wrong place (STATUS.RESP_ERR).
+Every drop counts in DROP_COUNT and raises irq where IRQ_EN enables it, and
+a dropped slot still takes its response, so the pairing by count holds. The
+full tables of outcomes are in the *Joint detector interface* (Chip samples,
+Responses).
+
+Registers
+---------
+
+The register map, the reset values and the outcome of every access,
+including a read and a write in the same cycle, are in the *Joint detector
+interface*, section Registers.
 
 Scan
 ----
 
-The block has eight scan chains, scan_in[7:0] to scan_out[7:0], shifted at
-up to 20 MHz with scan_en and scan_mode high. Each chain is ordered by clock
-domain, with a lock-up latch at every change of clock, and the shift mode is
-signed off with all three clocks as one synchronous group at 50 ns. The chain
-order is written to ``build/jd/handoff/jd.scandef``.
+The block is full scan with eight chains, scan_in[i] to scan_out[i]. Chains 0
+to 6 hold 2,687 flops and chain 7 holds 2,688, 21,497 in all, and none
+inverts. The flops are walked rx_clk first, then clk_core, then clk_ctl, so
+chain 0 passes from rx_clk to clk_core and chain 7 from clk_core to clk_ctl.
+Each of these two changes has a lock-up latch (sky130_fd_sc_hd__dlxtn_1) on
+the launching clock. ``jd_scan_chains.txt`` gives the flop order.
+
+In shift, scan_mode and scan_en are both high and all three clocks run at
+50 ns (20 MHz) with aligned rising edges. scan_mode bypasses the reset
+synchronizers, so that shifting never clears a chain, and the reset pins
+then reach the flops directly. The tester must therefore hold all three
+resets high while shifting. The clock gates take scan_en as their test
+enable. The shift mode was signed off with +18.2 ns of setup and +0.12 ns of
+hold slack.
+
+Supply
+------
+
+The supply pins are the met5 straps VDD and VSS, 43 of each, which run from
+the west to the east edge. They come in pairs of 3.2 um straps every 56 um,
+and a pair of 1.6 um straps lies at each end of each macro row. Signals use
+met1 to met4 only, so met5 between the straps is free for the chip.
+
+The IR analysis fed every strap only at its two ends (x = 1.00 and
+2,411.24 um), 86 points for each rail, and counted 4 mW for every SRAM. On
+that basis the block drops 0.59% on VDD (10.6 mV at u_gen_a) and 0.57% on
+VSS (10.2 mV at u_gen_b), against 3%. The top must feed every strap at both
+ends on met5. Its own drop up to those points adds to the block's, so with
+the same 3% per rail the top keeps 2.4% for itself.
+
+Power
+-----
+
+The block draws 173.2 mW at tt_025C_1v80 in the func mode, with the
+activity of the testbench's workload run: three slots back to back at depth
+4 with all 16 codes, 2.23 ms of simulated time and 386 uJ.
+
+==============  ========
+part            mW
+==============  ========
+registers       63.3
+logic           24.6
+clock tree      24.9
+SRAMs           60.5
+total           173.2
+==============  ========
+
+Of the SRAMs' share, 40.0 mW is the 4 mW a macro that sign-off adds to what
+their view states. Leakage is 0.2 mW. The activity comes from a run without
+cell delays, so glitch power is left out.
+
+Estimates
+---------
+
+The SRAM macros have a typical view only (TT, 1.8 V, 25 C), which every
+corner reads with a 10% derate on the macros' own delays. Every path into or
+out of a macro is therefore an estimate at ss and ff, and so are the power
+and IR figures, which take the macros' power from that view and 4 mW each.
+None of the port paths above passes through a macro.

@@ -9,3 +9,4 @@ release-1,2026-12-21,dffef33,signoff,1.04,0.00,0.12,0,0,,router figures after th
 release-2,2026-12-21,0fb585c,signoff,0.98,0.00,0.14,0,0,4219692,trial in a second checkout (lock N/A); antenna crossings lvs pass; rtl fails on the RTL's mux2 cell; stopped in DRC; see runs/release-2.rst
 release-3,2026-12-21,da89661,signoff,1.50,0.00,0.12,0,31,4233099,sign-off slack; every check but drc (31 npc.2 at and2_0) and rtl (open as a tool fault) passed; correlation and margins pass; see runs/release-3.rst
 release-4,2026-12-21,e837c19,signoff,1.50,0.00,0.12,0,0,4233099,run of record; SIGNOFF OPEN: 28 checks pass and rtl is open as a tool fault; DRC clean after the and2_0 swap; correlation and margins pass; see runs/release-4.rst
+handoff-4,2026-12-21,f3684c7,handoff,,,,,,,hand-off views of release-4; Liberty from the flow extraction missed sign-off port slacks by up to 0.21 ns and from sign-off extraction by at most 0.01 ns; see runs/handoff-check.rst
