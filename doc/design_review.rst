@@ -148,7 +148,7 @@ Second review
        already zero is the identity, so the row keeps its content for the
        next pivot.
      - Model test of a row with a zero at its pivot position, testbench run
-       ``zeropivot``.
+       ``zeropivot`` (its second slot has code 0 at zero response).
    * - R2-3
      - Chains stitched by location crossed clock domains without lock-up
        latches, and the rx_clk crossing was untimed in shift, so a bit could

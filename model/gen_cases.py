@@ -35,7 +35,9 @@ CASES = {
                SlotPlan(2003, depth=3, taps=10)],
     "masks": [SlotPlan(3001, mask=0x5A3C, taps=5), SlotPlan(3002, mask=0x0100, taps=7),
               SlotPlan(3003, mask=0x0000, taps=6)],
-    "zeropivot": [SlotPlan(4001, taps=4, zero_codes=(5,))],
+    # Code 0's pivot is the first of every pass, so its zero response gets a
+    # slot of its own after code 5's.
+    "zeropivot": [SlotPlan(4001, taps=4, zero_codes=(5,)), SlotPlan(4002, taps=4, zero_codes=(0,))],
     # reset value of SCALE, so a run without register writes still matches
     "smallslot": [SlotPlan(5001, depth=1, mask=0x000F, taps=2, scale=0x33, column_norm=12000.0)],
     # the second slot runs at the register reset values
