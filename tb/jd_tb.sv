@@ -73,6 +73,7 @@ module jd_tb;
   logic core_rst_n = 1'b0;
   logic ctl_rst_n = 1'b0;
   logic rx_rst_n = 1'b0;
+  logic scan_mode = 1'b0;
 
   logic rx_valid = 1'b0;
   logic rx_first = 1'b0;
@@ -150,7 +151,7 @@ module jd_tb;
     .axil_rresp   (axil_rresp),
     .irq          (irq),
     .scan_en      (1'b0),
-    .scan_mode    (1'b0),
+    .scan_mode    (scan_mode),
     .scan_in      (8'b0),
     .scan_out     ()
   );
@@ -685,6 +686,20 @@ module jd_tb;
     end
   endtask
 
+  // Test mode for the first part of a reset
+  // With scan_mode high the synchronizers pass the pin straight through, so the
+  // reset checks must hold at once. scan_mode falls while the pin is still low and
+  // the synchronizer already holds the reset, so the release takes its two edges.
+  task automatic test_mode_reset(int rx_edges);
+    scan_mode = 1'b1;
+    fork
+      begin
+        repeat (rx_edges) @(negedge rx_clk);
+        scan_mode = 1'b0;
+      end
+    join_none
+  endtask
+
   // workload: back-to-back slots at the real chip rate, response at its deadline
   task automatic test_workload();
     longint unsigned latency;
@@ -985,6 +1000,7 @@ module jd_tb;
             repeat (2 * FAST_SPACING) @(negedge rx_clk);
             #3.1;
             rx_rst_n = 1'b0;
+            test_mode_reset(4);
           end
         join
         repeat (6) @(negedge rx_clk);
@@ -1048,6 +1064,7 @@ module jd_tb;
         check_status(STATUS_FRAMING);
         #5.3;
         ctl_rst_n = 1'b0;
+        test_mode_reset(3);
         irq_enable = '0;
         lock_register_port();
         repeat (4) @(negedge clk_ctl);
@@ -1138,6 +1155,7 @@ module jd_tb;
         #2.9;
         core_rst_n = 1'b0;
         response_abort = 1'b1;
+        test_mode_reset(4);
         wait_core_cycles(4);
 
         // symbols still due from the first slot are discarded with it
