@@ -1000,7 +1000,6 @@ module jd_tb;
             repeat (2 * FAST_SPACING) @(negedge rx_clk);
             #3.1;
             rx_rst_n = 1'b0;
-            test_mode_reset(4);
           end
         join
         repeat (6) @(negedge rx_clk);
