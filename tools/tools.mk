@@ -94,3 +94,42 @@ bench-sim:
 	    echo "bench-sim $$run: FAIL ($(BENCH_SIM_DIR)/$$run.log)"; failed=1; \
 	  fi; \
 	done; exit $$failed
+
+# Equivalence of an RTL copy with one change against the RTL
+# MUTANT names a patch in tests/cases/mutants/. Without MUTANT_UNIT the copy goes
+# through the block's synthesis script, so that registers keep their names, and
+# the job is the netlist check's. With MUTANT_UNIT only that unit is synthesized
+# and proved from a reset of its rst_n, which settles the block as well when the
+# change lies inside the unit. Exit 0 means no output can tell the copy apart.
+MUTANT ?= survivor_11
+MUTANT_UNIT ?=
+MUTANT_BUILD = $(JD_BUILD)/mutant-eq/$(MUTANT)
+MUTANT_RTL = $(addprefix $(MUTANT_BUILD)/copy/,$(RTL_FILES))
+MUTANT_TOP = $(if $(MUTANT_UNIT),$(MUTANT_UNIT),jd)
+MUTANT_LIBS = --lib $(SLOW_LIB) --lib $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib
+mutant_synth_env = JD_ROOT=$(JD_ROOT) JD_BUILD=$(MUTANT_BUILD) PDK_ROOT=$(PDK_ROOT) \
+	JD_THREADS=$(SYNTH_THREADS) JD_RTL="$(MUTANT_RTL)"
+
+ifeq ($(MUTANT_UNIT),)
+mutant_synth = $(mutant_synth_env) gatesyn tools/synth.tcl > $(MUTANT_BUILD)/synth.log 2>&1 && \
+	cp $(MUTANT_BUILD)/syn/jd.v $(MUTANT_BUILD)/eq/in/net.v
+mutant_job = tclsh tools/eq_job.tcl $(MUTANT_BUILD)/eq $(SLOW_LIB) $(KIT_DIR)/$(SRAM)_TT_1p8V_25C.lib \
+	$(MUTANT_BUILD)/syn/stages $(EQ_BUDGET_S) $(JD_THREADS)
+else
+mutant_synth = gatesyn --top $(MUTANT_UNIT) $(MUTANT_LIBS) --threads $(SYNTH_THREADS) --same-polarity \
+	--stages $(MUTANT_BUILD)/eq/in/stages -o $(MUTANT_BUILD)/eq/in/net.v $(MUTANT_RTL) > $(MUTANT_BUILD)/synth.log 2>&1
+mutant_job = tclsh tools/eq_unit_job.tcl $(MUTANT_BUILD)/eq $(MUTANT_UNIT) $(SLOW_LIB) $(EQ_BUDGET_S) $(JD_THREADS)
+endif
+
+.PHONY: equiv-mutant
+equiv-mutant: kit
+	@rm -rf $(MUTANT_BUILD) && mkdir -p $(MUTANT_BUILD)/copy $(MUTANT_BUILD)/eq/in
+	@cp -r rtl $(MUTANT_BUILD)/copy/ && cp -r $(KIT_DIR) $(MUTANT_BUILD)/kit
+	@patch -s -p0 -d $(MUTANT_BUILD)/copy < tests/cases/mutants/$(MUTANT).patch
+	@$(mutant_synth) || { tail -5 $(MUTANT_BUILD)/synth.log; exit 1; }
+	@gatesyn ref --top $(MUTANT_TOP) $(MUTANT_LIBS) --findings $(MUTANT_BUILD)/eq/findings.txt \
+	  -o $(MUTANT_BUILD)/eq/in/ref.v $(RTL_FILES) > $(MUTANT_BUILD)/eq/ref.log 2>&1 \
+	  || { tail -5 $(MUTANT_BUILD)/eq/ref.log; exit 1; }
+	@$(mutant_job)
+	@cd $$(readlink -f $(MUTANT_BUILD)/eq) && status=0 && { eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; } && \
+	  grep -m 1 'Verdict' eqcheck.log | sed 's/^.*Verdict/Verdict/' | cut -c1-200; exit $$status
