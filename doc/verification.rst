@@ -27,8 +27,10 @@ rx_clk    65.104 ns, first rising edge at 7.31 ns, so its edges drift
           against the core clocks
 ========  ===========================================================
 
-The scan inputs are held at 0. Every input changes on the falling edge of
-its clock and every output is sampled on the rising edge. We do this because
+scan_en and scan_in are held at 0. scan_mode is 0 as well, except for the
+first three or four rx_clk cycles of the resets in reset_ctl and reset_core.
+Every input changes on the falling edge of its clock and every output is
+sampled on the rising edge. We do this because
 Verilator applies a non-blocking assignment made by a bench process on a
 rising edge before the design's flops see that edge.
 
@@ -112,9 +114,11 @@ whose first slot is smallslot's. Every other run uses ``smallslot`` (depth
        at random.
      - masks, output order
    * - zeropivot
-     - Code 5 active with an all-zero response column. Its symbols must be
-       zero, ZERO_PIVOT and STATUS.PIVOT set, irq raised with IRQ_EN.PIVOT,
-       and cleared by writing 1.
+     - Code 5 active with an all-zero response column, then a slot in which
+       code 0 has one. Code 0's pivot is the first of every pass, which is
+       the case of R2-2. Each zero code's symbols must be zero, ZERO_PIVOT
+       must read 0x0020 and then 0x0001, STATUS.PIVOT must be set and irq
+       raised with IRQ_EN.PIVOT, and a write of 1 clears them.
      - DR-3, R2-2
    * - stall
      - Two slots back to back at the real chip rate with sym_tready high 60%
@@ -151,15 +155,18 @@ whose first slot is smallslot's. Every other run uses ``smallslot`` (depth
      - A framing drop first, so there are flags to clear. ctl_rst_n low for
        10 clk_ctl cycles while the next slot's field 1 arrives, with a read
        held through the reset and a write presented in the first cycle after
-       it. The read must return DEPTH's reset value, the write must take
-       effect, every register must read its reset value, and the slot in
-       flight must finish with its own copy. A second slot follows with no
+       it. scan_mode is high for the first three rx_clk cycles of the reset,
+       so the synchronizer's bypass must hold the domain in reset. The read
+       must return DEPTH's reset value, the write must take effect, every
+       register must read its reset value, and the slot in flight must
+       finish with its own copy. A second slot follows with no
        register write, so it runs at the reset values (depth 4, mask
        0xFFFF, SCALE 0x33).
      - reset table, R2-5
    * - reset_core
      - core_rst_n low for 24 cycles while the first slot's symbols leave, the
-       next slot's chips arrive and its response is half sent. The rest of
+       next slot's chips arrive and its response is half sent, with
+       scan_mode high for the first four rx_clk cycles. The rest of
        the first slot never comes out, the chips after the reset are ignored
        without a flag, and a response started in the first cycle after the
        reset pairs with the next slot, which must come out right. DEPTH and
@@ -230,9 +237,16 @@ Not checked
   ``--coverage-line``) left a few sequencer branches of the second field's
   job and one overrun path of the burst writer unreached. It has not been
   repeated with saturate.
-* Scan mode in the bench, and the clk_ctl to clk_core skew allowed by the
+* Scan shift in the bench, and the clk_ctl to clk_core skew allowed by the
   specification (the bench has none). Shifting through the chains is
   simulated on the placed netlist instead (see below).
+* That a reset in test mode acts before the second clock edge. The reset
+  checks look at the same edges as in functional mode, so they catch a
+  bypass that keeps its domain out of reset, but not one that acts two
+  edges late. The sample FIFO's two synchronizers are not tried in test mode
+  at all, because no output shows when the rx side is reset. An RTL copy
+  whose four bypasses all pass 1 passed reset_rx even with scan_mode high
+  during its rx reset, so that run keeps scan_mode low.
 * Gate-level runs and mutants are run by the sign-off command, not here.
 
 Bench self-checks
@@ -240,7 +254,8 @@ Bench self-checks
 
 Every check was seen to fail once on a bad input, using a behavioural stand-in
 for ``jd`` built outside the repository and broken on purpose, a copy of the
-RTL with one change, or a broken copy of a case. None of these is committed.
+RTL with one change, or a broken copy of a case. Only the RTL copies of the
+mutant survivors are committed, as patches in ``tests/cases/mutants/``.
 The row on random start came from the RTL itself, before the symbol check
 learned to wait for the first core reset.
 
@@ -366,14 +381,28 @@ then yields 0xFFFF by itself, so that branch of ``jd_recip`` is redundant.
      - saturate
      - ``slot 0 symbol 12: got ... tdata 80006c47, expected ... tdata
        80007fff``
+   * - RTL copy whose ctl reset bypass passes 1 (survivor 5)
+     - reset_ctl
+     - ``AXI4-Lite ready high during ctl reset`` and ``irq high during ctl
+       reset``
+   * - RTL copy whose four reset bypasses pass 1
+     - reset_core
+     - ``response beat taken while the core is in reset``
 
 Mutant survivors
 ----------------
 
-The sign-off mutant check (``--only mutants``, on the eleven runs before
-saturate and the doomed slot of framing) passed with five survivors. One
-now has a test, and we take the other four as unobservable at the ports,
-because no input sequence from reset can make an output differ.
+The sign-off mutant check (``--only mutants``) repeats all twelve runs on
+each mutant. On the frozen RTL with the zeropivot run of two slots it caught
+26 of the 30 mutants drawn over all modules and 19 of the 20 in control
+logic, and it replaced one more (18, a condition of the burst writer) that
+it proved equal. Five survived. We rebuilt each as an RTL copy from its patch
+in ``tests/cases/mutants/``, and every copy passed all twelve runs in
+Verilator, as in sign-off.
+
+One survivor is now caught by a run, and one is proved equal to the RTL at
+the ports. The other three remain. We still take them as unobservable, for
+the reasons given, but neither a run nor a proof settles them.
 
 .. list-table::
    :header-rows: 1
@@ -381,43 +410,88 @@ because no input sequence from reset can make an output differ.
 
    * - survivor
      - answer
-   * - 10: ``jd_vec_cell.sv:353``, ``timer[4]`` stuck at 0 in
+   * - 5: ``jd_rst_sync.sv:22``, ``rst_pin_n`` stuck at 1 at pin A1 of
+       ``u_rst_ctl.u_bypass``
+     - Caught by reset_ctl. In test mode the ctl domain then never enters
+       reset. The run now holds scan_mode high for the first three rx_clk
+       cycles of its ctl reset, and the copy fails with ``AXI4-Lite ready
+       high during ctl reset`` and ``irq high during ctl reset``.
+   * - 11: ``jd_vec_cell.sv:353``, ``timer[4]`` of cell 1 stuck at 0 in
        ``timer == 6``
-     - Unobservable. The compare then also matches 22, but the timer is
-       loaded with 16 and only counts down, so it never holds more than 16.
+     - Proved equal. The compare then also matches 22, but the timer is
+       loaded with 16 and only counts down. ``make equiv-mutant
+       MUTANT=survivor_11 MUTANT_UNIT=jd_vec_cell`` synthesizes the copy's
+       jd_vec_cell alone and proves it equal to the RTL's at the unit's
+       ports from a reset, in about 40 s. A copy that hands the directions
+       over one cycle early (``early_handover``) is rejected, with
+       ``rotation_orth[0]`` differing.
    * - 17: ``jd_seq.sv:726``, ``eng_state[3]`` stuck at 0, in the logic of
        ``cell_index``
-     - Unobservable. E_END (9) then looks like E_CLEAR (1) to this branch,
+     - Remains. E_END (9) then looks like E_CLEAR (1) to this branch,
        which clears ``cell_index`` one state early. Every way into E_LOAD
        and E_UNLOAD clears ``cell_index`` first (E_CLEAR and E_DRAIN), and
        in the other states its value reaches only registers whose valid
-       flags are low.
+       flags are low. One of those is jd_seq's output ``arr_unload_cell``,
+       so the unit alone is not equal (the check rejects it with
+       ``arr_unload_cell[0]`` differing). The proof over the whole block
+       used up its 1,200 s with no relation found between the registers
+       (on a first form of the patch that also cleared ``cell_index`` in
+       the unused state codes 10 to 15).
+       From E_END to E_CLEAR the copy's registers hold other values than
+       the RTL's, so only a relation that depends on the state would do.
    * - 27: ``jd_seq.sv:1482``, ``en_q2[2]`` stuck at 0 in the burst macros'
        clock gate enable
-     - Unobservable. The gate then closes one cycle sooner after activity.
+     - Remains. The gate then closes one cycle sooner after activity.
        Writes need only the cycle of the request, and every burst read is
-       issued and captured well before its enable term falls: the pass
+       issued and captured well before its enable term falls. The pass
        engine drains in E_FLUSH or E_ABORT before E_END, and the
        back-substitution's last z read comes at the start of its last row.
-       In reset ``en_q1`` alone keeps the gate open. Only the clock power
-       changes.
-   * - 102: ``jd_seq.sv:411``, ``~(rx_f0_done & rx_f1_done)`` inverted in
-       ``drop_rx``
+       In reset ``en_q1`` alone keeps the gate open. A probe outside the
+       repository counted 11,013 edges over the twelve runs at which the
+       copy's gate stays closed, with no burst access and no read capture
+       pending at any of them. The proof over the whole block finds
+       the copy different at ``u_burst1.u_macro.clk0``, because macros are
+       compared at their pins, so it can't tell whether the lost edge
+       matters.
+   * - 107: ``jd_seq.sv:1335``, ``wb_diag`` stuck at 0 in the logic of
+       ``diag_a``
+     - Remains. ``diag_a`` is the real half of the diagonal word that is
+       written again with the reciprocal, so the real half of every factor
+       diagonal becomes 0. The back-substitution reads only the imaginary
+       half of a diagonal word (the reciprocal and the zero-pivot test), and
+       its product with the real half never enters the accumulator. The
+       specification puts the diagonal in that half, but only inside the
+       factor macros, which the bench can't see. The copy writes other data
+       to the macros' pins, where the equivalence check compares them, so a
+       proof at the ports can't settle it either. The proof over the whole
+       block used up its 1,200 s with no relation found.
+   * - 102 (an earlier draw): ``jd_seq.sv:411``, ``~(rx_f0_done &
+       rx_f1_done)`` inverted in ``drop_rx``
      - Caught by framing. The writer is then never told to drop a slot
        killed by its response, and it goes on writing the slot's chips. A
        doomed slot's chips only show at the ports when they wait in the
        sample FIFO behind burst words that an earlier slot still holds, so
-       that the next slot loses chips. The framing run now builds exactly
-       that, and the copy fails with ``DROP_COUNT after the doomed slot
-       reads 00000008, expected 00000007`` and the watchdog.
-   * - 107: ``jd_seq.sv:1335``, ``wb_diag`` stuck at 0 in the logic of
-       ``diag_a``
-     - Unobservable. ``diag_a`` is the real half of the diagonal word that
-       is written again with the reciprocal, so the real half of every
-       factor diagonal becomes 0. The back-substitution reads only the
-       imaginary half of a diagonal word (the reciprocal and the zero-pivot
-       test), and its product with the real half never enters the
-       accumulator.
+       that the next slot loses chips. The framing run builds exactly that,
+       and the copy fails with ``DROP_COUNT after the doomed slot reads
+       00000008, expected 00000007`` and the watchdog.
+
+With the test-mode resets the check catches 27 of the 30 mutants over all
+modules (90%, against a bar of 26) and 19 of the 20 in control logic (95%,
+against 14), with survivors 11, 17, 27 and 107. The sign-off figures
+before and after the change to the reset runs are:
+
+==============================  ===================  ===================
+sign-off check                  before (4091f2b)     after (64d2ad0)
+==============================  ===================  ===================
+bench                           17 of 17 items       17 of 17 items
+line coverage                   98.1% (1,581/1,611)  98.1% (1,581/1,611)
+branch coverage                 97.3% (694/713)      97.3% (694/713)
+mutants, all modules            26 of 30             27 of 30
+mutants, control logic          19 of 20             19 of 20
+==============================  ===================  ===================
+
+Every survivor's copy, rebuilt from the committed patch, passes all twelve
+runs of the final bench in Verilator, but for survivor 5's.
 
 Scan shift on the placed netlist
 --------------------------------
@@ -538,3 +612,12 @@ value. The clock gates now stay open during reset, and 90 random-start runs
 (seeds 1 to 30 of workload, registers and reset_core) pass. The runs changed
 or added since (masks, framing, reset_ctl and saturate) pass from random
 starts with seeds 2 and 3 and from all ones.
+
+The zeropivot run with its code 0 slot and the reset runs with test mode
+were run on the frozen RTL in Verilator (``--binary --timing``, as above)
+and with ``make bench-sim``. All twelve runs pass in both. zeropivot now
+takes 127,739 cycles (2.7 s in Verilator), and ``make bench-sim`` took 73 s
+in all on a machine shared with other jobs. Sign-off's bench, coverage and
+mutant checks pass on the same sources (see "Mutant survivors"). These runs
+have not been repeated from random starts, and sign-off's gate-level runs
+were not run.
