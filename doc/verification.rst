@@ -156,7 +156,9 @@ whose first slot is smallslot's. Every other run uses ``smallslot`` (depth
        10 clk_ctl cycles while the next slot's field 1 arrives, with a read
        held through the reset and a write presented in the first cycle after
        it. scan_mode is high for the first three rx_clk cycles of the reset,
-       so the synchronizer's bypass must hold the domain in reset. The read
+       so the synchronizer's bypass must hold the domain in reset. The bypass
+       is added in the layout, so this phase acts on the final netlist in the
+       sign-off gate-level runs, and on the RTL scan_mode is unread. The read
        must return DEPTH's reset value, the write must take effect, every
        register must read its reset value, and the slot in flight must
        finish with its own copy. A second slot follows with no
@@ -412,8 +414,10 @@ the reasons given, but neither a run nor a proof settles them.
      - answer
    * - 5: ``jd_rst_sync.sv:22``, ``rst_pin_n`` stuck at 1 at pin A1 of
        ``u_rst_ctl.u_bypass``
-     - Caught by reset_ctl. In test mode the ctl domain then never enters
-       reset. The run now holds scan_mode high for the first three rx_clk
+     - Caught by reset_ctl, on the RTL of commit 1e38e47. The bypass has
+       since moved from the RTL to the layout's scan stage, so this mutant no
+       longer exists in the RTL and its patch applies only to that commit. In
+       test mode the ctl domain then never enters reset. The run now holds scan_mode high for the first three rx_clk
        cycles of its ctl reset, and the copy fails with ``AXI4-Lite ready
        high during ctl reset`` and ``irq high during ctl reset``.
    * - 11: ``jd_vec_cell.sv:353``, ``timer[4]`` of cell 1 stuck at 0 in
