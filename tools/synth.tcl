@@ -1,6 +1,6 @@
 # Synthesis of jd with gatesyn, run as: gatesyn tools/synth.tcl [units]
 # Reads JD_ROOT, JD_BUILD, JD_THREADS and JD_RTL (the source list) from the environment.
-# With the word units, the run keeps each unit's module and writes only its cell counts.
+# With the word units, the run keeps each unit's module and writes its netlist and cell counts.
 
 set root $::env(JD_ROOT)
 set kit $::env(JD_BUILD)/kit
@@ -82,6 +82,7 @@ set_dont_touch $bypasses
 
 if {$units} {
     synthesize
+    write_netlist $out/units.v
     report_cell_usage > $out/reports/units.rpt
     report_results > $out/reports/units_results.rpt
 } else {
