@@ -1,5 +1,6 @@
 # Synthesis of jd with gatesyn, run as: gatesyn tools/synth.tcl [units]
-# Reads JD_ROOT, JD_BUILD, JD_THREADS and JD_RTL (the source list) from the environment.
+# Reads JD_ROOT, JD_BUILD, JD_THREADS and JD_RTL (the source list) from the environment,
+# and JD_SEED for the units run.
 # With the word units, the run keeps each unit's module and writes its netlist and cell counts.
 
 set root $::env(JD_ROOT)
@@ -80,8 +81,12 @@ if {[llength $bypasses] != 4} {
 }
 set_dont_touch $bypasses
 
+# A change anywhere in the text redraws the gates by about 2% either way, so a
+# cell count that compares two versions of a unit is taken over several seeds
+# (JD_SEED, 0 by default).
 if {$units} {
-    synthesize
+    set seed [expr {[info exists ::env(JD_SEED)] ? $::env(JD_SEED) : 0}]
+    synthesize -seed $seed
     write_netlist $out/units.v
     report_cell_usage > $out/reports/units.rpt
     report_results > $out/reports/units_results.rpt

@@ -94,3 +94,19 @@ bench-sim:
 	    echo "bench-sim $$run: FAIL ($(BENCH_SIM_DIR)/$$run.log)"; failed=1; \
 	  fi; \
 	done; exit $$failed
+
+# The unit-keeping run at several seeds, for cell counts by block
+# RTL_FILES may name another checkout of the RTL, so that two versions compare.
+UNITS_DIR ?= $(JD_BUILD)/units
+UNITS_SEEDS ?= 0 1 2 3
+
+.PHONY: units-seeds
+units-seeds: kit
+	@for seed in $(UNITS_SEEDS); do \
+	  run=$(UNITS_DIR)/seed$$seed; \
+	  mkdir -p $$run/syn/reports && ln -sfn $(abspath $(KIT_DIR)) $$run/kit; \
+	  $(tool_env) JD_BUILD=$$run JD_THREADS=$(SYNTH_THREADS) JD_SEED=$$seed JD_RTL="$(RTL_FILES)" \
+	    gatesyn tools/synth.tcl units > $$run/syn/synth_units.log 2>&1 \
+	    || { tail -20 $$run/syn/synth_units.log; exit 1; }; \
+	  grep -h 'Note: \[FLOW-040\]' $$run/syn/synth_units.log | sed "s/^/seed $$seed: /"; \
+	done
