@@ -140,8 +140,6 @@ module jd_vec_cell
   logic [CELL_BITS-1:0] stage_cell [1:STAGES];
   logic signed [DW-1:0] stage_x [1:STAGES];
   logic signed [DW-1:0] stage_y [1:STAGES];
-  logic signed [DW-1:0] stage_pivot [1:5];
-  logic                 stage_flip [1:6];
   logic                 stage_identity [6:STAGES];
 
   // Stage inputs and step outputs
@@ -180,8 +178,17 @@ module jd_vec_cell
     );
   end
 
+  // Pivot of the request at stage 5
+  // The pivot and the flip are read from the cell's request registers and live
+  // pivot as they are needed, not carried along the stages. Neither changes
+  // before the cell's result is back, because a cell asks once a row and rows
+  // are 25 elements or longer.
+  logic signed [DW-1:0] pivot;
+
+  assign pivot = hyperbolic ? pivot_live[stage_cell[5]*DW +: DW] : held_pivot[stage_cell[5]];
+
   // Gain of the orthogonal CORDIC and the identity test, stage 6
-  assign step_x_out[6] = stage_pivot[5];
+  assign step_x_out[6] = pivot;
   assign step_y_out[6] = gain_circular(stage_x[5]);
   assign step_direction[6] = 2'b00;
 
@@ -227,16 +234,8 @@ module jd_vec_cell
 
   always_ff @(posedge clk) begin
     stage_cell[1] <= grant_cell;
-    stage_flip[1] <= held_flip[grant_cell];
-    stage_pivot[1] <= hyperbolic ? pivot_live[grant_cell*DW +: DW] : held_pivot[grant_cell];
     for (int stage = 2; stage <= STAGES; stage++) begin
       stage_cell[stage] <= stage_cell[stage-1];
-    end
-    for (int stage = 2; stage <= 6; stage++) begin
-      stage_flip[stage] <= stage_flip[stage-1];
-    end
-    for (int stage = 2; stage <= 5; stage++) begin
-      stage_pivot[stage] <= stage_pivot[stage-1];
     end
     for (int stage = 1; stage <= STAGES; stage++) begin
       stage_x[stage] <= step_x_out[stage];
@@ -250,7 +249,7 @@ module jd_vec_cell
     end
 
     // A small or wrapped orthogonal magnitude, or a small Schur pivot, gives the identity.
-    stage_identity[6] <= (stage_x[5] <= PIVOT_LIMIT) || (hyperbolic && stage_pivot[5] <= PIVOT_LIMIT);
+    stage_identity[6] <= (stage_x[5] <= PIVOT_LIMIT) || (hyperbolic && pivot <= PIVOT_LIMIT);
     for (int stage = 7; stage <= STAGES; stage++) begin
       stage_identity[stage] <= stage_identity[stage-1];
     end
@@ -339,7 +338,7 @@ module jd_vec_cell
 
     always_ff @(posedge clk) begin
       if (orth_found) begin
-        staged_flip <= stage_flip[6];
+        staged_flip <= held_flip[index];
         staged_orth <= found[6].orth;
         staged_identity <= stage_identity[6];
       end
