@@ -212,7 +212,6 @@ module jd_rot_cell
   logic signed [DW-1:0] line_held_re [0:DELAY];
   logic signed [DW-1:0] line_held_im [0:DELAY];
   logic                 line_loaded [0:DELAY];
-  logic                 line_row_start [0:DELAY];
   logic                 line_asked [0:DELAY];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -236,7 +235,6 @@ module jd_rot_cell
     line_held_re[0] <= in_held_re;
     line_held_im[0] <= in_held_im;
     line_loaded[0] <= in_loaded;
-    line_row_start[0] <= in_row_start;
     line_asked[0] <= request;
     for (int tap = 1; tap <= DELAY; tap++) begin
       line_first[tap] <= line_first[tap-1];
@@ -246,7 +244,6 @@ module jd_rot_cell
       line_held_re[tap] <= line_held_re[tap-1];
       line_held_im[tap] <= line_held_im[tap-1];
       line_loaded[tap] <= line_loaded[tap-1];
-      line_row_start[tap] <= line_row_start[tap-1];
       line_asked[tap] <= line_asked[tap-1];
     end
   end
@@ -264,8 +261,8 @@ module jd_rot_cell
   logic signed [DW-1:0] head_n_im;
 
   assign head_valid = line_valid[DELAY];
-  assign head_pivot_element = head_valid && line_row_start[DELAY] && line_asked[DELAY];
-  assign head_rotate = head_valid && !line_row_start[DELAY] && row_active && line_loaded[DELAY] && !rotation_identity;
+  assign head_pivot_element = head_valid && line_first[DELAY] && line_asked[DELAY];
+  assign head_rotate = head_valid && !line_first[DELAY] && row_active && line_loaded[DELAY] && !rotation_identity;
   assign head_stream_re = {line_data[DELAY][SW-1], line_data[DELAY][SW-1:0], 1'b0};
   assign head_stream_im = {line_data[DELAY][2*SW-1], line_data[DELAY][2*SW-1:SW], 1'b0};
   assign head_n_re = hyperbolic ? head_stream_re : line_held_re[DELAY];
@@ -276,7 +273,7 @@ module jd_rot_cell
       row_active <= 1'b0;
     end else if (clear) begin
       row_active <= 1'b0;
-    end else if (head_valid && line_row_start[DELAY]) begin
+    end else if (head_valid && line_first[DELAY]) begin
       row_active <= line_asked[DELAY];
     end
   end
