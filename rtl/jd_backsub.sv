@@ -74,31 +74,24 @@ module jd_backsub (
   logic        tok1_valid;
   logic        tok1_diag;
   logic        tok1_first;
-  logic [8:0]  tok1_index;
   logic [4:0]  tok1_slot;
   logic        tok2_valid;
   logic        tok2_diag;
   logic        tok2_first;
-  logic [8:0]  tok2_index;
   logic [4:0]  tok2_slot;
   logic        tok3_valid;
   logic        tok3_diag;
   logic        tok3_first;
-  logic [8:0]  tok3_index;
   logic        tok4_valid;
   logic        tok4_diag;
   logic        tok4_first;
-  logic [8:0]  tok4_index;
   logic        tok5_valid;
   logic        tok5_diag;
   logic        tok5_first;
-  logic [8:0]  tok5_index;
   logic        res1_valid;
-  logic [8:0]  res1_index;
   logic        res2_valid;
-  logic [8:0]  res2_index;
   logic        res3_valid;
-  logic [8:0]  res3_index;
+  logic [8:0]  diag_index;
   logic [8:0]  low_done;
   logic [2:0]  pending;
   logic [2:0]  fifo_count;
@@ -130,14 +123,10 @@ module jd_backsub (
 
   // A term may issue once its symbol is in the window by the time the token
   // reads it, two cycles after issue. Results come out in decreasing index
-  // order, so the newest one still in flight bounds what is ready.
+  // order, so the one still in flight bounds what is ready.
   always_comb begin
-    if (res1_valid) begin
-      ready_index = res1_index;
-    end else if (res2_valid) begin
-      ready_index = res2_index;
-    end else if (res3_valid) begin
-      ready_index = res3_index;
+    if (res1_valid || res2_valid || res3_valid) begin
+      ready_index = diag_index;
     end else begin
       ready_index = low_done;
     end
@@ -221,25 +210,31 @@ module jd_backsub (
 
     tok1_diag <= tok0_diag;
     tok1_first <= tok0_first;
-    tok1_index <= tok0_index;
     tok1_slot <= tok0_slot;
 
     tok2_diag <= tok1_diag;
     tok2_first <= tok1_first;
-    tok2_index <= tok1_index;
     tok2_slot <= tok1_slot;
 
     tok3_diag <= tok2_diag;
     tok3_first <= tok2_first;
-    tok3_index <= tok2_index;
 
     tok4_diag <= tok3_diag;
     tok4_first <= tok3_first;
-    tok4_index <= tok3_index;
 
     tok5_diag <= tok4_diag;
     tok5_first <= tok4_first;
-    tok5_index <= tok4_index;
+  end
+
+  // Row of the diagonal in flight
+  // A row's last term before its diagonal reads the row just above, so it waits
+  // until that row's result is in the window. Diagonals therefore enter the
+  // pipeline 8 or more cycles apart, and one register holds the row index from
+  // tok1 to res3 in place of a copy at every stage.
+  always_ff @(posedge clk) begin
+    if (tok0_valid && tok0_diag) begin
+      diag_index <= tok0_index;
+    end
   end
 
   // Freed burst words
@@ -277,8 +272,8 @@ module jd_backsub (
       zero_pivot <= '0;
     end else if (start && !busy) begin
       zero_pivot <= '0;
-    end else if (tok3_valid && tok3_diag && entry[31:16] == 16'd0 && cfg_mask[tok3_index[3:0]]) begin
-      zero_pivot[tok3_index[3:0]] <= 1'b1;
+    end else if (tok3_valid && tok3_diag && entry[31:16] == 16'd0 && cfg_mask[diag_index[3:0]]) begin
+      zero_pivot[diag_index[3:0]] <= 1'b1;
     end
   end
 
@@ -303,9 +298,9 @@ module jd_backsub (
   logic signed [23:0] ri_high;
   logic signed [23:0] ir_low;
   logic signed [23:0] ir_high;
-  logic signed [15:0] z4_re;
-  logic signed [15:0] z4_im;
-  logic [15:0]        u4;
+  logic signed [15:0] z_re;
+  logic signed [15:0] z_im;
+  logic [15:0]        reciprocal;
 
   always_ff @(posedge clk) begin
     rr_low <= entry_re * $signed({1'b0, operand_re[7:0]});
@@ -316,28 +311,31 @@ module jd_backsub (
     ri_high <= entry_re * $signed(operand_im[15:8]);
     ir_low <= entry_im * $signed({1'b0, operand_re[7:0]});
     ir_high <= entry_im * $signed(operand_re[15:8]);
-    if (tok3_first) begin
-      z4_re <= z_word[15:0];
-      z4_im <= z_word[31:16];
+  end
+
+  // Burst word and reciprocal of the row
+  // Both are taken once at tok3 and held until used, z at tok5 and the
+  // reciprocal at res1. Row firsts are two or more cycles apart and diagonals
+  // eight or more, so neither is overwritten before its use. The valid bit
+  // gates the capture, because a stalled first token repeats its first bit
+  // down the unused stages.
+  always_ff @(posedge clk) begin
+    if (tok3_valid && tok3_first) begin
+      z_re <= z_word[15:0];
+      z_im <= z_word[31:16];
     end
-    u4 <= entry[31:16];
+    if (tok3_valid && tok3_diag) begin
+      reciprocal <= entry[31:16];
+    end
   end
 
   // Complex product
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
-  logic signed [15:0] z5_re;
-  logic signed [15:0] z5_im;
-  logic [15:0]        u5;
 
   always_ff @(posedge clk) begin
     product_re <= (33'(rr_high) <<< 8) + 33'(rr_low) - (33'(ii_high) <<< 8) - 33'(ii_low);
     product_im <= (33'(ri_high) <<< 8) + 33'(ri_low) + (33'(ir_high) <<< 8) + 33'(ir_low);
-    if (tok4_first) begin
-      z5_re <= z4_re;
-      z5_im <= z4_im;
-    end
-    u5 <= u4;
   end
 
   // Accumulation
@@ -346,8 +344,8 @@ module jd_backsub (
   logic signed [39:0] base_re;
   logic signed [39:0] base_im;
 
-  assign base_re = tok5_first ? 40'(z5_re) <<< 12 : acc_re;
-  assign base_im = tok5_first ? 40'(z5_im) <<< 12 : acc_im;
+  assign base_re = tok5_first ? 40'(z_re) <<< 12 : acc_re;
+  assign base_im = tok5_first ? 40'(z_im) <<< 12 : acc_im;
 
   always_ff @(posedge clk) begin
     if (tok5_valid && !tok5_diag) begin
@@ -371,7 +369,6 @@ module jd_backsub (
 
   logic signed [23:0] t_re;
   logic signed [23:0] t_im;
-  logic [15:0]        u_res1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -384,8 +381,6 @@ module jd_backsub (
   always_ff @(posedge clk) begin
     t_re <= scale_sum(base_re);
     t_im <= scale_sum(base_im);
-    u_res1 <= u5;
-    res1_index <= tok5_index;
   end
 
   // Reciprocal multiply, split on the low byte of u as above
@@ -405,11 +400,10 @@ module jd_backsub (
   end
 
   always_ff @(posedge clk) begin
-    tu_re_low <= t_re * $signed({1'b0, u_res1[7:0]});
-    tu_re_high <= t_re * $signed({1'b0, u_res1[15:8]});
-    tu_im_low <= t_im * $signed({1'b0, u_res1[7:0]});
-    tu_im_high <= t_im * $signed({1'b0, u_res1[15:8]});
-    res2_index <= res1_index;
+    tu_re_low <= t_re * $signed({1'b0, reciprocal[7:0]});
+    tu_re_high <= t_re * $signed({1'b0, reciprocal[15:8]});
+    tu_im_low <= t_im * $signed({1'b0, reciprocal[7:0]});
+    tu_im_high <= t_im * $signed({1'b0, reciprocal[15:8]});
   end
 
   logic signed [39:0] scaled_re;
@@ -418,7 +412,6 @@ module jd_backsub (
   always_ff @(posedge clk) begin
     scaled_re <= (40'(tu_re_high) <<< 8) + 40'(tu_re_low);
     scaled_im <= (40'(tu_im_high) <<< 8) + 40'(tu_im_low);
-    res3_index <= res2_index;
   end
 
   // Symbol, d = sat(t u >>> 16, 16)
@@ -438,11 +431,11 @@ module jd_backsub (
   logic        push;
 
   assign symbol = {symbol_part(scaled_im), symbol_part(scaled_re)};
-  assign push = res3_valid && cfg_mask[res3_index[3:0]];
+  assign push = res3_valid && cfg_mask[diag_index[3:0]];
 
   always_ff @(posedge clk) begin
     if (res3_valid) begin
-      window[res3_index[4:0]] <= symbol;
+      window[diag_index[4:0]] <= symbol;
     end
   end
 
@@ -452,7 +445,7 @@ module jd_backsub (
     end else if (start && !busy) begin
       low_done <= LAST_INDEX + 9'd1;
     end else if (res3_valid) begin
-      low_done <= res3_index;
+      low_done <= diag_index;
     end
   end
 
@@ -465,12 +458,12 @@ module jd_backsub (
   logic [1:0]  fifo_read;
   logic        symbol_last;
 
-  assign symbol_last = cfg_last_field && res3_index[8:4] == 5'd0 && res3_index[3:0] == lowest_code;
+  assign symbol_last = cfg_last_field && diag_index[8:4] == 5'd0 && diag_index[3:0] == lowest_code;
   assign fifo_pop = sym_valid && sym_ready;
 
   always_ff @(posedge clk) begin
     if (push) begin
-      fifo_data[fifo_write] <= {symbol_last, cfg_field, res3_index, symbol};
+      fifo_data[fifo_write] <= {symbol_last, cfg_field, diag_index, symbol};
     end
   end
 
