@@ -140,7 +140,7 @@ module jd_vec_cell
   logic [CELL_BITS-1:0] stage_cell [1:STAGES];
   logic signed [DW-1:0] stage_x [1:STAGES];
   logic signed [DW-1:0] stage_y [1:STAGES];
-  logic                 stage_identity [6:STAGES];
+  logic                 stage_identity;
 
   // Stage inputs and step outputs
   logic signed [DW-1:0] step_x_in [1:STAGES];
@@ -249,10 +249,7 @@ module jd_vec_cell
     end
 
     // A small or wrapped orthogonal magnitude, or a small Schur pivot, gives the identity.
-    stage_identity[6] <= (stage_x[5] <= PIVOT_LIMIT) || (hyperbolic && pivot <= PIVOT_LIMIT);
-    for (int stage = 7; stage <= STAGES; stage++) begin
-      stage_identity[stage] <= stage_identity[stage-1];
-    end
+    stage_identity <= (stage_x[5] <= PIVOT_LIMIT) || (hyperbolic && pivot <= PIVOT_LIMIT);
   end
 
   // Directions found so far
@@ -295,12 +292,10 @@ module jd_vec_cell
   // Result and pivot write-back
   logic                 result_valid;
   logic [CELL_BITS-1:0] result_cell;
-  logic                 result_identity;
   logic signed [DW-1:0] result_pivot;
 
   assign result_valid = stage_valid[STAGES];
   assign result_cell = stage_cell[STAGES];
-  assign result_identity = stage_identity[STAGES];
   assign result_pivot = gain(hyperbolic, stage_x[STAGES]);
   assign pivot_value = result_pivot;
 
@@ -308,7 +303,8 @@ module jd_vec_cell
   // The flip, the orthogonal directions and the identity flag are complete
   // after stage 6 and reach the cell ORTH_HANDOVER cycles after its request,
   // the second directions and the pivot SECOND_HANDOVER cycles after it. Both
-  // times allow for the longest wait.
+  // times allow for the longest wait. The staged identity flag also stops the
+  // pivot write-back at stage 11, since the cell's next result comes a row later.
   logic [CELLS-1:0] counting;
 
   for (genvar index = 0; index < CELLS; index++) begin : deliver
@@ -323,7 +319,7 @@ module jd_vec_cell
 
     assign orth_found = stage_valid[6] && stage_cell[6] == CELL_BITS'(index);
     assign arrival = result_valid && result_cell == CELL_BITS'(index);
-    assign pivot_write[index] = arrival && hyperbolic && !result_identity;
+    assign pivot_write[index] = arrival && hyperbolic && !staged_identity;
     assign counting[index] = timer != '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -340,7 +336,7 @@ module jd_vec_cell
       if (orth_found) begin
         staged_flip <= held_flip[index];
         staged_orth <= found[6].orth;
-        staged_identity <= stage_identity[6];
+        staged_identity <= stage_identity;
       end
       if (arrival) begin
         staged_second <= found_second[STAGES].second;
