@@ -452,18 +452,19 @@ module jd_backsub (
   // Symbol FIFO
   // Every active row takes a credit when its diagonal issues and returns it when
   // its symbol leaves, so the rows in flight always fit and sym_ready can stall
-  // the walk without stopping the pipeline.
-  logic [42:0] fifo_data [0:FIFO_DEPTH-1];
+  // the walk without stopping the pipeline. The field and the last flag come
+  // from the slot settings at the output, because a new start is only taken
+  // once the FIFO is empty.
+  logic [40:0] fifo_data [0:FIFO_DEPTH-1];
   logic [1:0]  fifo_write;
   logic [1:0]  fifo_read;
-  logic        symbol_last;
+  logic [8:0]  sym_index;
 
-  assign symbol_last = cfg_last_field && diag_index[8:4] == 5'd0 && diag_index[3:0] == lowest_code;
   assign fifo_pop = sym_valid && sym_ready;
 
   always_ff @(posedge clk) begin
     if (push) begin
-      fifo_data[fifo_write] <= {symbol_last, cfg_field, diag_index, symbol};
+      fifo_data[fifo_write] <= {diag_index, symbol};
     end
   end
 
@@ -486,8 +487,9 @@ module jd_backsub (
   end
 
   assign sym_valid = fifo_count != 3'd0;
-  assign sym_last = fifo_data[fifo_read][42];
-  assign sym_user = fifo_data[fifo_read][41:32];
+  assign sym_index = fifo_data[fifo_read][40:32];
+  assign sym_last = cfg_last_field && sym_index[8:4] == 5'd0 && sym_index[3:0] == lowest_code;
+  assign sym_user = {cfg_field, sym_index};
   assign sym_data = fifo_data[fifo_read][31:0];
 
   // End of the field
