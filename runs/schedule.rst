@@ -80,3 +80,139 @@ back-to-back slots as shown above, and R = 2 misses it on a single slot. R =
 ROT_CELLS is 4 at 2.1 times the estimate. Neither count comes near 38,000:
 the rotation cell is twice the plan's 7,000 cells, mostly in its 54-entry
 complex row and its two CORDIC pipelines.
+
+Cells by block
+~~~~~~~~~~~~~~
+
+The three largest units break down by block as below. The figures come from
+the unit-keeping synthesis at seeds 0 to 7 (``make units-seeds
+UNITS_SEEDS='0 1 2 3 4 5 6 7'``) and ``scripts/unit_blocks.py``, which puts
+every register in the block its name belongs to and every gate in the block
+of the registers and ports it feeds.
+Before is commit 1e38e47, after is commit 53ea961. Each figure is the mean
+of the eight seeds, because any change of the RTL redraws the gates and
+moves even an unchanged unit by up to 2% (the seeds of one RTL spread by
+about 200 cells in the rotation cell). Seed 0 of the RTL before gives the
+14,682, 6,660 and 9,377 cells of the table above.
+
+=============================  ========  ========
+jd_rot_cell, each              before    after
+=============================  ========  ========
+row store registers            2,022     2,022
+row store write decode         415       419
+row store read mux             1,573     1,591
+delay line registers           880       869
+delay line input logic         79        80
+stage 0, flip                  174       170
+orthogonal stage 1             466       460
+orthogonal stage 2             468       468
+orthogonal stage 3             456       458
+orthogonal stage 4             456       458
+orthogonal stage 5             176       182
+gain trees, stage 6 and out    1,378     1,378
+second stage 7                 1,008     1,012
+second stage 8                 1,036     1,046
+second stage 9                 1,041     1,056
+second stage 10                1,016     1,026
+second stage 11                1,011     1,010
+pipeline registers             1,105     1,105
+control                        10        10
+total                          14,770    14,820
+=============================  ========  ========
+
+=============================  ========  ========
+jd_vec_cell                    before    after
+=============================  ========  ========
+request registers              220       220
+request flip                   405       404
+orthogonal stage 1             645       638
+orthogonal stage 2             463       454
+orthogonal stage 3             424       431
+orthogonal stage 4             350       356
+orthogonal stage 5             39        39
+pivot line, registers          90        0
+pivot line, logic              106       0
+gain trees and pivot read      396       509
+second stage 7                 617       624
+second stage 8                 644       646
+second stage 9                 531       526
+second stage 10                498       498
+second stage 11                314       308
+pipeline registers             490       479
+hand-over registers            312       312
+control and mixed              91        72
+total                          6,635     6,516
+=============================  ========  ========
+
+=============================  ========  ========
+jd_backsub                     before    after
+=============================  ========  ========
+window registers               1,024     1,024
+window write decode            45        43
+window read mux                756       749
+partial products               2,515     2,516
+complex product sum            426       432
+accumulator                    544       547
+row result scaling             72        72
+reciprocal multiply            2,146     2,038
+symbol saturation              81        95
+symbol FIFO registers          172       164
+symbol FIFO logic              126       123
+pipeline registers             979       852
+control                        378       342
+total                          9,264     8,997
+=============================  ========  ========
+
+We then removed storage that the function does not need, keeping every
+width, micro-rotation count and cycle count. The bench's slot figure stays
+at 39,180 cycles.
+
+- The vectoring cell carried each request's pivot along stages 1 to 5, its
+  flip along stages 1 to 6 and the identity flag along stages 7 to 11. It
+  now reads the pivot from the request registers or the cell's live pivot
+  at stage 5, the flip from the request registers at stage 6, and the staged
+  identity flag at stage 11. None of them can change in between while a
+  cell's requests are 11 or more cycles apart, and one cell asks once a row
+  and rows are 25 elements or longer (the pivot recursion already needs 15
+  cycles between them). This saves 101 registers and 119 cells.
+- The back-substitution carried the row index through six token and three
+  result stages, the burst word through two registers and the reciprocal
+  through three. A row's last term before its diagonal reads the row just
+  above, so diagonals enter the pipeline eight or more cycles apart and row
+  firsts two or more, and one register each now holds these values from the
+  stage that reads them. The symbol FIFO no longer stores the field and the
+  last flag, which come from the slot settings at its output. This saves
+  135 registers and 267 cells.
+- The rotation cell's delay line carried a row start bit beside the valid
+  and first bits, of which it is the AND. Removing it saves 11 registers a
+  cell, but the cell count stays within the spread of the seeds.
+
+Over the whole design the mean of eight seeds falls from 81,222 cells
+(21,522 registers, 3,801,071 um2) to 81,048 cells (21,242 registers,
+3,795,619 um2).
+
+The held entry still rides the delay line. The row store has one read
+port, and in the generator the first element of a row needs it in the cycle
+it arrives, to send the held entry at its position with the rotation
+request. The element eleven places ahead reaches the head in the same cycle
+and needs its own entry, so a read at the head takes a second port. We
+tried that (seed 0): the rotation cell grew from 14,682 to 16,039 cells and
+by 4,502 um2, because a second 54-entry mux costs more than the 396
+registers it replaces. The line can only go together with a new read path
+for the row store, whose random-access mux (about 1,590 cells a cell) is
+the next block to look at.
+
+Each change passed the model tests, the array and back-substitution unit
+benches and all twelve bench runs in the simulator. The equivalence tool
+was not run on the new units, since the removed registers leave no
+register-to-register match. Instead each new unit ran cycle by cycle
+against the old one on random traffic (300,000 to 400,000 cycles a seed,
+two or three seeds, with a cell's requests 25 or more cycles apart for the
+vectoring cell) and no output differed. These comparison benches are not
+kept, since they need the old RTL.
+
+With ROT_CELLS set to 3 all twelve bench runs fail on wrong soft symbols
+(each stops at its eighth), and the registers and workload runs fail on
+the same symbols with the RTL before these changes. The array's unit bench
+passes at three cells when its cases are made for three, so the fault lies
+outside the array.
