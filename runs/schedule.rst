@@ -189,7 +189,18 @@ at 39,180 cycles.
 
 Over the whole design the mean of eight seeds falls from 81,222 cells
 (21,522 registers, 3,801,071 um2) to 81,048 cells (21,242 registers,
-3,795,619 um2).
+3,795,619 um2). The flat build of ``make synth`` (one seed) gives:
+
+===================  ==========  ==========
+flat build           before      after
+===================  ==========  ==========
+cells                82,033      81,733
+registers            21,497      21,228
+area, um2            3,814,478   3,807,628
+clk_core slack, ns   0.12        0.18
+===================  ==========  ==========
+
+The slack is the synthesis estimate of the layout.
 
 The held entry still rides the delay line. The row store has one read
 port, and in the generator the first element of a row needs it in the cycle
