@@ -213,14 +213,17 @@ registers it replaces. The line can only go together with a new read path
 for the row store, whose random-access mux (about 1,590 cells a cell) is
 the next block to look at.
 
-Each change passed the model tests, the array and back-substitution unit
-benches and all twelve bench runs in the simulator. The equivalence tool
-was not run on the new units, since the removed registers leave no
-register-to-register match. Instead each new unit ran cycle by cycle
-against the old one on random traffic (300,000 to 400,000 cycles a seed,
-two or three seeds, with a cell's requests 25 or more cycles apart for the
-vectoring cell) and no output differed. These comparison benches are not
-kept, since they need the old RTL.
+Each change passed the model tests, the array unit bench and all twelve
+bench runs in the simulator, and the back-substitution changes also passed
+its unit bench. On the final RTL the sign-off bench and coverage checks
+pass with the same slot figure, and the mutant check passes with the same
+five survivors as on the RTL before. The equivalence tool was not run on
+the new units, since the removed registers leave no register-to-register
+match. Instead each new unit ran cycle by cycle against the old one on
+random traffic (300,000 to 400,000 cycles a seed, two or three seeds, with
+a cell's requests 25 or more cycles apart for the vectoring cell) and no
+output differed. These comparison benches are not kept, since they need the
+old RTL.
 
 With ROT_CELLS set to 3 all twelve bench runs fail on wrong soft symbols
 (each stops at its eighth), and the registers and workload runs fail on
