@@ -81,47 +81,6 @@ ROT_CELLS is 4 at 2.1 times the estimate. Neither count comes near 38,000:
 the rotation cell is twice the plan's 7,000 cells, mostly in its 54-entry
 complex row and its two CORDIC pipelines.
 
-R = 2 attempts
---------------
-
-Two passes a slot cannot fit at R = 2. By the table above they need 69,520
-cycles of array time against a slot period of 52,735. The factor depends
-only on the response, so each attempt below runs one full pass a slot, the
-factor pass, with field 1's vector riding along as before (34,760 cycles),
-and transforms field 2's vector some other way with the ten macros and the
-one multiply-accumulate. The figures come from ``python3
-model/schedule_r2.py``, which takes its pass costs from ``schedule.py`` with
-the defaults listed at the top of this record and follows six slots back to
-back. It adds what a single pass a slot brings into play: the 16-entry sample
-FIFO against the free-word rule of each burst macro, the response port held
-off while u_resp still holds live data, the factor interlock (only the last
-generator pass waits for the previous slot's back-substitutions), and one
-multiply-accumulate a cycle. ``model/test_schedule_r2.py`` pins the figures
-below, so a change to the pass costs in ``schedule.py`` shows up there first.
-
-The same problem arises in every attempt. The factor pass ends about
-20,400 cycles after field 2's last chip, but the next slot's field 1 fills
-the 160 free words of u_burst1 within 9,887 cycles of it, and the FIFO
-covers only 16 more chips. Field 1's y_A therefore cannot stay in u_burst1
-through the Schur steps. Each attempt moves it to u_resp at word 511 - i
-once the response is dead (a 354-cycle copy), back-substitution 1 reads z
-from there, and the response port takes the next response only after that
-read. The next response's last beat is due 38,395 cycles after the last
-chip, so this costs nothing at the contract's deadline.
-
-Attempt 1, forward substitution on the multiply-accumulate
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Field 2's z solves R^H z = b with b = T^H x. While the factor pass runs,
-the multiply-accumulate forms b window by window (16 sums of 31 products,
-528 cycles a window), each window as soon as its last chip is written, and
-writes b_n over chips 16n to 16n+15, which no later window reads. After the
-factor pass it runs back-substitution 1, then the forward substitution from
-i = 0 upward (the same 8,016 products as a back-substitution, read down the
-columns of R, with the same window of the last 31 results), then
-back-substitution 2.
-
-=========================  ============================================
 macro                      use added by this attempt
 =========================  ============================================
 u_resp                     V read on port 1 by the matched filter, then
@@ -256,3 +215,195 @@ Not modelled, as in the figures above: stalls on sym_tready, the AXI4-Lite
 traffic, and the stalls when the burst writer and a copy or the matched
 filter meet on port 0 of a burst macro (one cycle for each chip, about 6 a
 copy). No RTL was changed, and no testbench run covers these schedules.
+=======
+Cells by block
+~~~~~~~~~~~~~~
+
+The three largest units break down by block as below. The figures come from
+the unit-keeping synthesis at seeds 0 to 7 (``make units-seeds
+UNITS_SEEDS='0 1 2 3 4 5 6 7'``) and ``scripts/unit_blocks.py``, which puts
+every register in the block its name belongs to and every gate in the block
+of the registers and ports it feeds.
+Before is commit 1e38e47, after is commit 53ea961. Each figure is the mean
+of the eight seeds, because any change of the RTL redraws the gates and
+moves even an unchanged unit by up to 2% (the seeds of one RTL spread by
+about 200 cells in the rotation cell). Seed 0 of the RTL before gives the
+14,682, 6,660 and 9,377 cells of the table above.
+
+=============================  ========  ========
+jd_rot_cell, each              before    after
+=============================  ========  ========
+row store registers            2,022     2,022
+row store write decode         415       419
+row store read mux             1,573     1,591
+delay line registers           880       869
+delay line input logic         79        80
+stage 0, flip                  174       170
+orthogonal stage 1             466       460
+orthogonal stage 2             468       468
+orthogonal stage 3             456       458
+orthogonal stage 4             456       458
+orthogonal stage 5             176       182
+gain trees, stage 6 and out    1,378     1,378
+second stage 7                 1,008     1,012
+second stage 8                 1,036     1,046
+second stage 9                 1,041     1,056
+second stage 10                1,016     1,026
+second stage 11                1,011     1,010
+pipeline registers             1,105     1,105
+control                        10        10
+total                          14,770    14,820
+=============================  ========  ========
+
+=============================  ========  ========
+jd_vec_cell                    before    after
+=============================  ========  ========
+request registers              220       220
+request flip                   405       404
+orthogonal stage 1             645       638
+orthogonal stage 2             463       454
+orthogonal stage 3             424       431
+orthogonal stage 4             350       356
+orthogonal stage 5             39        39
+pivot line, registers          90        0
+pivot line, logic              106       0
+gain trees and pivot read      396       509
+second stage 7                 617       624
+second stage 8                 644       646
+second stage 9                 531       526
+second stage 10                498       498
+second stage 11                314       308
+pipeline registers             490       479
+hand-over registers            312       312
+control and mixed              91        72
+total                          6,635     6,516
+=============================  ========  ========
+
+=============================  ========  ========
+jd_backsub                     before    after
+=============================  ========  ========
+window registers               1,024     1,024
+window write decode            45        43
+window read mux                756       749
+partial products               2,515     2,516
+complex product sum            426       432
+accumulator                    544       547
+row result scaling             72        72
+reciprocal multiply            2,146     2,038
+symbol saturation              81        95
+symbol FIFO registers          172       164
+symbol FIFO logic              126       123
+pipeline registers             979       852
+control                        378       342
+total                          9,264     8,997
+=============================  ========  ========
+
+We then removed storage that the function does not need, keeping every
+width, micro-rotation count and cycle count. The bench's slot figure stays
+at 39,180 cycles.
+
+- The vectoring cell carried each request's pivot along stages 1 to 5, its
+  flip along stages 1 to 6 and the identity flag along stages 7 to 11. It
+  now reads the pivot from the request registers or the cell's live pivot
+  at stage 5, the flip from the request registers at stage 6, and the staged
+  identity flag at stage 11. None of them can change in between while a
+  cell's requests are 11 or more cycles apart, and one cell asks once a row
+  and rows are 25 elements or longer (the pivot recursion already needs 15
+  cycles between them). This saves 101 registers and 119 cells.
+- The back-substitution carried the row index through six token and three
+  result stages, the burst word through two registers and the reciprocal
+  through three. A row's last term before its diagonal reads the row just
+  above, so diagonals enter the pipeline eight or more cycles apart and row
+  firsts two or more, and one register each now holds these values from the
+  stage that reads them. The symbol FIFO no longer stores the field and the
+  last flag, which come from the slot settings at its output. This saves
+  135 registers and 267 cells.
+- The rotation cell's delay line carried a row start bit beside the valid
+  and first bits, of which it is the AND. Removing it saves 11 registers a
+  cell, but the cell count stays within the spread of the seeds.
+
+Over the whole design the mean of eight seeds falls from 81,222 cells
+(21,522 registers, 3,801,071 um2) to 81,048 cells (21,242 registers,
+3,795,619 um2). The flat build of ``make synth`` (one seed) gives:
+
+===================  ==========  ==========
+flat build           before      after
+===================  ==========  ==========
+cells                82,033      81,733
+registers            21,497      21,228
+area, um2            3,814,478   3,807,628
+clk_core slack, ns   0.12        0.18
+===================  ==========  ==========
+
+The slack is the synthesis estimate of the layout.
+
+The held entry still rides the delay line. The row store has one read
+port, and in the generator the first element of a row needs it in the cycle
+it arrives, to send the held entry at its position with the rotation
+request. The element eleven places ahead reaches the head in the same cycle
+and needs its own entry, so a read at the head takes a second port. We
+tried that (seed 0): the rotation cell grew from 14,682 to 16,039 cells and
+by 4,502 um2, because a second 54-entry mux costs more than the 396
+registers it replaces. The line can only go together with a new read path
+for the row store, whose random-access mux (about 1,590 cells a cell) is
+the next block to look at.
+
+Each change passed the model tests, the array unit bench and all twelve
+bench runs in the simulator, and the back-substitution changes also passed
+its unit bench. On the final RTL the sign-off bench and coverage checks
+pass with the same slot figure, and the mutant check passes with the same
+five survivors as on the RTL before. The equivalence tool was not run on
+the new units, since the removed registers leave no register-to-register
+match. Instead each new unit ran cycle by cycle against the old one on
+random traffic (300,000 to 400,000 cycles a seed, two or three seeds, with
+a cell's requests 25 or more cycles apart for the vectoring cell) and no
+output differed. These comparison benches are not kept, since they need the
+old RTL.
+
+With ROT_CELLS set to 3 all twelve bench runs fail on wrong soft symbols
+(each stops at its eighth), and the registers and workload runs fail on
+the same symbols with the RTL before these changes. The array's unit bench
+passes at three cells when its cases are made for three, so the fault lies
+outside the array.
+
+R = 2 attempts
+--------------
+
+Two passes a slot cannot fit at R = 2. By the table above they need 69,520
+cycles of array time against a slot period of 52,735. The factor depends
+only on the response, so each attempt below runs one full pass a slot, the
+factor pass, with field 1's vector riding along as before (34,760 cycles),
+and transforms field 2's vector some other way with the ten macros and the
+one multiply-accumulate. The figures come from ``python3
+model/schedule_r2.py``, which takes its pass costs from ``schedule.py`` with
+the defaults listed at the top of this record and follows six slots back to
+back. It adds what a single pass a slot brings into play: the 16-entry sample
+FIFO against the free-word rule of each burst macro, the response port held
+off while u_resp still holds live data, the factor interlock (only the last
+generator pass waits for the previous slot's back-substitutions), and one
+multiply-accumulate a cycle. ``model/test_schedule_r2.py`` pins the figures
+below, so a change to the pass costs in ``schedule.py`` shows up there first.
+
+The same problem arises in every attempt. The factor pass ends about
+20,400 cycles after field 2's last chip, but the next slot's field 1 fills
+the 160 free words of u_burst1 within 9,887 cycles of it, and the FIFO
+covers only 16 more chips. Field 1's y_A therefore cannot stay in u_burst1
+through the Schur steps. Each attempt moves it to u_resp at word 511 - i
+once the response is dead (a 354-cycle copy), back-substitution 1 reads z
+from there, and the response port takes the next response only after that
+read. The next response's last beat is due 38,395 cycles after the last
+chip, so this costs nothing at the contract's deadline.
+
+Attempt 1, forward substitution on the multiply-accumulate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Field 2's z solves R^H z = b with b = T^H x. While the factor pass runs,
+the multiply-accumulate forms b window by window (16 sums of 31 products,
+528 cycles a window), each window as soon as its last chip is written, and
+writes b_n over chips 16n to 16n+15, which no later window reads. After the
+factor pass it runs back-substitution 1, then the forward substitution from
+i = 0 upward (the same 8,016 products as a back-substitution, read down the
+columns of R, with the same window of the last 31 results), then
+back-substitution 2.
+
+=========================  =====================================
