@@ -81,141 +81,6 @@ ROT_CELLS is 4 at 2.1 times the estimate. Neither count comes near 38,000:
 the rotation cell is twice the plan's 7,000 cells, mostly in its 54-entry
 complex row and its two CORDIC pipelines.
 
-macro                      use added by this attempt
-=========================  ============================================
-u_resp                     V read on port 1 by the matched filter, then
-                           field 1's y_A and z
-u_burst2                   chips read on port 1, b written over them on
-                           port 0 between the burst writer's writes
-u_gen_b                    field 2's z, from the forward substitution
-                           to back-substitution 2
-u_factor0 to u_factor3     read down the columns by the forward
-                           substitution
-=========================  ============================================
-
-The next slot's field 2 writes chip w once the forward substitution has read
-b_w, which happens in the same order and faster than chips arrive. Its copies
-into u_gen_b come 4,997 cycles after back-substitution 2 has finished.
-
-Attempt 2, field 2's y on the multiply-accumulate and a reload
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-This is the fix that case R2-4 of the design review (second review)
-suggested. While the factor pass runs, the multiply-accumulate forms b =
-T^H x as in attempt 1 and then y_n = R00^-H b_n for each of the 22 blocks
-(120 products and 16 reciprocal products a block, 3,344 cycles), once
-u_factor0 is written. A second pass then skips the generator. A and B are
-reloaded from u_factor0, y is copied to u_z and turned into the z order of
-u_burst2 (708 cycles), and the three Schur steps run again with field 2's
-vector. They rebuild the same factor, because the band entries never
-depend on the vector, so the pass writes no factor macro.
-
-Attempt 3, replay of the stored rotations
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A rotation depends only on the band entries, and a rotation cell applies it
-to each vector entry on its own. The factor pass therefore stores every
-rotation that the vectoring cell finds, as 21 bits in one word (flip, 9
-orthogonal and 10 second directions, identity), and field 2's vector goes
-through the same rotations in vector-only passes. Its generator follows the
-factor pass's generator once field 2 is complete (6,890 cycles), and its
-three Schur steps follow the factor pass (10,464 cycles). These passes load
-and stream only 19 to 22 entries a row and need no vectoring drain. The order of
-rotations and the held and streamed sides are those of a field's pass, so
-field 2's z is bit-identical to the present design's, which the test checks
-against the slot model.
-
-The 496 generator rotations sit in u_gen_b, which is idle until A's right half
-is copied there after field 2's generator. The 768 Schur rotations need words
-in five macros, read back on port 1:
-
-=========  ====================================================  =========
-step       words                                                  count
-=========  ====================================================  =========
-1          u_burst2 words 0 to 159 (free until the next slot's     256
-           chips), u_resp words 0 to 95
-2          u_resp words 96 to 159, unused lower triangles          256
-           (word 32j + c, c < j) of u_factor0 to u_factor3
-3          the rest of those triangles                             256
-=========  ====================================================  =========
-
-Field 1's y_A moves to u_resp straight after the factor pass's generator,
-so u_burst1 is free as soon as its chips have been read.
-
-Figures
-~~~~~~~
-
-Times are counted from field 2's last chip, for the first slot.
-
-=================================  ==========  ==========  ==========
-cycles                             attempt 1   attempt 2   attempt 3
-=================================  ==========  ==========  ==========
-factor pass start                  -14,339     -14,339     -14,339
-factor pass end                    20,775      20,775      28,114
-field 2's vector transformed       38,215      42,353      38,578
-latency, first slot                46,937      51,075      47,300
-latency, sixth slot                46,937      70,863      47,300
-slots sustained                    yes         no          yes
-array busy per slot                35,114      56,692      52,468
-multiply-accumulate busy per slot  37,776      32,400      17,440
-largest FIFO fill (chips)          0           245         0
-with cell latency 24, first slot   47,577      52,099      48,324
-with cell latency 24, sixth slot   47,577      77,007      53,392
-=================================  ==========  ==========  ==========
-
-Some lines of the run::
-
-    forward ... last chip to last symbol, slot by slot: 46937 46937 46937 46937 46937 46937
-      array busy 35114 and MAC busy 37776 cycles a slot
-    reload ... last chip to last symbol, slot by slot: 51075 55033 58990 62948 66906 70863
-      largest FIFO fill 245 chips, longest chip wait 18023 cycles, longest response hold 7426 cycles
-    replay ... last chip to last symbol, slot by slot: 47300 47300 47300 47300 47300 47300
-      array busy 52468 and MAC busy 17440 cycles a slot
-
-What limits each attempt
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Attempt 1 meets the bound by 1,063 cycles with slots sustained. Its chain
-after the factor pass is three runs of the multiply-accumulate of 8,720
-cycles each, so the factor pass can grow by 1,063 cycles (3%) before the
-bound is missed. The RTL's rotation cell latency of 24 cycles, against the
-model's 16, leaves 423. The RTL at R = 4 took 14% more than the model for a
-field's pass, which at R = 2 would miss by about 3,800. Field 2 also no longer goes through the
-array, so its soft symbols are not bit-identical to the present design's,
-and their accuracy against the specification's limits has not been measured.
-That needs a fixed-point model of the matched filter and the forward
-substitution. Note that b_n scales with each code's response norm, so at 16
-bits a weak code keeps fewer bits of b than of y.
-
-Attempt 2 misses even for a slot alone. The Schur steps run twice, which
-puts 56,692 cycles a slot on the array, more than the slot period, so each
-slot starts about 3,960 cycles later than the one before and the FIFO
-overflows. No reordering helps, because the limit is the array's total work.
-
-Attempt 3 meets the bound by 700 cycles with slots sustained, and keeps
-field 2 bit-exact. It leaves the array only 267 cycles of the slot period,
-so in steady state the factor pass starts 182 cycles after the response is
-in. With the RTL's cell latency of 24 the array needs 53,748 cycles a slot,
-the latency grows by about 1,010 cycles a slot and the FIFO overflows. The
-rotation store spreads over five macros and adds port-1 reads to macros that
-have none today.
-
-Outcome
-~~~~~~~
-
-Attempts 1 and 3 meet 48,000 cycles with slots back to back in the model, at
-margins of 1,063 and 700 cycles. Neither is built. Both change the
-architecture (a single factor pass, y_A in u_resp, new macro ports, and for
-attempt 1 a second job for the multiply-accumulate), so they go through the
-same design review as the plan first, and ROT_CELLS stays 4 until then.
-Before either is taken, the model should be run again with the RTL's
-latencies, which moves attempt 3 out of the bound.
-
-Not modelled, as in the figures above: stalls on sym_tready, the AXI4-Lite
-traffic, and the stalls when the burst writer and a copy or the matched
-filter meet on port 0 of a burst macro (one cycle for each chip, about 6 a
-copy). No RTL was changed, and no testbench run covers these schedules.
-=======
 Cells by block
 ~~~~~~~~~~~~~~
 
@@ -366,6 +231,7 @@ the same symbols with the RTL before these changes. The array's unit bench
 passes at three cells when its cases are made for three, so the fault lies
 outside the array.
 
+
 R = 2 attempts
 --------------
 
@@ -406,4 +272,138 @@ i = 0 upward (the same 8,016 products as a back-substitution, read down the
 columns of R, with the same window of the last 31 results), then
 back-substitution 2.
 
-=========================  =====================================
+=========================  ============================================
+macro                      use added by this attempt
+=========================  ============================================
+u_resp                     V read on port 1 by the matched filter, then
+                           field 1's y_A and z
+u_burst2                   chips read on port 1, b written over them on
+                           port 0 between the burst writer's writes
+u_gen_b                    field 2's z, from the forward substitution
+                           to back-substitution 2
+u_factor0 to u_factor3     read down the columns by the forward
+                           substitution
+=========================  ============================================
+
+The next slot's field 2 writes chip w once the forward substitution has read
+b_w, which happens in the same order and faster than chips arrive. Its copies
+into u_gen_b come 4,997 cycles after back-substitution 2 has finished.
+
+Attempt 2, field 2's y on the multiply-accumulate and a reload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is the fix that case R2-4 of the design review (second review)
+suggested. While the factor pass runs, the multiply-accumulate forms b =
+T^H x as in attempt 1 and then y_n = R00^-H b_n for each of the 22 blocks
+(120 products and 16 reciprocal products a block, 3,344 cycles), once
+u_factor0 is written. A second pass then skips the generator. A and B are
+reloaded from u_factor0, y is copied to u_z and turned into the z order of
+u_burst2 (708 cycles), and the three Schur steps run again with field 2's
+vector. They rebuild the same factor, because the band entries never
+depend on the vector, so the pass writes no factor macro.
+
+Attempt 3, replay of the stored rotations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A rotation depends only on the band entries, and a rotation cell applies it
+to each vector entry on its own. The factor pass therefore stores every
+rotation that the vectoring cell finds, as 21 bits in one word (flip, 9
+orthogonal and 10 second directions, identity), and field 2's vector goes
+through the same rotations in vector-only passes. Its generator follows the
+factor pass's generator once field 2 is complete (6,890 cycles), and its
+three Schur steps follow the factor pass (10,464 cycles). These passes load
+and stream only 19 to 22 entries a row and need no vectoring drain. The order of
+rotations and the held and streamed sides are those of a field's pass, so
+field 2's z is bit-identical to the present design's, which the test checks
+against the slot model.
+
+The 496 generator rotations sit in u_gen_b, which is idle until A's right half
+is copied there after field 2's generator. The 768 Schur rotations need words
+in five macros, read back on port 1:
+
+=========  ====================================================  =========
+step       words                                                  count
+=========  ====================================================  =========
+1          u_burst2 words 0 to 159 (free until the next slot's     256
+           chips), u_resp words 0 to 95
+2          u_resp words 96 to 159, unused lower triangles          256
+           (word 32j + c, c < j) of u_factor0 to u_factor3
+3          the rest of those triangles                             256
+=========  ====================================================  =========
+
+Field 1's y_A moves to u_resp straight after the factor pass's generator,
+so u_burst1 is free as soon as its chips have been read.
+
+Figures
+~~~~~~~
+
+Times are counted from field 2's last chip, for the first slot.
+
+=================================  ==========  ==========  ==========
+cycles                             attempt 1   attempt 2   attempt 3
+=================================  ==========  ==========  ==========
+factor pass start                  -14,339     -14,339     -14,339
+factor pass end                    20,775      20,775      28,114
+field 2's vector transformed       38,215      42,353      38,578
+latency, first slot                46,937      51,075      47,300
+latency, sixth slot                46,937      70,863      47,300
+slots sustained                    yes         no          yes
+array busy per slot                35,114      56,692      52,468
+multiply-accumulate busy per slot  37,776      32,400      17,440
+largest FIFO fill (chips)          0           245         0
+with cell latency 24, first slot   47,577      52,099      48,324
+with cell latency 24, sixth slot   47,577      77,007      53,392
+=================================  ==========  ==========  ==========
+
+Some lines of the run::
+
+    forward ... last chip to last symbol, slot by slot: 46937 46937 46937 46937 46937 46937
+      array busy 35114 and MAC busy 37776 cycles a slot
+    reload ... last chip to last symbol, slot by slot: 51075 55033 58990 62948 66906 70863
+      largest FIFO fill 245 chips, longest chip wait 18023 cycles, longest response hold 7426 cycles
+    replay ... last chip to last symbol, slot by slot: 47300 47300 47300 47300 47300 47300
+      array busy 52468 and MAC busy 17440 cycles a slot
+
+What limits each attempt
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Attempt 1 meets the bound by 1,063 cycles with slots sustained. Its chain
+after the factor pass is three runs of the multiply-accumulate of 8,720
+cycles each, so the factor pass can grow by 1,063 cycles (3%) before the
+bound is missed. The RTL's rotation cell latency of 24 cycles, against the
+model's 16, leaves 423. The RTL at R = 4 took 14% more than the model for a
+field's pass, which at R = 2 would miss by about 3,800. Field 2 also no longer goes through the
+array, so its soft symbols are not bit-identical to the present design's,
+and their accuracy against the specification's limits has not been measured.
+That needs a fixed-point model of the matched filter and the forward
+substitution. Note that b_n scales with each code's response norm, so at 16
+bits a weak code keeps fewer bits of b than of y.
+
+Attempt 2 misses even for a slot alone. The Schur steps run twice, which
+puts 56,692 cycles a slot on the array, more than the slot period, so each
+slot starts about 3,960 cycles later than the one before and the FIFO
+overflows. No reordering helps, because the limit is the array's total work.
+
+Attempt 3 meets the bound by 700 cycles with slots sustained, and keeps
+field 2 bit-exact. It leaves the array only 267 cycles of the slot period,
+so in steady state the factor pass starts 182 cycles after the response is
+in. With the RTL's cell latency of 24 the array needs 53,748 cycles a slot,
+the latency grows by about 1,010 cycles a slot and the FIFO overflows. The
+rotation store spreads over five macros and adds port-1 reads to macros that
+have none today.
+
+Outcome
+~~~~~~~
+
+Attempts 1 and 3 meet 48,000 cycles with slots back to back in the model, at
+margins of 1,063 and 700 cycles. Neither is built. Both change the
+architecture (a single factor pass, y_A in u_resp, new macro ports, and for
+attempt 1 a second job for the multiply-accumulate), so they go through the
+same design review as the plan first, and ROT_CELLS stays 4 until then.
+Before either is taken, the model should be run again with the RTL's
+latencies, which moves attempt 3 out of the bound.
+
+Not modelled, as in the figures above: stalls on sym_tready, the AXI4-Lite
+traffic, and the stalls when the burst writer and a copy or the matched
+filter meet on port 0 of a burst macro (one cycle for each chip, about 6 a
+copy). No RTL was changed, and no testbench run covers these schedules.
