@@ -5,7 +5,11 @@ create_clock -name clk_core -period 12.8 [get_ports clk_core]
 create_clock -name clk_ctl -period 25.6 [get_ports clk_ctl]
 create_clock -name rx_clk -period 65.104 [get_ports rx_clk]
 
-set_clock_uncertainty -setup 0.38 [get_clocks clk_core]
+# Before the clock tree exists, the layout flow sets jd_tree_allowance to the
+# skew and repair effects that the tree stage later costs clk_core paths, so
+# that placement sees them. Synthesis and sign-off leave it unset.
+set tree_allowance [expr {[info exists ::jd_tree_allowance] ? $::jd_tree_allowance : 0.0}]
+set_clock_uncertainty -setup [expr {0.38 + $tree_allowance}] [get_clocks clk_core]
 set_clock_uncertainty -setup 0.768 [get_clocks clk_ctl]
 set_clock_uncertainty -setup 1.953 [get_clocks rx_clk]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -52,6 +52,13 @@ proc read_constraints {} {
       -liberty [list $cells_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $sram_lib]
     set ::shift_scenes 1
   }
+  # Clock tree allowance
+  # On trial6 the placement stage's slack beat the routed slack by 0.47 ns on
+  # the mean of the 1,000 worst endpoints, up to 0.98 ns on the rotation
+  # cells' row writes: skew inside the gated array branch (about 0.2 ns) and
+  # the loads and rebuilt cones of hold repair after the tree. Until the tree
+  # is built, clk_core setup paths carry 0.4 ns for that.
+  set ::jd_tree_allowance [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? 0.0 : 0.4}]
   foreach mode {func shift} {
     read_sdc -mode $mode $root/constraints/jd_$mode.sdc
   }
