@@ -237,9 +237,10 @@ eco: final
 	$(call stamped,gds,$(PNR_DIR)/8_eco.def flow/merge_gds.py $(KIT_VIEWS),$(PNR_DIR)/jd.gds,$(gds_command))
 
 # Sign-off of the whole block, then the project's own checks: the floorplan
-# rules, the correlation and stage margins on a fresh copy of the stages, and
-# the equivalence of the ECO netlist with the RTL, which stands in for sign-off's
-# RTL comparison (see signoff/pending)
+# rules, the correlation and stage margins on a fresh copy of the stages, the
+# equivalence of the ECO netlist with the RTL, the scan shift through the final
+# netlist, the four-state reset check, and the hand-off views read back. Each
+# check that has a bad case runs it too.
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv, after a change that moves the figures
 SIGNOFF_FLAGS ?=
@@ -254,6 +255,9 @@ signoff: eco
 	  $(MAKE) --no-print-directory CORR_RUN=release $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory equiv EQ_DB=$(PNR_DIR)/8_eco.odb || status=1; \
+	for check in scan-sim-bad xcheck xcheck-bad handoff handoff-check-bad; do \
+	  $(MAKE) --no-print-directory SCAN_DEF=$(PNR_DIR)/8_eco.def $$check || status=1; \
+	done; \
 	exit $$status
 
 # Hand-off views
