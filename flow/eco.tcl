@@ -69,8 +69,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   remove_fillers
   set locked {}
   set masters [dict create]
+  # The antenna load cells that routing placed stay free to move, because one
+  # that abuts a tie cell breaks the padding check otherwise.
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match antload* [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
       dict set masters [$inst getName] [[$inst getMaster] getName]
