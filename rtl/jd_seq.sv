@@ -651,8 +651,9 @@ module jd_seq
   logic       factor_pass;
   logic       factor_free;
 
+  // The sum can pass 31 in the last generator pass at R = 3, so the check takes a sixth bit.
   assign cell_row = row_base + 5'(cell_index);
-  assign cell_row_valid = eng_hyp ? (cell_row < 5'd16) : (cell_row < 5'(P));
+  assign cell_row_valid = (6'(row_base) + 6'(cell_index)) < (eng_hyp ? 6'd16 : 6'(P));
   assign last_pass = eng_hyp ? ((row_base + CELLS) >= 5'd16) : ((6'(row_base) + 6'(CELLS)) >= 6'(P));
   assign last_cell = (cell_index == 2'(ROT_CELLS - 1));
   assign row_last_pos = LAST_POS - (eng_hyp ? 6'(eng_step) : 6'd0);
