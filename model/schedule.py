@@ -8,37 +8,53 @@ from dataclasses import dataclass, field
 CODES = 16
 SYMBOLS = 22
 BAND = 32
+ROW_LEN = 54
 INPUT_ROWS = 31
 FIELD_CHIPS = 367
 FIELD_SYMBOLS = SYMBOLS * CODES
+FIFO_DEPTH = 16
+RESPONSE_BEATS = 496
 
-# slot framing in chips
-DATA_CHIPS = 352
-MIDAMBLE_CHIPS = 144
-SLOT_CHIPS = 864
-FIELD_START = (0, DATA_CHIPS + MIDAMBLE_CHIPS)
+# First chip of each field and chips per slot. The slot framing has the
+# midamble between the fields. The testbench sends field 1 right after field 0
+# and the next slot right after field 1, so its slots come 15% closer.
+FRAMINGS = {
+    "slot": ((0, 496), 864),
+    "bench": ((0, FIELD_CHIPS), 2 * FIELD_CHIPS),
+}
 Z_BASE = 511
 FREE_AFTER_GENERATOR = 160
+
+SCHEDULES = ("built", "swap", "retire", "parallel")
 
 
 @dataclass
 class Timing:
     cells: int = 4
     depth: int = 4
+    schedule: str = "built"
+    framing: str = "slot"
+    per_macro: bool = False
+    late_factor: bool = False
     chip_cycles: float = 78.125 / 1.28
     response_delay: int = 8000
-    cell_latency: int = 16
-    vector_latency: int = 14
-    read_latency: int = 2
-    backsub_row_cycles: int = 2
+    cell_latency: int = 24
+    read_latency: int = 4
+    write_latency: int = 2
+    unload_latency: int = 2
+    cell_free: int = 33
+    flush: int = 7
+    backsub_row_cycles: int = 1
+    backsub_latency: int = 33
     output_latency: int = 2
 
     @property
     def drain(self):
-        return self.cells * self.cell_latency + self.vector_latency
+        """Last stream read to the last result written back."""
+        return self.read_latency + self.cells * self.cell_latency + self.write_latency
 
     def chip_time(self, chip):
-        """Core cycle at which a chip, counted from the slot start, is written."""
+        """Core cycle at which a chip, counted from the first slot's start, arrives."""
         return math.ceil(chip * self.chip_cycles)
 
 
@@ -51,48 +67,223 @@ class PassCycles:
     unloads: int = 0
     drains: int = 0
     streams: int = 0
+    other: int = 0
+    # offset from the pass start at which each factor macro is first written
+    factor_need: list = field(default_factory=list)
 
     @property
     def total(self):
         return self.generator + self.copies + sum(self.steps)
 
 
-# one field's pass
+# pass geometry
 
-def field_pass(timing):
+def generator_passes(cells):
+    """Input rows held in each generator pass."""
+    return [list(range(first, min(INPUT_ROWS, first + cells))) for first in range(0, INPUT_ROWS, cells)]
+
+
+def schur_passes(cells):
+    """Pivot rows held in each pass of a Schur step."""
+    return [list(range(first, min(CODES, first + cells))) for first in range(0, CODES, cells)]
+
+
+def schur_span(step, pivot):
+    """Positions of a held A row, and of every B row streamed against it."""
+    return list(range(pivot, ROW_LEN - step))
+
+
+GENERATOR_STREAM = [list(range(row, ROW_LEN)) for row in range(CODES)]
+
+
+# the pass engine as built: load, stream, drain and unload in turn
+
+def built_pass(timing):
     cycles = PassCycles()
     cells = timing.cells
+    now = 0
 
-    # generator passes
-    for first in range(0, INPUT_ROWS, cells):
-        rows = range(first, min(INPUT_ROWS, first + cells))
-        load = timing.read_latency + sum(max(CODES if row < CODES else BAND, SYMBOLS) for row in rows)
-        stream = timing.read_latency + sum(BAND - pivot + SYMBOLS for pivot in range(CODES))
-        cycles.generator += load + stream + timing.drain
+    passes = generator_passes(cells)
+    for index, rows in enumerate(passes):
+        load = ROW_LEN * len(rows) + (cells - len(rows))
+        stream = sum(len(positions) for positions in GENERATOR_STREAM)
+        drain = timing.drain if index >= len(passes) - 2 else timing.cell_free
+        if index == len(passes) - 1:
+            cycles.factor_need.append(now)
+        now += 1 + load + stream + drain
+        cycles.other += 1
         cycles.loads += load
         cycles.streams += stream
-        cycles.drains += timing.drain
+        cycles.drains += drain
+    cycles.generator = now
 
-    # y to the burst macro and A's right half to u_gen_b, side by side
-    cycles.copies = timing.read_latency + max(SYMBOLS * CODES, CODES * CODES)
+    cycles.copies = SYMBOLS * CODES + timing.flush
+    now += cycles.copies
 
-    # Schur steps
     for step in range(1, timing.depth):
-        vector = SYMBOLS - step
-        step_cycles = 0
-        for first in range(0, CODES, cells):
-            pivots = range(first, min(CODES, first + cells))
-            load = timing.read_latency + sum(max(BAND - pivot, vector) for pivot in pivots)
-            stream = timing.read_latency + CODES * (BAND - first + vector)
-            unload = sum(max(BAND - pivot, vector) for pivot in pivots)
-            step_cycles += load + stream + timing.drain + unload
+        begin = now
+        for index, pivots in enumerate(schur_passes(cells)):
+            load = sum(len(schur_span(step, pivot)) for pivot in pivots) + (cells - len(pivots))
+            stream = CODES * len(schur_span(step, pivots[0]))
+            unload = load
+            if index == 0:
+                cycles.factor_need.append(now + 1 + load + stream + timing.cell_free)
+            now += 1 + load + stream + timing.cell_free + unload + timing.flush
             cycles.loads += load
-            cycles.unloads += unload
             cycles.streams += stream
-            cycles.drains += timing.drain
-        cycles.steps.append(step_cycles)
+            cycles.drains += timing.cell_free
+            cycles.unloads += unload
+            cycles.other += 1 + timing.flush
+        cycles.steps.append(now - begin)
     return cycles
 
+
+# passes chained entry by entry
+
+class Chain:
+    """Held rows that change entry by entry between passes.
+
+    An entry of a held row is free once the last streamed row that uses it has
+    passed the cell: at once in the generator, whose input rows are dropped,
+    and after the rotation (one cell latency) in a Schur step, whose rows are
+    read back. In "swap" an entry waits instead until the whole stream has
+    left its cell, as the built engine does. A Schur entry is read back
+    through one unload path before the next row's entry is written. Loads go
+    through one path, a word a cycle, cell by cell and position by position,
+    except in "parallel", where each cell has a path of its own. A vector
+    entry's read-back and load share the burst macro's one port.
+    """
+
+    def __init__(self, timing):
+        self.timing = timing
+        self.cells = timing.cells
+        self.held = [[] for _ in range(timing.cells)]
+        self.keep = False
+        self.free = {}
+        self.unload_end = 0
+
+    def stream(self, start, rows):
+        """Issue the rows from start; note when each held entry is free. Returns the issue end."""
+        timing = self.timing
+        entry = {}
+        now = start
+        for positions in rows:
+            for position in positions:
+                entry[position] = now + timing.read_latency
+                now += 1
+        self.free = {}
+        last_entry = now - 1 + timing.read_latency
+        for cell in range(self.cells):
+            for position in self.held[cell]:
+                if timing.schedule == "swap":
+                    ready = last_entry + timing.cell_latency * (cell + 1)
+                elif self.keep:
+                    ready = entry[position] + timing.cell_latency * (cell + 1)
+                else:
+                    ready = entry[position] + timing.cell_latency * cell + 1
+                self.free[(cell, position)] = ready
+        return now
+
+    def hold(self, held, keep, rows, not_before):
+        """Load the next rows behind the current ones; return the earliest start of their stream."""
+        timing = self.timing
+        load_path = 0
+        unload_path = 0
+        port = 0
+        written = {}
+        for cell in range(timing.cells):
+            if timing.schedule == "parallel":
+                load_path = 0
+            old = self.held[cell] if self.free else []
+            if self.keep and self.free:
+                for position in old:
+                    read = max(unload_path, self.free[(cell, position)])
+                    if position >= BAND:
+                        read = max(read, port)
+                        port = read + 1
+                    unload_path = read + 1
+                    self.unload_end = max(self.unload_end, read + timing.unload_latency + timing.write_latency)
+                    self.free[(cell, position)] = read + timing.unload_latency
+            for position in held[cell] if cell < len(held) else []:
+                ready = self.free.get((cell, position), 0) - timing.read_latency
+                issue = max(load_path, ready)
+                if self.keep and position >= BAND:
+                    issue = max(issue, port)
+                    port = issue + 1
+                load_path = issue + 1
+                written[(cell, position)] = issue + timing.read_latency
+        start = not_before
+        for positions in rows[:1]:
+            for offset, position in enumerate(positions):
+                for cell in range(timing.cells):
+                    if (cell, position) in written:
+                        arrival = timing.read_latency + offset + timing.cell_latency * cell
+                        start = max(start, written[(cell, position)] + 1 - arrival)
+        self.cells = timing.cells
+        self.held = [held[cell] if cell < len(held) else [] for cell in range(timing.cells)]
+        self.keep = keep
+        return start
+
+    def finish(self):
+        """Read back the held rows after the last pass; return when the last word is written."""
+        if self.keep:
+            self.hold([], False, [[]], 0)
+        return self.unload_end
+
+
+def chained_pass(timing):
+    cycles = PassCycles()
+    cells = timing.cells
+    chain = Chain(timing)
+
+    # Gaps between streams count as loads, and the last read-back as unloads.
+    def advance(now, held, keep, rows):
+        start = chain.hold(held, keep, rows, now)
+        cycles.loads += start - now
+        end = chain.stream(start, rows)
+        cycles.streams += end - start
+        return start, end
+
+    now = 0
+    passes = generator_passes(cells)
+    for index, rows in enumerate(passes):
+        held = [list(range(ROW_LEN)) for _ in rows]
+        start, now = advance(now, held, False, GENERATOR_STREAM)
+        if index == len(passes) - 1:
+            cycles.factor_need.append(start)
+    now += timing.drain
+    cycles.drains += timing.drain
+    cycles.generator = now
+
+    cycles.copies = SYMBOLS * CODES + timing.read_latency + timing.flush
+    now += cycles.copies
+    chain = Chain(timing)
+
+    for step in range(1, timing.depth):
+        begin = now
+        for index, pivots in enumerate(schur_passes(cells)):
+            held = [schur_span(step, pivot) for pivot in pivots]
+            rows = [schur_span(step, pivots[0])] * CODES
+            start, now = advance(now, held, True, rows)
+            if index == 0:
+                if step == 1 and timing.late_factor:
+                    cycles.factor_need[0] = start
+                cycles.factor_need.append(min(chain.free.values()))
+        if step == timing.depth - 1:
+            end = chain.finish() + timing.flush
+            cycles.unloads += end - now
+            now = end
+        cycles.steps.append(now - begin)
+    return cycles
+
+
+def field_pass(timing):
+    if timing.schedule == "built":
+        return built_pass(timing)
+    return chained_pass(timing)
+
+
+# back-substitution
 
 def backsub_rows(timing):
     """Cycle offset at which each row i starts, in reading order, and the total."""
@@ -103,7 +294,16 @@ def backsub_rows(timing):
         terms = min(BAND - 1, FIELD_SYMBOLS - 1 - CODES * block) - code
         starts[index] = now
         now += terms + timing.backsub_row_cycles
-    return starts, now
+    return starts, now + timing.backsub_latency
+
+
+def factor_release(timing, rows, total):
+    """Offset from a back-substitution's start after which it reads each factor macro no more."""
+    release = []
+    for macro in range(timing.depth):
+        block = min(macro, timing.depth - 1)
+        release.append(rows[CODES * block - 1] if block > 0 else total)
+    return release
 
 
 # back-to-back slots
@@ -111,74 +311,94 @@ def backsub_rows(timing):
 @dataclass
 class SlotTimes:
     start: int
-    field_done: list
-    response_done: int
+    last_chip: int
+    field_done: list = field(default_factory=list)
+    response_done: int = 0
     pass_start: list = field(default_factory=list)
     generator_done: list = field(default_factory=list)
     pass_done: list = field(default_factory=list)
     backsub_start: list = field(default_factory=list)
     backsub_done: list = field(default_factory=list)
-    last_chip: int = 0
+    factor_wait: int = 0
     last_symbol: int = 0
     fifo_peak: int = 0
-    chip_wait: int = 0
+    dropped: bool = False
 
     @property
     def latency(self):
         return self.last_symbol - self.last_chip
 
-
-def burst_word_free(previous, field_index, word, timing, rows):
-    """Cycle at which the previous slot frees a word of a field's burst macro."""
-    if previous is None:
-        return 0
-    if word < FREE_AFTER_GENERATOR:
-        return previous.generator_done[field_index]
-    return previous.backsub_start[field_index] + rows[Z_BASE - word]
+    @property
+    def late(self):
+        """Cycles by which the first pass starts after the slot's response is in."""
+        return self.pass_start[0] - self.response_done
 
 
 def run_slots(timing, count):
     pass_cycles = field_pass(timing)
     rows, backsub_cycles = backsub_rows(timing)
+    release = factor_release(timing, rows, backsub_cycles)
+    field_start, slot_chips = FRAMINGS[timing.framing]
     slots = []
     array_free = 0
     backsub_free = 0
     previous = None
 
     for number in range(count):
-        start = timing.chip_time(number * SLOT_CHIPS)
+        first = number * slot_chips
+        slot = SlotTimes(start=timing.chip_time(first),
+                         last_chip=timing.chip_time(first + field_start[1] + FIELD_CHIPS - 1))
 
-        # burst writer: chips wait in the FIFO for a free word
-        field_done = []
-        fifo_peak = 0
-        chip_wait = 0
+        # burst writer: a chip waits in the FIFO for a free word
         for field_index in range(2):
             written = []
+            arrivals = []
             for word in range(FIELD_CHIPS):
-                arrival = timing.chip_time(number * SLOT_CHIPS + FIELD_START[field_index] + word)
-                free = burst_word_free(previous, field_index, word, timing, rows)
+                arrival = timing.chip_time(first + field_start[field_index] + word)
+                free = 0
+                if previous is not None:
+                    if word < FREE_AFTER_GENERATOR:
+                        free = previous.generator_done[field_index]
+                    else:
+                        free = previous.backsub_start[field_index] + rows[Z_BASE - word]
                 write = max(arrival, free, written[-1] + 1 if written else 0)
-                written.append(write)
-                chip_wait = max(chip_wait, write - arrival)
                 waiting = sum(1 for earlier in written if earlier > arrival)
-                fifo_peak = max(fifo_peak, waiting)
-            field_done.append(written[-1])
-        response_done = timing.chip_time(number * SLOT_CHIPS + FIELD_START[1]) + timing.response_delay
-        last_chip = timing.chip_time(number * SLOT_CHIPS + FIELD_START[1] + FIELD_CHIPS - 1)
-        slot = SlotTimes(start, field_done, response_done, last_chip=last_chip,
-                         fifo_peak=fifo_peak, chip_wait=chip_wait)
+                slot.fifo_peak = max(slot.fifo_peak, waiting)
+                if waiting >= FIFO_DEPTH:
+                    slot.dropped = True
+                written.append(write)
+                arrivals.append(arrival)
+            slot.field_done.append(written[-1])
+        if slot.dropped:
+            slots.append(slot)
+            break
 
-        # field passes, then back-substitutions in field order
-        factor_free = backsub_free
+        # the response is taken once the previous slot's second generator is done
+        deadline = timing.chip_time(first + field_start[1]) + timing.response_delay
+        taken = previous.generator_done[1] + RESPONSE_BEATS + 1 if previous else 0
+        slot.response_done = max(deadline, taken)
+
         for field_index in range(2):
-            ready = max(field_done[field_index], array_free)
+            ready = max(slot.field_done[field_index], array_free)
             if field_index == 0:
-                ready = max(ready, response_done, factor_free)
+                ready = max(ready, slot.response_done)
+            shift = 0
+            generator_shift = 0
+            if field_index == 0 and previous is not None:
+                for macro, need in enumerate(pass_cycles.factor_need):
+                    if timing.per_macro:
+                        free = previous.backsub_start[1] + release[macro]
+                    else:
+                        free = previous.backsub_done[1]
+                    shift = max(shift, free - (ready + need))
+                    if need < pass_cycles.generator:
+                        generator_shift = shift
+                slot.factor_wait = shift
             slot.pass_start.append(ready)
-            slot.generator_done.append(ready + pass_cycles.generator)
-            array_free = ready + pass_cycles.total
+            slot.generator_done.append(ready + pass_cycles.generator + generator_shift)
+            array_free = ready + pass_cycles.total + shift
             slot.pass_done.append(array_free)
-            begin = max(array_free, backsub_free)
+            begin = max(array_free, backsub_free, slot.field_done[1])
             slot.backsub_start.append(begin)
             backsub_free = begin + backsub_cycles
             slot.backsub_done.append(backsub_free)
@@ -190,33 +410,41 @@ def run_slots(timing, count):
 
 # report
 
-def report(cells_list, depth, count, timing_args):
+def sustained(slots, count):
+    return len(slots) == count and not any(slot.dropped for slot in slots) \
+        and all(slot.late == 0 for slot in slots)
+
+
+def report(cells_list, count, timing_args):
     lines = []
-    rows = []
     for cells in cells_list:
-        timing = Timing(cells=cells, depth=depth, **timing_args)
+        timing = Timing(cells=cells, **timing_args)
         pass_cycles, backsub_cycles, slots = run_slots(timing, count)
-        latencies = [slot.latency for slot in slots]
-        on_time = all(slot.pass_start[0] == slot.response_done for slot in slots)
-        sustained = on_time and latencies[-1] <= latencies[0]
-        rows.append((cells, pass_cycles, backsub_cycles, slots, latencies))
-        lines.append(f"R = {cells}")
+        done = [slot for slot in slots if not slot.dropped]
+        lines.append(f"R = {cells}, {timing.schedule} schedule, {timing.framing} framing"
+                     + (", factor macros released one by one" if timing.per_macro else "")
+                     + (", u_factor0 written in Schur step 1" if timing.late_factor else ""))
         lines.append(f"  generator           {pass_cycles.generator:7d}  "
-                     f"({math.ceil(INPUT_ROWS / cells)} passes)")
+                     f"({len(generator_passes(cells))} passes)")
         lines.append(f"  copies              {pass_cycles.copies:7d}")
         for step, step_cycles in enumerate(pass_cycles.steps, 1):
             lines.append(f"  Schur step {step}        {step_cycles:7d}  "
-                         f"({math.ceil(CODES / cells)} passes)")
-        lines.append(f"  one field's pass    {pass_cycles.total:7d}  (loads {pass_cycles.loads}, "
-                     f"unloads {pass_cycles.unloads}, drains {pass_cycles.drains}, "
-                     f"streams {pass_cycles.streams})")
+                         f"({len(schur_passes(cells))} passes)")
+        lines.append(f"  one field's pass    {pass_cycles.total:7d}  (streams {pass_cycles.streams}, "
+                     f"loads {pass_cycles.loads}, unloads {pass_cycles.unloads}, "
+                     f"drains {pass_cycles.drains}, other {pass_cycles.other})")
         lines.append(f"  back-substitution   {backsub_cycles:7d}")
         lines.append("  last chip to last symbol, slot by slot: "
-                     + " ".join(str(latency) for latency in latencies))
-        lines.append(f"  largest FIFO fill {max(slot.fifo_peak for slot in slots)} chips, "
-                     f"longest chip wait {max(slot.chip_wait for slot in slots)} cycles")
-        lines.append(f"  back-to-back slots sustained: {'yes' if sustained else 'no'}")
-    return lines, rows
+                     + " ".join(str(slot.latency) for slot in done))
+        lines.append("  first pass late by, slot by slot: "
+                     + " ".join(str(slot.late) for slot in done))
+        lines.append("  factor wait, slot by slot: "
+                     + " ".join(str(slot.factor_wait) for slot in done))
+        if len(done) < len(slots):
+            lines.append(f"  slot {len(done)} dropped: the sample FIFO overflows")
+        lines.append(f"  largest FIFO fill {max(slot.fifo_peak for slot in slots)} chips")
+        lines.append(f"  back-to-back slots sustained: {'yes' if sustained(slots, count) else 'no'}")
+    return lines
 
 
 def main():
@@ -224,14 +452,17 @@ def main():
     parser.add_argument("--cells", type=int, nargs="+", default=[2, 3, 4])
     parser.add_argument("--depth", type=int, default=4)
     parser.add_argument("--slots", type=int, default=6)
-    parser.add_argument("--cell-latency", type=int, default=16)
-    parser.add_argument("--vector-latency", type=int, default=14)
+    parser.add_argument("--schedule", choices=SCHEDULES, default="built")
+    parser.add_argument("--framing", choices=sorted(FRAMINGS), default="slot")
+    parser.add_argument("--per-macro", action="store_true")
+    parser.add_argument("--late-factor", action="store_true")
+    parser.add_argument("--cell-latency", type=int, default=24)
     parser.add_argument("--response-delay", type=int, default=8000)
     args = parser.parse_args()
-    timing_args = {"cell_latency": args.cell_latency, "vector_latency": args.vector_latency,
+    timing_args = {"depth": args.depth, "schedule": args.schedule, "framing": args.framing,
+                   "per_macro": args.per_macro, "late_factor": args.late_factor, "cell_latency": args.cell_latency,
                    "response_delay": args.response_delay}
-    lines, _ = report(args.cells, args.depth, args.slots, timing_args)
-    print("\n".join(lines))
+    print("\n".join(report(args.cells, args.slots, timing_args)))
 
 
 if __name__ == "__main__":
