@@ -35,6 +35,9 @@ rising edge before the design's flops see that edge.
 The chip source sends a field as 367 chips, one every 12 rx_clk cycles at the
 real chip rate, or one every 6 cycles (the shortest spacing allowed) where the
 rate is not what is measured (the masks run draws each spacing from 6 to 9).
+Field 1 follows field 0, and the next slot follows field 1, with no gap for
+the midamble, so back-to-back slots come every 734 chips (44,800 core
+cycles) rather than the 864 of a TD-SCDMA slot.
 The response master sends the 496 beats of a
 slot's response, in the workload so that the last beat lands 8,000 clk_core
 cycles after field 1's first chip and elsewhere as soon as the block takes
@@ -90,7 +93,7 @@ whose first slot is smallslot's. Every other run uses ``smallslot`` (depth
      - what it does and checks
      - covers
    * - workload
-     - All three slots back to back at the real chip rate, depth 4 and 16
+     - All six slots back to back at the real chip rate, depth 4 and 16
        codes, each response at its 8,000-cycle deadline, sym_tready high.
        The next slot's registers are written early in the slot before it,
        and BUSY is read in mid-slot. Prints ``FIGURE slot_cycles N``, the

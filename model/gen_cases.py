@@ -30,7 +30,8 @@ class SlotPlan:
 
 
 CASES = {
-    "workload": [SlotPlan(1001, taps=4), SlotPlan(1002, taps=8), SlotPlan(1003, taps=12)],
+    "workload": [SlotPlan(1001, taps=4), SlotPlan(1002, taps=8), SlotPlan(1003, taps=12),
+                 SlotPlan(1004, taps=16), SlotPlan(1005, taps=2), SlotPlan(1006, taps=10)],
     "depths": [SlotPlan(2001, depth=1, taps=3), SlotPlan(2002, depth=2, taps=6),
                SlotPlan(2003, depth=3, taps=10)],
     "masks": [SlotPlan(3001, mask=0x5A3C, taps=5), SlotPlan(3002, mask=0x0100, taps=7),
