@@ -299,7 +299,13 @@ as it starts.
 
 In the generator the next pass loads a cell's input row as soon as the
 current stream has left that cell, while the later cells still drain. In the
-Schur steps a cell's row is read back as soon as the stream has left it.
+Schur steps each cell, once the stream has left it, reads back its row and
+takes its row for the next pass in one walk over the positions, cell after
+cell. A band entry is read back and loaded in the same cycle. A vector entry
+takes two cycles, because the read-back and the load both use the burst
+macro's single port. A cell with no row in the next pass (the last pass of a
+step at R = 3) is marked empty. The next pass's stream starts once the last
+cell is loaded. Only the last pass of the field reads its rows back alone.
 
 Cycle budget
 ~~~~~~~~~~~~

@@ -6,7 +6,7 @@ module jd_array
   input  logic                 rst_n,
   input  logic                 mode_hyp,
 
-  // held rows, loaded and read back only while busy is low
+  // held rows, loaded and read back only while the stream is out of the cell
   input  logic                 load_valid,
   input  logic [1:0]           load_cell,
   input  logic [5:0]           load_pos,

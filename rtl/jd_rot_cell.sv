@@ -130,7 +130,7 @@ module jd_rot_cell
       row_valid <= 1'b0;
     end else begin
       if (config_valid) begin
-        row_valid <= 1'b1;
+        row_valid <= load_pos < 6'(ROW_LEN);
         pivot_pos <= config_pivot_pos;
       end
       if (load_valid && load_pos < 6'(ROW_LEN)) begin
@@ -139,8 +139,9 @@ module jd_rot_cell
     end
   end
 
-  // Rows are loaded and read back only while the array is empty, so loads,
-  // write-backs and both kinds of read share one port.
+  // Rows are loaded and read back only while no stream element is in the cell,
+  // so loads, write-backs and both kinds of read share one port. A row opened
+  // at a position past its end leaves the cell empty for the pass.
   logic                 port_write;
   logic [5:0]           port_pos;
   logic signed [DW-1:0] port_re;

@@ -202,6 +202,7 @@ module jd_seq
     E_DRAIN,
     E_COPY,
     E_UNLOAD,
+    E_SWAP,
     E_FLUSH,
     E_ABORT,
     E_END
@@ -629,12 +630,16 @@ module jd_seq
   logic [8:0]  copy_word;
   logic [4:0]  out_row;
   logic [3:0]  flush_count;
-  logic [5:0]  drain_count;
+  logic [7:0]  drain_count;
   logic [7:0]  abort_count;
   logic        drained;
   logic        clear_cells;
   logic        stream_factor;
   logic        diag_pending;
+  logic [4:0]  swap_base;
+  logic [1:0]  swap_step;
+  logic        swap_half;
+  logic [4:0]  out_xor;
 
   // Pass geometry
   // In the generator the cells hold input rows c = row_base + cell_index (below 31).
@@ -676,9 +681,63 @@ module jd_seq
   // is CELL_LATENCY (c + 1) cycles after the stream ends for cell c. Cell c is
   // loaded from CELL_LATENCY + 8 + 54 c cycles on, so the next generator rows
   // load while the later cells still drain.
-  localparam logic [5:0] DRAIN_CYCLES = 6'(CELL_LATENCY + 8);
+  localparam logic [7:0] DRAIN_CYCLES = 8'(CELL_LATENCY + 8);
 
   assign cell_free = (drain_count >= DRAIN_CYCLES);
+
+  // Row swap between Schur passes
+  // Each cell gives back its row (swap_base, swap_step) and takes its row for
+  // the next pass (row_base, eng_step) in one walk over the positions, once the
+  // stream has left it. A vector entry that is both read back and loaded is
+  // issued for both at once and followed by an idle cycle. The load reads the
+  // burst macro one cycle after issue and the read-back writes it four cycles
+  // after, so this keeps the two on alternate cycles of its one port.
+  logic [5:0] old_index;
+  logic [4:0] old_row;
+  logic       old_valid;
+  logic [5:0] old_last;
+  logic       new_valid;
+  logic [5:0] old_next_index;
+  logic [5:0] new_next_index;
+  logic       old_next_valid;
+  logic       new_next_valid;
+  logic [5:0] next_cell_lo;
+  logic       swap_unload;
+  logic       swap_load;
+  logic       swap_both;
+  logic       swap_hold;
+  logic       swap_step_done;
+  logic       swap_cell_end;
+  logic       swap_cell_ready;
+
+  assign old_index = 6'(swap_base) + 6'(cell_index);
+  assign old_row = old_index[4:0];
+  assign old_valid = old_index < 6'd16;
+  assign old_last = LAST_POS - 6'(swap_step);
+  assign new_valid = cell_row_valid;
+  assign old_next_index = old_index + 6'd1;
+  assign new_next_index = 6'(row_base) + 6'(cell_index) + 6'd1;
+  assign old_next_valid = old_next_index < 6'd16;
+  assign new_next_valid = new_next_index < 6'd16;
+
+  always_comb begin
+    next_cell_lo = 6'd0;
+    if (old_next_valid && new_next_valid) begin
+      next_cell_lo = (old_next_index < new_next_index) ? old_next_index : new_next_index;
+    end else if (old_next_valid) begin
+      next_cell_lo = old_next_index;
+    end else if (new_next_valid) begin
+      next_cell_lo = new_next_index;
+    end
+  end
+
+  assign swap_unload = old_valid & (pos >= 6'(old_row)) & (pos <= old_last);
+  assign swap_load = new_valid & (pos >= 6'(cell_row)) & (pos <= row_last_pos);
+  assign swap_both = swap_unload & swap_load & pos[5];
+  assign swap_cell_ready = drain_count >= (DRAIN_CYCLES + 8'(CELL_LATENCY) * 8'(cell_index));
+  assign swap_hold = ~swap_cell_ready | (swap_unload & ~(swap_both & swap_half) & (pos == 6'(old_row)) & diag_pending);
+  assign swap_step_done = ~swap_hold & ~(swap_both & ~swap_half);
+  assign swap_cell_end = (~old_valid & ~new_valid) | (pos == (old_valid ? old_last : row_last_pos)) | (pos == 6'd63);
 
   // Engine state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -697,10 +756,13 @@ module jd_seq
       row <= 4'd0;
       copy_word <= 9'd0;
       flush_count <= 4'd0;
-      drain_count <= 6'd0;
+      drain_count <= 8'd0;
       abort_count <= 8'd0;
       clear_cells <= 1'b0;
       stream_factor <= 1'b0;
+      swap_base <= 5'd0;
+      swap_step <= 2'd0;
+      swap_half <= 1'b0;
       gen_done <= 1'b0;
       pass_end <= 1'b0;
     end else begin
@@ -756,25 +818,40 @@ module jd_seq
             pos <= eng_hyp ? 6'(row_base) : 6'(row + 4'd1);
             if (row == 4'd15) begin
               eng_state <= E_DRAIN;
-              drain_count <= 6'd0;
+              drain_count <= 8'd0;
             end
           end else begin
             pos <= pos + 6'd1;
           end
         end
 
-        // Generator rows load as soon as their cell is free. Read-backs wait for
-        // the whole stream, because the array reads back from every cell at once,
-        // and so do the copy and the clear before the last generator pass.
+        // Generator rows load as soon as their cell is free, and in a Schur step
+        // each cell swaps its row for the next pass's once the stream has left
+        // it. The copy and the clear before the last generator pass wait for
+        // the whole stream.
         E_DRAIN: begin
           if (!cell_free) begin
-            drain_count <= drain_count + 6'd1;
+            drain_count <= drain_count + 8'd1;
           end
           if (eng_hyp) begin
-            if (cell_free) begin
+            if (cell_free && last_pass && eng_step == eng_depth_m1) begin
               eng_state <= E_UNLOAD;
               cell_index <= 2'd0;
               pos <= 6'(row_base);
+            end else if (cell_free) begin
+              eng_state <= E_SWAP;
+              swap_base <= row_base;
+              swap_step <= eng_step;
+              swap_half <= 1'b0;
+              cell_index <= 2'd0;
+              if (last_pass) begin
+                eng_step <= eng_step + 2'd1;
+                row_base <= 5'd0;
+                pos <= 6'd0;
+              end else begin
+                row_base <= row_base + CELLS;
+                pos <= 6'(row_base);
+              end
             end
           end else if (last_pass) begin
             if (drained && !diag_pending) begin
@@ -814,6 +891,33 @@ module jd_seq
             end
           end else if (pos != 6'(cell_row) || !diag_pending) begin
             pos <= pos + 6'd1;
+          end
+        end
+
+        E_SWAP: begin
+          if (drain_count != 8'hFF) begin
+            drain_count <= drain_count + 8'd1;
+          end
+          if (swap_both && !swap_hold) begin
+            swap_half <= ~swap_half;
+          end
+          if (swap_step_done) begin
+            if (swap_cell_end) begin
+              if (last_cell) begin
+                pos <= 6'd63;
+                if (drained) begin
+                  eng_state <= E_STREAM;
+                  row <= 4'd0;
+                  pos <= 6'(row_base);
+                  stream_factor <= 1'b0;
+                end
+              end else begin
+                cell_index <= cell_index + 2'd1;
+                pos <= next_cell_lo;
+              end
+            end else begin
+              pos <= pos + 6'd1;
+            end
           end
         end
 
@@ -887,10 +991,17 @@ module jd_seq
   logic issue_copy;
   logic issue_unload;
 
-  assign issue_load = (eng_state == E_LOAD) & cell_row_valid;
+  logic issue_empty;
+
+  // A cell with no row in the next pass is given an empty one, marked by a
+  // load past the row's end, as its walk ends.
+  assign issue_empty = (eng_state == E_SWAP) & swap_step_done & swap_cell_end & ~new_valid & (pos != 6'd63);
+  assign issue_load = ((eng_state == E_LOAD) & cell_row_valid)
+                    | ((eng_state == E_SWAP) & swap_load & ~swap_hold & ~(swap_both & swap_half));
   assign issue_stream = (eng_state == E_STREAM);
   assign issue_copy = (eng_state == E_COPY);
-  assign issue_unload = (eng_state == E_UNLOAD) & cell_row_valid & ((pos != 6'(cell_row)) | ~diag_pending);
+  assign issue_unload = ((eng_state == E_UNLOAD) & cell_row_valid & ((pos != 6'(cell_row)) | ~diag_pending))
+                      | ((eng_state == E_SWAP) & swap_unload & ~swap_hold & ~(swap_both & swap_half));
 
   // Load source
   // Input row c takes V[c][k] at positions k and V[c-16][k] at 16 + k, and its
@@ -1011,20 +1122,23 @@ module jd_seq
       iss_pivot <= 5'd0;
       iss_copy_word <= 9'd0;
     end else begin
-      iss_valid <= issue_load | issue_stream | issue_copy;
-      iss_load <= issue_load;
+      iss_valid <= issue_load | issue_empty | issue_stream | issue_copy;
+      iss_load <= issue_load | issue_empty;
       iss_stream <= issue_stream;
       iss_copy <= issue_copy;
       iss_src <= SRC_NONE;
       iss_zero <= 1'b0;
       iss_conv <= CONV_PLAIN;
       iss_cell <= cell_index;
-      iss_pos <= pos;
+      iss_pos <= issue_empty ? 6'd63 : pos;
       iss_first <= (pos == stream_first_pos);
       iss_last <= pos_at_end;
-      iss_row_first <= (pos == load_first_pos);
+      iss_row_first <= (pos == load_first_pos) | issue_empty;
       iss_pivot <= cell_row;
       iss_copy_word <= copy_word;
+      if (issue_empty) begin
+        iss_zero <= 1'b1;
+      end
       if (issue_load) begin
         iss_src <= load_src;
         iss_addr <= load_addr;
@@ -1220,6 +1334,13 @@ module jd_seq
   // Write-back
 
   // Stream output
+  // The B word's block swap is kept for the stream in flight, because the
+  // next pass's step is set while that stream still drains.
+  logic        stream_begin;
+
+  assign stream_begin = ((eng_state == E_LOAD) && last_cell && (!cell_row_valid || pos_at_end) && drained)
+                      || ((eng_state == E_SWAP) && swap_step_done && swap_cell_end && last_cell && drained);
+
   logic        out_valid;
   logic        out_last;
   logic [5:0]  out_pos;
@@ -1232,14 +1353,18 @@ module jd_seq
       out_pos <= 6'd0;
       out_data <= 32'd0;
       out_row <= 5'd16;
+      out_xor <= 5'd0;
     end else begin
       out_valid <= arr_o_valid;
       out_last <= arr_o_last;
       out_pos <= arr_o_pos;
       out_data <= arr_o_data;
+      if (stream_begin) begin
+        out_xor <= b_xor;
+      end
       if (pass_start) begin
         out_row <= 5'd16;
-      end else if (eng_state == E_LOAD && last_cell && (!cell_row_valid || pos_at_end) && drained) begin
+      end else if (stream_begin) begin
         out_row <= 5'd0;
       end else if (out_valid && out_last) begin
         out_row <= out_row + 5'd1;
@@ -1248,7 +1373,17 @@ module jd_seq
   end
 
   // Unload issue and its tag line
+  // In a swap the row read back is the previous pass's, from swap_base and swap_step.
+  logic [4:0]        unload_row;
+  logic [1:0]        unload_step;
+  logic [4:0]        unload_ya_block;
+
+  assign unload_row = (eng_state == E_SWAP) ? old_row : cell_row;
+  assign unload_step = (eng_state == E_SWAP) ? swap_step : eng_step;
+  assign unload_ya_block = pos[4:0] + 5'(unload_step);
+
   logic              unl_vector [UNLOAD_LATENCY + 1];
+  logic [1:0]        unl_step [UNLOAD_LATENCY + 1];
   logic              unl_valid [UNLOAD_LATENCY + 1];
   logic              unl_diag [UNLOAD_LATENCY + 1];
   logic [8:0]        unl_band_word [UNLOAD_LATENCY + 1];
@@ -1262,6 +1397,7 @@ module jd_seq
       for (int n = 0; n <= UNLOAD_LATENCY; n++) begin
         unl_valid[n] <= 1'b0;
         unl_vector[n] <= 1'b0;
+        unl_step[n] <= 2'd0;
         unl_diag[n] <= 1'b0;
         unl_band_word[n] <= 9'd0;
         unl_ya_word[n] <= 9'd0;
@@ -1272,12 +1408,14 @@ module jd_seq
       arr_unload_pos <= pos;
       unl_valid[0] <= issue_unload;
       unl_vector[0] <= pos_vector;
-      unl_diag[0] <= (pos == 6'(cell_row));
-      unl_band_word[0] <= {cell_row[3:0], pos[4:0]};
-      unl_ya_word[0] <= ~{ya_block, cell_row[3:0]};
+      unl_step[0] <= unload_step;
+      unl_diag[0] <= (pos == 6'(unload_row));
+      unl_band_word[0] <= {unload_row[3:0], pos[4:0]};
+      unl_ya_word[0] <= ~{unload_ya_block, unload_row[3:0]};
       for (int n = 1; n <= UNLOAD_LATENCY; n++) begin
         unl_valid[n] <= unl_valid[n - 1];
         unl_vector[n] <= unl_vector[n - 1];
+        unl_step[n] <= unl_step[n - 1];
         unl_diag[n] <= unl_diag[n - 1];
         unl_band_word[n] <= unl_band_word[n - 1];
         unl_ya_word[n] <= unl_ya_word[n - 1];
@@ -1287,12 +1425,14 @@ module jd_seq
 
   logic        unl_arrive;
   logic        unl_arrive_vector;
+  logic [1:0]  unl_arrive_step;
   logic        unl_arrive_diag;
   logic [8:0]  unl_arrive_band;
   logic [8:0]  unl_arrive_ya;
 
   assign unl_arrive = unl_valid[UNLOAD_LATENCY];
   assign unl_arrive_vector = unl_vector[UNLOAD_LATENCY];
+  assign unl_arrive_step = unl_step[UNLOAD_LATENCY];
   assign unl_arrive_diag = unl_diag[UNLOAD_LATENCY];
   assign unl_arrive_band = unl_band_word[UNLOAD_LATENCY];
   assign unl_arrive_ya = unl_ya_word[UNLOAD_LATENCY];
@@ -1308,7 +1448,7 @@ module jd_seq
 
   assign wb_stream = out_valid & eng_busy;
   assign wb_band = wb_stream & ~out_pos[5];
-  assign stream_band_word = eng_hyp ? {out_row[3:0], out_pos[4:0] ^ b_xor} : {out_row[3:0], out_pos[4:0]};
+  assign stream_band_word = eng_hyp ? {out_row[3:0], out_pos[4:0] ^ out_xor} : {out_row[3:0], out_pos[4:0]};
   assign copy_arrive = tag_valid[1] & tag_copy[1];
   assign factor_from_stream = wb_band & stream_factor;
   assign factor_write_band = ~eng_field & (factor_from_stream | (unl_arrive & ~unl_arrive_vector));
@@ -1321,6 +1461,7 @@ module jd_seq
   logic [15:0] diag_a;
   logic [15:0] diag_u;
   logic [8:0]  diag_word;
+  logic [1:0]  diag_sel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1331,6 +1472,7 @@ module jd_seq
       diag_a <= 16'd0;
       diag_u <= 16'd0;
       diag_word <= 9'd0;
+      diag_sel <= 2'd0;
     end else begin
       rc_start <= 1'b0;
       if (wb_diag) begin
@@ -1338,6 +1480,7 @@ module jd_seq
         rc_a <= factor_from_stream ? out_data[15:0] : arr_unload_data[15:0];
         diag_a <= factor_from_stream ? out_data[15:0] : arr_unload_data[15:0];
         diag_word <= factor_from_stream ? stream_band_word : unl_arrive_band;
+        diag_sel <= factor_from_stream ? 2'd0 : unl_arrive_step;
         diag_pending <= 1'b1;
         diag_ready <= 1'b0;
       end
@@ -1373,7 +1516,7 @@ module jd_seq
       gb_csb0 <= 1'b1;
       z_csb0 <= 1'b1;
       fac_req <= 1'b0;
-      fac_sel <= eng_hyp ? eng_step : 2'd0;
+      fac_sel <= factor_from_stream ? 2'd0 : unl_arrive_step;
 
       // u_gen_a: generator rows, then Schur unloads
       if (wb_band && !eng_hyp) begin
@@ -1413,6 +1556,7 @@ module jd_seq
         fac_din <= factor_from_stream ? out_data : arr_unload_data;
       end else if (diag_ready) begin
         fac_req <= 1'b1;
+        fac_sel <= diag_sel;
         fac_addr <= diag_word;
         fac_din <= {diag_u, diag_a};
       end
