@@ -25,14 +25,14 @@ FRAMINGS = {
 Z_BASE = 511
 FREE_AFTER_GENERATOR = 160
 
-SCHEDULES = ("built", "swap", "retire", "parallel")
+SCHEDULES = ("serial", "walk", "follow", "retire", "parallel")
 
 
 @dataclass
 class Timing:
     cells: int = 4
     depth: int = 4
-    schedule: str = "built"
+    schedule: str = "walk"
     framing: str = "slot"
     per_macro: bool = False
     late_factor: bool = False
@@ -96,7 +96,28 @@ def schur_span(step, pivot):
 GENERATOR_STREAM = [list(range(row, ROW_LEN)) for row in range(CODES)]
 
 
-# the pass engine as built: load, stream, drain and unload in turn
+# The pass engine: in "serial" a Schur pass loads, streams, drains and reads
+# back in turn; in "walk", as built, each cell reads back its row and loads the
+# next pass's in one walk over the positions as soon as the stream has left it.
+
+def walk_cycles(timing, old_pivots, old_step, new_pivots, new_step):
+    """Cycles of the walk from one Schur pass's rows to the next's."""
+    now = 0
+    for cell in range(timing.cells):
+        now = max(now, timing.cell_latency * cell)
+        old = old_pivots[cell] if cell < len(old_pivots) else None
+        new = new_pivots[cell] if cell < len(new_pivots) else None
+        if old is None and new is None:
+            now += 1
+            continue
+        first = min(pivot for pivot in (old, new) if pivot is not None)
+        last = ROW_LEN - 1 - (old_step if old is not None else new_step)
+        for position in range(first, last + 1):
+            unload = old is not None and position in schur_span(old_step, old)
+            load = new is not None and position in schur_span(new_step, new)
+            now += 2 if unload and load and position >= BAND else 1
+    return now
+
 
 def built_pass(timing):
     cycles = PassCycles()
@@ -120,21 +141,33 @@ def built_pass(timing):
     cycles.copies = SYMBOLS * CODES + timing.flush
     now += cycles.copies
 
-    for step in range(1, timing.depth):
-        begin = now
-        for index, pivots in enumerate(schur_passes(cells)):
-            load = sum(len(schur_span(step, pivot)) for pivot in pivots) + (cells - len(pivots))
-            stream = CODES * len(schur_span(step, pivots[0]))
-            unload = load
-            if index == 0:
-                cycles.factor_need.append(now + 1 + load + stream + timing.cell_free)
-            now += 1 + load + stream + timing.cell_free + unload + timing.flush
+    schur = [(step, pivots) for step in range(1, timing.depth) for pivots in schur_passes(cells)]
+    for index, (step, pivots) in enumerate(schur):
+        if index == 0 or step != schur[index - 1][0]:
+            begin = now
+        load = sum(len(schur_span(step, pivot)) for pivot in pivots) + (cells - len(pivots))
+        stream = CODES * len(schur_span(step, pivots[0]))
+        unload = load
+        if pivots[0] == 0:
+            cycles.factor_need.append(now + 1 + load + stream + timing.cell_free)
+        if timing.schedule == "serial" or index == 0:
+            now += 1 + load
             cycles.loads += load
-            cycles.streams += stream
-            cycles.drains += timing.cell_free
+            cycles.other += 1
+        now += stream + timing.cell_free
+        cycles.streams += stream
+        cycles.drains += timing.cell_free
+        if timing.schedule == "serial" or index == len(schur) - 1:
+            now += unload + timing.flush
             cycles.unloads += unload
-            cycles.other += 1 + timing.flush
-        cycles.steps.append(now - begin)
+            cycles.other += timing.flush
+        else:
+            following_step, following = schur[index + 1]
+            walk = walk_cycles(timing, pivots, step, following, following_step)
+            now += walk
+            cycles.loads += walk
+        if index == len(schur) - 1 or schur[index + 1][0] != step:
+            cycles.steps.append(now - begin)
     return cycles
 
 
@@ -146,9 +179,9 @@ class Chain:
     An entry of a held row is free once the last streamed row that uses it has
     passed the cell: at once in the generator, whose input rows are dropped,
     and after the rotation (one cell latency) in a Schur step, whose rows are
-    read back. In "swap" an entry waits instead until the whole stream has
-    left its cell, as the built engine does. A Schur entry is read back
-    through one unload path before the next row's entry is written. Loads go
+    read back. In "follow" an entry waits instead until the whole stream has
+    left its cell. A Schur entry is read back through one unload path before
+    the next row's entry is written. Loads go
     through one path, a word a cycle, cell by cell and position by position,
     except in "parallel", where each cell has a path of its own. A vector
     entry's read-back and load share the burst macro's one port.
@@ -175,7 +208,7 @@ class Chain:
         last_entry = now - 1 + timing.read_latency
         for cell in range(self.cells):
             for position in self.held[cell]:
-                if timing.schedule == "swap":
+                if timing.schedule == "follow":
                     ready = last_entry + timing.cell_latency * (cell + 1)
                 elif self.keep:
                     ready = entry[position] + timing.cell_latency * (cell + 1)
@@ -278,7 +311,7 @@ def chained_pass(timing):
 
 
 def field_pass(timing):
-    if timing.schedule == "built":
+    if timing.schedule in ("serial", "walk"):
         return built_pass(timing)
     return chained_pass(timing)
 
@@ -452,7 +485,7 @@ def main():
     parser.add_argument("--cells", type=int, nargs="+", default=[2, 3, 4])
     parser.add_argument("--depth", type=int, default=4)
     parser.add_argument("--slots", type=int, default=6)
-    parser.add_argument("--schedule", choices=SCHEDULES, default="built")
+    parser.add_argument("--schedule", choices=SCHEDULES, default="walk")
     parser.add_argument("--framing", choices=sorted(FRAMINGS), default="slot")
     parser.add_argument("--per-macro", action="store_true")
     parser.add_argument("--late-factor", action="store_true")

@@ -11,17 +11,31 @@ def test_backsub_counts():
     assert total == 8016 + 352 + timing.backsub_latency
 
 
-# Cycles per engine state in the first field's pass of the workload run,
-# counted in the simulator: (streams, loads, unloads)
-BUILT_STATES = {3: (21000, 3818, 2142), 4: (14784, 3811, 2136)}
-BUILT_PASS = {3: 28522, 4: 21992}
+# Cycles spent in each engine state during the first field's pass of the
+# workload run, counted in the simulator, for the engine as built (walk) and
+# for the one before it (serial): (streams, loads and walks, unloads, pass)
+MEASURED_STATES = {
+    ("walk", 3): (21000, 1832 + 3149, 38, 27445),
+    ("walk", 4): (14784, 1881 + 2958, 150, 20947),
+    ("serial", 3): (21000, 3818, 2142, 28522),
+    ("serial", 4): (14784, 3811, 2136, 21992),
+}
 
 
-@pytest.mark.parametrize("cells", [3, 4])
-def test_built_pass_follows_the_rtl(cells):
-    cycles = schedule.field_pass(schedule.Timing(cells=cells))
-    assert (cycles.streams, cycles.loads, cycles.unloads) == BUILT_STATES[cells]
-    assert abs(cycles.total - BUILT_PASS[cells]) <= 2
+@pytest.mark.parametrize("name, cells", sorted(MEASURED_STATES))
+def test_engine_states_follow_the_rtl(name, cells):
+    cycles = schedule.field_pass(schedule.Timing(cells=cells, schedule=name))
+    streams, loads, unloads, total = MEASURED_STATES[(name, cells)]
+    assert (cycles.streams, cycles.loads, cycles.unloads) == (streams, loads, unloads)
+    assert abs(cycles.total - total) <= 2
+
+
+def test_walk_counts_by_hand():
+    # R = 4, from step 1 pass 0 (pivots 0 to 3) to pass 1 (pivots 4 to 7): cell c
+    # walks positions c to 52, and the 21 vector positions take two cycles each.
+    timing = schedule.Timing(cells=4)
+    assert schedule.walk_cycles(timing, [0, 1, 2, 3], 1, [4, 5, 6, 7], 1) == sum(
+        53 - cell + 21 for cell in range(4))
 
 
 def test_generator_stream_and_drain():
@@ -32,18 +46,19 @@ def test_generator_stream_and_drain():
     assert cycles.drains == 6 * 33 + 2 * (4 + 4 * 24 + 2) + 12 * 33
 
 
+# Largest latency of the six-slot workload run in the simulator, and the
+# latencies of the three-slot run on the serial engine
 def test_bench_workload_at_four_cells():
-    # the workload run measured 38,050, 38,615 and 39,180 cycles
-    timing = schedule.Timing(cells=4, framing="bench")
-    _, _, slots = schedule.run_slots(timing, 3)
+    _, _, slots = schedule.run_slots(schedule.Timing(cells=4, framing="bench"), 6)
+    assert all(abs(slot.latency - 35958) <= 20 for slot in slots)
+    _, _, slots = schedule.run_slots(schedule.Timing(cells=4, framing="bench", schedule="serial"), 3)
     measured = [38050, 38615, 39180]
     assert all(abs(slot.latency - figure) <= 20 for slot, figure in zip(slots, measured))
 
 
 def test_bench_workload_drops_the_second_slot_at_three_cells():
-    timing = schedule.Timing(cells=3, framing="bench")
-    _, _, slots = schedule.run_slots(timing, 3)
-    assert abs(slots[0].latency - 51108) <= 20
+    _, _, slots = schedule.run_slots(schedule.Timing(cells=3, framing="bench"), 6)
+    assert abs(slots[0].latency - 48954) <= 20
     assert slots[1].dropped
 
 
@@ -67,6 +82,6 @@ def test_hiding_never_costs(cells, depth):
 @pytest.mark.parametrize("cells", [2, 3, 4])
 @pytest.mark.parametrize("name", schedule.SCHEDULES)
 def test_streams_do_not_depend_on_the_schedule(cells, name):
-    built = schedule.field_pass(schedule.Timing(cells=cells))
+    serial = schedule.field_pass(schedule.Timing(cells=cells, schedule="serial"))
     other = schedule.field_pass(schedule.Timing(cells=cells, schedule=name))
-    assert other.streams == built.streams
+    assert other.streams == serial.streams
