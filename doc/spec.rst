@@ -316,35 +316,36 @@ model (``model/schedule.py``) with D = 4, all 16 codes and the response at
 that deadline. A chip comes every 78.125 / 1.28 = 61.035 core cycles, so a
 field of 367 chips lasts 22,400 cycles and a slot of 864 chips 52,734.
 
-The model counts every pass as its row loads (one word a cycle, band and
-vector parts side by side), the stream of all 16 rows (one entry a cycle),
-a pipeline drain of R x 16 + 14 cycles and, in the Schur steps, the write
-back of the held rows. Each SRAM read sequence adds 2 cycles. The copies
-take 354 cycles, and the back-substitution 8,720 per field (8,016
-multiply-accumulates plus 2 cycles per row).
+The model counts the pass engine's states cycle by cycle with the RTL's
+latencies: 24 cycles a rotation cell, 4 from a read to the array, 33 from a
+pass's last stream read to a free first cell, and one word a cycle for
+loads, read-backs and the stream of all 16 rows. The copies take 359 cycles
+and the back-substitution 8,401 per field (8,016 multiply-accumulates, one
+cycle a row and 33 of pipeline). A chip that finds the 16-entry sample FIFO
+full drops its slot.
 
-===========================  =========  =========  =========
-cycles                       R = 2      R = 3      R = 4
-===========================  =========  =========  =========
-generator                    13,536     9,742      7,440
-Schur steps 1 to 3           20,870     16,394     12,206
-one field's pass             34,760     26,490     20,000
-latency, one slot alone      63,903     47,363     34,383
-latency, slots back to back  grows      grows      34,383
-===========================  =========  =========  =========
+===========================  =============  =============  =========
+cycles                       R = 2          R = 3          R = 4
+===========================  =============  =============  =========
+generator                    14,165         10,324         8,037
+Schur steps 1 to 3           21,295         16,761         12,550
+one field's pass             35,819         27,444         20,946
+latency, one slot alone      65,702         48,952         35,956
+slots back to back           second drops   second drops   35,956
+===========================  =============  =============  =========
 
-The RTL at R = 4 takes 22,823 cycles for a field's pass, so a little more
-than the model. The testbench's workload run, three slots back to back with
-each response at its deadline, measures a worst latency of 39,180 cycles
-(``FIGURE slot_cycles``), against the bound of 48,000.
+The RTL takes 20,947 cycles for a field's pass at R = 4 and 27,445 at R = 3.
+The testbench sends each slot right after the one before, with no gap for
+the midamble, so its slots come every 44,800 cycles. Its workload run, six
+slots with each response at its deadline, measures 35,958 cycles for every
+slot at R = 4 (``FIGURE slot_cycles``), against the bound of 48,000.
 
-ROT_CELLS is 4. With 3, a slot alone just meets 48,000 cycles, but back to
-back each slot starts its first pass about 9,000 cycles later than the one
-before, because the previous slot's back-substitution still holds the factor
-macros, and the sample FIFO soon overflows. At R = 4 the chain from the
-response through both passes and the second back-substitution takes 48,720
-cycles, which leaves 4,014 cycles of the slot period. The full table is in
-``runs/schedule.rst``.
+ROT_CELLS is 4. At R = 3 the first slot takes 48,954 cycles, and the second
+overruns the sample FIFO in its field 1, because the first slot's
+back-substitution of field 1 has not yet freed the z words that those chips
+need. To keep up, a field's pass would have
+to fit in 22,400 cycles, of which the streams alone take 21,000. The study
+is in ``runs/schedule.rst``.
 
 Back-to-back slots
 ~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ package jd_pkg;
   localparam int P = 31;
   localparam int M = 367;
 
-  // rotation cells in the array (3 or 4)
+  // rotation cells in the array (3 or 4, and 4 to keep up with back-to-back slots)
   localparam int ROT_CELLS = 4;
 
   // row layout: 32 band entries, then up to 22 vector entries

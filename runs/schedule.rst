@@ -53,6 +53,134 @@ field's pass. The cell and vectoring latencies are the planned figures, not thos
 of the RTL, so the model should be run again with the RTL's figures once
 ``jd_array`` is closed.
 
+Second study: the RTL's latencies and hidden row loads
+-----------------------------------------------------
+
+We ran the model again after three changes to it. It now takes the RTL's
+latencies (24 cycles a rotation cell, with the vectoring cell's 16-cycle
+handover inside the cell's delay line, 4 cycles from a read to the array, 33
+from the last stream read to a free cell, 7 of flush, 1 cycle a row of the
+back-substitution plus 33 of pipeline). It follows every chip through the
+16-entry sample FIFO, so a slot that overflows it is dropped rather than
+left waiting. And it takes either the TD-SCDMA slot framing or the
+testbench's, which sends field 1 right after field 0 and the next slot right
+after field 1, so its slots come every 734 chips (44,800 cycles) instead of
+864 (52,734). All figures below are from ``model/schedule.py`` at D = 4 with
+16 codes, the response 8,000 cycles after field 1's first chip and six slots.
+
+Counted state by state, the model gives the simulator's cycles exactly for
+the stream, the loads and the read-backs, and the pass to within two
+cycles::
+
+    R = 3, walk schedule, bench framing
+      one field's pass      27444  (streams 21000, loads 4981, unloads 38, drains 1047, other 19)
+      last chip to last symbol, slot by slot: 48952
+      slot 1 dropped: the sample FIFO overflows
+
+What decides R = 3 is the second slot, not the first. At four cells the
+engine as frozen (serial below) kept every slot's latency under 48,000 in
+the bench, but each slot started 558 cycles later than the one before,
+because the last generator pass waited for the previous slot's whole
+back-substitution. The model drops the eighth slot that way, so we raised
+the workload case from three to six slots, which the simulator confirms
+(38,050 to 40,876 cycles).
+
+Three cells can keep up only if one field's pass fits in half a slot period,
+22,400 cycles in the bench framing. A field's chips from word 160 on also
+wait for the previous slot's back-substitution of the same field, and the
+FIFO holds only 16 of them, so that slot's pass of the field must end by
+about the 176th chip. For the second field this caps a field's pass at about
+23,770 cycles. The streams alone take 21,000 cycles and the copies 363, so
+at most about 1,000 cycles are left for every load, read-back and drain of
+29 passes.
+
+Attempts at three cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  =======  ======================  ======================
+schedule                    pass     slot framing            bench framing
+==========================  =======  ======================  ======================
+serial (frozen RTL)         28,521   51,106, slot 2 dropped  51,106, slot 2 dropped
+walk (built, attempt 1)     27,444   48,952, slot 2 dropped  48,952, slot 2 dropped
+follow (attempt 2)          23,819   41,702, sustained       41,702, slot 2 dropped
+retire (attempt 3)          22,328   38,720, sustained       38,720 to 42,141, late
+retire, u_factor0 late      22,328   38,720, sustained       38,720, sustained
+parallel (bound)            22,098   38,260, sustained       38,260, sustained
+==========================  =======  ======================  ======================
+
+The latencies are cycles from the last chip to the last symbol, of the first
+slot and, where all six run, of the sixth.
+
+Attempt 1 is built. Between Schur passes each cell reads back its row and
+loads its next one in one walk over the positions, once the stream has left
+it, instead of all read-backs, a flush, a clear and then all loads. A vector
+entry takes two cycles there, because the read-back and the load both use
+the burst macro's single port. It saves about 1,050 cycles a field's pass at
+either size, but at three cells the first slot still takes 48,954 cycles and
+the second is dropped.
+
+Attempts 2 and 3 were only modelled. In follow, each pass's stream starts as
+soon as it can no longer overtake the loads of the later cells, which needs
+the sequencer to issue a load and a stream read in the same cycle. A single slot then meets the bound with 6,300 cycles to spare,
+but the second slot is still dropped in the bench. In retire, each held
+entry is replaced as soon as the last row that uses it has passed, as the
+architecture plan (Schedule and cycle budget) intends. That keeps three
+cells within 48,000 in the bench but still 540 to 2,590 cycles late from the
+third slot on, because u_factor0 is written in the last generator pass and
+the previous slot's back-substitution reads it until its very end. Releasing
+the factor macros one by one gains nothing for that reason: the
+back-substitution reads u_factor0 last. Only if u_factor0 were also written
+later, from u_gen_a during Schur step 1, do all six slots start on time, and
+then with 72 cycles to spare in each field's pass, about 2.5 cycles a pass.
+Retire also assumes that a cell can take a load while a write-back lands and
+be read back while the stream reads it, so every row store would need a
+second write port and a second read mux. By our rough count that is about
+4,000 cells a rotation cell, which would take most of the 14,700 that the
+fourth cell costs. The parallel bound gives every cell its own load path,
+which the single-ported macros can't feed.
+
+Bench figures
+~~~~~~~~~~~~~
+
+These come from ``make bench-sim`` (the four-state simulator) on the RTL of
+this branch, with the six-slot workload case. The three-cell runs used a
+copy of the RTL with ROT_CELLS = 3 in ``jd_pkg``. Sign-off's bench check
+(Verilator) was run on the walk engine at both sizes, the three-cell one
+with ROT_CELLS changed in place for the run only::
+
+    R = 4:  PASS  bench        17 of 17 items passed, 98 s
+            figures: bench_slot_cycles=35959
+    R = 3:  FAIL  bench        16 of 17 items passed, 99 s
+            fail run/test=workload: BENCH FAIL at cycle 147608: slot 1 symbol 0: ...
+
+=============================  ==================  ==================
+workload, last chip to symbol  R = 3               R = 4
+=============================  ==================  ==================
+serial engine                  51,108, slot 2      38,050 rising to
+                               dropped             40,876
+walk engine                    48,954, slot 2      35,958 every slot
+                               dropped
+=============================  ==================  ==================
+
+At four cells with the walk all twelve runs pass, and the workload's six
+slots each take 35,958 cycles, so every slot starts its first pass as its
+response arrives. At three cells eleven runs pass, including stall,
+overflow and framing, and the workload fails: slot 1 overruns the sample
+FIFO in its first field and is dropped, so the testbench sees slot 2's
+symbols where it expects slot 1's. Before this branch three cells did not work at
+all. In the last generator pass, row_base + 2 wrapped from 32 to 0 in five
+bits, so input row 0 was loaded a second time and every symbol came out
+wrong.
+
+ROT_CELLS stays 4. Three cells miss the bound with slots back to back in all
+three attempts, and the only modelled schedule that holds it has no room for
+the RTL's own overheads and needs dual-ported row stores.
+
+Not run: synthesis of the walk engine (``jd_seq`` grows by the swap walk, and ``jd_rot_cell`` by one
+compare), and the follow and retire schedules in RTL. The model has no stall
+on sym_tready, no AXI4-Lite traffic and no burst writer on the burst macro's
+port.
+
 Cell counts and the choice
 --------------------------
 
