@@ -934,13 +934,6 @@ module jd_seq
                 eng_step <= 2'd1;
                 row_base <= 5'd0;
               end
-            end else if (!last_pass) begin
-              eng_state <= E_CLEAR;
-              row_base <= row_base + CELLS;
-            end else if (eng_step != eng_depth_m1) begin
-              eng_state <= E_CLEAR;
-              eng_step <= eng_step + 2'd1;
-              row_base <= 5'd0;
             end else begin
               eng_state <= E_END;
             end
