@@ -304,8 +304,17 @@ takes its row for the next pass in one walk over the positions, cell after
 cell. A band entry is read back and loaded in the same cycle. A vector entry
 takes two cycles, because the read-back and the load both use the burst
 macro's single port. A cell with no row in the next pass (the last pass of a
-step at R = 3) is marked empty. The next pass's stream starts once the last
-cell is loaded. Only the last pass of the field reads its rows back alone.
+step at R = 3) is marked empty. Only the last pass of the field reads its
+rows back alone.
+
+The next pass's stream does not wait for the last cell. Once that cell's
+walk (or, after a clear, its load) is past the old row's diagonal and the new
+row's first entry, and has at most 24 (R - 1) cycles left, the rest of it
+runs beside the stream on a second read path into the array. The stream
+reaches the last cell 24 (R - 1) + 5 cycles later, so every entry it needs
+is loaded by then, and no read-back shares the cell's read port with it.
+The walk's reads (u_resp, u_gen_a and the burst macro) never meet the
+stream's on one macro.
 
 Cycle budget
 ~~~~~~~~~~~~

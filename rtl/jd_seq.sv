@@ -641,6 +641,19 @@ module jd_seq
   logic        swap_half;
   logic [4:0]  out_xor;
 
+  // The last cell's walk, finished beside the next stream
+  logic        tail_active;
+  logic        tail_half;
+  logic [5:0]  tail_pos;
+  logic        tail_old_valid;
+  logic [4:0]  tail_old_row;
+  logic [1:0]  tail_old_step;
+  logic [5:0]  tail_old_last;
+  logic        tail_new_valid;
+  logic [4:0]  tail_new_row;
+  logic [5:0]  tail_new_first;
+  logic [5:0]  tail_new_last;
+
   // Pass geometry
   // In the generator the cells hold input rows c = row_base + cell_index (below 31).
   // In a Schur step they hold A rows j = row_base + cell_index, and B rows stream
@@ -739,6 +752,59 @@ module jd_seq
   assign swap_step_done = ~swap_hold & ~(swap_both & ~swap_half);
   assign swap_cell_end = (~old_valid & ~new_valid) | (pos == (old_valid ? old_last : row_last_pos)) | (pos == 6'd63);
 
+  // Early stream start
+  // The next stream starts while the last cell still walks, from the first
+  // position past both the old row's diagonal and the new row's first entry
+  // at which the walk has at most 24 (R - 1) cycles left. The stream reaches
+  // the last cell 24 (R - 1) + 5 cycles after the handover, so by then every
+  // entry is loaded and the read-backs no longer share the cell's read mux
+  // with it.
+  localparam logic [6:0] TAIL_CYCLES = 7'(CELL_LATENCY * (ROT_CELLS - 1));
+
+  logic [5:0] handover_pos;
+  logic [6:0] walk_left;
+  logic [6:0] doubles_left;
+  logic       swap_handover;
+  logic       load_handover;
+  logic       tail_old_hit;
+  logic       tail_new_hit;
+  logic       tail_both;
+  logic       tail_load;
+  logic       tail_unload;
+  logic       tail_step_done;
+  logic       tail_end;
+
+  always_comb begin
+    if (!new_valid) begin
+      handover_pos = 6'(old_row) + 6'd1;
+    end else if (!old_valid || 6'(cell_row) > 6'(old_row)) begin
+      handover_pos = 6'(cell_row);
+    end else begin
+      handover_pos = 6'(old_row) + 6'd1;
+    end
+  end
+
+  always_comb begin
+    doubles_left = 7'd0;
+    if (old_valid && new_valid && pos <= row_last_pos) begin
+      doubles_left = pos[5] ? 7'(row_last_pos - pos) : 7'(row_last_pos - 6'd31);
+    end
+  end
+
+  assign walk_left = (old_valid ? 7'(old_last) : 7'(row_last_pos)) - 7'(pos) + doubles_left;
+  assign swap_handover = (eng_state == E_SWAP) & last_cell & (old_valid | new_valid) & swap_step_done
+                       & ~swap_cell_end & (pos >= handover_pos) & (walk_left <= TAIL_CYCLES) & drained;
+  assign load_handover = (eng_state == E_LOAD) & last_cell & cell_row_valid & ~pos_at_end
+                       & (pos == load_first_pos) & drained;
+
+  assign tail_old_hit = tail_old_valid & (tail_pos >= 6'(tail_old_row)) & (tail_pos <= tail_old_last);
+  assign tail_new_hit = tail_new_valid & (tail_pos >= tail_new_first) & (tail_pos <= tail_new_last);
+  assign tail_both = tail_old_hit & tail_new_hit & tail_pos[5];
+  assign tail_load = tail_active & tail_new_hit & ~(tail_both & tail_half);
+  assign tail_unload = tail_active & tail_old_hit & ~(tail_both & tail_half);
+  assign tail_step_done = ~(tail_both & ~tail_half);
+  assign tail_end = tail_pos == (tail_old_valid ? tail_old_last : tail_new_last);
+
   // Engine state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -763,11 +829,47 @@ module jd_seq
       swap_base <= 5'd0;
       swap_step <= 2'd0;
       swap_half <= 1'b0;
+      tail_active <= 1'b0;
+      tail_half <= 1'b0;
+      tail_pos <= 6'd0;
+      tail_old_valid <= 1'b0;
+      tail_old_row <= 5'd0;
+      tail_old_step <= 2'd0;
+      tail_old_last <= 6'd0;
+      tail_new_valid <= 1'b0;
+      tail_new_row <= 5'd0;
+      tail_new_first <= 6'd0;
+      tail_new_last <= 6'd0;
       gen_done <= 1'b0;
       pass_end <= 1'b0;
     end else begin
       gen_done <= 1'b0;
       pass_end <= 1'b0;
+      if (tail_active) begin
+        if (tail_both) begin
+          tail_half <= ~tail_half;
+        end
+        if (tail_step_done) begin
+          if (tail_end) begin
+            tail_active <= 1'b0;
+          end else begin
+            tail_pos <= tail_pos + 6'd1;
+          end
+        end
+      end
+      if (swap_handover || load_handover) begin
+        tail_active <= 1'b1;
+        tail_half <= 1'b0;
+        tail_pos <= pos + 6'd1;
+        tail_old_valid <= swap_handover & old_valid;
+        tail_old_row <= old_row;
+        tail_old_step <= swap_step;
+        tail_old_last <= old_last;
+        tail_new_valid <= new_valid;
+        tail_new_row <= cell_row;
+        tail_new_first <= load_first_pos;
+        tail_new_last <= row_last_pos;
+      end
       case (eng_state)
         E_IDLE: begin
           if (pass_start) begin
@@ -807,6 +909,11 @@ module jd_seq
               cell_index <= cell_index + 2'd1;
               pos <= eng_hyp ? 6'(cell_row + 5'd1) : 6'd0;
             end
+          end else if (load_handover) begin
+            eng_state <= E_STREAM;
+            row <= 4'd0;
+            pos <= eng_hyp ? 6'(row_base) : 6'd0;
+            stream_factor <= factor_pass;
           end else begin
             pos <= pos + 6'd1;
           end
@@ -834,11 +941,11 @@ module jd_seq
             drain_count <= drain_count + 8'd1;
           end
           if (eng_hyp) begin
-            if (cell_free && last_pass && eng_step == eng_depth_m1) begin
+            if (cell_free && !tail_active && last_pass && eng_step == eng_depth_m1) begin
               eng_state <= E_UNLOAD;
               cell_index <= 2'd0;
               pos <= 6'(row_base);
-            end else if (cell_free) begin
+            end else if (cell_free && !tail_active) begin
               eng_state <= E_SWAP;
               swap_base <= row_base;
               swap_step <= eng_step;
@@ -854,18 +961,18 @@ module jd_seq
               end
             end
           end else if (last_pass) begin
-            if (drained && !diag_pending) begin
+            if (drained && !diag_pending && !tail_active) begin
               eng_state <= E_COPY;
               copy_word <= 9'd0;
               gen_done <= 1'b1;
             end
           end else if (next_last_pass) begin
-            if (drained) begin
+            if (drained && !tail_active) begin
               eng_state <= E_CLEAR;
               row_base <= row_base + CELLS;
               clear_cells <= 1'b1;
             end
-          end else if (cell_free) begin
+          end else if (cell_free && !tail_active) begin
             eng_state <= E_CLEAR;
             row_base <= row_base + CELLS;
           end
@@ -915,6 +1022,11 @@ module jd_seq
                 cell_index <= cell_index + 2'd1;
                 pos <= next_cell_lo;
               end
+            end else if (swap_handover) begin
+              eng_state <= E_STREAM;
+              row <= 4'd0;
+              pos <= 6'(row_base);
+              stream_factor <= 1'b0;
             end else begin
               pos <= pos + 6'd1;
             end
@@ -957,6 +1069,7 @@ module jd_seq
       endcase
       if (ps_kill && eng_busy && !eng_dead) begin
         eng_dead <= 1'b1;
+        tail_active <= 1'b0;
         if (eng_state != E_END) begin
           eng_state <= E_ABORT;
           abort_count <= 8'd0;
@@ -987,8 +1100,8 @@ module jd_seq
   logic issue_empty;
 
   // A cell with no row in the next pass is given an empty one, marked by a
-  // load past the row's end, as its walk ends.
-  assign issue_empty = (eng_state == E_SWAP) & swap_step_done & swap_cell_end & ~new_valid & (pos != 6'd63);
+  // load past the row's end, at its old row's diagonal.
+  assign issue_empty = (eng_state == E_SWAP) & ~swap_hold & ~new_valid & old_valid & (pos == 6'(old_row));
   assign issue_load = ((eng_state == E_LOAD) & cell_row_valid)
                     | ((eng_state == E_SWAP) & swap_load & ~swap_hold & ~(swap_both & swap_half));
   assign issue_stream = (eng_state == E_STREAM);
@@ -1001,6 +1114,9 @@ module jd_seq
   // chips x[16n + c] at 32 + n. An A row takes its band from u_gen_a and
   // y_A[step + m][j] from word 511 - (16 (step + m) + j) of the burst macro.
   logic       pos_vector;
+  logic [5:0] src_pos;
+  logic [4:0] src_row;
+  logic       src_vector;
   logic [3:0] pos_code;
   logic       resp_upper;
   logic [4:0] resp_chip;
@@ -1013,13 +1129,18 @@ module jd_seq
   logic [8:0] load_addr;
   logic [1:0] load_conv;
 
+  // The last cell's walk and the engine never load in the same cycle, so they
+  // share this address logic.
   assign pos_vector = pos[5];
-  assign pos_code = pos[3:0];
-  assign resp_upper = pos[4];
-  assign resp_chip = resp_upper ? (cell_row - 5'd16) : cell_row;
+  assign src_pos = tail_active ? tail_pos : pos;
+  assign src_row = tail_active ? tail_new_row : cell_row;
+  assign src_vector = src_pos[5];
+  assign pos_code = src_pos[3:0];
+  assign resp_upper = src_pos[4];
+  assign resp_chip = resp_upper ? (src_row - 5'd16) : src_row;
   assign resp_word = {pos_code, 5'd0} - 9'(pos_code) + 9'(resp_chip);
-  assign chip_block = pos[4:0] + 5'(cell_row[4]);
-  assign ya_block = pos[4:0] + 5'(eng_step);
+  assign chip_block = src_pos[4:0] + 5'(src_row[4]);
+  assign ya_block = src_pos[4:0] + 5'(eng_step);
   assign load_masked = ~eng_mask[pos_code];
 
   always_comb begin
@@ -1028,11 +1149,11 @@ module jd_seq
     load_conv = CONV_PLAIN;
     load_zero = 1'b0;
     if (!eng_hyp) begin
-      if (pos_vector) begin
+      if (src_vector) begin
         load_src = SRC_BURST;
-        load_addr = {chip_block, cell_row[3:0]};
+        load_addr = {chip_block, src_row[3:0]};
         load_conv = CONV_CHIP;
-      end else if (resp_upper && !cell_row[4]) begin
+      end else if (resp_upper && !src_row[4]) begin
         load_zero = 1'b1;
       end else if (load_masked) begin
         load_zero = 1'b1;
@@ -1042,12 +1163,12 @@ module jd_seq
         load_conv = CONV_RESP;
       end
     end else begin
-      if (pos_vector) begin
+      if (src_vector) begin
         load_src = SRC_BURST;
-        load_addr = ~{ya_block, cell_row[3:0]};
+        load_addr = ~{ya_block, src_row[3:0]};
       end else begin
         load_src = SRC_GA;
-        load_addr = {cell_row[3:0], pos[4:0]};
+        load_addr = {src_row[3:0], src_pos[4:0]};
       end
     end
   end
@@ -1150,9 +1271,60 @@ module jd_seq
     end
   end
 
+  // Issue registers and tag line of the last cell's walk
+  logic        tl_iss_valid;
+  logic [2:0]  tl_iss_src;
+  logic [8:0]  tl_iss_addr;
+  logic        tl_iss_zero;
+  logic [1:0]  tl_iss_conv;
+  logic [5:0]  tl_iss_pos;
+  logic        tl_tag_valid [2];
+  logic [2:0]  tl_tag_src [2];
+  logic        tl_tag_zero [2];
+  logic [1:0]  tl_tag_conv [2];
+  logic [5:0]  tl_tag_pos [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tl_iss_valid <= 1'b0;
+      tl_iss_src <= SRC_NONE;
+      tl_iss_addr <= 9'd0;
+      tl_iss_zero <= 1'b0;
+      tl_iss_conv <= CONV_PLAIN;
+      tl_iss_pos <= 6'd0;
+      for (int n = 0; n < 2; n++) begin
+        tl_tag_valid[n] <= 1'b0;
+        tl_tag_src[n] <= SRC_NONE;
+        tl_tag_zero[n] <= 1'b0;
+        tl_tag_conv[n] <= CONV_PLAIN;
+        tl_tag_pos[n] <= 6'd0;
+      end
+    end else begin
+      tl_iss_valid <= tail_load;
+      tl_iss_src <= tail_load ? load_src : SRC_NONE;
+      tl_iss_addr <= load_addr;
+      tl_iss_zero <= load_zero;
+      tl_iss_conv <= load_conv;
+      tl_iss_pos <= tail_pos;
+      tl_tag_valid[0] <= tl_iss_valid;
+      tl_tag_src[0] <= tl_iss_src;
+      tl_tag_zero[0] <= tl_iss_zero;
+      tl_tag_conv[0] <= tl_iss_conv;
+      tl_tag_pos[0] <= tl_iss_pos;
+      tl_tag_valid[1] <= tl_tag_valid[0];
+      tl_tag_src[1] <= tl_tag_src[0];
+      tl_tag_zero[1] <= tl_tag_zero[0];
+      tl_tag_conv[1] <= tl_tag_conv[0];
+      tl_tag_pos[1] <= tl_tag_pos[0];
+    end
+  end
+
   // Read pins
   // A zero entry still issues its read when it has a source, which keeps the
-  // pipeline uniform; zeros without a source read nothing.
+  // pipeline uniform; zeros without a source read nothing. The walk's reads
+  // (u_resp, u_gen_a in a Schur step) never meet the stream's on one macro.
+  logic tl_rd_resp;
+  logic tl_rd_ga;
   logic rd_resp;
   logic rd_ga;
   logic rd_gb;
@@ -1167,10 +1339,13 @@ module jd_seq
   assign copy_ga = iss_copy & (iss_copy_word < 9'd256);
   assign copy_ga_word = {iss_copy_word[7:4], 1'b1, iss_copy_word[3:0]};
 
-  assign rsp_csb = ~rd_resp;
-  assign rsp_addr = iss_addr;
-  assign ga_csb1 = ~(rd_ga | copy_ga);
-  assign ga_addr1 = copy_ga ? copy_ga_word : iss_addr;
+  assign tl_rd_resp = tl_iss_valid & (tl_iss_src == SRC_RESP);
+  assign tl_rd_ga = tl_iss_valid & (tl_iss_src == SRC_GA);
+
+  assign rsp_csb = ~(rd_resp | tl_rd_resp);
+  assign rsp_addr = tl_rd_resp ? tl_iss_addr : iss_addr;
+  assign ga_csb1 = ~(rd_ga | copy_ga | tl_rd_ga);
+  assign ga_addr1 = copy_ga ? copy_ga_word : (tl_rd_ga ? tl_iss_addr : iss_addr);
   assign gb_csb1 = ~rd_gb;
   assign gb_addr1 = iss_addr;
   assign z_csb1 = ~rd_z;
@@ -1283,6 +1458,32 @@ module jd_seq
   assign conv_re = $signed({rd_word[15], rd_word[15:0], 1'b0}) >>> conv_shift;
   assign conv_im = $signed({rd_word[31], rd_word[31:16], 1'b0}) >>> conv_shift;
 
+  // The same for the last cell's walk
+  logic [31:0] tl_rd_word;
+  logic [2:0]  tl_conv_shift;
+  logic [17:0] tl_conv_re;
+  logic [17:0] tl_conv_im;
+
+  always_comb begin
+    case (tl_tag_src[1])
+      SRC_RESP: tl_rd_word = rsp_dout;
+      SRC_BURST: tl_rd_word = bst_dout;
+      SRC_GA: tl_rd_word = ga_dout1;
+      default: tl_rd_word = 32'd0;
+    endcase
+    if (tl_tag_zero[1]) begin
+      tl_rd_word = 32'd0;
+    end
+    case (tl_tag_conv[1])
+      CONV_RESP: tl_conv_shift = eng_scale[2:0];
+      CONV_CHIP: tl_conv_shift = eng_scale[5:3];
+      default: tl_conv_shift = 3'd0;
+    endcase
+  end
+
+  assign tl_conv_re = $signed({tl_rd_word[15], tl_rd_word[15:0], 1'b0}) >>> tl_conv_shift;
+  assign tl_conv_im = $signed({tl_rd_word[31], tl_rd_word[31:16], 1'b0}) >>> tl_conv_shift;
+
   // Array load and stream inputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1299,11 +1500,11 @@ module jd_seq
       arr_s_pos <= 6'd0;
       arr_s_data <= 32'd0;
     end else begin
-      arr_load_valid <= tag_valid[1] & tag_load[1];
-      arr_load_cell <= tag_cell[1];
-      arr_load_pos <= tag_pos[1];
-      arr_load_re <= conv_re;
-      arr_load_im <= conv_im;
+      arr_load_valid <= (tag_valid[1] & tag_load[1]) | tl_tag_valid[1];
+      arr_load_cell <= tl_tag_valid[1] ? 2'(ROT_CELLS - 1) : tag_cell[1];
+      arr_load_pos <= tl_tag_valid[1] ? tl_tag_pos[1] : tag_pos[1];
+      arr_load_re <= tl_tag_valid[1] ? tl_conv_re : conv_re;
+      arr_load_im <= tl_tag_valid[1] ? tl_conv_im : conv_im;
       arr_load_pivot_pos <= tag_pivot[1];
       arr_load_row_valid <= tag_valid[1] & tag_load[1] & tag_row_first[1];
       arr_s_valid <= tag_valid[1] & tag_stream[1];
@@ -1332,7 +1533,8 @@ module jd_seq
   logic        stream_begin;
 
   assign stream_begin = ((eng_state == E_LOAD) && last_cell && (!cell_row_valid || pos_at_end) && drained)
-                      || ((eng_state == E_SWAP) && swap_step_done && swap_cell_end && last_cell && drained);
+                      || ((eng_state == E_SWAP) && swap_step_done && swap_cell_end && last_cell && drained)
+                      || swap_handover || load_handover;
 
   logic        out_valid;
   logic        out_last;
@@ -1366,14 +1568,30 @@ module jd_seq
   end
 
   // Unload issue and its tag line
-  // In a swap the row read back is the previous pass's, from swap_base and swap_step.
+  // In a swap the row read back is the previous pass's, from swap_base and
+  // swap_step, and the last cell's walk reads back its own.
+  logic              any_unload;
+  logic [1:0]        unload_cell;
+  logic [5:0]        unload_pos;
   logic [4:0]        unload_row;
   logic [1:0]        unload_step;
   logic [4:0]        unload_ya_block;
 
-  assign unload_row = (eng_state == E_SWAP) ? old_row : cell_row;
-  assign unload_step = (eng_state == E_SWAP) ? swap_step : eng_step;
-  assign unload_ya_block = pos[4:0] + 5'(unload_step);
+  always_comb begin
+    unload_cell = cell_index;
+    unload_pos = pos;
+    unload_row = (eng_state == E_SWAP) ? old_row : cell_row;
+    unload_step = (eng_state == E_SWAP) ? swap_step : eng_step;
+    if (tail_unload) begin
+      unload_cell = 2'(ROT_CELLS - 1);
+      unload_pos = tail_pos;
+      unload_row = tail_old_row;
+      unload_step = tail_old_step;
+    end
+  end
+
+  assign any_unload = issue_unload | tail_unload;
+  assign unload_ya_block = unload_pos[4:0] + 5'(unload_step);
 
   logic              unl_vector [UNLOAD_LATENCY + 1];
   logic [1:0]        unl_step [UNLOAD_LATENCY + 1];
@@ -1396,14 +1614,14 @@ module jd_seq
         unl_ya_word[n] <= 9'd0;
       end
     end else begin
-      arr_unload_req <= issue_unload;
-      arr_unload_cell <= cell_index;
-      arr_unload_pos <= pos;
-      unl_valid[0] <= issue_unload;
-      unl_vector[0] <= pos_vector;
+      arr_unload_req <= any_unload;
+      arr_unload_cell <= unload_cell;
+      arr_unload_pos <= unload_pos;
+      unl_valid[0] <= any_unload;
+      unl_vector[0] <= unload_pos[5];
       unl_step[0] <= unload_step;
-      unl_diag[0] <= (pos == 6'(unload_row));
-      unl_band_word[0] <= {unload_row[3:0], pos[4:0]};
+      unl_diag[0] <= (unload_pos == 6'(unload_row));
+      unl_band_word[0] <= {unload_row[3:0], unload_pos[4:0]};
       unl_ya_word[0] <= ~{unload_ya_block, unload_row[3:0]};
       for (int n = 1; n <= UNLOAD_LATENCY; n++) begin
         unl_valid[n] <= unl_valid[n - 1];
@@ -1566,7 +1784,7 @@ module jd_seq
     end else begin
       bst_req <= 1'b0;
       bst_web <= 1'b1;
-      if (issue_load && load_src == SRC_BURST) begin
+      if ((issue_load || tail_load) && load_src == SRC_BURST) begin
         bst_req <= 1'b1;
         bst_addr <= load_addr;
       end
