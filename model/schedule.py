@@ -25,14 +25,14 @@ FRAMINGS = {
 Z_BASE = 511
 FREE_AFTER_GENERATOR = 160
 
-SCHEDULES = ("serial", "walk", "follow", "retire", "parallel")
+SCHEDULES = ("serial", "walk", "early", "follow", "retire", "parallel")
 
 
 @dataclass
 class Timing:
     cells: int = 4
     depth: int = 4
-    schedule: str = "walk"
+    schedule: str = "early"
     framing: str = "slot"
     per_macro: bool = False
     late_factor: bool = False
@@ -97,8 +97,33 @@ GENERATOR_STREAM = [list(range(row, ROW_LEN)) for row in range(CODES)]
 
 
 # The pass engine: in "serial" a Schur pass loads, streams, drains and reads
-# back in turn; in "walk", as built, each cell reads back its row and loads the
-# next pass's in one walk over the positions as soon as the stream has left it.
+# back in turn; in "walk" each cell reads back its row and loads the next
+# pass's in one walk over the positions as soon as the stream has left it; in
+# "early", as built, the next stream also starts while the last cell walks.
+
+def handover(timing, old, old_step, new, new_step):
+    """Position of the last cell's walk after which the next stream starts.
+
+    It is past the old row's diagonal and the new row's first entry, and the
+    walk has no more than 24 (R - 1) cycles left, so that it ends before the
+    stream reaches the last cell.
+    """
+    if new is None:
+        first = old + 1
+    elif old is None or new > old:
+        first = new
+    else:
+        first = old + 1
+    last = ROW_LEN - 1 - (old_step if old is not None else new_step)
+    new_last = ROW_LEN - 1 - new_step
+    for position in range(first, last):
+        doubles = 0
+        if old is not None and new is not None and position <= new_last:
+            doubles = new_last - max(position, BAND - 1)
+        if last - position + doubles <= timing.cell_latency * (timing.cells - 1):
+            return position
+    return last
+
 
 def walk_cycles(timing, old_pivots, old_step, new_pivots, new_step):
     """Cycles of the walk from one Schur pass's rows to the next's."""
@@ -112,6 +137,8 @@ def walk_cycles(timing, old_pivots, old_step, new_pivots, new_step):
             continue
         first = min(pivot for pivot in (old, new) if pivot is not None)
         last = ROW_LEN - 1 - (old_step if old is not None else new_step)
+        if timing.schedule == "early" and cell == timing.cells - 1:
+            last = handover(timing, old, old_step, new, new_step)
         for position in range(first, last + 1):
             unload = old is not None and position in schur_span(old_step, old)
             load = new is not None and position in schur_span(new_step, new)
@@ -127,6 +154,8 @@ def built_pass(timing):
     passes = generator_passes(cells)
     for index, rows in enumerate(passes):
         load = ROW_LEN * len(rows) + (cells - len(rows))
+        if timing.schedule == "early" and len(rows) == cells:
+            load -= ROW_LEN - 1
         stream = sum(len(positions) for positions in GENERATOR_STREAM)
         drain = timing.drain if index >= len(passes) - 2 else timing.cell_free
         if index == len(passes) - 1:
@@ -148,6 +177,8 @@ def built_pass(timing):
         load = sum(len(schur_span(step, pivot)) for pivot in pivots) + (cells - len(pivots))
         stream = CODES * len(schur_span(step, pivots[0]))
         unload = load
+        if timing.schedule == "early" and len(pivots) == cells:
+            load -= len(schur_span(step, pivots[-1])) - 1
         if pivots[0] == 0:
             cycles.factor_need.append(now + 1 + load + stream + timing.cell_free)
         if timing.schedule == "serial" or index == 0:
@@ -311,7 +342,7 @@ def chained_pass(timing):
 
 
 def field_pass(timing):
-    if timing.schedule in ("serial", "walk"):
+    if timing.schedule in ("serial", "walk", "early"):
         return built_pass(timing)
     return chained_pass(timing)
 
@@ -485,7 +516,7 @@ def main():
     parser.add_argument("--cells", type=int, nargs="+", default=[2, 3, 4])
     parser.add_argument("--depth", type=int, default=4)
     parser.add_argument("--slots", type=int, default=6)
-    parser.add_argument("--schedule", choices=SCHEDULES, default="walk")
+    parser.add_argument("--schedule", choices=SCHEDULES, default="early")
     parser.add_argument("--framing", choices=sorted(FRAMINGS), default="slot")
     parser.add_argument("--per-macro", action="store_true")
     parser.add_argument("--late-factor", action="store_true")

@@ -12,9 +12,11 @@ def test_backsub_counts():
 
 
 # Cycles spent in each engine state during the first field's pass of the
-# workload run, counted in the simulator, for the engine as built (walk) and
-# for the one before it (serial): (streams, loads and walks, unloads, pass)
+# workload run, counted in the simulator, for the engine as built (early) and
+# the two before it: (streams, loads and walks, unloads, pass)
 MEASURED_STATES = {
+    ("early", 3): (21000, 1252 + 2369, 38, 26085),
+    ("early", 4): (14784, 1461 + 2308, 150, 19877),
     ("walk", 3): (21000, 1832 + 3149, 38, 27445),
     ("walk", 4): (14784, 1881 + 2958, 150, 20947),
     ("serial", 3): (21000, 3818, 2142, 28522),
@@ -33,9 +35,18 @@ def test_engine_states_follow_the_rtl(name, cells):
 def test_walk_counts_by_hand():
     # R = 4, from step 1 pass 0 (pivots 0 to 3) to pass 1 (pivots 4 to 7): cell c
     # walks positions c to 52, and the 21 vector positions take two cycles each.
-    timing = schedule.Timing(cells=4)
+    timing = schedule.Timing(cells=4, schedule="walk")
     assert schedule.walk_cycles(timing, [0, 1, 2, 3], 1, [4, 5, 6, 7], 1) == sum(
         53 - cell + 21 for cell in range(4))
+
+
+def test_handover_by_hand():
+    # R = 3, cell 2 from pivot 2 to pivot 5 in step 1: from position 25 the walk
+    # has 52 - 25 = 27 positions and 21 vector doubles left, 48 = 24 x 2 cycles.
+    timing = schedule.Timing(cells=3)
+    assert schedule.handover(timing, 2, 1, 5, 1) == 25
+    # at R = 4 the new row's first entry comes first
+    assert schedule.handover(schedule.Timing(cells=4), 3, 1, 7, 1) == 7
 
 
 def test_generator_stream_and_drain():
@@ -46,10 +57,12 @@ def test_generator_stream_and_drain():
     assert cycles.drains == 6 * 33 + 2 * (4 + 4 * 24 + 2) + 12 * 33
 
 
-# Largest latency of the six-slot workload run in the simulator, and the
-# latencies of the three-slot run on the serial engine
+# Latencies of the six-slot workload run in the simulator, and of the
+# three-slot run on the serial engine
 def test_bench_workload_at_four_cells():
     _, _, slots = schedule.run_slots(schedule.Timing(cells=4, framing="bench"), 6)
+    assert all(abs(slot.latency - 33818) <= 20 for slot in slots)
+    _, _, slots = schedule.run_slots(schedule.Timing(cells=4, framing="bench", schedule="walk"), 6)
     assert all(abs(slot.latency - 35958) <= 20 for slot in slots)
     _, _, slots = schedule.run_slots(schedule.Timing(cells=4, framing="bench", schedule="serial"), 3)
     measured = [38050, 38615, 39180]
@@ -58,7 +71,7 @@ def test_bench_workload_at_four_cells():
 
 def test_bench_workload_drops_the_second_slot_at_three_cells():
     _, _, slots = schedule.run_slots(schedule.Timing(cells=3, framing="bench"), 6)
-    assert abs(slots[0].latency - 48954) <= 20
+    assert abs(slots[0].latency - 46234) <= 20
     assert slots[1].dropped
 
 
