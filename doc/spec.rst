@@ -336,20 +336,20 @@ full drops its slot.
 ===========================  =============  =============  =========
 cycles                       R = 2          R = 3          R = 4
 ===========================  =============  =============  =========
-generator                    14,165         10,324         8,037
-Schur steps 1 to 3           21,295         16,761         12,550
-one field's pass             35,819         27,444         20,946
-latency, one slot alone      65,702         48,952         35,956
-slots back to back           second drops   second drops   35,956
+generator                    13,370         9,794          7,666
+Schur steps 1 to 3           20,694         15,931         11,851
+one field's pass             34,423         26,084         19,876
+latency, one slot alone      62,910         46,232         33,816
+slots back to back           second drops   second drops   33,816
 ===========================  =============  =============  =========
 
-The RTL takes 20,947 cycles for a field's pass at R = 4 and 27,445 at R = 3.
+The RTL takes 19,877 cycles for a field's pass at R = 4 and 26,085 at R = 3.
 The testbench sends each slot right after the one before, with no gap for
 the midamble, so its slots come every 44,800 cycles. Its workload run, six
-slots with each response at its deadline, measures 35,958 cycles for every
+slots with each response at its deadline, measures 33,818 cycles for every
 slot at R = 4 (``FIGURE slot_cycles``), against the bound of 48,000.
 
-ROT_CELLS is 4. At R = 3 the first slot takes 48,954 cycles, and the second
+ROT_CELLS is 4. At R = 3 the first slot takes 46,234 cycles, and the second
 overruns the sample FIFO in its field 1, because the first slot's
 back-substitution of field 1 has not yet freed the z words that those chips
 need. To keep up, a field's pass would have
