@@ -54,7 +54,7 @@ of the RTL, so the model should be run again with the RTL's figures once
 ``jd_array`` is closed.
 
 Second study: the RTL's latencies and hidden row loads
------------------------------------------------------
+------------------------------------------------------
 
 We ran the model again after three changes to it. It now takes the RTL's
 latencies (24 cycles a rotation cell, with the vectoring cell's 16-cycle
@@ -69,12 +69,12 @@ after field 1, so its slots come every 734 chips (44,800 cycles) instead of
 16 codes, the response 8,000 cycles after field 1's first chip and six slots.
 
 Counted state by state, the model gives the simulator's cycles exactly for
-the stream, the loads and the read-backs, and the pass to within two
-cycles::
+the stream, the loads and walks and the read-backs of every engine we built,
+and the pass and the latencies to within two cycles::
 
-    R = 3, walk schedule, bench framing
-      one field's pass      27444  (streams 21000, loads 4981, unloads 38, drains 1047, other 19)
-      last chip to last symbol, slot by slot: 48952
+    R = 3, early schedule, bench framing
+      one field's pass      26084  (streams 21000, loads 3621, unloads 38, drains 1047, other 19)
+      last chip to last symbol, slot by slot: 46232
       slot 1 dropped: the sample FIFO overflows
 
 What decides R = 3 is the second slot, not the first. At four cells the
@@ -89,49 +89,64 @@ Three cells can keep up only if one field's pass fits in half a slot period,
 22,400 cycles in the bench framing. A field's chips from word 160 on also
 wait for the previous slot's back-substitution of the same field, and the
 FIFO holds only 16 of them, so that slot's pass of the field must end by
-about the 176th chip. For the second field this caps a field's pass at about
-23,770 cycles. The streams alone take 21,000 cycles and the copies 363, so
-at most about 1,000 cycles are left for every load, read-back and drain of
-29 passes.
+about the 176th chip. That caps a field's pass at about 25,100 cycles for
+field 1 and 23,770 for field 2 in the bench framing, and at 25,200 for
+field 1 in the slot framing. The streams alone take 21,000 cycles and the
+copies 359, so at most about 1,000 cycles are left for every load,
+read-back and drain of 29 passes.
 
 Attempts at three cells
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-==========================  =======  ======================  ======================
-schedule                    pass     slot framing            bench framing
-==========================  =======  ======================  ======================
-serial (frozen RTL)         28,521   51,106, slot 2 dropped  51,106, slot 2 dropped
-walk (built, attempt 1)     27,444   48,952, slot 2 dropped  48,952, slot 2 dropped
-follow (attempt 2)          23,819   41,702, sustained       41,702, slot 2 dropped
-retire (attempt 3)          22,328   38,720, sustained       38,720 to 42,141, late
-retire, u_factor0 late      22,328   38,720, sustained       38,720, sustained
-parallel (bound)            22,098   38,260, sustained       38,260, sustained
-==========================  =======  ======================  ======================
+====================  =======  ======================  ======================
+schedule              pass     slot framing            bench framing
+====================  =======  ======================  ======================
+serial (frozen RTL)   28,521   51,106, slot 2 dropped  51,106, slot 2 dropped
+walk (attempt 1)      27,444   48,952, slot 2 dropped  48,952, slot 2 dropped
+early (attempt 2)     26,084   46,232, slot 2 dropped  46,232, slot 2 dropped
+follow                23,819   41,702, sustained       41,702, slot 2 dropped
+retire (attempt 3)    22,328   38,720, sustained       38,720 to 42,141, late
+retire, late factor   22,328   38,720, sustained       38,720, sustained
+parallel (bound)      22,098   38,260, sustained       38,260, sustained
+====================  =======  ======================  ======================
 
 The latencies are cycles from the last chip to the last symbol, of the first
-slot and, where all six run, of the sixth.
+slot and, where all six run, of the sixth. The first three rows are engines
+we built and measured; the others were only modelled.
 
-Attempt 1 is built. Between Schur passes each cell reads back its row and
+Attempt 1, the walk. Between Schur passes each cell reads back its row and
 loads its next one in one walk over the positions, once the stream has left
 it, instead of all read-backs, a flush, a clear and then all loads. A vector
 entry takes two cycles there, because the read-back and the load both use
-the burst macro's single port. It saves about 1,050 cycles a field's pass at
-either size, but at three cells the first slot still takes 48,954 cycles and
-the second is dropped.
+the burst macro's single port. It saves about 1,050 cycles a field's pass
+at either size.
 
-Attempts 2 and 3 were only modelled. In follow, each pass's stream starts as
-soon as it can no longer overtake the loads of the later cells, which needs
-the sequencer to issue a load and a stream read in the same cycle. A single slot then meets the bound with 6,300 cycles to spare,
-but the second slot is still dropped in the bench. In retire, each held
-entry is replaced as soon as the last row that uses it has passed, as the
-architecture plan (Schedule and cycle budget) intends. That keeps three
-cells within 48,000 in the bench but still 540 to 2,590 cycles late from the
-third slot on, because u_factor0 is written in the last generator pass and
-the previous slot's back-substitution reads it until its very end. Releasing
-the factor macros one by one gains nothing for that reason: the
-back-substitution reads u_factor0 last. Only if u_factor0 were also written
-later, from u_gen_a during Schur step 1, do all six slots start on time, and
-then with 72 cycles to spare in each field's pass, about 2.5 cycles a pass.
+Attempt 2, the early start. The next pass's stream starts while the last
+cell still walks (or, after a clear, loads), on a second issue path into the
+array. The hand-over waits until that cell's walk has at most 24 (R - 1)
+cycles left, because the stream reaches the last cell 24 (R - 1) + 5 cycles
+later and its read-backs must be done by then. Our first version handed over
+right after the old diagonal: at four cells the walk still ended in time,
+but at three the last read-backs met the stream on the cell's read mux and
+five bench runs failed. Attempt 2 saves another 1,070 to 1,360 cycles a
+field's pass, so at three cells a lone slot now meets the bound (46,234
+cycles), but the second is still dropped in both framings.
+
+The follow schedule goes further: every cell's next row loads as soon as
+that cell has drained, and the stream follows the loads. It would keep three
+cells within the bound in the slot framing but still drops the second slot
+in the bench.
+
+Attempt 3, retire, was only modelled. Each held entry is replaced as soon as
+the last row that uses it has passed, as the architecture plan (Schedule and
+cycle budget) intends. That keeps three cells within 48,000 in the bench,
+but 540 to 2,590 cycles late from the third slot on, because u_factor0 is
+written in the last generator pass and the previous slot's
+back-substitution reads it until its very end. Releasing the factor macros
+one by one gains nothing for that reason: the back-substitution reads
+u_factor0 last. Only if u_factor0 were also written later, from u_gen_a
+during Schur step 1 (late factor), do all six slots start on time, and then
+with 72 cycles to spare in each field's pass, about 2.5 cycles a pass.
 Retire also assumes that a cell can take a load while a write-back lands and
 be read back while the stream reads it, so every row store would need a
 second write port and a second read mux. By our rough count that is about
@@ -144,42 +159,66 @@ Bench figures
 
 These come from ``make bench-sim`` (the four-state simulator) on the RTL of
 this branch, with the six-slot workload case. The three-cell runs used a
-copy of the RTL with ROT_CELLS = 3 in ``jd_pkg``. Sign-off's bench check
-(Verilator) was run on the walk engine at both sizes, the three-cell one
-with ROT_CELLS changed in place for the run only::
+copy of the RTL with ROT_CELLS = 3 in ``jd_pkg``.
 
-    R = 4:  PASS  bench        17 of 17 items passed, 98 s
-            figures: bench_slot_cycles=35959
-    R = 3:  FAIL  bench        16 of 17 items passed, 99 s
-            fail run/test=workload: BENCH FAIL at cycle 147608: slot 1 symbol 0: ...
+==============================  ======================  ====================
+workload, last chip to symbol   R = 3                   R = 4
+==============================  ======================  ====================
+serial engine (frozen)          51,108, slot 2 dropped  38,050 rising to
+                                                        40,876
+walk (attempt 1)                48,954, slot 2 dropped  35,958 every slot
+early start (attempt 2)         46,234, slot 2 dropped  33,818 every slot
+==============================  ======================  ====================
 
-=============================  ==================  ==================
-workload, last chip to symbol  R = 3               R = 4
-=============================  ==================  ==================
-serial engine                  51,108, slot 2      38,050 rising to
-                               dropped             40,876
-walk engine                    48,954, slot 2      35,958 every slot
-                               dropped
-=============================  ==================  ==================
-
-At four cells with the walk all twelve runs pass, and the workload's six
-slots each take 35,958 cycles, so every slot starts its first pass as its
-response arrives. At three cells eleven runs pass, including stall,
-overflow and framing, and the workload fails: slot 1 overruns the sample
-FIFO in its first field and is dropped, so the testbench sees slot 2's
-symbols where it expects slot 1's. Before this branch three cells did not work at
-all. In the last generator pass, row_base + 2 wrapped from 32 to 0 in five
-bits, so input row 0 was loaded a second time and every symbol came out
-wrong.
+With the early start, all twelve runs pass at four cells, and every slot of
+the workload starts its first pass as its response arrives. At three cells
+eleven runs pass, including stall, overflow and framing, and the workload
+fails: slot 1 overruns the sample FIFO in its first field and is dropped, so
+the testbench sees slot 2's symbols where it expects slot 1's. Before this
+work three cells did not work at all. In the last generator pass, row_base +
+2 wrapped from 32 to 0 in five bits, so input row 0 was loaded a second time
+and every symbol came out wrong.
 
 ROT_CELLS stays 4. Three cells miss the bound with slots back to back in all
 three attempts, and the only modelled schedule that holds it has no room for
 the RTL's own overheads and needs dual-ported row stores.
 
-Not run: synthesis of the walk engine (``jd_seq`` grows by the swap walk, and ``jd_rot_cell`` by one
-compare), and the follow and retire schedules in RTL. The model has no stall
+Checks on the final RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's bench, coverage and mutant checks were run at four cells, and its
+bench check at three with ROT_CELLS changed in place for that run only::
+
+    R = 4:  PASS  bench        17 of 17 items passed, 80 s
+            figures: bench_slot_cycles=33819
+            PASS  design       14 of 14 items passed, 4 s
+            PASS  coverage     3 of 3 items passed, 100 s
+            PASS  mutants      2 of 2 items passed, 778 s
+    R = 3:  FAIL  bench        16 of 17 items passed, 78 s
+            fail run/test=workload: BENCH FAIL at cycle 146248: slot 1 symbol 0: ...
+
+Three mutants survive in the new logic. Two cannot change the outputs with
+these parameters (the hand-over's end-of-walk guard, and the row counter at
+a hand-over, which is already 0). The third forces the two-cycle step on
+every vector position of a walk, which costs one cycle at each step boundary
+and changes no data, and no run checks the cycle count that closely.
+
+The lock check fails on ``signoff/jd.limits.toml``, whose locked copy has
+the die-area goal that joined the limits at RTL freeze. That file is the
+same as on the branch's base, and this work does not touch it.
+
+Synthesis of the final RTL (the run that keeps the units) has 81,799 cells
+besides the SRAMs, against 81,106 for the frozen RTL. ``jd_seq`` grows from
+3,053 to 3,810 cells and each ``jd_rot_cell`` from 14,682 to 14,723. The flat
+build has 82,977 cells, 944 more. Its worst pre-repair slack estimate,
+-13.94 ns against -14.54 before, is on the same row-store write path in
+``jd_rot_cell`` as before, and no layout was run.
+
+Not run: the flow from floorplan on, equivalence and the gate-level bench on
+this RTL, and the follow and retire schedules in RTL. The model has no stall
 on sym_tready, no AXI4-Lite traffic and no burst writer on the burst macro's
-port.
+port, and none of the bench runs holds a cycle count to less than the
+48,000-cycle bound.
 
 Cell counts and the choice
 --------------------------
