@@ -227,7 +227,7 @@ class Chain:
         self.unload_end = 0
 
     def stream(self, start, rows):
-        """Issue the rows from start; note when each held entry is free. Returns the issue end."""
+        """Stream the rows from start; note when each held entry is free. Returns the last read's cycle + 1."""
         timing = self.timing
         entry = {}
         now = start
@@ -270,12 +270,12 @@ class Chain:
                     self.free[(cell, position)] = read + timing.unload_latency
             for position in held[cell] if cell < len(held) else []:
                 ready = self.free.get((cell, position), 0) - timing.read_latency
-                issue = max(load_path, ready)
+                read = max(load_path, ready)
                 if self.keep and position >= BAND:
-                    issue = max(issue, port)
-                    port = issue + 1
-                load_path = issue + 1
-                written[(cell, position)] = issue + timing.read_latency
+                    read = max(read, port)
+                    port = read + 1
+                load_path = read + 1
+                written[(cell, position)] = read + timing.read_latency
         start = not_before
         for positions in rows[:1]:
             for offset, position in enumerate(positions):

@@ -702,9 +702,9 @@ module jd_seq
   // Each cell gives back its row (swap_base, swap_step) and takes its row for
   // the next pass (row_base, eng_step) in one walk over the positions, once the
   // stream has left it. A vector entry that is both read back and loaded is
-  // issued for both at once and followed by an idle cycle. The load reads the
-  // burst macro one cycle after issue and the read-back writes it four cycles
-  // after, so this keeps the two on alternate cycles of its one port.
+  // started for both at once and followed by an idle cycle. The load reads the
+  // burst macro one cycle after it starts and the read-back writes it four
+  // cycles after, so this keeps the two on alternate cycles of its one port.
   logic [5:0] old_index;
   logic [4:0] old_row;
   logic       old_valid;
@@ -1097,11 +1097,11 @@ module jd_seq
   logic issue_copy;
   logic issue_unload;
 
-  logic issue_empty;
+  logic empty_load;
 
   // A cell with no row in the next pass is given an empty one, marked by a
   // load past the row's end, at its old row's diagonal.
-  assign issue_empty = (eng_state == E_SWAP) & ~swap_hold & ~new_valid & old_valid & (pos == 6'(old_row));
+  assign empty_load = (eng_state == E_SWAP) & ~swap_hold & ~new_valid & old_valid & (pos == 6'(old_row));
   assign issue_load = ((eng_state == E_LOAD) & cell_row_valid)
                     | ((eng_state == E_SWAP) & swap_load & ~swap_hold & ~(swap_both & swap_half));
   assign issue_stream = (eng_state == E_STREAM);
@@ -1236,21 +1236,21 @@ module jd_seq
       iss_pivot <= 5'd0;
       iss_copy_word <= 9'd0;
     end else begin
-      iss_valid <= issue_load | issue_empty | issue_stream | issue_copy;
-      iss_load <= issue_load | issue_empty;
+      iss_valid <= issue_load | empty_load | issue_stream | issue_copy;
+      iss_load <= issue_load | empty_load;
       iss_stream <= issue_stream;
       iss_copy <= issue_copy;
       iss_src <= SRC_NONE;
       iss_zero <= 1'b0;
       iss_conv <= CONV_PLAIN;
       iss_cell <= cell_index;
-      iss_pos <= issue_empty ? 6'd63 : pos;
+      iss_pos <= empty_load ? 6'd63 : pos;
       iss_first <= (pos == stream_first_pos);
       iss_last <= pos_at_end;
-      iss_row_first <= (pos == load_first_pos) | issue_empty;
+      iss_row_first <= (pos == load_first_pos) | empty_load;
       iss_pivot <= cell_row;
       iss_copy_word <= copy_word;
-      if (issue_empty) begin
+      if (empty_load) begin
         iss_zero <= 1'b1;
       end
       if (issue_load) begin
@@ -1271,7 +1271,7 @@ module jd_seq
     end
   end
 
-  // Issue registers and tag line of the last cell's walk
+  // Read registers and tag line of the last cell's walk
   logic        tl_iss_valid;
   logic [2:0]  tl_iss_src;
   logic [8:0]  tl_iss_addr;

@@ -122,7 +122,7 @@ the burst macro's single port. It saves about 1,050 cycles a field's pass
 at either size.
 
 Attempt 2, the early start. The next pass's stream starts while the last
-cell still walks (or, after a clear, loads), on a second issue path into the
+cell still walks (or, after a clear, loads), on a second read path into the
 array. The hand-over waits until that cell's walk has at most 24 (R - 1)
 cycles left, because the stream reaches the last cell 24 (R - 1) + 5 cycles
 later and its read-backs must be done by then. Our first version handed over
