@@ -212,10 +212,17 @@ besides the SRAMs, against 81,106 for the frozen RTL. ``jd_seq`` grows from
 3,053 to 3,810 cells and each ``jd_rot_cell`` from 14,682 to 14,723. The flat
 build has 82,977 cells, 944 more. Its worst pre-repair slack estimate,
 -13.94 ns against -14.54 before, is on the same row-store write path in
-``jd_rot_cell`` as before, and no layout was run.
+``jd_rot_cell`` as before.
 
-Not run: the flow from floorplan on, equivalence and the gate-level bench on
-this RTL, and the follow and retire schedules in RTL. The model has no stall
+The CI flow through global placement passes its flow checks in both modes,
+the floorplan rules pass, the equivalence tool proves the placed netlist
+equal to the RTL (EQUIVALENT, exit 0), and ``signoff run --early`` on the
+placed DEF passes placement, exceptions, constrained and sdc, failing only
+the lock as above.
+
+Not run: the flow from clock tree synthesis on, so no timing of the new
+sequencer paths after repair, the gate-level bench, and the follow and
+retire schedules in RTL. The model has no stall
 on sym_tready, no AXI4-Lite traffic and no burst writer on the burst macro's
 port, and none of the bench runs holds a cycle count to less than the
 48,000-cycle bound.
