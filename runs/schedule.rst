@@ -63,10 +63,11 @@ from the last stream read to a free cell, 7 of flush, 1 cycle a row of the
 back-substitution plus 33 of pipeline). It follows every chip through the
 16-entry sample FIFO, so a slot that overflows it is dropped rather than
 left waiting. And it takes either the TD-SCDMA slot framing or the
-testbench's, which sends field 1 right after field 0 and the next slot right
-after field 1, so its slots come every 734 chips (44,800 cycles) instead of
-864 (52,734). All figures below are from ``model/schedule.py`` at D = 4 with
-16 codes, the response 8,000 cycles after field 1's first chip and six slots.
+testbench's, which sends the second field right after the first and the
+next slot right after the second field, so its slots come every 734 chips
+(44,800 cycles) instead of 864 (52,734). All figures below are from
+``model/schedule.py`` at D = 4 with 16 codes, the response 8,000 cycles
+after the second field's first chip and six slots.
 
 Counted state by state, the model gives the simulator's cycles exactly for
 the stream, the loads and walks and the read-backs of every engine we built,
@@ -90,8 +91,8 @@ Three cells can keep up only if one field's pass fits in half a slot period,
 wait for the previous slot's back-substitution of the same field, and the
 FIFO holds only 16 of them, so that slot's pass of the field must end by
 about the 176th chip. That caps a field's pass at about 25,100 cycles for
-field 1 and 23,770 for field 2 in the bench framing, and at 25,200 for
-field 1 in the slot framing. The streams alone take 21,000 cycles and the
+the first field and 23,770 for the second in the bench framing, and at
+25,200 for the first field in the slot framing. The streams alone take 21,000 cycles and the
 copies 359, so at most about 1,000 cycles are left for every load,
 read-back and drain of 29 passes.
 
@@ -101,10 +102,10 @@ Attempts at three cells
 ====================  =======  ======================  ======================
 schedule              pass     slot framing            bench framing
 ====================  =======  ======================  ======================
-serial (frozen RTL)   28,521   51,106, slot 2 dropped  51,106, slot 2 dropped
-walk (attempt 1)      27,444   48,952, slot 2 dropped  48,952, slot 2 dropped
-early (attempt 2)     26,084   46,232, slot 2 dropped  46,232, slot 2 dropped
-follow                23,819   41,702, sustained       41,702, slot 2 dropped
+serial (frozen RTL)   28,521   51,106, second dropped  51,106, second dropped
+walk (attempt 1)      27,444   48,952, second dropped  48,952, second dropped
+early (attempt 2)     26,084   46,232, second dropped  46,232, second dropped
+follow                23,819   41,702, sustained       41,702, second dropped
 retire (attempt 3)    22,328   38,720, sustained       38,720 to 42,141, late
 retire, late factor   22,328   38,720, sustained       38,720, sustained
 parallel (bound)      22,098   38,260, sustained       38,260, sustained
@@ -112,7 +113,7 @@ parallel (bound)      22,098   38,260, sustained       38,260, sustained
 
 The latencies are cycles from the last chip to the last symbol, of the first
 slot and, where all six run, of the sixth. The first three rows are engines
-we built and measured; the others were only modelled.
+that we built and measured. The others were only modelled.
 
 Attempt 1, the walk. Between Schur passes each cell reads back its row and
 loads its next one in one walk over the positions, once the stream has left
@@ -164,17 +165,20 @@ copy of the RTL with ROT_CELLS = 3 in ``jd_pkg``.
 ==============================  ======================  ====================
 workload, last chip to symbol   R = 3                   R = 4
 ==============================  ======================  ====================
-serial engine (frozen)          51,108, slot 2 dropped  38,050 rising to
+serial engine (frozen)          51,108, second dropped  38,050 rising to
                                                         40,876
-walk (attempt 1)                48,954, slot 2 dropped  35,958 every slot
-early start (attempt 2)         46,234, slot 2 dropped  33,818 every slot
+walk (attempt 1)                48,954, second dropped  35,958 every slot
+early start (attempt 2)         46,234, second dropped  33,818 every slot
 ==============================  ======================  ====================
 
-With the early start, all twelve runs pass at four cells, and every slot of
-the workload starts its first pass as its response arrives. At three cells
-eleven runs pass, including stall, overflow and framing, and the workload
-fails: slot 1 overruns the sample FIFO in its first field and is dropped, so
-the testbench sees slot 2's symbols where it expects slot 1's. Before this
+With the early start, all twelve runs pass at four cells. A probe in the
+simulator, not kept in the project, shows every slot of the workload
+starting its first pass in the cycle after its response is taken, with no
+wait for the factor macros. At three cells eleven runs pass, including
+stall, overflow and framing, and the workload fails. Its second slot (slot 1
+in the testbench's count) overruns the sample FIFO in its first field and is
+dropped, so the testbench sees the third slot's symbols where it expects the
+second's. Before this
 work three cells did not work at all. In the last generator pass, row_base +
 2 wrapped from 32 to 0 in five bits, so input row 0 was loaded a second time
 and every symbol came out wrong.
