@@ -1,4 +1,6 @@
-"""Hand-counted figures of the schedule model."""
+"""Schedule model figures against hand counts and the testbench."""
+
+import pytest
 
 import schedule
 
@@ -6,15 +8,71 @@ import schedule
 def test_backsub_counts():
     timing = schedule.Timing()
     _, total = schedule.backsub_rows(timing)
-    assert total == 8016 + 2 * 352
+    assert total == 8016 + 352 + timing.backsub_latency
+
+
+# Cycles spent in each engine state during the first field's pass of the
+# workload run, counted in the simulator, for the engine as built (early) and
+# the two before it: (streams, loads and walks, unloads, pass)
+MEASURED_STATES = {
+    ("early", 3): (21000, 1252 + 2369, 38, 26085),
+    ("early", 4): (14784, 1461 + 2308, 150, 19877),
+    ("walk", 3): (21000, 1832 + 3149, 38, 27445),
+    ("walk", 4): (14784, 1881 + 2958, 150, 20947),
+    ("serial", 3): (21000, 3818, 2142, 28522),
+    ("serial", 4): (14784, 3811, 2136, 21992),
+}
+
+
+@pytest.mark.parametrize("name, cells", sorted(MEASURED_STATES))
+def test_engine_states_follow_the_rtl(name, cells):
+    cycles = schedule.field_pass(schedule.Timing(cells=cells, schedule=name))
+    streams, loads, unloads, total = MEASURED_STATES[(name, cells)]
+    assert (cycles.streams, cycles.loads, cycles.unloads) == (streams, loads, unloads)
+    assert abs(cycles.total - total) <= 2
+
+
+def test_walk_counts_by_hand():
+    # R = 4, from step 1 pass 0 (pivots 0 to 3) to pass 1 (pivots 4 to 7): cell c
+    # walks positions c to 52, and the 21 vector positions take two cycles each.
+    timing = schedule.Timing(cells=4, schedule="walk")
+    assert schedule.walk_cycles(timing, [0, 1, 2, 3], 1, [4, 5, 6, 7], 1) == sum(
+        53 - cell + 21 for cell in range(4))
+
+
+def test_handover_by_hand():
+    # R = 3, cell 2 from pivot 2 to pivot 5 in step 1: from position 25 the walk
+    # has 52 - 25 = 27 positions and 21 vector doubles left, 48 = 24 x 2 cycles.
+    timing = schedule.Timing(cells=3)
+    assert schedule.handover(timing, 2, 1, 5, 1) == 25
+    # at R = 4 the new row's first entry comes first
+    assert schedule.handover(schedule.Timing(cells=4), 3, 1, 7, 1) == 7
 
 
 def test_generator_stream_and_drain():
     timing = schedule.Timing(cells=4)
     cycles = schedule.field_pass(timing)
-    assert cycles.streams - (8 + 3 * 4) * timing.read_latency == 8 * 744 + 16 * sum(
-        32 - first + 22 - step for step in (1, 2, 3) for first in (0, 4, 8, 12))
-    assert cycles.drains == (8 + 12) * (4 * 16 + 14)
+    assert cycles.streams == 8 * 744 + 16 * sum(
+        54 - step - first for step in (1, 2, 3) for first in (0, 4, 8, 12))
+    assert cycles.drains == 6 * 33 + 2 * (4 + 4 * 24 + 2) + 12 * 33
+
+
+# Latencies of the six-slot workload run in the simulator, and of the
+# three-slot run on the serial engine
+def test_bench_workload_at_four_cells():
+    _, _, slots = schedule.run_slots(schedule.Timing(cells=4, framing="bench"), 6)
+    assert all(abs(slot.latency - 33818) <= 20 for slot in slots)
+    _, _, slots = schedule.run_slots(schedule.Timing(cells=4, framing="bench", schedule="walk"), 6)
+    assert all(abs(slot.latency - 35958) <= 20 for slot in slots)
+    _, _, slots = schedule.run_slots(schedule.Timing(cells=4, framing="bench", schedule="serial"), 3)
+    measured = [38050, 38615, 39180]
+    assert all(abs(slot.latency - figure) <= 20 for slot, figure in zip(slots, measured))
+
+
+def test_bench_workload_drops_the_second_slot_at_three_cells():
+    _, _, slots = schedule.run_slots(schedule.Timing(cells=3, framing="bench"), 6)
+    assert abs(slots[0].latency - 46234) <= 20
+    assert slots[1].dropped
 
 
 def test_isolated_slot_latency():
@@ -24,3 +82,19 @@ def test_isolated_slot_latency():
     assert slot.pass_start[0] == slot.response_done
     expected = slot.response_done + 2 * pass_cycles.total + backsub + timing.output_latency
     assert slot.last_symbol == expected
+
+
+@pytest.mark.parametrize("cells", [2, 3, 4])
+@pytest.mark.parametrize("depth", [1, 2, 4])
+def test_hiding_never_costs(cells, depth):
+    totals = [schedule.field_pass(schedule.Timing(cells=cells, depth=depth, schedule=name)).total
+              for name in schedule.SCHEDULES]
+    assert totals == sorted(totals, reverse=True)
+
+
+@pytest.mark.parametrize("cells", [2, 3, 4])
+@pytest.mark.parametrize("name", schedule.SCHEDULES)
+def test_streams_do_not_depend_on_the_schedule(cells, name):
+    serial = schedule.field_pass(schedule.Timing(cells=cells, schedule="serial"))
+    other = schedule.field_pass(schedule.Timing(cells=cells, schedule=name))
+    assert other.streams == serial.streams

@@ -202,6 +202,7 @@ module jd_seq
     E_DRAIN,
     E_COPY,
     E_UNLOAD,
+    E_SWAP,
     E_FLUSH,
     E_ABORT,
     E_END
@@ -629,12 +630,29 @@ module jd_seq
   logic [8:0]  copy_word;
   logic [4:0]  out_row;
   logic [3:0]  flush_count;
-  logic [5:0]  drain_count;
+  logic [7:0]  drain_count;
   logic [7:0]  abort_count;
   logic        drained;
   logic        clear_cells;
   logic        stream_factor;
   logic        diag_pending;
+  logic [4:0]  swap_base;
+  logic [1:0]  swap_step;
+  logic        swap_half;
+  logic [4:0]  out_xor;
+
+  // The last cell's walk, finished beside the next stream
+  logic        tail_active;
+  logic        tail_half;
+  logic [5:0]  tail_pos;
+  logic        tail_old_valid;
+  logic [4:0]  tail_old_row;
+  logic [1:0]  tail_old_step;
+  logic [5:0]  tail_old_last;
+  logic        tail_new_valid;
+  logic [4:0]  tail_new_row;
+  logic [5:0]  tail_new_first;
+  logic [5:0]  tail_new_last;
 
   // Pass geometry
   // In the generator the cells hold input rows c = row_base + cell_index (below 31).
@@ -651,8 +669,9 @@ module jd_seq
   logic       factor_pass;
   logic       factor_free;
 
+  // The sum can pass 31 in the last generator pass at R = 3, so the check takes a sixth bit.
   assign cell_row = row_base + 5'(cell_index);
-  assign cell_row_valid = eng_hyp ? (cell_row < 5'd16) : (cell_row < 5'(P));
+  assign cell_row_valid = (6'(row_base) + 6'(cell_index)) < (eng_hyp ? 6'd16 : 6'(P));
   assign last_pass = eng_hyp ? ((row_base + CELLS) >= 5'd16) : ((6'(row_base) + 6'(CELLS)) >= 6'(P));
   assign last_cell = (cell_index == 2'(ROT_CELLS - 1));
   assign row_last_pos = LAST_POS - (eng_hyp ? 6'(eng_step) : 6'd0);
@@ -675,9 +694,116 @@ module jd_seq
   // is CELL_LATENCY (c + 1) cycles after the stream ends for cell c. Cell c is
   // loaded from CELL_LATENCY + 8 + 54 c cycles on, so the next generator rows
   // load while the later cells still drain.
-  localparam logic [5:0] DRAIN_CYCLES = 6'(CELL_LATENCY + 8);
+  localparam logic [7:0] DRAIN_CYCLES = 8'(CELL_LATENCY + 8);
 
   assign cell_free = (drain_count >= DRAIN_CYCLES);
+
+  // Row swap between Schur passes
+  // Each cell gives back its row (swap_base, swap_step) and takes its row for
+  // the next pass (row_base, eng_step) in one walk over the positions, once the
+  // stream has left it. A vector entry that is both read back and loaded is
+  // started for both at once and followed by an idle cycle. The load reads the
+  // burst macro one cycle after it starts and the read-back writes it four
+  // cycles after, so this keeps the two on alternate cycles of its one port.
+  logic [5:0] old_index;
+  logic [4:0] old_row;
+  logic       old_valid;
+  logic [5:0] old_last;
+  logic       new_valid;
+  logic [5:0] old_next_index;
+  logic [5:0] new_next_index;
+  logic       old_next_valid;
+  logic       new_next_valid;
+  logic [5:0] next_cell_lo;
+  logic       swap_unload;
+  logic       swap_load;
+  logic       swap_both;
+  logic       swap_hold;
+  logic       swap_step_done;
+  logic       swap_cell_end;
+  logic       swap_cell_ready;
+
+  assign old_index = 6'(swap_base) + 6'(cell_index);
+  assign old_row = old_index[4:0];
+  assign old_valid = old_index < 6'd16;
+  assign old_last = LAST_POS - 6'(swap_step);
+  assign new_valid = cell_row_valid;
+  assign old_next_index = old_index + 6'd1;
+  assign new_next_index = 6'(row_base) + 6'(cell_index) + 6'd1;
+  assign old_next_valid = old_next_index < 6'd16;
+  assign new_next_valid = new_next_index < 6'd16;
+
+  always_comb begin
+    next_cell_lo = 6'd0;
+    if (old_next_valid && new_next_valid) begin
+      next_cell_lo = (old_next_index < new_next_index) ? old_next_index : new_next_index;
+    end else if (old_next_valid) begin
+      next_cell_lo = old_next_index;
+    end else if (new_next_valid) begin
+      next_cell_lo = new_next_index;
+    end
+  end
+
+  assign swap_unload = old_valid & (pos >= 6'(old_row)) & (pos <= old_last);
+  assign swap_load = new_valid & (pos >= 6'(cell_row)) & (pos <= row_last_pos);
+  assign swap_both = swap_unload & swap_load & pos[5];
+  assign swap_cell_ready = drain_count >= (DRAIN_CYCLES + 8'(CELL_LATENCY) * 8'(cell_index));
+  assign swap_hold = ~swap_cell_ready | (swap_unload & ~(swap_both & swap_half) & (pos == 6'(old_row)) & diag_pending);
+  assign swap_step_done = ~swap_hold & ~(swap_both & ~swap_half);
+  assign swap_cell_end = (~old_valid & ~new_valid) | (pos == (old_valid ? old_last : row_last_pos)) | (pos == 6'd63);
+
+  // Early stream start
+  // The next stream starts while the last cell still walks, from the first
+  // position past both the old row's diagonal and the new row's first entry
+  // at which the walk has at most 24 (R - 1) cycles left. The stream reaches
+  // the last cell 24 (R - 1) + 5 cycles after the handover, so by then every
+  // entry is loaded and the read-backs no longer share the cell's read mux
+  // with it.
+  localparam logic [6:0] TAIL_CYCLES = 7'(CELL_LATENCY * (ROT_CELLS - 1));
+
+  logic [5:0] handover_pos;
+  logic [6:0] walk_left;
+  logic [6:0] doubles_left;
+  logic       swap_handover;
+  logic       load_handover;
+  logic       tail_old_hit;
+  logic       tail_new_hit;
+  logic       tail_both;
+  logic       tail_load;
+  logic       tail_unload;
+  logic       tail_step_done;
+  logic       tail_end;
+
+  always_comb begin
+    if (!new_valid) begin
+      handover_pos = 6'(old_row) + 6'd1;
+    end else if (!old_valid || 6'(cell_row) > 6'(old_row)) begin
+      handover_pos = 6'(cell_row);
+    end else begin
+      handover_pos = 6'(old_row) + 6'd1;
+    end
+  end
+
+  always_comb begin
+    doubles_left = 7'd0;
+    if (old_valid && new_valid && pos <= row_last_pos) begin
+      doubles_left = pos[5] ? 7'(row_last_pos - pos) : 7'(row_last_pos - 6'd31);
+    end
+  end
+
+  assign walk_left = (old_valid ? 7'(old_last) : 7'(row_last_pos)) - 7'(pos) + doubles_left;
+  assign swap_handover = (eng_state == E_SWAP) & last_cell & (old_valid | new_valid) & swap_step_done
+                       & ~swap_cell_end & (pos >= handover_pos) & (walk_left <= TAIL_CYCLES) & drained;
+  assign load_handover = (eng_state == E_LOAD) & last_cell & cell_row_valid & ~pos_at_end
+                       & (pos == load_first_pos) & drained;
+
+  assign tail_old_hit = tail_old_valid & (tail_pos >= 6'(tail_old_row)) & (tail_pos <= tail_old_last);
+  assign tail_new_hit = tail_new_valid & (tail_pos >= tail_new_first) & (tail_pos <= tail_new_last);
+  assign tail_both = tail_old_hit & tail_new_hit & tail_pos[5];
+  assign tail_load = tail_active & tail_new_hit & ~(tail_both & tail_half);
+  assign tail_unload = tail_active & tail_old_hit & ~(tail_both & tail_half);
+  assign tail_step_done = ~(tail_both & ~tail_half);
+  assign tail_end = tail_pos == (tail_old_valid ? tail_old_last : tail_new_last);
 
   // Engine state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -696,15 +822,54 @@ module jd_seq
       row <= 4'd0;
       copy_word <= 9'd0;
       flush_count <= 4'd0;
-      drain_count <= 6'd0;
+      drain_count <= 8'd0;
       abort_count <= 8'd0;
       clear_cells <= 1'b0;
       stream_factor <= 1'b0;
+      swap_base <= 5'd0;
+      swap_step <= 2'd0;
+      swap_half <= 1'b0;
+      tail_active <= 1'b0;
+      tail_half <= 1'b0;
+      tail_pos <= 6'd0;
+      tail_old_valid <= 1'b0;
+      tail_old_row <= 5'd0;
+      tail_old_step <= 2'd0;
+      tail_old_last <= 6'd0;
+      tail_new_valid <= 1'b0;
+      tail_new_row <= 5'd0;
+      tail_new_first <= 6'd0;
+      tail_new_last <= 6'd0;
       gen_done <= 1'b0;
       pass_end <= 1'b0;
     end else begin
       gen_done <= 1'b0;
       pass_end <= 1'b0;
+      if (tail_active) begin
+        if (tail_both) begin
+          tail_half <= ~tail_half;
+        end
+        if (tail_step_done) begin
+          if (tail_end) begin
+            tail_active <= 1'b0;
+          end else begin
+            tail_pos <= tail_pos + 6'd1;
+          end
+        end
+      end
+      if (swap_handover || load_handover) begin
+        tail_active <= 1'b1;
+        tail_half <= 1'b0;
+        tail_pos <= pos + 6'd1;
+        tail_old_valid <= swap_handover & old_valid;
+        tail_old_row <= old_row;
+        tail_old_step <= swap_step;
+        tail_old_last <= old_last;
+        tail_new_valid <= new_valid;
+        tail_new_row <= cell_row;
+        tail_new_first <= load_first_pos;
+        tail_new_last <= row_last_pos;
+      end
       case (eng_state)
         E_IDLE: begin
           if (pass_start) begin
@@ -744,6 +909,11 @@ module jd_seq
               cell_index <= cell_index + 2'd1;
               pos <= eng_hyp ? 6'(cell_row + 5'd1) : 6'd0;
             end
+          end else if (load_handover) begin
+            eng_state <= E_STREAM;
+            row <= 4'd0;
+            pos <= eng_hyp ? 6'(row_base) : 6'd0;
+            stream_factor <= factor_pass;
           end else begin
             pos <= pos + 6'd1;
           end
@@ -755,39 +925,54 @@ module jd_seq
             pos <= eng_hyp ? 6'(row_base) : 6'(row + 4'd1);
             if (row == 4'd15) begin
               eng_state <= E_DRAIN;
-              drain_count <= 6'd0;
+              drain_count <= 8'd0;
             end
           end else begin
             pos <= pos + 6'd1;
           end
         end
 
-        // Generator rows load as soon as their cell is free. Read-backs wait for
-        // the whole stream, because the array reads back from every cell at once,
-        // and so do the copy and the clear before the last generator pass.
+        // Generator rows load as soon as their cell is free, and in a Schur step
+        // each cell swaps its row for the next pass's once the stream has left
+        // it. The copy and the clear before the last generator pass wait for
+        // the whole stream.
         E_DRAIN: begin
           if (!cell_free) begin
-            drain_count <= drain_count + 6'd1;
+            drain_count <= drain_count + 8'd1;
           end
           if (eng_hyp) begin
-            if (cell_free) begin
+            if (cell_free && !tail_active && last_pass && eng_step == eng_depth_m1) begin
               eng_state <= E_UNLOAD;
               cell_index <= 2'd0;
               pos <= 6'(row_base);
+            end else if (cell_free && !tail_active) begin
+              eng_state <= E_SWAP;
+              swap_base <= row_base;
+              swap_step <= eng_step;
+              swap_half <= 1'b0;
+              cell_index <= 2'd0;
+              if (last_pass) begin
+                eng_step <= eng_step + 2'd1;
+                row_base <= 5'd0;
+                pos <= 6'd0;
+              end else begin
+                row_base <= row_base + CELLS;
+                pos <= 6'(row_base);
+              end
             end
           end else if (last_pass) begin
-            if (drained && !diag_pending) begin
+            if (drained && !diag_pending && !tail_active) begin
               eng_state <= E_COPY;
               copy_word <= 9'd0;
               gen_done <= 1'b1;
             end
           end else if (next_last_pass) begin
-            if (drained) begin
+            if (drained && !tail_active) begin
               eng_state <= E_CLEAR;
               row_base <= row_base + CELLS;
               clear_cells <= 1'b1;
             end
-          end else if (cell_free) begin
+          end else if (cell_free && !tail_active) begin
             eng_state <= E_CLEAR;
             row_base <= row_base + CELLS;
           end
@@ -816,6 +1001,38 @@ module jd_seq
           end
         end
 
+        E_SWAP: begin
+          if (drain_count != 8'hFF) begin
+            drain_count <= drain_count + 8'd1;
+          end
+          if (swap_both && !swap_hold) begin
+            swap_half <= ~swap_half;
+          end
+          if (swap_step_done) begin
+            if (swap_cell_end) begin
+              if (last_cell) begin
+                pos <= 6'd63;
+                if (drained) begin
+                  eng_state <= E_STREAM;
+                  row <= 4'd0;
+                  pos <= 6'(row_base);
+                  stream_factor <= 1'b0;
+                end
+              end else begin
+                cell_index <= cell_index + 2'd1;
+                pos <= next_cell_lo;
+              end
+            end else if (swap_handover) begin
+              eng_state <= E_STREAM;
+              row <= 4'd0;
+              pos <= 6'(row_base);
+              stream_factor <= 1'b0;
+            end else begin
+              pos <= pos + 6'd1;
+            end
+          end
+        end
+
         E_FLUSH: begin
           flush_count <= flush_count + 4'd1;
           if (flush_count >= 4'(UNLOAD_LATENCY + 4) && drained && !diag_pending) begin
@@ -829,13 +1046,6 @@ module jd_seq
                 eng_step <= 2'd1;
                 row_base <= 5'd0;
               end
-            end else if (!last_pass) begin
-              eng_state <= E_CLEAR;
-              row_base <= row_base + CELLS;
-            end else if (eng_step != eng_depth_m1) begin
-              eng_state <= E_CLEAR;
-              eng_step <= eng_step + 2'd1;
-              row_base <= 5'd0;
             end else begin
               eng_state <= E_END;
             end
@@ -859,6 +1069,7 @@ module jd_seq
       endcase
       if (ps_kill && eng_busy && !eng_dead) begin
         eng_dead <= 1'b1;
+        tail_active <= 1'b0;
         if (eng_state != E_END) begin
           eng_state <= E_ABORT;
           abort_count <= 8'd0;
@@ -886,16 +1097,26 @@ module jd_seq
   logic issue_copy;
   logic issue_unload;
 
-  assign issue_load = (eng_state == E_LOAD) & cell_row_valid;
+  logic empty_load;
+
+  // A cell with no row in the next pass is given an empty one, marked by a
+  // load past the row's end, at its old row's diagonal.
+  assign empty_load = (eng_state == E_SWAP) & ~swap_hold & ~new_valid & old_valid & (pos == 6'(old_row));
+  assign issue_load = ((eng_state == E_LOAD) & cell_row_valid)
+                    | ((eng_state == E_SWAP) & swap_load & ~swap_hold & ~(swap_both & swap_half));
   assign issue_stream = (eng_state == E_STREAM);
   assign issue_copy = (eng_state == E_COPY);
-  assign issue_unload = (eng_state == E_UNLOAD) & cell_row_valid & ((pos != 6'(cell_row)) | ~diag_pending);
+  assign issue_unload = ((eng_state == E_UNLOAD) & cell_row_valid & ((pos != 6'(cell_row)) | ~diag_pending))
+                      | ((eng_state == E_SWAP) & swap_unload & ~swap_hold & ~(swap_both & swap_half));
 
   // Load source
   // Input row c takes V[c][k] at positions k and V[c-16][k] at 16 + k, and its
   // chips x[16n + c] at 32 + n. An A row takes its band from u_gen_a and
   // y_A[step + m][j] from word 511 - (16 (step + m) + j) of the burst macro.
   logic       pos_vector;
+  logic [5:0] src_pos;
+  logic [4:0] src_row;
+  logic       src_vector;
   logic [3:0] pos_code;
   logic       resp_upper;
   logic [4:0] resp_chip;
@@ -908,13 +1129,18 @@ module jd_seq
   logic [8:0] load_addr;
   logic [1:0] load_conv;
 
+  // The last cell's walk and the engine never load in the same cycle, so they
+  // share this address logic.
   assign pos_vector = pos[5];
-  assign pos_code = pos[3:0];
-  assign resp_upper = pos[4];
-  assign resp_chip = resp_upper ? (cell_row - 5'd16) : cell_row;
+  assign src_pos = tail_active ? tail_pos : pos;
+  assign src_row = tail_active ? tail_new_row : cell_row;
+  assign src_vector = src_pos[5];
+  assign pos_code = src_pos[3:0];
+  assign resp_upper = src_pos[4];
+  assign resp_chip = resp_upper ? (src_row - 5'd16) : src_row;
   assign resp_word = {pos_code, 5'd0} - 9'(pos_code) + 9'(resp_chip);
-  assign chip_block = pos[4:0] + 5'(cell_row[4]);
-  assign ya_block = pos[4:0] + 5'(eng_step);
+  assign chip_block = src_pos[4:0] + 5'(src_row[4]);
+  assign ya_block = src_pos[4:0] + 5'(eng_step);
   assign load_masked = ~eng_mask[pos_code];
 
   always_comb begin
@@ -923,11 +1149,11 @@ module jd_seq
     load_conv = CONV_PLAIN;
     load_zero = 1'b0;
     if (!eng_hyp) begin
-      if (pos_vector) begin
+      if (src_vector) begin
         load_src = SRC_BURST;
-        load_addr = {chip_block, cell_row[3:0]};
+        load_addr = {chip_block, src_row[3:0]};
         load_conv = CONV_CHIP;
-      end else if (resp_upper && !cell_row[4]) begin
+      end else if (resp_upper && !src_row[4]) begin
         load_zero = 1'b1;
       end else if (load_masked) begin
         load_zero = 1'b1;
@@ -937,12 +1163,12 @@ module jd_seq
         load_conv = CONV_RESP;
       end
     end else begin
-      if (pos_vector) begin
+      if (src_vector) begin
         load_src = SRC_BURST;
-        load_addr = ~{ya_block, cell_row[3:0]};
+        load_addr = ~{ya_block, src_row[3:0]};
       end else begin
         load_src = SRC_GA;
-        load_addr = {cell_row[3:0], pos[4:0]};
+        load_addr = {src_row[3:0], src_pos[4:0]};
       end
     end
   end
@@ -1010,20 +1236,23 @@ module jd_seq
       iss_pivot <= 5'd0;
       iss_copy_word <= 9'd0;
     end else begin
-      iss_valid <= issue_load | issue_stream | issue_copy;
-      iss_load <= issue_load;
+      iss_valid <= issue_load | empty_load | issue_stream | issue_copy;
+      iss_load <= issue_load | empty_load;
       iss_stream <= issue_stream;
       iss_copy <= issue_copy;
       iss_src <= SRC_NONE;
       iss_zero <= 1'b0;
       iss_conv <= CONV_PLAIN;
       iss_cell <= cell_index;
-      iss_pos <= pos;
+      iss_pos <= empty_load ? 6'd63 : pos;
       iss_first <= (pos == stream_first_pos);
       iss_last <= pos_at_end;
-      iss_row_first <= (pos == load_first_pos);
+      iss_row_first <= (pos == load_first_pos) | empty_load;
       iss_pivot <= cell_row;
       iss_copy_word <= copy_word;
+      if (empty_load) begin
+        iss_zero <= 1'b1;
+      end
       if (issue_load) begin
         iss_src <= load_src;
         iss_addr <= load_addr;
@@ -1042,9 +1271,60 @@ module jd_seq
     end
   end
 
+  // Read registers and tag line of the last cell's walk
+  logic        tl_iss_valid;
+  logic [2:0]  tl_iss_src;
+  logic [8:0]  tl_iss_addr;
+  logic        tl_iss_zero;
+  logic [1:0]  tl_iss_conv;
+  logic [5:0]  tl_iss_pos;
+  logic        tl_tag_valid [2];
+  logic [2:0]  tl_tag_src [2];
+  logic        tl_tag_zero [2];
+  logic [1:0]  tl_tag_conv [2];
+  logic [5:0]  tl_tag_pos [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tl_iss_valid <= 1'b0;
+      tl_iss_src <= SRC_NONE;
+      tl_iss_addr <= 9'd0;
+      tl_iss_zero <= 1'b0;
+      tl_iss_conv <= CONV_PLAIN;
+      tl_iss_pos <= 6'd0;
+      for (int n = 0; n < 2; n++) begin
+        tl_tag_valid[n] <= 1'b0;
+        tl_tag_src[n] <= SRC_NONE;
+        tl_tag_zero[n] <= 1'b0;
+        tl_tag_conv[n] <= CONV_PLAIN;
+        tl_tag_pos[n] <= 6'd0;
+      end
+    end else begin
+      tl_iss_valid <= tail_load;
+      tl_iss_src <= tail_load ? load_src : SRC_NONE;
+      tl_iss_addr <= load_addr;
+      tl_iss_zero <= load_zero;
+      tl_iss_conv <= load_conv;
+      tl_iss_pos <= tail_pos;
+      tl_tag_valid[0] <= tl_iss_valid;
+      tl_tag_src[0] <= tl_iss_src;
+      tl_tag_zero[0] <= tl_iss_zero;
+      tl_tag_conv[0] <= tl_iss_conv;
+      tl_tag_pos[0] <= tl_iss_pos;
+      tl_tag_valid[1] <= tl_tag_valid[0];
+      tl_tag_src[1] <= tl_tag_src[0];
+      tl_tag_zero[1] <= tl_tag_zero[0];
+      tl_tag_conv[1] <= tl_tag_conv[0];
+      tl_tag_pos[1] <= tl_tag_pos[0];
+    end
+  end
+
   // Read pins
   // A zero entry still issues its read when it has a source, which keeps the
-  // pipeline uniform; zeros without a source read nothing.
+  // pipeline uniform; zeros without a source read nothing. The walk's reads
+  // (u_resp, u_gen_a in a Schur step) never meet the stream's on one macro.
+  logic tl_rd_resp;
+  logic tl_rd_ga;
   logic rd_resp;
   logic rd_ga;
   logic rd_gb;
@@ -1059,10 +1339,13 @@ module jd_seq
   assign copy_ga = iss_copy & (iss_copy_word < 9'd256);
   assign copy_ga_word = {iss_copy_word[7:4], 1'b1, iss_copy_word[3:0]};
 
-  assign rsp_csb = ~rd_resp;
-  assign rsp_addr = iss_addr;
-  assign ga_csb1 = ~(rd_ga | copy_ga);
-  assign ga_addr1 = copy_ga ? copy_ga_word : iss_addr;
+  assign tl_rd_resp = tl_iss_valid & (tl_iss_src == SRC_RESP);
+  assign tl_rd_ga = tl_iss_valid & (tl_iss_src == SRC_GA);
+
+  assign rsp_csb = ~(rd_resp | tl_rd_resp);
+  assign rsp_addr = tl_rd_resp ? tl_iss_addr : iss_addr;
+  assign ga_csb1 = ~(rd_ga | copy_ga | tl_rd_ga);
+  assign ga_addr1 = copy_ga ? copy_ga_word : (tl_rd_ga ? tl_iss_addr : iss_addr);
   assign gb_csb1 = ~rd_gb;
   assign gb_addr1 = iss_addr;
   assign z_csb1 = ~rd_z;
@@ -1175,6 +1458,32 @@ module jd_seq
   assign conv_re = $signed({rd_word[15], rd_word[15:0], 1'b0}) >>> conv_shift;
   assign conv_im = $signed({rd_word[31], rd_word[31:16], 1'b0}) >>> conv_shift;
 
+  // The same for the last cell's walk
+  logic [31:0] tl_rd_word;
+  logic [2:0]  tl_conv_shift;
+  logic [17:0] tl_conv_re;
+  logic [17:0] tl_conv_im;
+
+  always_comb begin
+    case (tl_tag_src[1])
+      SRC_RESP: tl_rd_word = rsp_dout;
+      SRC_BURST: tl_rd_word = bst_dout;
+      SRC_GA: tl_rd_word = ga_dout1;
+      default: tl_rd_word = 32'd0;
+    endcase
+    if (tl_tag_zero[1]) begin
+      tl_rd_word = 32'd0;
+    end
+    case (tl_tag_conv[1])
+      CONV_RESP: tl_conv_shift = eng_scale[2:0];
+      CONV_CHIP: tl_conv_shift = eng_scale[5:3];
+      default: tl_conv_shift = 3'd0;
+    endcase
+  end
+
+  assign tl_conv_re = $signed({tl_rd_word[15], tl_rd_word[15:0], 1'b0}) >>> tl_conv_shift;
+  assign tl_conv_im = $signed({tl_rd_word[31], tl_rd_word[31:16], 1'b0}) >>> tl_conv_shift;
+
   // Array load and stream inputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1191,11 +1500,11 @@ module jd_seq
       arr_s_pos <= 6'd0;
       arr_s_data <= 32'd0;
     end else begin
-      arr_load_valid <= tag_valid[1] & tag_load[1];
-      arr_load_cell <= tag_cell[1];
-      arr_load_pos <= tag_pos[1];
-      arr_load_re <= conv_re;
-      arr_load_im <= conv_im;
+      arr_load_valid <= (tag_valid[1] & tag_load[1]) | tl_tag_valid[1];
+      arr_load_cell <= tl_tag_valid[1] ? 2'(ROT_CELLS - 1) : tag_cell[1];
+      arr_load_pos <= tl_tag_valid[1] ? tl_tag_pos[1] : tag_pos[1];
+      arr_load_re <= tl_tag_valid[1] ? tl_conv_re : conv_re;
+      arr_load_im <= tl_tag_valid[1] ? tl_conv_im : conv_im;
       arr_load_pivot_pos <= tag_pivot[1];
       arr_load_row_valid <= tag_valid[1] & tag_load[1] & tag_row_first[1];
       arr_s_valid <= tag_valid[1] & tag_stream[1];
@@ -1219,6 +1528,14 @@ module jd_seq
   // Write-back
 
   // Stream output
+  // The B word's block swap is kept for the stream in flight, because the
+  // next pass's step is set while that stream still drains.
+  logic        stream_begin;
+
+  assign stream_begin = ((eng_state == E_LOAD) && last_cell && (!cell_row_valid || pos_at_end) && drained)
+                      || ((eng_state == E_SWAP) && swap_step_done && swap_cell_end && last_cell && drained)
+                      || swap_handover || load_handover;
+
   logic        out_valid;
   logic        out_last;
   logic [5:0]  out_pos;
@@ -1231,14 +1548,18 @@ module jd_seq
       out_pos <= 6'd0;
       out_data <= 32'd0;
       out_row <= 5'd16;
+      out_xor <= 5'd0;
     end else begin
       out_valid <= arr_o_valid;
       out_last <= arr_o_last;
       out_pos <= arr_o_pos;
       out_data <= arr_o_data;
+      if (stream_begin) begin
+        out_xor <= b_xor;
+      end
       if (pass_start) begin
         out_row <= 5'd16;
-      end else if (eng_state == E_LOAD && last_cell && (!cell_row_valid || pos_at_end) && drained) begin
+      end else if (stream_begin) begin
         out_row <= 5'd0;
       end else if (out_valid && out_last) begin
         out_row <= out_row + 5'd1;
@@ -1247,7 +1568,33 @@ module jd_seq
   end
 
   // Unload issue and its tag line
+  // In a swap the row read back is the previous pass's, from swap_base and
+  // swap_step, and the last cell's walk reads back its own.
+  logic              any_unload;
+  logic [1:0]        unload_cell;
+  logic [5:0]        unload_pos;
+  logic [4:0]        unload_row;
+  logic [1:0]        unload_step;
+  logic [4:0]        unload_ya_block;
+
+  always_comb begin
+    unload_cell = cell_index;
+    unload_pos = pos;
+    unload_row = (eng_state == E_SWAP) ? old_row : cell_row;
+    unload_step = (eng_state == E_SWAP) ? swap_step : eng_step;
+    if (tail_unload) begin
+      unload_cell = 2'(ROT_CELLS - 1);
+      unload_pos = tail_pos;
+      unload_row = tail_old_row;
+      unload_step = tail_old_step;
+    end
+  end
+
+  assign any_unload = issue_unload | tail_unload;
+  assign unload_ya_block = unload_pos[4:0] + 5'(unload_step);
+
   logic              unl_vector [UNLOAD_LATENCY + 1];
+  logic [1:0]        unl_step [UNLOAD_LATENCY + 1];
   logic              unl_valid [UNLOAD_LATENCY + 1];
   logic              unl_diag [UNLOAD_LATENCY + 1];
   logic [8:0]        unl_band_word [UNLOAD_LATENCY + 1];
@@ -1261,22 +1608,25 @@ module jd_seq
       for (int n = 0; n <= UNLOAD_LATENCY; n++) begin
         unl_valid[n] <= 1'b0;
         unl_vector[n] <= 1'b0;
+        unl_step[n] <= 2'd0;
         unl_diag[n] <= 1'b0;
         unl_band_word[n] <= 9'd0;
         unl_ya_word[n] <= 9'd0;
       end
     end else begin
-      arr_unload_req <= issue_unload;
-      arr_unload_cell <= cell_index;
-      arr_unload_pos <= pos;
-      unl_valid[0] <= issue_unload;
-      unl_vector[0] <= pos_vector;
-      unl_diag[0] <= (pos == 6'(cell_row));
-      unl_band_word[0] <= {cell_row[3:0], pos[4:0]};
-      unl_ya_word[0] <= ~{ya_block, cell_row[3:0]};
+      arr_unload_req <= any_unload;
+      arr_unload_cell <= unload_cell;
+      arr_unload_pos <= unload_pos;
+      unl_valid[0] <= any_unload;
+      unl_vector[0] <= unload_pos[5];
+      unl_step[0] <= unload_step;
+      unl_diag[0] <= (unload_pos == 6'(unload_row));
+      unl_band_word[0] <= {unload_row[3:0], unload_pos[4:0]};
+      unl_ya_word[0] <= ~{unload_ya_block, unload_row[3:0]};
       for (int n = 1; n <= UNLOAD_LATENCY; n++) begin
         unl_valid[n] <= unl_valid[n - 1];
         unl_vector[n] <= unl_vector[n - 1];
+        unl_step[n] <= unl_step[n - 1];
         unl_diag[n] <= unl_diag[n - 1];
         unl_band_word[n] <= unl_band_word[n - 1];
         unl_ya_word[n] <= unl_ya_word[n - 1];
@@ -1286,12 +1636,14 @@ module jd_seq
 
   logic        unl_arrive;
   logic        unl_arrive_vector;
+  logic [1:0]  unl_arrive_step;
   logic        unl_arrive_diag;
   logic [8:0]  unl_arrive_band;
   logic [8:0]  unl_arrive_ya;
 
   assign unl_arrive = unl_valid[UNLOAD_LATENCY];
   assign unl_arrive_vector = unl_vector[UNLOAD_LATENCY];
+  assign unl_arrive_step = unl_step[UNLOAD_LATENCY];
   assign unl_arrive_diag = unl_diag[UNLOAD_LATENCY];
   assign unl_arrive_band = unl_band_word[UNLOAD_LATENCY];
   assign unl_arrive_ya = unl_ya_word[UNLOAD_LATENCY];
@@ -1307,7 +1659,7 @@ module jd_seq
 
   assign wb_stream = out_valid & eng_busy;
   assign wb_band = wb_stream & ~out_pos[5];
-  assign stream_band_word = eng_hyp ? {out_row[3:0], out_pos[4:0] ^ b_xor} : {out_row[3:0], out_pos[4:0]};
+  assign stream_band_word = eng_hyp ? {out_row[3:0], out_pos[4:0] ^ out_xor} : {out_row[3:0], out_pos[4:0]};
   assign copy_arrive = tag_valid[1] & tag_copy[1];
   assign factor_from_stream = wb_band & stream_factor;
   assign factor_write_band = ~eng_field & (factor_from_stream | (unl_arrive & ~unl_arrive_vector));
@@ -1320,6 +1672,7 @@ module jd_seq
   logic [15:0] diag_a;
   logic [15:0] diag_u;
   logic [8:0]  diag_word;
+  logic [1:0]  diag_sel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1330,6 +1683,7 @@ module jd_seq
       diag_a <= 16'd0;
       diag_u <= 16'd0;
       diag_word <= 9'd0;
+      diag_sel <= 2'd0;
     end else begin
       rc_start <= 1'b0;
       if (wb_diag) begin
@@ -1337,6 +1691,7 @@ module jd_seq
         rc_a <= factor_from_stream ? out_data[15:0] : arr_unload_data[15:0];
         diag_a <= factor_from_stream ? out_data[15:0] : arr_unload_data[15:0];
         diag_word <= factor_from_stream ? stream_band_word : unl_arrive_band;
+        diag_sel <= factor_from_stream ? 2'd0 : unl_arrive_step;
         diag_pending <= 1'b1;
         diag_ready <= 1'b0;
       end
@@ -1372,7 +1727,7 @@ module jd_seq
       gb_csb0 <= 1'b1;
       z_csb0 <= 1'b1;
       fac_req <= 1'b0;
-      fac_sel <= eng_hyp ? eng_step : 2'd0;
+      fac_sel <= factor_from_stream ? 2'd0 : unl_arrive_step;
 
       // u_gen_a: generator rows, then Schur unloads
       if (wb_band && !eng_hyp) begin
@@ -1412,6 +1767,7 @@ module jd_seq
         fac_din <= factor_from_stream ? out_data : arr_unload_data;
       end else if (diag_ready) begin
         fac_req <= 1'b1;
+        fac_sel <= diag_sel;
         fac_addr <= diag_word;
         fac_din <= {diag_u, diag_a};
       end
@@ -1428,7 +1784,7 @@ module jd_seq
     end else begin
       bst_req <= 1'b0;
       bst_web <= 1'b1;
-      if (issue_load && load_src == SRC_BURST) begin
+      if ((issue_load || tail_load) && load_src == SRC_BURST) begin
         bst_req <= 1'b1;
         bst_addr <= load_addr;
       end
