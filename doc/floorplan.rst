@@ -83,16 +83,18 @@ its macros plus their halos, clipped where a macro sits at the core edge:
 um in all. Each row of macros blocks about 697 um of height, so the ten
 macros block 2,162.70 x 1,393.98 = 3.015 mm2 whatever the height.
 
-The netlist of the frozen RTL (release-3) has 82,033 cells and 21,497 flops,
-and 1.143 mm2 of cells enter placement once the flops are scan flops and the
-taps are in. At 48% the free area must be 2.381 mm2, which needs a core of
-about 2,265 um. We take 835 rows (2,271.20 um), because nearer heights leave
-no row that lets the north macro row meet the 6.9 um rule below. The free
-area is then 2.397 mm2 and the utilization 47.7%. The plan's estimate of
-0.46 mm2 gave a core of 614 rows (die 2,412.24 x 1,702.04 um). The measured
-area is 2.5 times that, so the band grew from about 296 um to 897 um. Only
-the band changes with the cell area, since the width is set by the macros
-and channels.
+The netlist of the frozen RTL (commit b8b3a42, run trial8) has 83,303 cells
+and 21,339 flops besides the SRAMs, and 1.146 mm2 of cells enter placement
+once the flops are scan flops and the taps are in. At 48% the free area must
+be 2.387 mm2, which needs a core of 833.5 rows. Heights of 826 to 834 rows
+leave no row that lets the north macro row meet the 6.9 um rule below, so we
+keep the 835 rows (2,271.20 um) of the first freeze, which never grows. The
+free area is then 2.397 mm2 and the utilization 47.8%. The first freeze's
+netlist (82,033 cells, 1.143 mm2) gave the same 835 rows. The plan's estimate
+of 0.46 mm2 gave a core of 614 rows (die 2,412.24 x 1,702.04 um). The
+measured area is 2.5 times that, so the band grew from about 296 um to 897 um.
+Only the band changes with the cell area, since the width is set by the
+macros and channels.
 
 Vertical placement
 ~~~~~~~~~~~~~~~~~~

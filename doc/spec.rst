@@ -467,19 +467,44 @@ apart, so the recursion never stalls the stream.
 RTL freeze
 ----------
 
-The RTL is frozen at commit fc8d090, the last change to ``rtl/``. From here
-on an RTL change needs a reason from a report, a review or a failing test,
-and is recorded in ``runs/``.
+The RTL is frozen at commit b8b3a42, the last change to ``rtl/``. It follows
+the first freeze (fc8d090) with the reset bypass moved into the layout's scan
+stage, the pass engine's row walk and early stream start, the fix of the row
+base at R = 3, and registers removed from the vectoring cell, the rotation
+cells' delay line and the back-substitution. From here on an RTL change needs
+a reason from a report, a review or a failing test, and is recorded in
+``runs/``.
 
-The frozen RTL synthesizes at ss_100C_1v60 to 82,033 cells, of which 10 are
-the SRAM macros and 21,497 are flops (run release-3). That is 2.16 times the
-requirements' estimate of about 38,000 cells. The rotation cells are the
-main reason: each holds a 54-entry complex row and two CORDIC pipelines in
-about 14,900 cells, against the plan's 7,000. The standard cells take
-0.969 mm2 after synthesis and 1.143 mm2 once the flops are scan flops and the
-taps are in, which is the area that the utilization counts.
+The requirements call their cell figures estimates. The planned size is the
+measured one at ROT_CELLS = 4: the frozen RTL synthesizes at ss_100C_1v60 to
+83,303 standard cells and the 10 SRAM macros, with 21,339 flops (run trial8).
+That is 2.19 times the requirements' estimate of about 38,000 cells. The
+units, from the synthesis run that keeps them (seed 0), are:
 
-At 48% that area sets the frozen outline: a core of 2,382.80 x 2,271.20 um
-in a die of 2,412.24 x 2,304.84 um (aspect 1.05), where the starting
-utilization measures 47.7%. The derivation is in ``floorplan.rst``. The
+=====================  ==========  ==========================================
+unit                   cells       note
+=====================  ==========  ==========================================
+jd_rot_cell            14,795      each, four of them: 59,180
+jd_vec_cell            6,533
+jd_backsub             8,948
+jd_seq                 3,890
+jd_rx_fifo             915
+other units and top    2,208       registers, stream ports, SRAM wrappers,
+                                   synchronizers, array glue
+total                  81,674      the flat build has 83,303
+=====================  ==========  ==========================================
+
+The rotation cells are the main reason for the size: each holds a 54-entry
+complex row and two CORDIC pipelines, against the plan's 7,000 cells. The
+breakdown by block is in the schedule record (runs/schedule.rst, "Cells by
+block"). The standard cells take 0.973 mm2 after synthesis and 1.146 mm2 once
+the flops are scan flops and the taps are in, which is the area that the
+utilization counts.
+
+At 48% that area needs a core of 833.5 rows. The nearest height at or above
+it whose rows let the north macro row meet the 6.9 um rule is 835 rows, the
+outline of the first freeze, so the outline stays: a core of 2,382.80 x
+2,271.20 um in a die of 2,412.24 x 2,304.84 um (aspect 1.05), where the
+starting utilization measures 47.8%. The next height below that meets the
+rule is 826 rows, at 49.0%. The derivation is in ``floorplan.rst``. The
 outline does not grow after freeze.
