@@ -4,18 +4,21 @@
 import argparse
 from dataclasses import dataclass, field
 
-from schedule import (CODES, FIELD_CHIPS, FIELD_START, FIELD_SYMBOLS, FREE_AFTER_GENERATOR,
-                      INPUT_ROWS, SLOT_CHIPS, SYMBOLS, Z_BASE, Timing, backsub_rows, field_pass)
+from schedule import (CODES, FIELD_CHIPS, FIELD_SYMBOLS, FIFO_DEPTH, FRAMINGS,
+                      FREE_AFTER_GENERATOR, INPUT_ROWS, RESPONSE_BEATS, SYMBOLS, Z_BASE, Timing,
+                      backsub_rows, field_pass, generator_passes, schur_passes)
 
 BOUND = 48000
-FIFO_DEPTH = 16
-RESPONSE_BEATS = 496
 VECTOR_WORDS = FIELD_SYMBOLS
 GENERATOR_WORDS = 512
 ATTEMPTS = ("forward", "reload", "replay")
 
+# Chip times are rounded up to whole cycles, so two slots in the same state
+# can end one cycle apart.
+ROUNDING = 1
 
-# MAC jobs
+
+# MAC jobs, each ending with the back-substitution's pipeline
 
 def window_cycles(timing):
     """One window of the matched filter b = T^H x: 16 sums of 31 products."""
@@ -31,58 +34,100 @@ def forward_rows(timing):
         terms = code + (CODES if block > 0 else 0)
         starts[index] = now
         now += terms + timing.backsub_row_cycles
-    return starts, now
+    return starts, now + timing.backsub_latency
 
 
 def block_solve_cycles(timing):
     """y_n = R00^-H b_n for all 22 blocks, 16 rows of j terms each."""
     per_block = sum(code + timing.backsub_row_cycles for code in range(CODES))
-    return SYMBOLS * per_block
+    return SYMBOLS * per_block + timing.backsub_latency
+
+
+def matched_filter(timing, start, response_done, chips):
+    """Windows in order, each once its last chip is written and the response is in."""
+    now = start
+    for window in range(SYMBOLS):
+        ready = max(response_done, chips[CODES * window + INPUT_ROWS - 1] + 1)
+        now = max(now, ready) + window_cycles(timing)
+    return now + timing.backsub_latency
 
 
 def copy_cycles(timing, words):
-    return timing.read_latency + words
+    """A macro-to-macro copy, one word a cycle, then the engine's flush."""
+    return words + timing.flush
 
 
-# vector-only passes on the array
+# vector-only passes on the array, counted as the pass engine counts a field's pass
+
+def vector_walk(timing, old_lengths, new_lengths):
+    """Read-back of one pass's vector rows and load of the next's, cell by cell.
+
+    Both go through the burst macro's one port, so a position that is read
+    back and loaded takes two cycles. With the early start the next stream
+    begins once the last cell has no more than 24 (R - 1) cycles left.
+    """
+    now = 0
+    for cell in range(timing.cells):
+        now = max(now, timing.cell_latency * cell)
+        old = old_lengths[cell] if cell < len(old_lengths) else 0
+        new = new_lengths[cell] if cell < len(new_lengths) else 0
+        costs = [2 if position < min(old, new) else 1 for position in range(max(old, new, 1))]
+        if timing.schedule == "early" and cell == timing.cells - 1:
+            costs = walk_before_handover(timing, costs)
+        now += sum(costs)
+    return now
+
+
+def walk_before_handover(timing, costs):
+    """Positions of the last cell's walk that pass before the next stream starts."""
+    for position in range(len(costs)):
+        if sum(costs[position + 1:]) <= timing.cell_latency * (timing.cells - 1):
+            return costs[:position + 1]
+    return costs
+
 
 def replay_generator(timing):
     """Field 2's generator with the stored rotations: vector parts only."""
-    cells = timing.cells
-    total = 0
-    for first in range(0, INPUT_ROWS, cells):
-        rows = min(INPUT_ROWS, first + cells) - first
-        load = timing.read_latency + rows * SYMBOLS
-        stream = timing.read_latency + CODES * SYMBOLS
-        total += load + stream + cells * timing.cell_latency
-    return total
+    passes = generator_passes(timing.cells)
+    now = 0
+    for index, rows in enumerate(passes):
+        load = SYMBOLS * len(rows) + (timing.cells - len(rows))
+        if timing.schedule == "early" and len(rows) == timing.cells:
+            load -= SYMBOLS - 1
+        stream = CODES * SYMBOLS
+        drain = timing.drain if index >= len(passes) - 2 else timing.cell_free
+        now += 1 + load + stream + drain
+    return now
 
 
 def replay_schur(timing):
-    """Field 2's Schur steps with the stored rotations, as pass end offsets per step."""
-    cells = timing.cells
-    steps = []
+    """Field 2's Schur steps with the stored rotations.
+
+    Returns the offset at which each pass's stream has left the array, step
+    by step, and the end of the last read-back.
+    """
+    passes = [(step, pivots) for step in range(1, timing.depth) for pivots in schur_passes(timing.cells)]
+    stream_ends = [[] for _ in range(1, timing.depth)]
     now = 0
-    for step in range(1, timing.depth):
-        vector = SYMBOLS - step
-        ends = []
-        for first in range(0, CODES, cells):
-            pivots = min(CODES, first + cells) - first
-            load = timing.read_latency + pivots * vector
-            stream = timing.read_latency + CODES * vector
-            unload = pivots * vector
-            now += load + stream + cells * timing.cell_latency + unload
-            ends.append(now)
-        steps.append(ends)
-    return steps
+    for index, (step, pivots) in enumerate(passes):
+        length = SYMBOLS - step
+        held = length * len(pivots) + (timing.cells - len(pivots))
+        if index == 0:
+            load = held
+            if timing.schedule == "early" and len(pivots) == timing.cells:
+                load -= length - 1
+            now += 1 + load
 
+        now += CODES * length + timing.cell_free
+        stream_ends[step - 1].append(now)
 
-def last_generator_pass(timing):
-    first = (INPUT_ROWS - 1) // timing.cells * timing.cells
-    rows = range(first, INPUT_ROWS)
-    load = timing.read_latency + sum(max(CODES if row < CODES else 32, SYMBOLS) for row in rows)
-    stream = timing.read_latency + sum(32 - pivot + SYMBOLS for pivot in range(CODES))
-    return load + stream + timing.drain
+        if index == len(passes) - 1:
+            now += held + timing.flush
+        else:
+            following_step, following = passes[index + 1]
+            now += vector_walk(timing, [length] * len(pivots),
+                               [SYMBOLS - following_step] * len(following))
+    return stream_ends, now
 
 
 # slot bookkeeping
@@ -95,6 +140,7 @@ class Slot:
     field_done: list
     fifo_peak: int
     chip_wait: int
+    dropped: bool
     times: dict = field(default_factory=dict)
     word_free: list = field(default_factory=list)
     last_symbol: int = 0
@@ -102,6 +148,11 @@ class Slot:
     @property
     def latency(self):
         return self.last_symbol - self.last_chip
+
+    @property
+    def late(self):
+        """Cycles by which the factor pass starts after the response deadline."""
+        return self.times["factor pass start"] - self.deadline
 
 
 @dataclass
@@ -117,41 +168,35 @@ class Resources:
 
 def receive(timing, number, previous):
     """Burst writer and FIFO: each chip waits until its word holds no live data."""
+    field_start, slot_chips = FRAMINGS[timing.framing]
     field_done = []
     written_fields = []
     fifo_peak = 0
     chip_wait = 0
+    dropped = False
     for field_index in range(2):
         written = []
         for word in range(FIELD_CHIPS):
-            arrival = timing.chip_time(number * SLOT_CHIPS + FIELD_START[field_index] + word)
+            arrival = timing.chip_time(number * slot_chips + field_start[field_index] + word)
             free = previous.word_free[field_index](word) if previous else 0
+            waiting = sum(1 for earlier in written if earlier > arrival)
+            fifo_peak = max(fifo_peak, waiting)
+            if waiting >= FIFO_DEPTH:
+                dropped = True
             write = max(arrival, free, written[-1] + 1 if written else 0)
             written.append(write)
             chip_wait = max(chip_wait, write - arrival)
-            waiting = sum(1 for earlier in written if earlier > arrival)
-            fifo_peak = max(fifo_peak, waiting)
         field_done.append(written[-1])
         written_fields.append(written)
-    return field_done, written_fields, fifo_peak, chip_wait
-
-
-def matched_filter(timing, start, response_done, chips):
-    """Windows in order, each once its last chip is written and the response is in."""
-    now = start
-    for window in range(SYMBOLS):
-        ready = max(response_done, chips[CODES * window + INPUT_ROWS - 1] + 1)
-        now = max(now, ready) + window_cycles(timing)
-    return now
+    return field_done, written_fields, fifo_peak, chip_wait, dropped
 
 
 # attempts
 
-def factor_pass_start(timing, slot, resources, pass_cycles):
-    # only the last generator pass writes a factor macro
-    early = pass_cycles.generator - last_generator_pass(timing)
+def factor_pass_start(slot, resources, pass_cycles):
+    # the factor pass first writes a factor macro in its last generator pass
     return max(slot.field_done[0], slot.response_done, resources.array,
-               resources.factor - early)
+               resources.factor - min(pass_cycles.factor_need))
 
 
 def run_forward(timing, slot, resources, chips):
@@ -159,6 +204,7 @@ def run_forward(timing, slot, resources, chips):
     pass_cycles = field_pass(timing)
     _, backsub = backsub_rows(timing)
     forward, forward_total = forward_rows(timing)
+    move = copy_cycles(timing, VECTOR_WORDS)
     times = slot.times
 
     # matched filter while the factor pass runs
@@ -166,11 +212,11 @@ def run_forward(timing, slot, resources, chips):
     times["matched filter done"] = matched_filter(timing, mac_start, slot.response_done, chips[1])
 
     # factor pass, y_A moved to u_resp once V is dead
-    start = factor_pass_start(timing, slot, resources, pass_cycles)
+    start = factor_pass_start(slot, resources, pass_cycles)
     generator_done = start + pass_cycles.generator
     copies_done = max(generator_done, resources.gen_b) + pass_cycles.copies
     step_one = copies_done + pass_cycles.steps[0]
-    move_done = max(step_one, times["matched filter done"]) + copy_cycles(timing, VECTOR_WORDS)
+    move_done = max(step_one, times["matched filter done"]) + move
     pass_done = move_done + sum(pass_cycles.steps[1:])
     times.update({"factor pass start": start, "generator done": generator_done,
                   "y_A moved to u_resp": move_done, "factor pass done": pass_done})
@@ -187,8 +233,9 @@ def run_forward(timing, slot, resources, chips):
         lambda word: generator_done if word < FREE_AFTER_GENERATOR else move_done,
         lambda word: forward_start + forward[word] if word < FIELD_SYMBOLS else times["matched filter done"],
     ]
-    resources.array_busy = pass_cycles.total + copy_cycles(timing, VECTOR_WORDS)
-    resources.mac_busy = SYMBOLS * window_cycles(timing) + 2 * backsub + forward_total
+    resources.array_busy = pass_cycles.total + move
+    resources.mac_busy = (SYMBOLS * window_cycles(timing) + timing.backsub_latency
+                          + 2 * backsub + forward_total)
     resources.array = pass_done
     resources.mac = done
     resources.factor = done
@@ -201,9 +248,10 @@ def run_reload(timing, slot, resources, chips):
     """Field 2's y from V and R00 on the MAC, then a second pass of Schur steps only."""
     pass_cycles = field_pass(timing)
     rows, backsub = backsub_rows(timing)
+    move = copy_cycles(timing, VECTOR_WORDS)
     times = slot.times
 
-    start = factor_pass_start(timing, slot, resources, pass_cycles)
+    start = factor_pass_start(slot, resources, pass_cycles)
     generator_done = start + pass_cycles.generator
 
     # y of field 2 while the factor pass runs
@@ -214,11 +262,11 @@ def run_reload(timing, slot, resources, chips):
     # factor pass
     copies_done = generator_done + pass_cycles.copies
     step_one = copies_done + pass_cycles.steps[0]
-    move_done = max(step_one, times["matched filter done"]) + copy_cycles(timing, VECTOR_WORDS)
+    move_done = max(step_one, times["matched filter done"]) + move
     pass_done = move_done + sum(pass_cycles.steps[1:])
 
     # generators from u_factor0, y turned to z order, Schur steps again
-    reload = max(copy_cycles(timing, GENERATOR_WORDS), 2 * copy_cycles(timing, VECTOR_WORDS))
+    reload = max(copy_cycles(timing, GENERATOR_WORDS), 2 * move)
     reload_done = max(pass_done, solved) + reload
     second_done = reload_done + sum(pass_cycles.steps)
     times.update({"factor pass start": start, "generator done": generator_done,
@@ -235,9 +283,9 @@ def run_reload(timing, slot, resources, chips):
         lambda word: generator_done if word < FREE_AFTER_GENERATOR else move_done,
         lambda word: reload_done if word < FREE_AFTER_GENERATOR else backsub_two + rows[Z_BASE - word],
     ]
-    resources.array_busy = (pass_cycles.total + copy_cycles(timing, VECTOR_WORDS) + reload
-                            + sum(pass_cycles.steps))
-    resources.mac_busy = SYMBOLS * window_cycles(timing) + block_solve_cycles(timing) + 2 * backsub
+    resources.array_busy = pass_cycles.total + move + reload + sum(pass_cycles.steps)
+    resources.mac_busy = (SYMBOLS * window_cycles(timing) + timing.backsub_latency
+                          + block_solve_cycles(timing) + 2 * backsub)
     resources.array = second_done
     resources.mac = done
     resources.factor = done
@@ -249,21 +297,22 @@ def run_replay(timing, slot, resources, chips):
     """Every rotation of the factor pass is stored and replayed on field 2's vector."""
     pass_cycles = field_pass(timing)
     rows, backsub = backsub_rows(timing)
+    move = copy_cycles(timing, VECTOR_WORDS)
     generator_replay = replay_generator(timing)
-    schur_replay = replay_schur(timing)
+    stream_ends, schur_replay = replay_schur(timing)
     times = slot.times
 
     # factor pass generator, y_A of field 1 to u_resp
-    start = factor_pass_start(timing, slot, resources, pass_cycles)
+    start = factor_pass_start(slot, resources, pass_cycles)
     generator_done = start + pass_cycles.generator
-    moved = generator_done + copy_cycles(timing, VECTOR_WORDS)
+    moved = generator_done + move
 
     # field 2's generator, then the Schur steps of both
     replayed = max(moved, slot.field_done[1]) + generator_replay
     copies_done = replayed + pass_cycles.copies
     pass_done = copies_done + sum(pass_cycles.steps)
-    step_ends = [[pass_done + end for end in ends] for ends in schur_replay]
-    replay_done = step_ends[-1][-1]
+    step_ends = [[pass_done + end for end in ends] for ends in stream_ends]
+    replay_done = pass_done + schur_replay
     times.update({"factor pass start": start, "generator done": generator_done,
                   "field 2 generator replayed": replayed, "factor pass done": pass_done,
                   "Schur replay done": replay_done})
@@ -273,15 +322,14 @@ def run_replay(timing, slot, resources, chips):
     done = backsub_two + backsub
     times.update({"back-substitution 2 start": backsub_two, "last result": done})
 
-    # step 1's rotations sit in u_burst2 words 0 to 159, 32 to a pass
-    per_pass = 2 * CODES
+    # step 1's rotations sit in u_burst2 words 0 to 159, one pass's worth after another
+    per_pass = timing.cells * CODES
     slot.word_free = [
         lambda word: generator_done,
         lambda word: (step_ends[0][word // per_pass] if word < FREE_AFTER_GENERATOR
                       else backsub_two + rows[Z_BASE - word]),
     ]
-    resources.array_busy = (pass_cycles.total + copy_cycles(timing, VECTOR_WORDS)
-                            + generator_replay + schur_replay[-1][-1])
+    resources.array_busy = pass_cycles.total + move + generator_replay + schur_replay
     resources.mac_busy = 2 * backsub
     resources.array = replay_done
     resources.mac = done
@@ -294,21 +342,24 @@ RUNNERS = {"forward": run_forward, "reload": run_reload, "replay": run_replay}
 
 
 def run_slots(attempt, timing, count):
+    field_start, slot_chips = FRAMINGS[timing.framing]
     resources = Resources()
     slots = []
     previous = None
     for number in range(count):
-        field_done, chips, fifo_peak, chip_wait = receive(timing, number, previous)
+        field_done, chips, fifo_peak, chip_wait, dropped = receive(timing, number, previous)
 
         # the response port waits while u_resp still holds live data
-        deadline = timing.chip_time(number * SLOT_CHIPS + FIELD_START[1]) + timing.response_delay
-        response_done = max(deadline, resources.response + RESPONSE_BEATS)
-        last_chip = timing.chip_time(number * SLOT_CHIPS + FIELD_START[1] + FIELD_CHIPS - 1)
+        deadline = timing.chip_time(number * slot_chips + field_start[1]) + timing.response_delay
+        response_done = max(deadline, resources.response + RESPONSE_BEATS + 1)
+        last_chip = timing.chip_time(number * slot_chips + field_start[1] + FIELD_CHIPS - 1)
 
-        slot = Slot(last_chip, deadline, response_done, field_done, fifo_peak, chip_wait)
+        slot = Slot(last_chip, deadline, response_done, field_done, fifo_peak, chip_wait, dropped)
+        slots.append(slot)
+        if dropped:
+            break
         done = RUNNERS[attempt](timing, slot, resources, chips)
         slot.last_symbol = done + timing.output_latency
-        slots.append(slot)
         previous = slot
     return slots, resources
 
@@ -317,16 +368,19 @@ def run_slots(attempt, timing, count):
 class Figures:
     attempt: str
     latencies: list
+    late: list
+    dropped: int
     array_busy: int
     mac_busy: int
     fifo_peak: int
     chip_wait: int
     response_wait: int
+    slot_period: int
     after_last_chip: list
 
     @property
     def sustained(self):
-        return self.latencies[-1] <= self.latencies[0] and self.fifo_peak <= FIFO_DEPTH
+        return self.dropped is None and max(self.latencies) <= self.latencies[0] + ROUNDING
 
     @property
     def meets(self):
@@ -335,16 +389,22 @@ class Figures:
 
 def figures(attempt, timing, count=6):
     slots, resources = run_slots(attempt, timing, count)
+    done = [slot for slot in slots if not slot.dropped]
+    dropped = len(done) if len(done) < len(slots) else None
+    _, slot_chips = FRAMINGS[timing.framing]
     return Figures(
         attempt=attempt,
-        latencies=[slot.latency for slot in slots],
+        latencies=[slot.latency for slot in done],
+        late=[slot.late for slot in done],
+        dropped=dropped,
         array_busy=resources.array_busy,
         mac_busy=resources.mac_busy,
         fifo_peak=max(slot.fifo_peak for slot in slots),
         chip_wait=max(slot.chip_wait for slot in slots),
-        response_wait=max(slot.response_done - slot.deadline for slot in slots),
+        response_wait=max(slot.response_done - slot.deadline for slot in done),
+        slot_period=timing.chip_time(slot_chips),
         after_last_chip=[{name: value - slot.last_chip for name, value in slot.times.items()}
-                         for slot in (slots[0], slots[-1])],
+                         for slot in (done[0], done[-1])],
     )
 
 
@@ -353,20 +413,26 @@ def main():
     parser.add_argument("--attempt", choices=ATTEMPTS, nargs="+", default=list(ATTEMPTS))
     parser.add_argument("--cells", type=int, default=2)
     parser.add_argument("--slots", type=int, default=6)
-    parser.add_argument("--cell-latency", type=int, default=16)
-    parser.add_argument("--vector-latency", type=int, default=14)
+    parser.add_argument("--framing", choices=sorted(FRAMINGS), default="slot")
+    parser.add_argument("--cell-latency", type=int, default=Timing.cell_latency)
     args = parser.parse_args()
-    timing = Timing(cells=args.cells, cell_latency=args.cell_latency,
-                    vector_latency=args.vector_latency)
-    print(f"slot period {timing.chip_time(SLOT_CHIPS)} cycles, bound {BOUND}")
+    timing = Timing(cells=args.cells, framing=args.framing, cell_latency=args.cell_latency)
+    _, slot_chips = FRAMINGS[timing.framing]
+    print(f"R = {timing.cells}, {timing.framing} framing, slot period "
+          f"{timing.chip_time(slot_chips)} cycles, bound {BOUND}")
+    print(f"  factor pass {field_pass(timing).total}, back-substitution {backsub_rows(timing)[1]}, "
+          f"replay generator {replay_generator(timing)}, replay Schur steps {replay_schur(timing)[1]}")
     for attempt in args.attempt:
         result = figures(attempt, timing, args.slots)
         first, last = result.after_last_chip
-        print(f"{attempt}, cycles after the last chip, first and last slot")
+        print(f"{attempt}, cycles after the last chip, first and last slot run")
         for name in first:
             print(f"  {name:28s} {first[name]:7d} {last[name]:7d}")
         print("  last chip to last symbol, slot by slot: "
               + " ".join(str(latency) for latency in result.latencies))
+        print("  factor pass late by, slot by slot: " + " ".join(str(late) for late in result.late))
+        if result.dropped is not None:
+            print(f"  slot {result.dropped} dropped: the sample FIFO overflows")
         print(f"  array busy {result.array_busy} and MAC busy {result.mac_busy} cycles a slot")
         print(f"  largest FIFO fill {result.fifo_peak} chips, longest chip wait "
               f"{result.chip_wait} cycles, longest response hold {result.response_wait} cycles")

@@ -9,48 +9,103 @@ import schedule
 import schedule_r2 as r2
 import td_signal as ts
 
-# latency of the first and the sixth slot, sustained, bound met
+# first slot, sixth slot (None where a slot is dropped first), sustained, bound met
 EXPECTED = {
-    "forward": (46937, 46937, True, True),
-    "reload": (51075, 70863, False, False),
-    "replay": (47300, 47300, True, True),
+    "forward": (45648, 45648, True, True),
+    "reload": (50258, None, False, False),
+    "replay": (45872, 45872, True, True),
 }
 
 
-def test_forward_substitution_counts():
-    timing = schedule.Timing(cells=2)
+def r2_timing(**settings):
+    return schedule.Timing(cells=2, **settings)
+
+
+def test_mac_job_counts():
+    timing = r2_timing()
     _, total = r2.forward_rows(timing)
-    assert total == 8016 + 2 * 352
-    assert r2.block_solve_cycles(timing) == 22 * (120 + 2 * 16)
-    assert r2.window_cycles(timing) * 22 == 352 * (31 + 2)
+    assert total == 8016 + 352 + 33
+    assert total == schedule.backsub_rows(timing)[1]
+    assert r2.block_solve_cycles(timing) == 22 * (120 + 16) + 33
+    assert r2.window_cycles(timing) * 22 == 352 * (31 + 1)
+    assert r2.copy_cycles(timing, 352) == schedule.field_pass(timing).copies
+
+
+def test_vector_walk_by_hand():
+    # 21 positions read back and loaded, two cycles each, and the last cell
+    # hands over to the next stream with 24 cycles of its walk left
+    timing = r2_timing()
+    assert r2.vector_walk(timing, [21, 21], [21, 21]) == 42 + (42 - 24)
+    assert r2.vector_walk(r2_timing(schedule="walk"), [21, 21], [21, 21]) == 2 * 42
 
 
 def test_replay_counts():
-    timing = schedule.Timing(cells=2)
-    drain = 2 * timing.cell_latency
-    assert r2.replay_generator(timing) == 15 * (2 + 44 + 2 + 352 + drain) + (2 + 22 + 2 + 352 + drain)
-    steps = r2.replay_schur(timing)
-    assert steps[-1][-1] == sum(8 * (2 + 2 * n + 2 + 16 * n + drain + 2 * n) for n in (21, 20, 19))
+    timing = r2_timing()
+    drain = 4 + 2 * 24 + 2
+    # 15 passes of two rows and one of one row, the last two with a full drain
+    assert r2.replay_generator(timing) == 14 * (1 + 23 + 352 + 33) + (1 + 23 + 352 + drain) \
+        + (1 + 23 + 352 + drain)
+    stream_ends, total = r2.replay_schur(timing)
+    streams = sum(8 * (16 * n + 33) for n in (21, 20, 19))
+    walks = sum(7 * (4 * n - 24) for n in (21, 20, 19)) + sum(4 * n - 25 for n in (21, 20))
+    assert total == (1 + 22) + streams + walks + (2 * 19 + 7)
+    assert [len(ends) for ends in stream_ends] == [8, 8, 8]
+
+
+def test_factor_pass_is_the_engines():
+    # the whole chain after attempt 1's factor pass is three MAC jobs
+    result = r2.figures("forward", r2_timing(), count=1)
+    times = result.after_last_chip[0]
+    assert times["last result"] - times["factor pass done"] == 3 * schedule.backsub_rows(r2_timing())[1]
+    assert times["factor pass start"] + schedule.field_pass(r2_timing()).generator == times["generator done"]
 
 
 @pytest.mark.parametrize("attempt", r2.ATTEMPTS)
 def test_attempt_figures(attempt):
-    result = r2.figures(attempt, schedule.Timing(cells=2))
+    result = r2.figures(attempt, r2_timing())
     first, sixth, sustained, meets = EXPECTED[attempt]
-    assert (result.latencies[0], result.latencies[-1]) == (first, sixth)
+    assert result.latencies[0] == first
+    assert (result.latencies[5] if result.dropped is None else None) == sixth
     assert result.sustained == sustained
     assert result.meets == meets
 
 
+@pytest.mark.parametrize("count", range(6, 13))
+@pytest.mark.parametrize("attempt", ["forward", "replay"])
+def test_flag_holds_for_any_slot_count(attempt, count):
+    result = r2.figures(attempt, r2_timing(), count)
+    assert result.sustained and result.meets
+    assert all(late == 0 for late in result.late)
+
+
 def test_reload_misses_alone():
-    result = r2.figures("reload", schedule.Timing(cells=2), count=1)
+    result = r2.figures("reload", r2_timing(), count=1)
     assert result.latencies[0] > r2.BOUND
-    assert result.array_busy > schedule.Timing().chip_time(schedule.SLOT_CHIPS)
+    assert result.array_busy > result.slot_period
 
 
-def test_replay_needs_planned_cell_latency():
-    result = r2.figures("replay", schedule.Timing(cells=2, cell_latency=24))
+def test_replay_falls_behind_past_its_spare_array_time(monkeypatch):
+    result = r2.figures("replay", r2_timing())
+    spare = result.slot_period - result.array_busy
+    assert spare == 1537
+    engine = schedule.field_pass
+
+    def longer(timing):
+        cycles = engine(timing)
+        cycles.steps = cycles.steps[:-1] + [cycles.steps[-1] + spare + 1]
+        return cycles
+
+    monkeypatch.setattr(r2, "field_pass", longer)
+    result = r2.figures("replay", r2_timing())
     assert not result.sustained
+    assert result.latencies[-1] > result.latencies[0] + r2.ROUNDING
+
+
+@pytest.mark.parametrize("attempt", r2.ATTEMPTS)
+def test_bench_framing_drops_the_second_slot(attempt):
+    result = r2.figures(attempt, r2_timing(framing="bench"))
+    assert result.dropped == 1
+    assert not result.meets
 
 
 def record_rotations(monkeypatch):
