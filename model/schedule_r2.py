@@ -199,9 +199,8 @@ def factor_pass_start(slot, resources, pass_cycles):
                resources.factor - min(pass_cycles.factor_need))
 
 
-def run_forward(timing, slot, resources, chips):
+def run_forward(timing, pass_cycles, slot, resources, chips):
     """Field 2's z from b = T^H x and R^H z = b, both on the MAC."""
-    pass_cycles = field_pass(timing)
     _, backsub = backsub_rows(timing)
     forward, forward_total = forward_rows(timing)
     move = copy_cycles(timing, VECTOR_WORDS)
@@ -244,9 +243,8 @@ def run_forward(timing, slot, resources, chips):
     return done
 
 
-def run_reload(timing, slot, resources, chips):
+def run_reload(timing, pass_cycles, slot, resources, chips):
     """Field 2's y from V and R00 on the MAC, then a second pass of Schur steps only."""
-    pass_cycles = field_pass(timing)
     rows, backsub = backsub_rows(timing)
     move = copy_cycles(timing, VECTOR_WORDS)
     times = slot.times
@@ -293,9 +291,8 @@ def run_reload(timing, slot, resources, chips):
     return done
 
 
-def run_replay(timing, slot, resources, chips):
+def run_replay(timing, pass_cycles, slot, resources, chips):
     """Every rotation of the factor pass is stored and replayed on field 2's vector."""
-    pass_cycles = field_pass(timing)
     rows, backsub = backsub_rows(timing)
     move = copy_cycles(timing, VECTOR_WORDS)
     generator_replay = replay_generator(timing)
@@ -341,8 +338,16 @@ def run_replay(timing, slot, resources, chips):
 RUNNERS = {"forward": run_forward, "reload": run_reload, "replay": run_replay}
 
 
-def run_slots(attempt, timing, count):
+def factor_pass(timing, growth=0):
+    """The engine's field pass, optionally lengthened in its last Schur step."""
+    cycles = field_pass(timing)
+    cycles.steps = cycles.steps[:-1] + [cycles.steps[-1] + growth]
+    return cycles
+
+
+def run_slots(attempt, timing, count, growth=0):
     field_start, slot_chips = FRAMINGS[timing.framing]
+    pass_cycles = factor_pass(timing, growth)
     resources = Resources()
     slots = []
     previous = None
@@ -358,7 +363,7 @@ def run_slots(attempt, timing, count):
         slots.append(slot)
         if dropped:
             break
-        done = RUNNERS[attempt](timing, slot, resources, chips)
+        done = RUNNERS[attempt](timing, pass_cycles, slot, resources, chips)
         slot.last_symbol = done + timing.output_latency
         previous = slot
     return slots, resources
@@ -387,8 +392,8 @@ class Figures:
         return self.sustained and max(self.latencies) <= BOUND
 
 
-def figures(attempt, timing, count=6):
-    slots, resources = run_slots(attempt, timing, count)
+def figures(attempt, timing, count=6, growth=0):
+    slots, resources = run_slots(attempt, timing, count, growth)
     done = [slot for slot in slots if not slot.dropped]
     dropped = len(done) if len(done) < len(slots) else None
     _, slot_chips = FRAMINGS[timing.framing]
@@ -415,15 +420,17 @@ def main():
     parser.add_argument("--slots", type=int, default=6)
     parser.add_argument("--framing", choices=sorted(FRAMINGS), default="slot")
     parser.add_argument("--cell-latency", type=int, default=Timing.cell_latency)
+    parser.add_argument("--pass-growth", type=int, default=0,
+                        help="cycles added to the factor pass's last Schur step")
     args = parser.parse_args()
     timing = Timing(cells=args.cells, framing=args.framing, cell_latency=args.cell_latency)
     _, slot_chips = FRAMINGS[timing.framing]
     print(f"R = {timing.cells}, {timing.framing} framing, slot period "
           f"{timing.chip_time(slot_chips)} cycles, bound {BOUND}")
-    print(f"  factor pass {field_pass(timing).total}, back-substitution {backsub_rows(timing)[1]}, "
+    print(f"  factor pass {factor_pass(timing, args.pass_growth).total}, back-substitution {backsub_rows(timing)[1]}, "
           f"replay generator {replay_generator(timing)}, replay Schur steps {replay_schur(timing)[1]}")
     for attempt in args.attempt:
-        result = figures(attempt, timing, args.slots)
+        result = figures(attempt, timing, args.slots, args.pass_growth)
         first, last = result.after_last_chip
         print(f"{attempt}, cycles after the last chip, first and last slot run")
         for name in first:

@@ -84,19 +84,16 @@ def test_reload_misses_alone():
     assert result.array_busy > result.slot_period
 
 
-def test_replay_falls_behind_past_its_spare_array_time(monkeypatch):
+def test_replay_spare_array_time():
     result = r2.figures("replay", r2_timing())
-    spare = result.slot_period - result.array_busy
-    assert spare == 1537
-    engine = schedule.field_pass
+    assert result.slot_period - result.array_busy == 1537
 
-    def longer(timing):
-        cycles = engine(timing)
-        cycles.steps = cycles.steps[:-1] + [cycles.steps[-1] + spare + 1]
-        return cycles
 
-    monkeypatch.setattr(r2, "field_pass", longer)
-    result = r2.figures("replay", r2_timing())
+# the most the factor pass can grow with six slots still sustained
+@pytest.mark.parametrize("attempt, growth", [("forward", 2287), ("replay", 1536)])
+def test_factor_pass_growth(attempt, growth):
+    assert r2.figures(attempt, r2_timing(), growth=growth).meets
+    result = r2.figures(attempt, r2_timing(), growth=growth + 1)
     assert not result.sustained
     assert result.latencies[-1] > result.latencies[0] + r2.ROUNDING
 
