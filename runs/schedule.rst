@@ -413,37 +413,49 @@ outside the array.
 R = 2 attempts
 --------------
 
-Two passes a slot cannot fit at R = 2. By the table above they need 69,520
-cycles of array time against a slot period of 52,735. The factor depends
-only on the response, so each attempt below runs one full pass a slot, the
-factor pass, with field 1's vector riding along as before (34,760 cycles),
-and transforms field 2's vector some other way with the ten macros and the
-one multiply-accumulate. The figures come from ``python3
-model/schedule_r2.py``, which takes its pass costs from ``schedule.py`` with
-the defaults listed at the top of this record and follows six slots back to
-back. It adds what a single pass a slot brings into play: the 16-entry sample
-FIFO against the free-word rule of each burst macro, the response port held
-off while u_resp still holds live data, the factor interlock (only the last
-generator pass waits for the previous slot's back-substitutions), and one
-multiply-accumulate a cycle. ``model/test_schedule_r2.py`` pins the figures
-below, so a change to the pass costs in ``schedule.py`` shows up there first.
+Two passes a slot cannot fit at R = 2. With the engine as built (walk and
+early start) a field's pass takes 34,423 cycles, so two need 68,846 cycles
+of array time against a slot period of 52,735. The factor depends only on
+the response, so each attempt below runs one full pass a slot, the factor
+pass, with field 1's vector riding along as before, and transforms field
+2's vector some other way with the ten macros and the one
+multiply-accumulate.
 
-The same problem arises in every attempt. The factor pass ends about
-20,400 cycles after field 2's last chip, but the next slot's field 1 fills
-the 160 free words of u_burst1 within 9,887 cycles of it, and the FIFO
-covers only 16 more chips. Field 1's y_A therefore cannot stay in u_burst1
-through the Schur steps. Each attempt moves it to u_resp at word 511 - i
-once the response is dead (a 354-cycle copy), back-substitution 1 reads z
-from there, and the response port takes the next response only after that
-read. The next response's last beat is due 38,395 cycles after the last
-chip, so this costs nothing at the contract's deadline.
+The figures come from ``python3 model/schedule_r2.py``, which takes the
+factor pass, the copies, the back-substitution and the chip timing from
+``schedule.py`` at R = 2, with the defaults of the second study above (the
+RTL's latencies, the early schedule, D = 4, 16 codes, the response 8,000
+cycles after field 2's first chip) in the slot framing, and follows six
+slots back to back. The figures therefore rest on the pass costs that the
+engine model counts state by state and that matched the simulator at three
+and four cells. The model has not been checked against the simulator at two
+cells. Every multiply-accumulate job is counted like the back-substitution
+(one cycle a row and 33 of pipeline), and a copy of n words takes n + 7
+cycles like the pass's own copies. On top of that the model adds what a
+single pass a slot brings into play: the burst writer's free-word rule for
+each burst macro, a slot dropped when a chip finds the 16-entry sample FIFO
+full, the response port held off while u_resp still holds live data, the
+factor interlock (only the last generator pass waits for the previous
+slot's back-substitutions) and one multiply-accumulate a cycle.
+``model/test_schedule_r2.py`` pins the figures below, so a change to the
+pass costs in ``schedule.py`` shows up there first.
+
+The same problem arises in every attempt. The factor pass ends 20,443 or
+more cycles after field 2's last chip, but the next slot's field 1 needs
+word 160 of u_burst1 9,887 cycles after that chip, and the FIFO covers only
+16 more chips. Field 1's y_A therefore cannot stay in u_burst1 through the
+Schur steps. Each attempt moves it to u_resp at word 511 - i once the
+response is dead (a 359-cycle copy), back-substitution 1 reads z from
+there, and the response port takes the next response only after that read.
+The next response's last beat is due 38,395 cycles after the last chip, so
+this costs nothing at the contract's deadline.
 
 Attempt 1, forward substitution on the multiply-accumulate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Field 2's z solves R^H z = b with b = T^H x. While the factor pass runs,
 the multiply-accumulate forms b window by window (16 sums of 31 products,
-528 cycles a window), each window as soon as its last chip is written, and
+512 cycles a window), each window as soon as its last chip is written, and
 writes b_n over chips 16n to 16n+15, which no later window reads. After the
 factor pass it runs back-substitution 1, then the forward substitution from
 i = 0 upward (the same 8,016 products as a back-substitution, read down the
@@ -465,7 +477,7 @@ u_factor0 to u_factor3     read down the columns by the forward
 
 The next slot's field 2 writes chip w once the forward substitution has read
 b_w, which happens in the same order and faster than chips arrive. Its copies
-into u_gen_b come 4,997 cycles after back-substitution 2 has finished.
+into u_gen_b come 6,119 cycles after back-substitution 2 has finished.
 
 Attempt 2, field 2's y on the multiply-accumulate and a reload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -473,12 +485,13 @@ Attempt 2, field 2's y on the multiply-accumulate and a reload
 This is the fix that case R2-4 of the design review (second review)
 suggested. While the factor pass runs, the multiply-accumulate forms b =
 T^H x as in attempt 1 and then y_n = R00^-H b_n for each of the 22 blocks
-(120 products and 16 reciprocal products a block, 3,344 cycles), once
-u_factor0 is written. A second pass then skips the generator. A and B are
-reloaded from u_factor0, y is copied to u_z and turned into the z order of
-u_burst2 (708 cycles), and the three Schur steps run again with field 2's
-vector. They rebuild the same factor, because the band entries never
-depend on the vector, so the pass writes no factor macro.
+(120 products and 16 reciprocal products a block, 3,025 cycles with the
+pipeline), once u_factor0 is written. A second pass then skips the
+generator. A and B are reloaded from u_factor0, y is copied to u_z and
+turned into the z order of u_burst2 (718 cycles), and the three Schur steps
+run again with field 2's vector. They rebuild the same factor, because the
+band entries never depend on the vector, so the pass writes no factor
+macro.
 
 Attempt 3, replay of the stored rotations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -488,12 +501,14 @@ to each vector entry on its own. The factor pass therefore stores every
 rotation that the vectoring cell finds, as 21 bits in one word (flip, 9
 orthogonal and 10 second directions, identity), and field 2's vector goes
 through the same rotations in vector-only passes. Its generator follows the
-factor pass's generator once field 2 is complete (6,890 cycles), and its
-three Schur steps follow the factor pass (10,464 cycles). These passes load
-and stream only 19 to 22 entries a row and need no vectoring drain. The order of
-rotations and the held and streamed sides are those of a field's pass, so
-field 2's z is bit-identical to the present design's, which the test checks
-against the slot model.
+factor pass's generator once field 2 is complete (6,586 cycles), and its
+three Schur steps follow the factor pass (9,830 cycles). These passes load
+and stream only 19 to 22 entries a row. The model counts them like a
+field's pass, with the same drains, the walks between Schur passes (two
+cycles a position, since read-back and load share the burst macro's port)
+and the early hand-over. The order of rotations and the held and streamed
+sides are those of a field's pass, so field 2's z is bit-identical to the
+present design's, which the test checks against the slot model.
 
 The 496 generator rotations sit in u_gen_b, which is idle until A's right half
 is copied there after field 2's generator. The 768 Schur rotations need words
@@ -515,73 +530,113 @@ so u_burst1 is free as soon as its chips have been read.
 Figures
 ~~~~~~~
 
-Times are counted from field 2's last chip, for the first slot.
+Times are counted from field 2's last chip, for the first slot. The margin
+is the bound less the largest latency. The growth is how many cycles the
+factor pass can gain in its last Schur step (``--pass-growth``) with the six
+slots still sustained.
 
-=================================  ==========  ==========  ==========
-cycles                             attempt 1   attempt 2   attempt 3
-=================================  ==========  ==========  ==========
-factor pass start                  -14,339     -14,339     -14,339
-factor pass end                    20,775      20,775      28,114
-field 2's vector transformed       38,215      42,353      38,578
-latency, first slot                46,937      51,075      47,300
-latency, sixth slot                46,937      70,863      47,300
-slots sustained                    yes         no          yes
-array busy per slot                35,114      56,692      52,468
-multiply-accumulate busy per slot  37,776      32,400      17,440
-largest FIFO fill (chips)          0           245         0
-with cell latency 24, first slot   47,577      52,099      48,324
-with cell latency 24, sixth slot   47,577      77,007      53,392
-=================================  ==========  ==========  ==========
+=================================  ==========  ==============  ==========
+cycles                             attempt 1   attempt 2       attempt 3
+=================================  ==========  ==============  ==========
+factor pass start                  -14,339     -14,339         -14,339
+factor pass end                    20,443      20,443          27,639
+field 2's vector transformed       37,245      41,855          37,469
+latency, first slot                45,648      50,258          45,872
+latency, sixth slot                45,648      second dropped  45,872
+slots sustained                    yes         no              yes
+margin to 48,000                   2,352       none            2,128
+factor pass growth allowed         2,287       none            1,536
+array busy per slot                34,782      56,194          51,198
+multiply-accumulate busy per slot  36,500      31,124          16,802
+largest FIFO fill (chips)          0           overflows       0
+bench framing (44,800 a slot)      second      second          second
+                                   dropped     dropped         dropped
+=================================  ==========  ==============  ==========
 
 Some lines of the run::
 
-    forward ... last chip to last symbol, slot by slot: 46937 46937 46937 46937 46937 46937
-      array busy 35114 and MAC busy 37776 cycles a slot
-    reload ... last chip to last symbol, slot by slot: 51075 55033 58990 62948 66906 70863
-      largest FIFO fill 245 chips, longest chip wait 18023 cycles, longest response hold 7426 cycles
-    replay ... last chip to last symbol, slot by slot: 47300 47300 47300 47300 47300 47300
-      array busy 52468 and MAC busy 17440 cycles a slot
+    forward ... last chip to last symbol, slot by slot: 45648 45648 45648 45648 45648 45648
+      array busy 34782 and MAC busy 36500 cycles a slot
+    reload ... last chip to last symbol, slot by slot: 50258
+      slot 1 dropped: the sample FIFO overflows
+      largest FIFO fill 27 chips, longest chip wait 1694 cycles, longest response hold 0 cycles
+    replay ... last chip to last symbol, slot by slot: 45872 45872 45872 45872 45872 45872
+      array busy 51198 and MAC busy 16802 cycles a slot
+
+The first run of this model, on the planned latencies and the earlier pass
+costs (34,760 cycles a field's pass and 8,720 a back-substitution), gave
+46,937, 51,075 and 47,300 cycles for the first slot and 70,863 for attempt
+2's sixth, with margins of 1,063 and 700 for attempts 1 and 3. The figures
+fell, although the RTL's cells are slower than planned, because the engine
+now hides most row loads behind the streams and the back-substitution takes
+one cycle a row. On the serial engine that the
+design review counted (finding R2S-1), a factor pass at R = 2 takes 37,060
+cycles, 2,300 more than that first run, which matches the review's count.
+
+Two changes to the model's rules came with the rework. The FIFO now drops
+a slot as the engine model does, instead of letting its count run past 16,
+and a slot counts as sustained when no slot is dropped and no latency
+exceeds the first slot's by more than the one cycle that rounding chip
+times can give. The earlier rule compared the last latency with the first
+and flipped with the slot count (finding R2S-9). The test now holds the
+flag at 6 to 12 slots.
 
 What limits each attempt
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Attempt 1 meets the bound by 1,063 cycles with slots sustained. Its chain
-after the factor pass is three runs of the multiply-accumulate of 8,720
-cycles each, so the factor pass can grow by 1,063 cycles (3%) before the
-bound is missed. The RTL's rotation cell latency of 24 cycles, against the
-model's 16, leaves 423. The RTL at R = 4 took 14% more than the model for a
-field's pass, which at R = 2 would miss by about 3,800. Field 2 also no longer goes through the
-array, so its soft symbols are not bit-identical to the present design's,
-and their accuracy against the specification's limits has not been measured.
-That needs a fixed-point model of the matched filter and the forward
-substitution. Note that b_n scales with each code's response norm, so at 16
-bits a weak code keeps fewer bits of b than of y.
+Attempt 1 meets the bound by 2,352 cycles with slots sustained. Its chain
+after the factor pass is three multiply-accumulate jobs of 8,401 cycles
+each. What limits it is the multiply-accumulate's own schedule. In steady
+state the matched filter can only start once the previous slot's
+back-substitution 2 is done, and it ends 4,208 cycles after the last chip,
+2,288 cycles before the y_A move needs it. If the factor pass grows by more
+than 2,287 cycles (6.6%), the move waits for the matched filter, each slot
+ends a little later than the one before and the slots are no longer
+sustained. From 1,552 cycles of growth on, the next slot's field 2 chips
+also wait in the FIFO for the forward substitution. Field 2 no longer goes
+through the array, so its soft symbols are not bit-identical to the present
+design's, and their accuracy against the specification's limits has not
+been measured. That needs a fixed-point model of the matched filter and the
+forward substitution. Note that b_n scales with each code's response norm,
+so at 16 bits a weak code keeps fewer bits of b than of y.
 
-Attempt 2 misses even for a slot alone. The Schur steps run twice, which
-puts 56,692 cycles a slot on the array, more than the slot period, so each
-slot starts about 3,960 cycles later than the one before and the FIFO
-overflows. No reordering helps, because the limit is the array's total work.
+Attempt 2 misses even for a slot alone (50,258 cycles). The Schur steps run
+twice, which puts 56,194 cycles a slot on the array, more than the slot
+period. The second slot's field 2 chips from word 160 on wait for
+back-substitution 2 to read the z words, the FIFO overflows and the slot is
+dropped. No reordering helps, because the limit is the array's total work.
 
-Attempt 3 meets the bound by 700 cycles with slots sustained, and keeps
-field 2 bit-exact. It leaves the array only 267 cycles of the slot period,
-so in steady state the factor pass starts 182 cycles after the response is
-in. With the RTL's cell latency of 24 the array needs 53,748 cycles a slot,
-the latency grows by about 1,010 cycles a slot and the FIFO overflows. The
-rotation store spreads over five macros and adds port-1 reads to macros that
-have none today.
+Attempt 3 meets the bound by 2,128 cycles with slots sustained, and keeps
+field 2 bit-exact. What limits it is the array. The factor pass, the y_A
+move and both replays take 51,198 cycles a slot, which leaves 1,537 of the
+slot period. If the array's work grows by 1,537 cycles or more, every slot
+starts later than the one before. The padding to 25 entries a row that finding
+R2S-7 counts (2,688 cycles a slot) is more than that, so the replay needs a
+rotation input on each rotation cell that lets rows of 19 entries follow
+each other, and the model counts no wait for the rotation reads. The
+rotation store spreads over five macros and adds port-1 reads to macros
+that have none today.
+
+In the testbench's framing, with slots every 44,800 cycles, every attempt
+drops the second slot. The next field 2 starts 22,461 cycles after the last
+chip, but u_burst2 word 0 is freed only at 28,844 in attempt 1 (the forward
+substitution reads b) and at 28,031 in attempt 3 (the first Schur replay
+pass reads its rotations). In attempt 2 word 160 waits for
+back-substitution 2. The ``workload`` run therefore cannot check any of
+these attempts at R = 2 unless it sends its slots in the slot framing.
 
 Outcome
 ~~~~~~~
 
-Attempts 1 and 3 meet 48,000 cycles with slots back to back in the model, at
-margins of 1,063 and 700 cycles. Neither is built. Both change the
-architecture (a single factor pass, y_A in u_resp, new macro ports, and for
-attempt 1 a second job for the multiply-accumulate), so they go through the
-same design review as the plan first, and ROT_CELLS stays 4 until then.
-Before either is taken, the model should be run again with the RTL's
-latencies, which moves attempt 3 out of the bound.
+Attempts 1 and 3 meet 48,000 cycles with slots back to back in the model,
+on the RTL's pass costs, at margins of 2,352 and 2,128 cycles. Neither is
+built. Both change the architecture (a single factor pass, y_A in u_resp,
+new macro ports, and for attempt 1 a second job for the
+multiply-accumulate), and the design review's other findings on them (R2S-2
+to R2S-8) still stand, so ROT_CELLS stays 4.
 
 Not modelled, as in the figures above: stalls on sym_tready, the AXI4-Lite
-traffic, and the stalls when the burst writer and a copy or the matched
-filter meet on port 0 of a burst macro (one cycle for each chip, about 6 a
-copy). No RTL was changed, and no testbench run covers these schedules.
+traffic, the stalls when the burst writer and a copy or the matched filter
+meet on port 0 of a burst macro (one cycle for each chip, about 6 a copy),
+and any wait for rotation reads in attempt 3. No RTL was changed, and no
+testbench run covers these schedules.
