@@ -393,3 +393,13 @@ costs exceed that by about 2,200 cycles a slot before any rotation path or
 padding is added (R2S-1, R2S-7). Its storage plan also needs the change of
 R2S-6. It is worth taking further only if the factor pass becomes faster by
 more than that. ROT_CELLS stays 4, and case R2-4 stays open.
+
+The R = 2 schedule model was later run again on the pass costs that the
+engine model counts from the RTL, for the engine as now built with the walk
+and the early stream start. With six slots back to back in the slot
+framing, attempt 1 takes 45,648 cycles from the last chip to the last
+symbol in every slot and attempt 3 takes 45,872, with 1,537 cycles of array
+time a slot to spare. On the serial engine that R2S-1 counted, the factor
+pass takes 37,060 cycles, as that finding estimated. This paragraph records
+figures only and is not a review. The figures are set out in *Pass
+schedule, R = 2, 3 and 4* (section R = 2 attempts).
