@@ -32,8 +32,13 @@ optimize_mirroring
 check_placement -verbose
 
 # Timing repair
+# Paths between clk_core and clk_ctl carry 0.45 ns of hold uncertainty, which
+# short ones miss even with ideal clocks. Repaired after the tree, their delay
+# cells cost up to 3.2 ns of setup that this stage could not see (trial8), so
+# they are padded here, where the placement's prediction includes them.
 estimate_parasitics -placement
 repair_timing -setup
+repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement -verbose
 
