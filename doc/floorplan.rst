@@ -232,28 +232,49 @@ Each stage's predicted setup slack must not beat the post-route extracted
 slack on the 1,000 worst endpoints by more than its margin, so a stage that
 shows at least its margin of slack can be expected to close after routing.
 ``make margins`` (``scripts/stage_margins.tcl``) checks this on a routed run.
-The margins below come from that comparison on run release-1 (see
-``runs/release-1.rst``), with about a tenth added. The first margins (0.64,
-0.60 and 0.15 ns) rested on the worst slack alone and were exceeded there at
-514, 55 and 34 endpoints.
+The margins below come from that comparison on run trial10, the first layout
+of the RTL frozen at b8b3a42 with the fixes listed under the table, with
+about a quarter added. The earlier margins (1.75, 1.60 and 0.30 ns, from
+release-1) covered paths that hold repair after the tree had padded.
 
 =========  =======  =========  =========  =============================================
 stage      margin   largest    mean       reason
                     excess     excess
 =========  =======  =========  =========  =============================================
-placement  1.75 ns  1.61 ns    0.69 ns    ideal clocks, wires estimated from placement,
-                                          and no hold repair yet; the rotation cells'
-                                          paths lose 0.7 to 1.0 ns once clocks and
-                                          wires are real
-CTS        1.60 ns  1.49 ns    0.12 ns    real clock latencies, but hold repair at
-                                          global route pads the FIFO read side and the
-                                          burst writer (shift-mode hold on the rx_clk
-                                          crossings), which costs their setup paths up
-                                          to 1.8 ns
-global     0.30 ns  0.24 ns    0.01 ns    routes known to the gcell; the largest excess
+placement  0.50 ns  0.35 ns    -0.18 ns   ideal clocks, with 0.4 ns of tree allowance
+                                          on clk_core setup; the largest excess is on
+                                          the vectoring cell's staged pivots, where the
+                                          tree's skew inside the gated array branch
+                                          exceeds the allowance
+CTS        0.62 ns  0.48 ns    +0.07 ns   real clock latencies, wires still estimated
+                                          from placement; the rotation cells' row
+                                          writes lose up to 0.5 ns to global routes
+                                          and hold repair at that stage (0.61 ns on
+                                          trial8)
+global     0.35 ns  0.25 ns    +0.01 ns   routes known to the gcell; the largest excess
 route                                     is on the vectoring cell's held registers,
-                                          where detailed routes add coupling
+                                          where detailed routes add coupling (0.34 ns
+                                          on trial8)
 =========  =======  =========  =========  =============================================
+
+Four causes of the old excess were fixed in the flow rather than covered by
+the margins. Each run is in ``runs/closure.rst``.
+
+* Setup repair after the tree resized every cell for area and took up to
+  1.2 ns from paths that met at placement. It now neither sizes down nor
+  removes buffers.
+* rx_clk reached the FIFO words 0.3 ns before clk_core reached the burst
+  writer once routes were known, and hold repair padded those shift-mode
+  paths with 1.2 ns delay cells. A delay cell at the rx_clk root now
+  balances the two before hold repair at global route.
+* The tree's skew and the effects of hold repair cost clk_core paths about
+  0.45 ns on the mean after placement. Placement now times clk_core with a
+  0.4 ns tree allowance in its setup uncertainty.
+* The paths between clk_core and clk_ctl, with 0.45 ns of hold uncertainty,
+  were padded after the tree with up to 3.2 ns of delay cells. Placement now
+  repairs hold itself, and the CTS stage gives clk_ctl only as many delay
+  cells as balance the hold slack of the two directions (three, where the
+  mean match gave four).
 
 Checks
 ------

@@ -48,7 +48,37 @@ proc match_latency {clock} {
   }
 }
 
-match_latency clk_ctl
+# The mean match left clk_ctl 0.36 ns late at the register block on trial9,
+# and hold repair padded the event paths from the sequencer into it with
+# 1.2 ns delay cells. clk_ctl now gets delay cells only while the hold slack
+# from clk_ctl into clk_core stays well below the slack the other way.
+proc crossing_hold {from to} {
+  set path [lindex [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+    -path_delay min -corner ff] 0]
+  return [get_property $path slack]
+}
+
+proc balance_latency {clock} {
+  set root [[ord::get_db_block] findBTerm $clock]
+  lassign [[$root getBBox] ll] root_x root_y
+  set location [list [ord::dbu_to_microns $root_x] [expr {[ord::dbu_to_microns $root_y] + 20}]]
+  set cells 0
+  while {$cells < 24} {
+    set hold_in [crossing_hold $clock clk_core]
+    set hold_out [crossing_hold clk_core $clock]
+    puts "$clock: $cells delay cells, worst hold at ff into clk_core $hold_in, out of it $hold_out ns"
+    if {$hold_out - $hold_in < 0.3} {
+      break
+    }
+    insert_buffer -net [[$root getNet] getName] -location $location \
+      -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 \
+      -buffer_name ${clock}_delay -net_name ${clock}_delay
+    incr cells
+    estimate_parasitics -placement
+  }
+}
+
+balance_latency clk_ctl
 match_latency rx_clk
 detailed_placement
 
