@@ -10,3 +10,9 @@ release-2,2026-12-21,0fb585c,signoff,0.98,0.00,0.14,0,0,4219692,trial in a secon
 release-3,2026-12-21,da89661,signoff,1.50,0.00,0.12,0,31,4233099,sign-off slack; every check but drc (31 npc.2 at and2_0) and rtl (open as a tool fault) passed; correlation and margins pass; see runs/release-3.rst
 release-4,2026-12-21,e837c19,signoff,1.50,0.00,0.12,0,0,4233099,run of record; SIGNOFF OPEN: 28 checks pass and rtl is open as a tool fault; DRC clean after the and2_0 swap; correlation and margins pass; see runs/release-4.rst
 handoff-4,2026-12-21,f3684c7,handoff,,,,,,,hand-off views of release-4; Liberty from the flow extraction missed sign-off port slacks by up to 0.21 ns and from sign-off extraction by at most 0.01 ns; see runs/handoff-check.rst
+trial5,2026-12-21,d69fa97,eco,1.42,0.00,0.13,,0,,reset bypass added in the layout; and2_0 barred; DRC clean; excess place 1.45 cts 1.29 grt 0.21; rtl comparison still 8389 registers; see runs/closure.rst
+trial6,2026-12-21,9b43aa5,eco,1.43,0.00,0.13,,,,rx_clk balanced at global route; excess place 0.98 cts 0.56 grt 0.25; see runs/closure.rst
+trial7,2026-12-21,1af6873,eco,1.85,0.00,0.11,,,,tree allowance at placement; ECO stopped on an antenna load cell against a conb_1; see runs/closure.rst
+trial8,2026-12-21,b8b3a42,eco,0.94,0.00,0.14,,,,second RTL freeze; excess place 3.25 cts 0.61 grt 0.34 from hold padding into clk_ctl; correlation met2 -2.0% paths 7.6%; see runs/closure.rst
+trial9,2026-12-21,e0eff81,eco,1.36,0.00,0.12,,,,hold repair at placement; excess place 2.46 cts 0.53 grt 0.32; see runs/closure.rst
+trial10,2026-12-21,d4261b5,eco,1.59,0.00,0.13,,,,clk_ctl balanced by its crossings; excess place 0.35 cts 0.48 grt 0.25; correlation met2 -2.2% paths 5.6%; RC refitted here; see runs/closure.rst

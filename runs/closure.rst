@@ -1,0 +1,123 @@
+Closure runs, trial5 to trial10
+===============================
+
+These layouts took the block from release-4 to the second RTL freeze
+(b8b3a42) and set the flow that the release run uses. Each was built with
+``make eco`` at four threads in the project's build folder, at the commit
+named (trial10 ran the CTS change of d4261b5 just before it was committed). The router's
+figures are those of the ECO stage's first round at ss and ff, and the
+excess figures are ``make margins`` on the run's own stages: the largest
+amount by which a stage's predicted setup slack beat the routed, extracted
+slack on the 1,000 worst endpoints.
+
+=======  =======  ===================================  =======  =======  =====  =====  =====
+run      commit   change                               setup    hold     place  cts    grt
+=======  =======  ===================================  =======  =======  =====  =====  =====
+release  e837c19  run of record before these           +1.50    +0.12    1.28   0.66   0.23
+-4
+trial5   d69fa97  reset bypass in the layout, and2_0   +1.42    +0.13    1.45   1.29   0.21
+                  barred, no size-down after the tree
+trial6   9b43aa5  rx_clk balanced at global route      +1.43    +0.13    0.98   0.56   0.25
+trial7   1af6873  0.4 ns tree allowance at placement   +1.85    +0.11    (ECO stopped)
+trial8   b8b3a42  RTL of the second freeze             +0.94    +0.14    3.25   0.61   0.34
+trial9   e0eff81  hold repair at placement             +1.36    +0.12    2.46   0.53   0.32
+trial10  d4261b5  clk_ctl balanced by its crossings    +1.59    +0.13    0.35   0.48   0.25
+=======  =======  ===================================  =======  =======  =====  =====  =====
+
+trial5
+------
+
+The first layout with the reset bypass added by the scan stage instead of
+the RTL, and2_0 barred from synthesis and repair, and no sizing down after
+the tree. The DRC deck found no marker without the ECO's and2_0 swap. Its
+whole sign-off run (``signoff run -D build=...`` on a copy of the build)
+passed 27 checks, but it ran while the checkout changed under it, so its
+exceptions failure (the SDC had gained four lines) and its record failure
+are not the design's. A separate ``--only exceptions`` run on the same
+layout passed.
+
+Its RTL comparison failed as before, on 8,389 registers, with no kit cell
+left in the RTL. So the earlier reading of that failure (the kit mux2 read
+as an undriven net) was wrong. On trial8, from a clean clone, the comparison
+again reported 8,389 registers, and its points file shows the cause::
+
+    unmatched registers u_array.rot[0].u_cell.pivot[...]          (72 in all)
+    unmatched registers u_array.u_vec.deliver[0].staged_pivot[...] (72 in all)
+    unmatched registers u_array.u_vec.deliver[0].staged_second[...] (40)
+    note: 1 registers of the final netlist have no partner: u_array.u_vec.stage_valid[11]
+
+Each rotation cell's pivot register and the vectoring cell's staged copy
+are equal from reset, and the comparison's reading of the RTL merges them,
+while synthesis keeps every register by its name. Every register that the
+pivots feed then differs.
+
+The margins check still showed the burst writer's w_data 1.45 ns over its
+routed slack at placement and 1.29 at CTS: hold repair at global route had
+put a 1.2 ns delay cell on those pins in shift mode::
+
+    u_rx_fifo.entries[0][4] (rx_clk) -> u_burst_writer.w_data[8] (clk_core), shift, ff
+      rx_clk network 1.451   clk_core network 1.751   hold78970 dlygate4sd3_1 0.357
+
+trial6
+------
+
+Global routes make the clk_core tree slower than the CTS stage estimates,
+which left rx_clk 0.3 ns early at the FIFO. The global-route stage now adds
+delay cells at the rx_clk root until the worst shift hold into clk_core
+(0.06 ns) comes near the hold out of it (0.52 ns). One cell moved them to
+0.38 and 0.17 ns, and w_data kept 2.86 ns of setup at global route instead
+of 1.65. The largest placement excess fell to 0.98 ns, now on the rotation
+cells' row writes.
+
+trial7
+------
+
+On trial6 placement beat routed slack by 0.47 ns on the mean, from the
+tree's skew inside the gated array branch and the effects of hold repair
+after it. The placement stage now adds a 0.4 ns tree allowance to clk_core's
+setup uncertainty, through a variable that synthesis and sign-off leave
+unset. Setup after routing rose to 1.85 ns. The ECO stage stopped at its
+placement check::
+
+    [WARNING DPL-0011] Padding check failed (1).
+     antload29
+    [ERROR DPL-0033] detailed placement checks failed during check placement.
+
+The router's own antenna repair had placed a load cell against a conb_1.
+Routing now pads the tie cells as the other stages do, and the ECO stage
+leaves those load cells free to move.
+
+trial8
+------
+
+The first layout of the RTL frozen at b8b3a42. Setup fell to 0.94 ns, on a
+clk_core to clk_ctl path into the drop counter that hold repair after the
+tree had padded with 3.2 ns of delay cells, and placement beat that path's
+routed slack by 3.25 ns. Correlation passed (met2 -2.0%, paths 7.6%).
+
+trial9
+------
+
+The clk_core to clk_ctl paths carry 0.45 ns of hold uncertainty, which short
+paths miss with ideal clocks too, so placement now repairs hold. It padded
+80 endpoints with 64 cells. The CTS stage still padded the same paths,
+because the mean latency match had left clk_ctl 0.36 ns late at the
+register block::
+
+    u_seq.ev_overrun_toggle (clk_core 1.346) -> u_regs.drop_count[0] (clk_ctl 1.704), func, ff
+      hold79124 dlygate4sd3_1 0.354
+
+trial10
+-------
+
+The CTS stage now adds clk_ctl delay cells only while the worst hold into
+clk_core stays more than 0.3 ns below the hold out of it. That gave three
+cells, where the mean match gave four, and left 0.17 ns of hold out of
+clk_core, above the repair margin. The largest excess fell to 0.35 ns at
+placement, 0.48 at CTS and 0.25 at global route, and the margins were set
+from these (``doc/floorplan.rst``, "Stage margins"). Setup after routing was
+1.59 ns at ss and hold 0.13 ns at ff. Correlation passed (met2 -2.2%, paths
+5.6%), and the per-layer RC was refitted on this run.
+
+Not run on these trials: the full sign-off on trial6 to trial10, and the
+project's scan, reset and hand-off checks. The release run covers them.
