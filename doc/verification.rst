@@ -500,6 +500,22 @@ mutants, control logic          19 of 20             19 of 20
 Every survivor's copy, rebuilt from the committed patch, passes all twelve
 runs of the final bench in Verilator, but for survivor 5's.
 
+On the RTL frozen at b8b3a42 the mutant check draws other numbers. In CI at
+commit e0eff81 it caught 27 of 30 over all modules and 17 of 20 in control
+logic, with six survivors. Three are the ones above under new numbers (10 is
+11, the timer compare; 18 is 17, the ``cell_index`` clear; 28 is 27, the
+burst gate enable). The other three lie in the pass engine's new walk and
+remain, answered by reasoning only:
+
+* 102, ``swap_cell_end`` stuck at 0 in ``swap_handover``, and 107,
+  ``swap_unload & swap_load`` stuck at 1. With these parameters the walk's
+  end-of-walk guard and the combined unload and load are never the deciding
+  term, so no output can change. Neither has a proof.
+* 103, ``load_handover`` inverted as the condition for ``row``. The row
+  counter is already 0 at a hand-over, so the copy changes no data. It forces
+  the two-cycle step on every vector position of a walk, which costs a cycle
+  at each step boundary, and no run checks the cycle count that closely.
+
 Scan shift on the placed netlist
 --------------------------------
 

@@ -207,10 +207,6 @@ a hand-over, which is already 0). The third forces the two-cycle step on
 every vector position of a walk, which costs one cycle at each step boundary
 and changes no data, and no run checks the cycle count that closely.
 
-The lock check fails on ``signoff/jd.limits.toml``, whose locked copy has
-the die-area goal that joined the limits at RTL freeze. That file is the
-same as on the branch's base, and this work does not touch it.
-
 Synthesis of the final RTL (the run that keeps the units) has 81,799 cells
 besides the SRAMs, against 81,106 for the frozen RTL. ``jd_seq`` grows from
 3,053 to 3,810 cells and each ``jd_rot_cell`` from 14,682 to 14,723. The flat
@@ -407,7 +403,10 @@ With ROT_CELLS set to 3 all twelve bench runs fail on wrong soft symbols
 (each stops at its eighth), and the registers and workload runs fail on
 the same symbols with the RTL before these changes. The array's unit bench
 passes at three cells when its cases are made for three, so the fault lies
-outside the array.
+outside the array. It was the row base of the last generator pass wrapping
+to 0 in five bits at R = 3, fixed in ``jd_seq`` with the pass engine's
+walk. On the frozen RTL eleven of the twelve runs pass at R = 3, and the
+workload run fails only because the second slot is dropped (see above).
 
 
 R = 2 attempts
