@@ -78,6 +78,22 @@ proc balance_latency {clock} {
   }
 }
 
+# Long clock wires
+# On release-5 sign-off read 0.59 ns of slew, over the 0.5 ns limit, at the end
+# of the 1.3 mm wire from the clk_core root buffer to its first leaf, and at the
+# end of the 350 um wire that the last rx_clk delay cell drove to its tree. The
+# small trees now get a clock buffer behind their delay cells, and clock wires
+# over 800 um get buffers.
+foreach clock {clk_ctl rx_clk} {
+  set port [[ord::get_db_block] findBTerm $clock]
+  lassign [[$port getBBox] ll] port_x port_y
+  insert_buffer -net [[$port getNet] getName] \
+    -location [list [ord::dbu_to_microns $port_x] [expr {[ord::dbu_to_microns $port_y] + 20}]] \
+    -buffer_cell sky130_fd_sc_hd__clkbuf_8 -buffer_name ${clock}_root -net_name ${clock}_root
+}
+repair_clock_nets -max_wire_length 800
+estimate_parasitics -placement
+
 balance_latency clk_ctl
 match_latency rx_clk
 detailed_placement

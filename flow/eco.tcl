@@ -35,7 +35,7 @@ proc needs_repair {found} {
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set names {}
