@@ -232,20 +232,21 @@ Each stage's predicted setup slack must not beat the post-route extracted
 slack on the 1,000 worst endpoints by more than its margin, so a stage that
 shows at least its margin of slack can be expected to close after routing.
 ``make margins`` (``scripts/stage_margins.tcl``) checks this on a routed run.
-The margins below come from that comparison on run trial10, the first layout
-of the RTL frozen at b8b3a42 with the fixes listed under the table, with
-about a quarter added. The earlier margins (1.75, 1.60 and 0.30 ns, from
+The margins below come from that comparison on runs trial10 and trial11,
+the layouts of the RTL frozen at b8b3a42 with the fixes listed under the
+table, with about a fifth added to the larger of the two (trial8 for CTS). The earlier margins (1.75, 1.60 and 0.30 ns, from
 release-1) covered paths that hold repair after the tree had padded.
 
 =========  =======  =========  =========  =============================================
 stage      margin   largest    mean       reason
                     excess     excess
 =========  =======  =========  =========  =============================================
-placement  0.50 ns  0.35 ns    -0.18 ns   ideal clocks, with 0.4 ns of tree allowance
+placement  0.65 ns  0.54 ns    -0.03 ns   ideal clocks, with 0.4 ns of tree allowance
                                           on clk_core setup; the largest excess is on
-                                          the vectoring cell's staged pivots, where the
-                                          tree's skew inside the gated array branch
-                                          exceeds the allowance
+                                          the rotation cells' row writes (trial11) and
+                                          the vectoring cell's staged pivots (trial10,
+                                          0.35 ns), where the tree's skew inside the
+                                          gated array branch exceeds the allowance
 CTS        0.62 ns  0.48 ns    +0.07 ns   real clock latencies, wires still estimated
                                           from placement; the rotation cells' row
                                           writes lose up to 0.5 ns to global routes
