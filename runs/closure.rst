@@ -22,6 +22,9 @@ trial7   1af6873  0.4 ns tree allowance at placement   +1.85    +0.11    (ECO st
 trial8   b8b3a42  RTL of the second freeze             +0.94    +0.14    3.25   0.61   0.34
 trial9   e0eff81  hold repair at placement             +1.36    +0.12    2.46   0.53   0.32
 trial10  d4261b5  clk_ctl balanced by its crossings    +1.59    +0.13    0.35   0.48   0.25
+release  df680f8  first release run, stopped after     +1.53    +0.13
+-5                its slew failure
+trial11  6b9d1c7  long clock wires buffered            +1.49    +0.07    0.54   0.28   0.16
 =======  =======  ===================================  =======  =======  =====  =====  =====
 
 trial5
@@ -119,5 +122,35 @@ from these (``doc/floorplan.rst``, "Stage margins"). Setup after routing was
 1.59 ns at ss and hold 0.13 ns at ff. Correlation passed (met2 -2.2%, paths
 5.6%), and the per-layer RC was refitted on this run.
 
-Not run on these trials: the full sign-off on trial6 to trial10, and the
+release-5
+---------
+
+The first release run, ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of df680f8 with an empty build folder, after the RC refit. Its layout
+ended with four slew violations that the ECO's repair_design left alone,
+all on clock nets, and sign-off's own extraction read them higher::
+
+    FAIL  electrical   17 of 19 items passed, 569 s
+            fail slew/func/ss_100C_1v60: 5 pins over; worst antload45/A 0.5931 ns (at most 0.5),
+            clkbuf_leaf_0_clk_core/A 0.5931 ns (at most 0.5)
+
+The pins lay at the end of the 1.3 mm wire from the clk_core root buffer to
+its first leaf (the router's antenna load cell antload45 sits on the same
+net), and of the 350 um wire that the last rx_clk delay cell
+(clkdlybuf4s50_2) drove to the tree. The run was stopped there. A trial ECO
+that split such clock wires with a clock buffer cascaded over three rounds
+and was dropped.
+
+trial11
+-------
+
+The CTS stage now puts a clkbuf_8 behind each small tree's delay cells and
+runs ``repair_clock_nets -max_wire_length 800``, which added four buffers on
+three nets. The clk_ctl balance then took four delay cells, and the flow's
+extraction found no slew violation after routing. Sign-off's electrical,
+slack and clock checks passed on it (``--only``, 7 minutes). Hold after
+routing fell to 0.07 ns at ff, and the placement excess rose to 0.54 ns on
+the rotation cells' row writes, so the placement margin became 0.65 ns.
+
+Not run on these trials: the full sign-off on trial6 to trial11, and the
 project's scan, reset and hand-off checks. The release run covers them.

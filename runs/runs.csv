@@ -16,3 +16,5 @@ trial7,2026-12-21,1af6873,eco,1.85,0.00,0.11,,,,tree allowance at placement; ECO
 trial8,2026-12-21,b8b3a42,eco,0.94,0.00,0.14,,,,second RTL freeze; excess place 3.25 cts 0.61 grt 0.34 from hold padding into clk_ctl; correlation met2 -2.0% paths 7.6%; see runs/closure.rst
 trial9,2026-12-21,e0eff81,eco,1.36,0.00,0.12,,,,hold repair at placement; excess place 2.46 cts 0.53 grt 0.32; see runs/closure.rst
 trial10,2026-12-21,d4261b5,eco,1.59,0.00,0.13,,,,clk_ctl balanced by its crossings; excess place 0.35 cts 0.48 grt 0.25; correlation met2 -2.2% paths 5.6%; RC refitted here; see runs/closure.rst
+release-5,2026-12-21,df680f8,signoff,1.53,0.00,0.13,,,,clean clone and empty build; stopped after sign-off electrical failed on 5 clock pins at 0.59 ns slew; see runs/closure.rst
+trial11,2026-12-21,6b9d1c7,eco,1.49,0.00,0.07,,,,long clock wires buffered at CTS; sign-off electrical slack clocks pass; excess place 0.54 cts 0.28 grt 0.16; see runs/closure.rst
