@@ -7,8 +7,8 @@ and south (registers, scan, clk_core, clk_ctl and the core and register
 resets) edges, and its supply comes in on met5 straps that run the full
 width of the block. rx_clk and rx_rst_n are on the west edge with the
 samples. These notes are for the engineers of the modem top. Figures come
-from run release-4 (``make signoff`` at commit e837c19) until the release
-run renews them.
+from run release-6 (``make signoff`` from an empty build folder at commit
+7d7b2cb).
 
 Views
 -----
@@ -46,9 +46,9 @@ file                           content
 
 ``make handoff-check`` reads the views back. The abstract is compared with
 the routed DEF, and each Liberty view is timed as a cell in a test top with
-the block's budgets. On release-4 its 75 port slacks were within 10 ps of
+the block's budgets. On release-6 its 75 port slacks were within 12 ps of
 sign-off's and its pin capacitances equal to the extraction's (record
-*Hand-off views of release-4 and their read-back*).
+*Hand-off views of release-4 and their read-back*, section "Release-6").
 
 Two rules apply when the top times the block from the views. The top must
 put its own 5% OCV derate on the ``jd`` cell as on any other cell, because
@@ -178,8 +178,9 @@ Streams and slots
 The response of a slot (496 beats) must deliver its last beat at most
 8,000 clk_core cycles after the first chip of the slot's second field. Then,
 with sym_tready high, the last symbol leaves within 48,000 clk_core cycles
-of the slot's last chip. The testbench's workload run, three slots back to
-back with each response at that deadline, measured 39,180 cycles at most.
+of the slot's last chip. The testbench's workload run, six slots back to
+back with each response at that deadline, measured 33,819 cycles for every
+slot.
 
 The block has no time-out. A late response holds back its slot's first pass
 by as much as it is late, so that slot's 48,000-cycle bound no longer
@@ -244,26 +245,26 @@ met1 to met4 only, so met5 between the straps is free for the chip.
 
 The IR analysis fed every strap only at its two ends (x = 1.00 and
 2,411.24 um), 86 points for each rail, and counted 4 mW for every SRAM. On
-that basis the block drops 0.59% on VDD (10.6 mV at u_gen_a) and 0.57% on
-VSS (10.2 mV at u_gen_b), against 3%. The top must feed every strap at both
+that basis the block drops 0.60% on VDD (10.8 mV at u_gen_a) and 0.59% on
+VSS (10.6 mV at u_gen_b), against 3%. The top must feed every strap at both
 ends on met5. Its own drop up to those points adds to the block's, so with
 the same 3% per rail the top keeps 2.4% for itself.
 
 Power
 -----
 
-The block draws 173.2 mW at tt_025C_1v80 in the func mode, with the
-activity of the testbench's workload run: three slots back to back at depth
-4 with all 16 codes, 2.23 ms of simulated time and 386 uJ.
+The block draws 183.0 mW at tt_025C_1v80 in the func mode, with the
+activity of the testbench's workload run: six slots back to back at depth
+4 with all 16 codes.
 
 ==============  ========
 part            mW
 ==============  ========
-registers       63.3
-logic           24.6
-clock tree      24.9
-SRAMs           60.5
-total           173.2
+registers       65.2
+logic           28.3
+clock tree      27.7
+SRAMs           61.7
+total           183.0
 ==============  ========
 
 Of the SRAMs' share, 40.0 mW is the 4 mW a macro that sign-off adds to what

@@ -134,3 +134,24 @@ Not compared
 * The hand-off netlist against the RTL. It is written from the same
   database that the equivalence tool proved for release-4, less fill, tap
   and decap cells, and was not proved again.
+
+Release-6
+---------
+
+``make signoff`` now writes the views and reads them back itself, so
+run release-6 (commit 7d7b2cb, see the release record) renewed them. Its
+read-back compared 105 figures at the three corners, all within 0.02 ns and
+0.5 fF; the largest slack difference was -0.011 ns (sym_tdata[0] setup at
+ss). The abstract check found the 230 signal pins on their layers and places
+and the 86 met5 straps as supply pins. Both checks failed on their bad case
+as before. Some lines of the comparison:
+
+.. code-block:: text
+
+   corner        port           figure                view  reference from            diff  verdict
+   ss_100C_1v60  sym_tready     setup_slack_ns      1.6292     1.6255 sign-off     +0.0037  ok
+   ss_100C_1v60  sym_tready     hold_slack_ns       0.5962     0.6007 sign-off     -0.0046  ok
+   ss_100C_1v60  sym_tvalid     setup_slack_ns      3.8873     3.8982 sign-off     -0.0108  ok
+   ss_100C_1v60  sym_tvalid     hold_slack_ns       1.2121     1.2079 sign-off     +0.0042  ok
+   ss_100C_1v60  sym_tdata[0]   setup_slack_ns      3.8773     3.8885 sign-off     -0.0112  ok
+   PASS handoff_check: 105 figures within 0.02 ns and 0.5 fF at 3 corners

@@ -18,3 +18,4 @@ trial9,2026-12-21,e0eff81,eco,1.36,0.00,0.12,,,,hold repair at placement; excess
 trial10,2026-12-21,d4261b5,eco,1.59,0.00,0.13,,,,clk_ctl balanced by its crossings; excess place 0.35 cts 0.48 grt 0.25; correlation met2 -2.2% paths 5.6%; RC refitted here; see runs/closure.rst
 release-5,2026-12-21,df680f8,signoff,1.53,0.00,0.13,,,,clean clone and empty build; stopped after sign-off electrical failed on 5 clock pins at 0.59 ns slew; see runs/closure.rst
 trial11,2026-12-21,6b9d1c7,eco,1.49,0.00,0.07,,,,long clock wires buffered at CTS; sign-off electrical slack clocks pass; excess place 0.54 cts 0.28 grt 0.16; see runs/closure.rst
+release-6,2026-12-22,7d7b2cb,signoff,1.63,0.00,0.12,0,0,4210885,run of record; clean clone and empty build; SIGNOFF OPEN: 27 pass and rtl is open as a tool fault; own checks pass; see runs/release-6.rst
