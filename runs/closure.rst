@@ -18,7 +18,8 @@ release  e837c19  run of record before these           +1.50    +0.12    1.28   
 trial5   d69fa97  reset bypass in the layout, and2_0   +1.42    +0.13    1.45   1.29   0.21
                   barred, no size-down after the tree
 trial6   9b43aa5  rx_clk balanced at global route      +1.43    +0.13    0.98   0.56   0.25
-trial7   1af6873  0.4 ns tree allowance at placement   +1.85    +0.11    (ECO stopped)
+trial7   1af6873  0.4 ns tree allowance at placement,  +1.85    +0.11    -      -      -
+                  ECO stopped
 trial8   b8b3a42  RTL of the second freeze             +0.94    +0.14    3.25   0.61   0.34
 trial9   e0eff81  hold repair at placement             +1.36    +0.12    2.46   0.53   0.32
 trial10  d4261b5  clk_ctl balanced by its crossings    +1.59    +0.13    0.35   0.48   0.25
