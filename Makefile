@@ -45,7 +45,7 @@ define stamped
 endef
 
 .PHONY: kit synth floorplan pdn place cts grt route final eco ci-flow check-flow check-flow-bad check-floorplan \
-	early signoff handoff handoff-check handoff-check-bad image versions clean scan-sim scan-sim-bad
+	early signoff release handoff handoff-check handoff-check-bad image versions clean scan-sim scan-sim-bad
 
 # Run-time kit views
 KIT_SOURCES := flow/kit/cell_lists.tcl flow/kit/cell_views.tcl flow/kit/sram_views.tcl flow/kit/layer_rc.tcl flow/kit/layer_rc_fit.tcl \
@@ -258,6 +258,20 @@ signoff: eco
 	for check in scan-sim-bad xcheck xcheck-bad handoff handoff-check-bad; do \
 	  $(MAKE) --no-print-directory SCAN_DEF=$(PNR_DIR)/8_eco.def $$check || status=1; \
 	done; \
+	exit $$status
+
+# The release run: the whole sign-off with its figures recorded, the project's
+# own checks, and then sign-off's release bars in a folder of their own, so
+# that the reports of the first run and the extraction that the hand-off
+# views came from stay as they were.
+RELEASE_DIR := build/signoff/jd-release
+
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record || status=1; \
+	start=$$(date +%s); \
+	signoff run signoff/jd.toml -j $(SIGNOFF_JOBS) --release --out $(RELEASE_DIR) || status=1; \
+	echo "release: done in $$(( $$(date +%s) - start )) s" | tee -a $(JD_BUILD)/times.log; \
 	exit $$status
 
 # Hand-off views
