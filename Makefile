@@ -8,6 +8,7 @@ JD_ROOT := $(CURDIR)
 JD_BUILD := build/jd
 JD_THREADS ?= 4
 PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 
 KIT_DIR := $(JD_BUILD)/kit
 SYN_DIR := $(JD_BUILD)/syn
