@@ -51,9 +51,9 @@ again reported 8,389 registers, and its points file shows the cause::
     note: 1 registers of the final netlist have no partner: u_array.u_vec.stage_valid[11]
 
 Each rotation cell's pivot register and the vectoring cell's staged copy
-are equal from reset, and the comparison's reading of the RTL merges them,
-while synthesis keeps every register by its name. Every register that the
-pivots feed then differs.
+are equal from reset, and the reading at the time was that the comparison
+merges them while synthesis keeps every register by its name. The runs in
+"The RTL comparison after release-6" below narrow that down.
 
 The margins check still showed the burst writer's w_data 1.45 ns over its
 routed slack at placement and 1.29 at CTS: hold repair at global route had
@@ -155,3 +155,54 @@ the rotation cells' row writes, so the placement margin became 0.65 ns.
 
 Not run on these trials: the full sign-off on trial6 to trial11, and the
 project's scan, reset and hand-off checks. The release run covers them.
+
+The RTL comparison after release-6
+----------------------------------
+
+Three ``signoff run signoff/jd.toml --only rtl`` runs, each with its own
+``--out`` folder: rtlret and rtlret2 on release-6's build, rtl-noret on the
+layout of a release run of commit 94680cd, stopped in its sign-off once
+rtl-noret had given its answer (that layout's ECO DEF is byte-identical to
+release-7's, since the flow repeats exactly at four threads):
+
+==========  ========  ================================  ============  ==============
+run         signoff   [[retimed]] entry                 time          registers
+==========  ========  ================================  ============  ==============
+rtlret      earlier   ``u_array.rot*``                  2,839 s       257 of 21,295
+                                                                      differ
+rtlret2     earlier   pivot_live, rotation cells and    not finished  \-
+                      vectoring cell                    (machine
+                                                        restarted)
+rtl-noret   1.6d      none                              1,494 s       8,389 of
+                                                                      21,363 fail
+==========  ========  ================================  ============  ==============
+
+With the rotation cells listed, the 257 left were all in the vectoring
+cell: its stage_valid and the staged orthogonal, flip and identity values
+differ, fed by its staged pivot and second values, which stay unmatched.
+The comparison's notes named 72 registers of the RTL without a partner,
+``u_array.pivot_live[...]``, and 73 of the netlist, ``u_array.rot[k].u_cell.pivot[...]``
+and ``u_array.u_vec.stage_valid[11]``. In the RTL the pivot is a register of
+the rotation cell under that very name, whose output drives the array's net
+pivot_live: the comparison names the register after the net at the higher
+level, and then cannot pair it with the netlist's register of the RTL's own
+name. Synthesis moved nothing.
+
+After the sign-off command's update to 1.6d the comparison was run again
+without any retimed entry. It still fails on 8,389 registers, with these
+points (``rtl/points.txt``)::
+
+    unmatched registers   184   rot[0..3].u_cell.pivot (72), u_vec.deliver[k].staged_pivot (72)
+                                and staged_second (40)
+    differs registers   8,205   8,151 in the rotation cells, 54 in the vectoring cell
+    undecided registers 1,003   (left to the random runs)
+    only in the final netlist: u_array.u_vec.stage_valid[11]
+
+Listing the pivot, the rotation cells and the vectoring cell under
+``[[retimed]]`` was tried (rtlret2) and then taken back: that entry is for
+registers that synthesis moved, and these were only renamed, which the
+comparison states it handles. The row ``jd:rtl:registers`` in
+``signoff/pending`` stays open as a fault of the command, and the equivalence
+tool's proof of the ECO netlist against the RTL (``make equiv``, at the end of
+``make signoff``) stands in for it.
+
