@@ -7,8 +7,8 @@ and south (registers, scan, clk_core, clk_ctl and the core and register
 resets) edges, and its supply comes in on met5 straps that run the full
 width of the block. rx_clk and rx_rst_n are on the west edge with the
 samples. These notes are for the engineers of the modem top. Figures come
-from run release-6 (``make signoff`` from an empty build folder at commit
-7d7b2cb).
+from run release-7 (``make release`` from an empty build folder at commit
+f8b2b03), the run of release 1.0.
 
 Views
 -----
@@ -46,9 +46,10 @@ file                           content
 
 ``make handoff-check`` reads the views back. The abstract is compared with
 the routed DEF, and each Liberty view is timed as a cell in a test top with
-the block's budgets. On release-6 its 75 port slacks were within 12 ps of
-sign-off's and its pin capacitances equal to the extraction's (record
-*Hand-off views of release-4 and their read-back*, section "Release-6").
+the block's budgets. On release-7 its 75 port slacks were within 12 ps of
+sign-off's at each of the three corners, each view written in a session of
+its own, and its pin capacitances equal to the extraction's (record
+*Hand-off views of release-4 and their read-back*, section "Release-7").
 
 Two rules apply when the top times the block from the views. The top must
 put its own 5% OCV derate on the ``jd`` cell as on any other cell, because

@@ -1,8 +1,8 @@
 Hand-off views of release-4 and their read-back
 ===============================================
 
-We built the hand-off views from the databases of run release-4 (``make
-signoff`` at commit e837c19) and read them back. The run folder held copies
+The hand-off views were built from the databases of run release-4 (``make
+signoff`` at commit e837c19) and read back. The run folder held copies
 of release-4's layout, kit and synthesis folders and of its sign-off output.
 At commit f3684c7, ``make handoff`` found every layout stage unchanged and
 wrote the views in 139 s, ``make handoff-check`` passed in about 11 s, and
@@ -154,4 +154,30 @@ as before. Some lines of the comparison:
    ss_100C_1v60  sym_tvalid     setup_slack_ns      3.8873     3.8982 sign-off     -0.0108  ok
    ss_100C_1v60  sym_tvalid     hold_slack_ns       1.2121     1.2079 sign-off     +0.0042  ok
    ss_100C_1v60  sym_tdata[0]   setup_slack_ns      3.8773     3.8885 sign-off     -0.0112  ok
+   PASS handoff_check: 105 figures within 0.02 ns and 0.5 fF at 3 corners
+
+Release-7
+---------
+
+Run release-7 (commit f8b2b03, ``make release``, see its record) renewed the
+views from a layout identical to release-6's. ``flow/handoff.tcl`` writes
+each corner's Liberty in a session of its own, with only that corner loaded
+and no driving cell on the clock ports, so the fast view carries the fast
+corner's clock-to-output. The read-back compared 105 figures at the three
+corners (75 slacks, 30 pin capacitances), all within 0.02 ns and 0.5 fF;
+the largest slack difference was -0.011 ns (sym_tdata[0] setup at ss), and
+the ff hold slacks agreed with sign-off's fast-corner run within 2 ps. Three
+hold figures were not compared, since sign-off's worst path into those
+ports' endpoints starts at another port. The abstract check found the 230
+signal pins on their layers and places and the 86 met5 straps as supply
+pins; both checks failed on their bad case. Some lines of the comparison:
+
+.. code-block:: text
+
+   corner        port           figure                view  reference from            diff  verdict
+   ss_100C_1v60  sym_tready     setup_slack_ns      1.6292     1.6255 sign-off     +0.0037  ok
+   ss_100C_1v60  sym_tdata[0]   setup_slack_ns      3.8773     3.8885 sign-off     -0.0112  ok
+   ff_n40C_1v95  sym_tready     hold_slack_ns       0.1519     0.1533 sign-off     -0.0014  ok
+   ff_n40C_1v95  resp_tdata[0]  hold_slack_ns       0.1935     0.1949 sign-off     -0.0014  ok
+   ff_n40C_1v95  axil_awvalid   hold_slack_ns       0.1372     0.1374 sign-off     -0.0002  ok
    PASS handoff_check: 105 figures within 0.02 ns and 0.5 fF at 3 corners
