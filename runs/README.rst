@@ -15,3 +15,6 @@ why, what followed and the figures before and after. ``signoff.csv`` is
 written by ``make signoff SIGNOFF_FLAGS=--record`` and holds the main
 figures of the run of record, which sign-off's record check compares later
 runs against.
+
+``release-7.rst`` is the record of the run of record, and ``v1.0.rst`` the
+release note of release 1.0, which rests on it.

@@ -19,3 +19,8 @@ trial10,2026-12-21,d4261b5,eco,1.59,0.00,0.13,,,,clk_ctl balanced by its crossin
 release-5,2026-12-21,df680f8,signoff,1.53,0.00,0.13,,,,clean clone and empty build; stopped after sign-off electrical failed on 5 clock pins at 0.59 ns slew; see runs/closure.rst
 trial11,2026-12-21,6b9d1c7,eco,1.49,0.00,0.07,,,,long clock wires buffered at CTS; sign-off electrical slack clocks pass; excess place 0.54 cts 0.28 grt 0.16; see runs/closure.rst
 release-6,2026-12-22,7d7b2cb,signoff,1.63,0.00,0.12,0,0,4210885,run of record; clean clone and empty build; SIGNOFF OPEN: 27 pass and rtl is open as a tool fault; own checks pass; see runs/release-6.rst
+rtlret,2026-12-21,94680cd,signoff-rtl,,,,,,,--only rtl on release-6's build with u_array.rot* under [[retimed]]; 257 vectoring-cell registers still differ; see runs/closure.rst
+rtlret2,2026-12-22,94680cd,signoff-rtl,,,,,,,--only rtl with pivot_live and both cell kinds under [[retimed]]; not finished (machine restarted); entry then withdrawn; see runs/closure.rst
+release-7a,2026-12-22,94680cd,signoff,,,,,,,make release stopped in its sign-off once rtl-noret had answered; its ECO DEF is byte-identical to release-7's
+rtl-noret,2026-12-22,94680cd without the entry,signoff-rtl,,,,,,,--only rtl with signoff 1.6d and no [[retimed]] entry on release-7a's layout; 8389 of 21363 registers as before; tool row restored; see runs/closure.rst
+release-7,2026-12-22,f8b2b03,signoff,1.63,0.00,0.12,0,0,4210885,run of record; make release from a clean clone and empty build; SIGNOFF OPEN: 28 pass and rtl is open as a tool fault; own checks pass; --release SIGNOFF FAIL on rtl alone; see runs/release-7.rst
