@@ -160,7 +160,7 @@ Release-7
 ---------
 
 Run release-7 (commit f8b2b03, ``make release``, see its record) renewed the
-views from a layout identical to release-6's. ``flow/handoff.tcl`` writes
+views from a layout with every sign-off figure equal to release-6's. ``flow/handoff.tcl`` writes
 each corner's Liberty in a session of its own, with only that corner loaded
 and no driving cell on the clock ports, so the fast view carries the fast
 corner's clock-to-output. The read-back compared 105 figures at the three
