@@ -80,6 +80,56 @@ A dropped slot sets its flag in ``STATUS`` (OVERRUN or FRAMING), counts in
 ``DROP_COUNT``, takes its response by count, and produces no symbols. Chips
 of a dropped slot are discarded until the next rx_first with rx_field = 0.
 
+Frame timing
+~~~~~~~~~~~~
+
+The front end sends each TD-SCDMA timeslot of 864 chips as two fields. Field
+0 is the first 352-chip data field and the 15 chips after it, which the
+channel spreads its last symbols into. Then come the rest of the 144-chip
+midamble, field 1 (the second data field and 15 chips of the guard period)
+and the last chip of the guard period. The block is sized for this timing:
+
+==============================================  =====  =============  ===========
+interval                                        chips  rx_clk cycles  core cycles
+==============================================  =====  =============  ===========
+chip period                                     1      12             61.035
+one field                                       367    4,404          22,400
+field 0's first chip to field 1's first chip    496    5,952          30,273
+a slot's first chip to the next slot's first    864    10,368         52,734
+chip, at least
+field 1's first chip to the response's last     --     --             8,000
+beat, at most
+field 1's last chip to the slot's last symbol,  --     --             48,000
+at most
+==============================================  =====  =============  ===========
+
+With the fields at these times, each response by its deadline and
+sym_tready high, every slot is processed and its last symbol leaves within
+the last row's bound. Slots may come further apart, and there may be any
+number of idle slots between them.
+
+The block does not measure this timing. A field or a slot whose first chip
+comes sooner than the table allows, and a field whose chips come faster than
+one every 12 rx_clk cycles (down to the 6 cycles given above), are taken and
+processed like any other, with the same symbols, as long as every chip finds
+room in the 16-entry sample FIFO. The latency bound is not given for them. A chip waits in the FIFO while the burst
+word it needs still holds data of the slot before, so a slot that comes too
+soon can overrun the FIFO. Then:
+
+* the slot that the chip belongs to is dropped as an overrun (STATUS.OVERRUN,
+  DROP_COUNT, and irq when IRQ_EN bit 1 is set), and its chips still
+  to come are discarded;
+* the slots started before it are not touched, and every symbol of theirs
+  comes out;
+* the dropped slot takes its response by count and sends no symbol;
+* the next slot starts at its first chip with rx_field = 0 and is processed
+  like any other. Its own timing to the slots before it decides whether it
+  meets the latency bound.
+
+This assumes that the FIFO holds chips of the dropped slot alone. When a
+slot's last chips still wait there as the next slot's chips overflow it, the
+earlier slot can be dropped as well. No testbench run builds that case.
+
 Responses
 ---------
 
@@ -116,10 +166,10 @@ the slot's last symbol (field 1, k = 0, the lowest active code). The master
 holds sym_tvalid and its data until sym_tready. A slot whose mask is zero
 sends nothing and still counts in SLOT_COUNT.
 
-Latency. For every slot with D = 4 and all codes active, whose response
-arrives within 8,000 clk_core cycles of field 1's first chip, and with
-sym_tready high, the last symbol leaves within 48,000 clk_core cycles of
-the last chip of field 1 being presented on the rx port.
+Latency. For every slot at the frame timing above (any DEPTH and
+CODE_MASK, D = 4 with all codes active being the longest), the last symbol
+leaves within 48,000 clk_core cycles of the last chip of field 1 being
+presented on the rx port.
 
 Registers
 ---------
