@@ -16,11 +16,12 @@ FIFO_DEPTH = 16
 RESPONSE_BEATS = 496
 
 # First chip of each field and chips per slot. The slot framing has the
-# midamble between the fields. The testbench sends field 1 right after field 0
-# and the next slot right after field 1, so its slots come 15% closer.
+# midamble between the fields, as the front end sends them. The packed
+# framing sends field 1 right after field 0 and the next slot right after
+# field 1, as the testbench did before it followed the frame timing.
 FRAMINGS = {
     "slot": ((0, 496), 864),
-    "bench": ((0, FIELD_CHIPS), 2 * FIELD_CHIPS),
+    "packed": ((0, FIELD_CHIPS), 2 * FIELD_CHIPS),
 }
 Z_BASE = 511
 FREE_AFTER_GENERATOR = 160

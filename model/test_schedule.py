@@ -57,22 +57,52 @@ def test_generator_stream_and_drain():
     assert cycles.drains == 6 * 33 + 2 * (4 + 4 * 24 + 2) + 12 * 33
 
 
-# Latencies of the six-slot workload run in the simulator, and of the
-# three-slot run on the serial engine
-def test_bench_workload_at_four_cells():
-    _, _, slots = schedule.run_slots(schedule.Timing(cells=4, framing="bench"), 6)
+# Latencies of the six-slot workload run in the simulator when the testbench
+# sent its slots packed, and of the three-slot run on the serial engine
+def test_packed_workload_at_four_cells():
+    _, _, slots = schedule.run_slots(schedule.Timing(cells=4, framing="packed"), 6)
     assert all(abs(slot.latency - 33818) <= 20 for slot in slots)
-    _, _, slots = schedule.run_slots(schedule.Timing(cells=4, framing="bench", schedule="walk"), 6)
+    _, _, slots = schedule.run_slots(schedule.Timing(cells=4, framing="packed", schedule="walk"), 6)
     assert all(abs(slot.latency - 35958) <= 20 for slot in slots)
-    _, _, slots = schedule.run_slots(schedule.Timing(cells=4, framing="bench", schedule="serial"), 3)
+    _, _, slots = schedule.run_slots(schedule.Timing(cells=4, framing="packed", schedule="serial"), 3)
     measured = [38050, 38615, 39180]
     assert all(abs(slot.latency - figure) <= 20 for slot, figure in zip(slots, measured))
 
 
-def test_bench_workload_drops_the_second_slot_at_three_cells():
-    _, _, slots = schedule.run_slots(schedule.Timing(cells=3, framing="bench"), 6)
+def test_packed_workload_drops_the_second_slot_at_three_cells():
+    _, _, slots = schedule.run_slots(schedule.Timing(cells=3, framing="packed"), 6)
     assert abs(slots[0].latency - 46234) <= 20
     assert slots[1].dropped
+
+
+# Six slots in the slot framing: the latency of every slot kept, or None
+# where the second slot is dropped
+SLOT_FRAMING = {
+    ("serial", 3): None,
+    ("walk", 3): None,
+    ("early", 3): None,
+    ("follow", 3): 41702,
+    ("retire", 3): 38720,
+    ("parallel", 3): 38260,
+    ("serial", 4): 38048,
+    ("walk", 4): 35956,
+    ("early", 4): 33816,
+    ("follow", 4): 29230,
+    ("retire", 4): 27086,
+    ("parallel", 4): 26320,
+}
+
+
+@pytest.mark.parametrize("name, cells", sorted(SLOT_FRAMING))
+def test_slot_framing(name, cells):
+    timing = schedule.Timing(cells=cells, schedule=name)
+    _, _, slots = schedule.run_slots(timing, 6)
+    latency = SLOT_FRAMING[(name, cells)]
+    if latency is None:
+        assert len(slots) == 2 and slots[1].dropped
+    else:
+        assert schedule.sustained(slots, 6)
+        assert all(slot.latency == latency for slot in slots)
 
 
 def test_isolated_slot_latency():

@@ -99,8 +99,8 @@ def test_factor_pass_growth(attempt, growth):
 
 
 @pytest.mark.parametrize("attempt", r2.ATTEMPTS)
-def test_bench_framing_drops_the_second_slot(attempt):
-    result = r2.figures(attempt, r2_timing(framing="bench"))
+def test_packed_framing_drops_the_second_slot(attempt):
+    result = r2.figures(attempt, r2_timing(framing="packed"))
     assert result.dropped == 1
     assert not result.meets
 
