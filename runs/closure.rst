@@ -206,3 +206,13 @@ comparison states it handles. The row ``jd:rtl:registers`` in
 tool's proof of the ECO netlist against the RTL (``make equiv``, at the end of
 ``make signoff``) stands in for it.
 
+
+The comparison was tried once more on release-7's layout from a clean
+checkout of commit d905598, still with signoff 1.6d and no retimed entry (run
+rtl-retry, ``signoff run signoff/jd.toml --only rtl``, 988 s). Its points
+list is the same as rtl-noret's, line for line: 184 unmatched, 8,205
+differing, 1,003 undecided and the one register only in the final netlist.
+The row stays open::
+
+    OPEN  rtl          5 of 6 items passed, 988 s
+            fail registers: 8389 of 21363 registers' next states differ from the RTL

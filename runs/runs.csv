@@ -24,3 +24,4 @@ rtlret2,2026-12-22,94680cd,signoff-rtl,,,,,,,--only rtl with pivot_live and both
 release-7a,2026-12-22,94680cd,signoff,,,,,,,make release stopped in its sign-off once rtl-noret had answered; its ECO DEF is byte-identical to release-7's
 rtl-noret,2026-12-22,94680cd without the entry,signoff-rtl,,,,,,,--only rtl with signoff 1.6d and no [[retimed]] entry on release-7a's layout; 8389 of 21363 registers as before; tool row restored; see runs/closure.rst
 release-7,2026-12-22,f8b2b03,signoff,1.63,0.00,0.12,0,0,4210885,run of record; make release from a clean clone and empty build; SIGNOFF OPEN: 28 pass and rtl is open as a tool fault; own checks pass; --release SIGNOFF FAIL on rtl alone; see runs/release-7.rst
+rtl-retry,2026-12-22,d905598,signoff-rtl,,,,,,,--only rtl with signoff 1.6d on release-7's layout; points list identical to rtl-noret's; tool row stays open; see runs/closure.rst
