@@ -15,6 +15,9 @@ module jd_tb;
   localparam int FAST_SPACING = 6;
   localparam int RANDOM_SPACING = 0;
   localparam int DOOMED_CHIPS = 200;
+  localparam int FIELD_EDGES = 5952;
+  localparam int SLOT_EDGES = 10368;
+  localparam int SLOT_CORE_CYCLES = 52734;
 
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -546,11 +549,23 @@ module jd_tb;
   endtask
 
   // chip source
-  // RANDOM_SPACING draws each gap from 6 to 9 rx_clk cycles.
-  task automatic send_chip(logic first, logic field, logic [23:0] sample, int spacing);
+  // RANDOM_SPACING draws each gap from 6 to 9 rx_clk cycles. A chip with a
+  // nonzero start_edge is sampled on that rising rx_clk edge, counted from the
+  // start of the run.
+  longint unsigned rx_edges = 0;
+
+  always @(posedge rx_clk) begin
+    rx_edges <= rx_edges + 1;
+  end
+
+  task automatic send_chip(logic first, logic field, logic [23:0] sample, int spacing,
+                           longint unsigned start_edge = 0);
     int gap = (spacing == RANDOM_SPACING) ? int'($urandom_range(9, FAST_SPACING)) : spacing;
 
-    @(negedge rx_clk);
+    do @(negedge rx_clk); while (rx_edges + 1 < start_edge);
+    if (start_edge != 0 && rx_edges + 1 != start_edge) begin
+      fail($sformatf("chip due on rx_clk edge %0d goes out on edge %0d", start_edge, rx_edges + 1));
+    end
     rx_valid = 1'b1;
     rx_first = first;
     rx_field = field;
@@ -565,9 +580,11 @@ module jd_tb;
     repeat (gap - 2) @(negedge rx_clk);
   endtask
 
-  task automatic send_chips(int run_slot, int case_slot, int field, int first_chip, int count, int spacing);
+  task automatic send_chips(int run_slot, int case_slot, int field, int first_chip, int count, int spacing,
+                            longint unsigned start_edge = 0);
     for (int chip = first_chip; chip < first_chip + count; chip++) begin
-      send_chip(chip == 0, field[0], chip_words[(case_slot * 2 + field) * CHIPS + chip][23:0], spacing);
+      send_chip(chip == 0, field[0], chip_words[(case_slot * 2 + field) * CHIPS + chip][23:0], spacing,
+                (chip == first_chip) ? start_edge : 0);
       if (field == 1 && chip == 0) begin
         field1_cycle[run_slot] = cycle;
       end
@@ -582,6 +599,28 @@ module jd_tb;
     $display("cycle %0d: slot %0d starts (case slot %0d)", cycle, run_slot, case_slot);
     send_chips(run_slot, case_slot, 0, 0, CHIPS, spacing);
     send_chips(run_slot, case_slot, 1, 0, CHIPS, spacing);
+  endtask
+
+  // frame timing
+  // A slot starts on the next slot boundary that is still ahead, so a run that
+  // waits for a slot to finish skips the boundaries it has missed.
+  longint unsigned next_slot_edge = 0;
+
+  task automatic send_framed_slot(int run_slot, int case_slot, int spacing);
+    longint unsigned start;
+
+    if (next_slot_edge == 0) begin
+      next_slot_edge = rx_edges + 2;
+    end
+    while (next_slot_edge < rx_edges + 2) begin
+      next_slot_edge += SLOT_EDGES;
+    end
+    start = next_slot_edge;
+    next_slot_edge += SLOT_EDGES;
+
+    $display("cycle %0d: slot %0d starts on rx_clk edge %0d (case slot %0d)", cycle, run_slot, start, case_slot);
+    send_chips(run_slot, case_slot, 0, 0, CHIPS, spacing, start);
+    send_chips(run_slot, case_slot, 1, 0, CHIPS, spacing, start + FIELD_EDGES);
   endtask
 
   // response source
@@ -700,13 +739,13 @@ module jd_tb;
     join_none
   endtask
 
-  // workload: back-to-back slots at the real chip rate, response at its deadline
+  // workload: slots back to back at the frame timing, response at its deadline
   task automatic test_workload();
     longint unsigned latency;
     longint unsigned worst = 0;
 
     load_case("workload");
-    watchdog_cycles = case_slots * 45000 + 100000;
+    watchdog_cycles = case_slots * SLOT_CORE_CYCLES + 100000;
     write_config(0);
     settle_after_write();
     fork
@@ -723,7 +762,7 @@ module jd_tb;
       begin
         for (int slot = 0; slot < case_slots; slot++) begin
           expect_slot(slot, slot);
-          send_slot(slot, slot, REAL_TIME_SPACING);
+          send_framed_slot(slot, slot, REAL_TIME_SPACING);
         end
       end
       begin
