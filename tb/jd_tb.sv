@@ -741,8 +741,7 @@ module jd_tb;
 
   // workload: slots back to back at the frame timing, response at its deadline
   task automatic test_workload();
-    longint unsigned latency;
-    longint unsigned worst = 0;
+    longint unsigned worst;
 
     load_case("workload");
     watchdog_cycles = case_slots * SLOT_CORE_CYCLES + 100000;
@@ -776,23 +775,71 @@ module jd_tb;
       pivot_monitor();
     join_any
     wait_for_slots(case_slots);
-    for (int slot = 0; slot < case_slots; slot++) begin
+    worst = worst_latency(case_slots);
+    $display("FIGURE slot_cycles %0d", worst);
+    final_checks(case_slots, 0);
+  endtask
+
+  // The latency bound holds for slots at the frame timing with sym_tready
+  // high. Every slot of the run must have sent symbols.
+  function automatic longint unsigned worst_latency(int count);
+    longint unsigned latency;
+    longint unsigned worst = 0;
+    for (int slot = 0; slot < count; slot++) begin
       latency = done_cycle[slot] - last_chip_cycle[slot];
       $display("slot %0d: %0d cycles from the last chip to the last symbol", slot, latency);
       if (latency > worst) begin
         worst = latency;
       end
     end
-    $display("FIGURE slot_cycles %0d", worst);
     if (worst > SLOT_CYCLE_LIMIT) begin
       fail($sformatf("slot latency %0d cycles is over %0d", worst, SLOT_CYCLE_LIMIT));
     end
+    return worst;
+  endfunction
+
+  // Slots back to back at the frame timing, each response sent as soon as the
+  // response port takes it. The next slot's registers are written once this
+  // slot has sent write_chip chips, which must come before the next slot's
+  // first chip.
+  task automatic test_framed(string name, int write_chip);
+    load_case(name);
+    watchdog_cycles = case_slots * SLOT_CORE_CYCLES + 100000;
+    write_config(0);
+    settle_after_write();
+    fork
+      begin
+        for (int slot = 1; slot < case_slots; slot++) begin
+          while (rx_progress[slot - 1] < write_chip) @(negedge clk_ctl);
+          write_config(slot);
+          if (rx_progress[slot] != 0) begin
+            fail($sformatf("registers for slot %0d written after its first chip", slot));
+          end
+        end
+      end
+      begin
+        for (int slot = 0; slot < case_slots; slot++) begin
+          expect_slot(slot, slot);
+          send_framed_slot(slot, slot, REAL_TIME_SPACING);
+        end
+      end
+      begin
+        for (int slot = 0; slot < case_slots; slot++) begin
+          send_response(slot);
+        end
+      end
+      pivot_monitor();
+    join_any
+    wait_for_slots(case_slots);
+    void'(worst_latency(case_slots));
     final_checks(case_slots, 0);
   endtask
 
-  // Slots one after another, each with its response sent early. With
-  // write_ahead set, the next slot's registers are written while this slot's
-  // second field is still coming in.
+  // Slots one after another, each with its response sent early, and each
+  // field sent as soon as the one before it, sooner than the frame timing
+  // allows. The block must take them and give the same symbols; the latency
+  // bound does not hold for them. With write_ahead set, the next slot's
+  // registers are written while this slot's second field is still coming in.
   task automatic run_slots_in_turn(int count, int spacing, bit write_ahead);
     int case_slot;
     int next_case_slot;
@@ -838,29 +885,24 @@ module jd_tb;
     final_checks(case_slots, 0);
   endtask
 
-  // zeropivot: as above, with the PIVOT interrupt enabled and cleared
+  // zeropivot: slots at the frame timing, with the PIVOT interrupt enabled
+  // and cleared
   task automatic test_zeropivot();
-    load_case("zeropivot");
-    watchdog_cycles = case_slots * 90000 + 20000;
     reg_write(REG_IRQ_EN, STATUS_PIVOT);
-    fork
-      pivot_monitor();
-      run_slots_in_turn(case_slots, FAST_SPACING, 1'b0);
-    join_any
+    test_framed("zeropivot", CHIPS + 20);
     if ((status_expected & STATUS_PIVOT) == 0) begin
       fail("case zeropivot has no zero pivot on an active code");
     end
-    final_checks(case_slots, 0);
     reg_write(REG_STATUS, STATUS_PIVOT);
     status_expected &= ~STATUS_PIVOT;
     check_status(status_expected);
   endtask
 
   // stall: random sym_tready, then held low across the slot boundary while the
-  // next slot arrives at the real chip rate
+  // next slot arrives at the frame timing
   task automatic test_stall();
     load_case("smallslot");
-    watchdog_cycles = 2 * 45000 + 90000;
+    watchdog_cycles = 2 * SLOT_CORE_CYCLES + 100000;
     write_config(0);
     settle_after_write();
     ready_percent = 60;
@@ -871,9 +913,9 @@ module jd_tb;
       end
       begin
         expect_slot(0, 0);
-        send_slot(0, 0, REAL_TIME_SPACING);
+        send_framed_slot(0, 0, REAL_TIME_SPACING);
         expect_slot(1, 1 % case_slots);
-        send_slot(1, 1 % case_slots, REAL_TIME_SPACING);
+        send_framed_slot(1, 1 % case_slots, REAL_TIME_SPACING);
       end
       begin
         send_response(0, BEATS, BEATS - 1, 0, 30);
@@ -894,9 +936,12 @@ module jd_tb;
   endtask
 
   // overflow: sym_tready held low until the second slot's chips have all been
-  // sent, so that slot finds no free burst words
+  // sent right after the first's, sooner than the frame timing allows, so that
+  // slot finds no free burst words. The dropped slot takes case slot 0's
+  // response by count; the third slot is case slot 1, whose response differs,
+  // so a response left behind by the drop gives wrong symbols.
   task automatic test_overflow();
-    load_case("smallslot");
+    load_case("ctlreset");
     watchdog_cycles = 3 * 45000 + 90000;
     reg_write(REG_IRQ_EN, STATUS_OVERRUN);
     write_config(0);
@@ -906,21 +951,21 @@ module jd_tb;
       begin
         expect_slot(0, 0);
         send_slot(0, 0, FAST_SPACING);
-        send_slot(1, 1 % case_slots, FAST_SPACING);
+        send_slot(1, 0, FAST_SPACING);
         wait_core_cycles(100);
         check_status(STATUS_OVERRUN);
         check_register(REG_DROP_COUNT, 32'h1, "DROP_COUNT after the overflow");
         ready_percent = 100;
         wait_for_slots(1);
-        expect_slot(2, 2 % case_slots);
-        write_config(2 % case_slots);
+        expect_slot(2, 1);
+        write_config(1);
         settle_after_write();
-        send_slot(2, 2 % case_slots, FAST_SPACING);
+        send_slot(2, 1, FAST_SPACING);
       end
       begin
         send_response(0);
-        send_response(1 % case_slots);
-        send_response(2 % case_slots);
+        send_response(0);
+        send_response(1);
       end
       pivot_monitor();
     join_any
@@ -1356,7 +1401,7 @@ module jd_tb;
     reset_all();
     case (test_name)
       "workload": test_workload();
-      "depths": test_in_turn("depths", 1'b1, FAST_SPACING);
+      "depths": test_framed("depths", CHIPS + 200);
       "masks": test_in_turn("masks", 1'b0, RANDOM_SPACING);
       "zeropivot": test_zeropivot();
       "stall": test_stall();
@@ -1364,7 +1409,7 @@ module jd_tb;
       "framing": test_framing();
       "reset_rx": test_reset_rx();
       "reset_ctl": test_reset_ctl();
-      "saturate": test_in_turn("saturate", 1'b0, FAST_SPACING);
+      "saturate": test_framed("saturate", 20);
       "reset_core": test_reset_core();
       "registers": test_registers();
       default: fail($sformatf("unknown test %s", test_name));
