@@ -180,23 +180,23 @@ bytes. Write address and data may come in any order, and the write takes
 place when both are in. A read and a write in the same cycle are both taken,
 and the read returns the value from before the write.
 
-=======  ===========  ======  =======  =======================================
-address  name         access  reset    fields
-=======  ===========  ======  =======  =======================================
+=======  ===========  ======  ==========  =======================================
+address  name         access  reset       fields
+=======  ===========  ======  ==========  =======================================
 0x00     ID           RO      0x4A440100  block and revision
-0x04     CTRL         RW      0x1      0: ENABLE, start new slots
-0x08     DEPTH        RW      0x3      1:0: depth - 1
-0x0C     CODE_MASK    RW      0xFFFF   15:0: active codes
-0x10     SCALE        RW      0x33     2:0 RESP_SHIFT, 6:4 CHIP_SHIFT
-0x14     STATUS       RW1C    0x0      see below
-0x18     IRQ_EN       RW      0x0      the STATUS bits 4:0 that raise irq
-0x1C     ZERO_PIVOT   RO      0x0      15:0: codes with a zero pivot in the
-                                       last completed slot
-0x20     DROP_COUNT   RO      0x0      15:0: slots dropped, saturating;
-                                       cleared by writing any value
-0x24     SLOT_COUNT   RO      0x0      15:0: slots completed, wrapping
-0x28     BUSY         RO      0x0      0: a slot is in flight
-=======  ===========  ======  =======  =======================================
+0x04     CTRL         RW      0x1         0: ENABLE, start new slots
+0x08     DEPTH        RW      0x3         1:0: depth - 1
+0x0C     CODE_MASK    RW      0xFFFF      15:0: active codes
+0x10     SCALE        RW      0x33        2:0 RESP_SHIFT, 6:4 CHIP_SHIFT
+0x14     STATUS       RW1C    0x0         see below
+0x18     IRQ_EN       RW      0x0         the STATUS bits 4:0 that raise irq
+0x1C     ZERO_PIVOT   RO      0x0         15:0: codes with a zero pivot in the
+                                          last completed slot
+0x20     DROP_COUNT   RO      0x0         15:0: slots dropped, saturating;
+                                          cleared by writing any value
+0x24     SLOT_COUNT   RO      0x0         15:0: slots completed, wrapping
+0x28     BUSY         RO      0x0         0: a slot is in flight
+=======  ===========  ======  ==========  =======================================
 
 STATUS bits, each set by its event and cleared by writing 1:
 

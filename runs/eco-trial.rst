@@ -1,5 +1,5 @@
 ECO trial on the earlier routed database
-=======================================
+========================================
 
 The routed run before this one met setup and hold at every corner, but the
 sign-off electrical check failed on 18 pins at the slow corner, in both modes:

@@ -1,5 +1,5 @@
 Run release-1: first full sign-off of the ECO database
-=====================================================
+======================================================
 
 ``make signoff`` was run on commit cd4fc5a (the layout was built at dffef33,
 whose flow and RTL are the same), from an empty build folder. The layout took

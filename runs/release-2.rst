@@ -1,5 +1,5 @@
 Run release-2: the fixes of release-1
-====================================
+=====================================
 
 ``make signoff`` was run on commit 0fb585c in a second checkout of the
 repository, outside the project folder. The lock check therefore had no

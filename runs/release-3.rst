@@ -1,5 +1,5 @@
 Run release-3: the first run of record, with one DRC rule left
-=============================================================
+==============================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` was run on commit da89661. The RC
 table had been refit, so every stage ran again. The
