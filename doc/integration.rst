@@ -180,8 +180,9 @@ The response of a slot (496 beats) must deliver its last beat at most
 8,000 clk_core cycles after the first chip of the slot's second field. Then,
 with sym_tready high, the last symbol leaves within 48,000 clk_core cycles
 of the slot's last chip. The testbench's workload run, six slots back to
-back with each response at that deadline, measured 33,819 cycles for every
-slot.
+back at the frame timing (*Joint detector interface*, Frame timing) with
+each response at that deadline, measures 33,818 cycles for every slot (run
+bench-record).
 
 The block has no time-out. A late response holds back its slot's first pass
 by as much as it is late, so that slot's 48,000-cycle bound no longer

@@ -319,11 +319,13 @@ stream's on one macro.
 Cycle budget
 ~~~~~~~~~~~~
 
-The response contract is that its last beat arrives at most L = 8,000
-cycles after field 2's first chip. The figures below come from the schedule
-model (``model/schedule.py``) with D = 4, all 16 codes and the response at
-that deadline. A chip comes every 78.125 / 1.28 = 61.035 core cycles, so a
-field of 367 chips lasts 22,400 cycles and a slot of 864 chips 52,734.
+The block is sized for the frame timing of the rx input that the table in
+``interface.rst`` (section Frame timing) gives, with the fields where the
+TD-SCDMA timeslot has them and each response's last beat by its deadline,
+L = 8,000 cycles after field 2's first chip. The figures below come from the
+schedule model (``model/schedule.py``) in that timing (its slot framing),
+with D = 4, all 16 codes, the response at its deadline and six slots back to
+back.
 
 The model counts the pass engine's states cycle by cycle with the RTL's
 latencies: 24 cycles a rotation cell, 4 from a read to the array, 33 from a
@@ -344,17 +346,26 @@ slots back to back           second drops   second drops   33,816
 ===========================  =============  =============  =========
 
 The RTL takes 19,877 cycles for a field's pass at R = 4 and 26,085 at R = 3.
-The testbench sends each slot right after the one before, with no gap for
-the midamble, so its slots come every 44,800 cycles. Its workload run, six
-slots with each response at its deadline, measures 33,818 cycles for every
-slot at R = 4 (``FIGURE slot_cycles``), against the bound of 48,000.
+The testbench sends its slots at the frame timing. Its workload run, six
+slots back to back with each response at its deadline, measures 33,818
+cycles for every slot at R = 4 (``FIGURE slot_cycles``), against the bound
+of 48,000.
 
-ROT_CELLS is 4. At R = 3 the first slot takes 46,234 cycles, and the second
-overruns the sample FIFO in its field 1, because the first slot's
-back-substitution of field 1 has not yet freed the z words that those chips
-need. To keep up, a field's pass would have
-to fit in 22,400 cycles, of which the streams alone take 21,000. The study
-is in ``runs/schedule.rst``.
+ROT_CELLS is 4. It was chosen when the testbench still sent each slot's
+field 2 right after field 1 and the next slot right after field 2, 734 chips
+(44,800 cycles) a slot, and the schedule record judged three cells in that
+packed framing, not in the 864-chip slot. In the frame timing the engine as
+built still needs four cells. At R = 3 (the workload run on a copy of the RTL, run r3-bench of
+``runs/schedule.rst``) the first slot takes 46,234 cycles,
+and the second overruns the sample FIFO in its field 1. The first slot's
+pass of field 1 starts at its response deadline and ends 26,084 cycles
+later, but the second slot's chips reach word 160 of u_burst1 about 24,200
+cycles after that start, and words from 160 on are free only once the
+back-substitution of field 1 reads them. With the FIFO's 16 chips, a field's
+pass must fit in about 25,200 cycles. The follow schedule, which loads each
+cell's next row as soon as that cell has drained, fits in 23,819 and would
+keep three cells at 41,702 cycles a slot. It is modelled, not built. The
+study is in ``runs/schedule.rst``.
 
 Back-to-back slots
 ~~~~~~~~~~~~~~~~~~

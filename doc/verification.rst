@@ -37,15 +37,22 @@ rising edge before the design's flops see that edge.
 The chip source sends a field as 367 chips, one every 12 rx_clk cycles at the
 real chip rate, or one every 6 cycles (the shortest spacing allowed) where the
 rate is not what is measured (the masks run draws each spacing from 6 to 9).
-Field 1 follows field 0, and the next slot follows field 1, with no gap for
-the midamble, so back-to-back slots come every 734 chips (44,800 core
-cycles) rather than the 864 of a TD-SCDMA slot.
+In the runs at the frame timing (``interface.rst``, section Frame timing)
+each slot's first chip goes out on a set rx_clk edge, field 1's first chip
+5,952 rx_clk cycles (496 chips) after it, and the next slot's first chip
+10,368 rx_clk cycles (864 chips, 52,734 core cycles) after it. A chip that
+would go out later than its edge fails the run. A run that waits for a slot
+to finish starts the next slot on the next boundary still ahead. The other
+runs send field 1 right after field 0 and the next slot right after field 1,
+sooner than the frame timing allows (see Frame timing in the runs below).
 The response master sends the 496 beats of a
 slot's response, in the workload so that the last beat lands 8,000 clk_core
 cycles after field 1's first chip and elsewhere as soon as the block takes
 it. The register master writes DEPTH, CODE_MASK and SCALE from ``cfg.hex``
 before each slot's first chip, at least 8 core cycles after the last write
-response. It holds bready and rready low for up to two cycles at random.
+response. In the runs at the frame timing it writes them while the slot
+before is still arriving, and the run fails if the write ends after the
+slot's first chip. It holds bready and rready low for up to two cycles at random.
 The symbol sink drives sym_tready high, at random with a set probability, or
 low.
 
@@ -83,8 +90,8 @@ Runs
 ----
 
 Cases ``workload``, ``depths``, ``masks``, ``zeropivot`` and ``saturate``
-are used by the runs of the same name, and reset_ctl uses ``ctlreset``,
-whose first slot is smallslot's. Every other run uses ``smallslot`` (depth
+are used by the runs of the same name, and reset_ctl and overflow use
+``ctlreset``, whose first slot is smallslot's. Every other run uses ``smallslot`` (depth
 1, four codes), which keeps those runs short.
 
 .. list-table::
@@ -95,8 +102,8 @@ whose first slot is smallslot's. Every other run uses ``smallslot`` (depth
      - what it does and checks
      - covers
    * - workload
-     - All six slots back to back at the real chip rate, depth 4 and 16
-       codes, each response at its 8,000-cycle deadline, sym_tready high.
+     - All six slots back to back at the frame timing, 864 chips apart,
+       depth 4 and 16 codes, each response at its 8,000-cycle deadline, sym_tready high.
        The next slot's registers are written early in the slot before it,
        and BUSY is read in mid-slot. Prints ``FIGURE slot_cycles N``, the
        largest count of core cycles from the rx_clk edge that takes field 1's
@@ -104,37 +111,46 @@ whose first slot is smallslot's. Every other run uses ``smallslot`` (depth
        above 48,000.
      - DR-1, DR-7, DR-8, throughput
    * - depths
-     - Depths 1, 2 and 3 one slot after another. The next slot's DEPTH,
+     - Depths 1, 2 and 3 back to back at the frame timing, each response
+       sent as soon as the block takes it. The next slot's DEPTH,
        CODE_MASK and SCALE are written while this slot's field 1 is still
        arriving, so its second pass and back-substitution must use its own
-       copy.
+       copy. Every slot must meet the 48,000-cycle bound.
      - DR-2, early stop
    * - masks
      - Mask 0x5A3C, the single code 0x0100 and then mask 0, so masked codes
        are skipped in the output and their response columns read as zero.
        The mask-0 slot must send no symbol, count in SLOT_COUNT, set DONE
-       and leave ZERO_PIVOT at 0. The chips come 6 to 9 rx_clk cycles apart
-       at random.
+       and leave ZERO_PIVOT at 0. One slot after another, each field right
+       after the one before and the chips 6 to 9 rx_clk cycles apart at
+       random: sooner than the frame timing, which the block must take with
+       the same symbols. The registers are written between slots, while the
+       block is idle.
      - masks, output order
    * - zeropivot
      - Code 5 active with an all-zero response column, then a slot in which
-       code 0 has one. Code 0's pivot is the first of every pass, which is
+       code 0 has one, back to back at the frame timing with the registers
+       written in field 1 of the slot before and the 48,000-cycle bound
+       checked. Code 0's pivot is the first of every pass, which is
        the case of R2-2. Each zero code's symbols must be zero, ZERO_PIVOT
        must read 0x0020 and then 0x0001, STATUS.PIVOT must be set and irq
        raised with IRQ_EN.PIVOT, and a write of 1 clears them.
      - DR-3, R2-2
    * - stall
-     - Two slots back to back at the real chip rate with sym_tready high 60%
+     - Two slots back to back at the frame timing with sym_tready high 60%
        of the time, then held low for 15,000 cycles from the point where the
        first slot has three symbols left, across the slot boundary while
        the second slot arrives. Both slots must come out right.
      - DR-2
    * - overflow
-     - sym_tready held low from the start while two slots arrive back to back
-       at the fast spacing, so the second finds no free burst word. It must
-       be dropped whole with OVERRUN, DROP_COUNT 1 and irq (IRQ_EN.OVERRUN).
-       After sym_tready rises, the first slot and a third slot must come out
-       right, which also checks that the dropped slot's response was taken.
+     - sym_tready held low from the start while two slots of depth 1 arrive
+       back to back at the fast spacing, sooner than the frame timing, so
+       the second finds no free burst word. It must be dropped whole with
+       OVERRUN, DROP_COUNT 1 and irq (IRQ_EN.OVERRUN). After sym_tready
+       rises, the first slot and a third slot (depth 4, all codes) must come
+       out right. The dropped slot is sent the first slot's response and the
+       third its own, which differs, so a response left behind by the drop
+       would give the third slot wrong symbols.
      - DR-1, R2-1
    * - framing
      - Stray chips with no slot (no flag), then a new first chip in mid-field,
@@ -185,11 +201,47 @@ whose first slot is smallslot's. Every other run uses ``smallslot`` (depth
        and STATUS cleared bit by bit, then one full slot with IRQ_EN.DONE.
      - register table
    * - saturate
-     - Two slots of depth 4 in which code 3's response is cut to 0.5% and
-       then 0.3% of its size. Its reciprocal clamps at 65535 and its
+     - Two slots of depth 4 back to back at the frame timing, the registers
+       written early in the slot before, in which code 3's response is cut
+       to 0.5% and then 0.3% of its size. Its reciprocal clamps at 65535 and its
        symbols at the 16-bit limits. The second slot also clamps row sums
        and the hyperbolic gain correction, and ends with ZERO_PIVOT 0xFC00.
      - number formats, reciprocals
+
+Frame timing in the runs
+------------------------
+
+The input contract is the frame timing of ``interface.rst`` (section Frame
+timing). What the runs send against it:
+
+==========================  ==================================================
+runs                        chip timing
+==========================  ==================================================
+workload, depths,           the frame timing: chips 12 rx_clk cycles apart,
+zeropivot, saturate, stall  field 1 496 chips after field 0, slots 864 chips
+                            apart; the 48,000-cycle bound is checked on
+                            every slot (not in stall, whose sink stalls)
+masks                       sooner: each field right after the one before,
+                            chips 6 to 9 rx_clk cycles apart; the
+                            specification's outcome is that the slots are
+                            processed with the same symbols
+overflow                    sooner, with the sink stalled: the second slot
+                            right after the first overruns the FIFO; the
+                            specification's outcome is that slot dropped
+                            with OVERRUN, DROP_COUNT and irq, the slot
+                            before it whole, the dropped slot's response
+                            taken, and the next slot processed
+framing, reset_rx,          sooner, at 6 rx_clk cycles a chip with fields
+reset_ctl, reset_core,      back to back, to keep these runs short; their
+registers                   checks are about framing, resets and registers,
+                            and their slots must come out whole
+==========================  ==================================================
+
+No run sends a slot sooner than the frame timing with the sink ready, so that
+the block's own lag, not a stalled sink, overruns the FIFO. A copy of the RTL
+at ROT_CELLS = 3 shows that case in the workload (``runs/schedule.rst``,
+section Third study), where the run reports the dropped slot as wrong
+symbols of that slot, because it reads STATUS and DROP_COUNT only at its end.
 
 Where the specification leaves a choice
 ---------------------------------------
@@ -228,6 +280,9 @@ Not checked
   ports.
 * DROP_COUNT saturating at 0xFFFF and SLOT_COUNT wrapping, which take tens
   of thousands of slots.
+* A slot whose chips overflow the FIFO while the last chips of the slot
+  before still wait in it, where ``interface.rst`` (section Frame timing)
+  says the earlier slot can be dropped as well.
 * The 4-cycle rule for register writes before a slot's first chip is only
   kept, never probed at its edge.
 * Chip spacings of 10 and 11 rx_clk cycles, and a response with gaps in
@@ -516,6 +571,13 @@ remain, answered by reasoning only:
   the two-cycle step on every vector position of a walk, which costs a cycle
   at each step boundary, and no run checks the cycle count that closely.
 
+With the runs at the frame timing (commit f519973, sign-off's function
+checks in run bench-record) the figures do not move: 27 of 30 mutants over
+all modules (90%) and 17 of 20 in control logic (85%), with the same six
+survivors under the same numbers (10, 18, 28, 102, 103 and 107), and the
+answers above stand. Line coverage is 98.1% (1,711 of 1,745) and branch
+coverage 97.0% (771 of 795).
+
 Scan shift on the placed netlist
 --------------------------------
 
@@ -644,3 +706,45 @@ in all on a machine shared with other jobs. Sign-off's bench, coverage and
 mutant checks pass on the same sources (see "Mutant survivors"). These runs
 have not been repeated from random starts, and sign-off's gate-level runs
 were not run.
+
+At the frame timing
+~~~~~~~~~~~~~~~~~~~
+
+Since commit f519973 the workload, depths, zeropivot, saturate and stall
+runs send their slots at the frame timing, and overflow uses the ctlreset
+case (see Frame timing in the runs). On the frozen RTL all twelve runs pass
+in sign-off's bench check (run bench-record, 27.1 s of simulation for the
+twelve, against sign-off's 40 s) and in ``make bench-sim`` (four-state
+simulator, two threads a run, 23 s of wall time for the twelve). Verilator's
+figures from run bench-record:
+
+==========  =======  =========  ========
+run         result   wall time  cycles
+==========  =======  =========  ========
+workload    pass     6.7 s      350,685
+depths      pass     2.4 s      183,069
+masks       pass     3.4 s      186,639
+zeropivot   pass     2.2 s      134,207
+stall       pass     1.5 s      122,689
+overflow    pass     2.4 s      121,117
+framing     pass     2.1 s      188,091
+reset_rx    pass     0.8 s      54,791
+reset_ctl   pass     1.6 s      99,683
+reset_core  pass     1.2 s      75,683
+registers   pass     0.6 s      42,625
+saturate    pass     2.2 s      134,167
+==========  =======  =========  ========
+
+The workload prints ``FIGURE slot_cycles 33818``: each of its six slots,
+864 chips apart, ends 33,818 cycles after its last chip, with each
+response's last beat 7,997 cycles after field 1's first chip. On a copy at
+ROT_CELLS = 3 the workload fails and the other eleven runs pass
+(``runs/schedule.rst``, section Third study).
+
+Each of the two checks that the frame-timing runs added was seen to fail on a
+bad copy of the bench (not committed). With the dropped slot in overflow
+sent the third slot's response and the third slot sent the first's, the run
+fails with ``slot 2 symbol 0: got ... expected ...``. With the next slot's
+registers written after that slot's 20th chip, saturate fails with
+``registers for slot 1 written after its first chip``.
+

@@ -1,7 +1,13 @@
 Pass schedule, R = 2, 3 and 4
 =============================
 
-This record decided ROT_CELLS. The figures come from ``python3
+This record decided ROT_CELLS. Note that its first two studies judged the
+choice in the testbench's framing of the time, which sent each slot's field
+2 right after field 1 and the next slot right after field 2, so its slots
+came every 734 chips (44,800 cycles) instead of every 864. The model now
+calls that the packed framing (``--framing packed``), and "bench framing"
+below means it. The third study judges the choice again in the TD-SCDMA
+frame timing, which the testbench now follows. The figures come from ``python3
 model/schedule.py`` at commit 1d5f13e, with its defaults: D = 4, 16 codes, a
 chip every 61.035 core cycles, the response's last beat 8,000 cycles after
 field 2's first chip, cell latency 16, vectoring latency 14, 2 cycles of
@@ -184,7 +190,7 @@ work three cells did not work at all. In the last generator pass, row_base +
 and every symbol came out wrong.
 
 ROT_CELLS stays 4. Three cells miss the bound with slots back to back in all
-three attempts, and the only modelled schedule that holds it has no room for
+three attempts in the packed framing (in the frame timing, see Third study), and the only modelled schedule that holds it has no room for
 the RTL's own overheads and needs dual-ported row stores.
 
 Checks on the final RTL
@@ -226,6 +232,88 @@ retire schedules in RTL. The model has no stall
 on sym_tready, no AXI4-Lite traffic and no burst writer on the burst macro's
 port, and none of the bench runs holds a cycle count to less than the
 48,000-cycle bound.
+
+Third study: the frame timing
+-----------------------------
+
+The testbench now sends its slots at the frame timing of the rx input
+(``doc/interface.rst``, section Frame timing): field 2 starts 496 chips after
+field 1, and the workload's six slots come back to back, 864 chips (52,734
+cycles) apart, each response at its 8,000-cycle deadline. The RTL is the
+frozen one of commit b8b3a42.
+
+Every schedule of the model in the slot framing, at D = 4 with 16 codes and
+six slots (``python3 model/schedule.py --cells 3 4 --schedule NAME``, commit
+0b460ec, pinned by ``model/test_schedule.py``):
+
+==========  =========  ======================  =========  ===================
+schedule    pass R=3   slots at R = 3          pass R=4   slots at R = 4
+==========  =========  ======================  =========  ===================
+serial      28,521     51,106, second dropped  21,992     38,048, sustained
+walk        27,444     48,952, second dropped  20,946     35,956, sustained
+early       26,084     46,232, second dropped  19,876     33,816, sustained
+follow      23,819     41,702, sustained       17,583     29,230, sustained
+retire      22,328     38,720, sustained       16,511     27,086, sustained
+parallel    22,098     38,260, sustained       16,128     26,320, sustained
+==========  =========  ======================  =========  ===================
+
+Latencies are cycles from the last chip to the last symbol, of every slot
+kept. Serial, walk and early are the engines that were built (early is the
+frozen RTL). At three cells the early engine's first slot meets the bound,
+but the second slot's first field overruns the FIFO::
+
+    R = 3, early schedule, slot framing
+      one field's pass      26084  (streams 21000, loads 3621, unloads 38, drains 1047, other 19)
+      last chip to last symbol, slot by slot: 46232
+      slot 1 dropped: the sample FIFO overflows
+
+The first slot's pass of field 1 starts at its response deadline, 38,274
+cycles after its first chip, and ends at 64,358. The second slot's chip 160
+arrives at 62,501 and needs a z word that the first slot's back-substitution
+of field 1 frees only after 64,358, so 30 chips pile up in the 16-entry
+FIFO. A field's pass must therefore fit in about 25,200 cycles at R = 3. The
+follow schedule (23,819) fits, and keeps all six slots at 41,702 cycles,
+while in the packed framing it drops the second slot. That is the one
+outcome that the framing changes.
+
+The testbench in this timing, at commit f519973: on the frozen RTL (R = 4,
+sign-off's bench check in run bench-record) and on a copy whose only change
+is ROT_CELLS = 3 in ``rtl/jd_pkg.sv`` (sign-off's bench check, run r3-bench,
+``--only bench`` with its own output folder). Both were also run in the
+four-state simulator (``make bench-sim``), with the same outcome for every
+run. Cycles from the last chip to the last symbol, slot by slot:
+
+==========  ===============================  ===================================
+run         R = 4                            R = 3
+==========  ===============================  ===================================
+workload    33,818 for each of six slots,    46,234 for slot 0; slot 1 dropped,
+            pass                             fail
+depths      16,760, 20,485, 24,405, pass     18,513, 23,968, 29,270, pass
+zeropivot   28,237, 28,237, pass             34,445, 34,445, pass
+saturate    28,236, 28,237, pass             34,444, 34,445, pass
+stall       31,672, 16,761, pass             33,428, 18,515, pass
+==========  ===============================  ===================================
+
+depths, zeropivot and saturate send each response as soon as the block takes
+it, so their passes start at field 1's last chip instead of at the
+deadline, and their slots are shorter than the workload's. Stall's sink holds
+back symbols, so its figures are not held to the bound. The other seven runs
+pass at both sizes.
+
+At R = 3 the workload loses its second slot, as the model's early schedule
+predicts. A copy of the bench that reads STATUS and DROP_COUNT every 10,000
+cycles (not committed) read 0 at cycle 60,089 and OVERRUN with DROP_COUNT 1
+at 70,101; the model puts the overflow at slot 1's chip 160, cycle 62,501.
+The bench itself reports the drop later, as the third slot's symbols arriving
+where the second slot's were due (``slot 1 symbol 0: got ... tdata
+052dfa2a``, cycle 169,990), because it reads STATUS and DROP_COUNT only at
+the end. The bench and the model agree on the first slot to within two
+cycles (46,234 and 46,232).
+
+So in the frame timing the built engine still needs four cells, and the
+record's choice stands for it. Three cells would need a schedule that fits a
+field's pass in about 25,200 cycles, such as follow, which is modelled and
+not built.
 
 Cell counts and the choice
 --------------------------
@@ -622,7 +710,8 @@ chip, but u_burst2 word 0 is freed only at 28,844 in attempt 1 (the forward
 substitution reads b) and at 28,031 in attempt 3 (the first Schur replay
 pass reads its rotations). In attempt 2 word 160 waits for
 back-substitution 2. The ``workload`` run therefore cannot check any of
-these attempts at R = 2 unless it sends its slots in the slot framing.
+these attempts at R = 2 unless it sends its slots in the slot framing, which
+it now does (section Third study); no R = 2 attempt is built to run it on.
 
 Outcome
 ~~~~~~~

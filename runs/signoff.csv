@@ -1,5 +1,5 @@
 name,figure,value
-jd,bench_slot_cycles,33819
+jd,bench_slot_cycles,33818
 jd,cell_area_um2,1.3655e+06
 jd,core_area_um2,5.41182e+06
 jd,die_area_um2,5.55983e+06
