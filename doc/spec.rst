@@ -348,16 +348,16 @@ slots back to back           second drops   second drops   33,816
 The RTL takes 19,877 cycles for a field's pass at R = 4 and 26,085 at R = 3.
 The testbench sends its slots at the frame timing. Its workload run, six
 slots back to back with each response at its deadline, measures 33,818
-cycles for every slot at R = 4 (``FIGURE slot_cycles``), against the bound
-of 48,000.
+cycles for every slot at R = 4 (``FIGURE slot_cycles``, run bench-record in
+``runs/runs.csv``), against the bound of 48,000.
 
 ROT_CELLS is 4. It was chosen when the testbench still sent each slot's
 field 2 right after field 1 and the next slot right after field 2, 734 chips
 (44,800 cycles) a slot, and the schedule record judged three cells in that
 packed framing, not in the 864-chip slot. In the frame timing the engine as
-built still needs four cells. At R = 3 (the workload run on a copy of the RTL, run r3-bench of
-``runs/schedule.rst``) the first slot takes 46,234 cycles,
-and the second overruns the sample FIFO in its field 1. The first slot's
+built still needs four cells. At R = 3 (the workload run on a copy of the
+RTL, run r3-bench of ``runs/schedule.rst``) the first slot takes 46,234
+cycles, and the second overruns the sample FIFO in its field 1. The first slot's
 pass of field 1 starts at its response deadline and ends 26,084 cycles
 later, but the second slot's chips reach word 160 of u_burst1 about 24,200
 cycles after that start, and words from 160 on are free only once the

@@ -27,3 +27,4 @@ release-7,2026-12-22,f8b2b03,signoff,1.63,0.00,0.12,0,0,4210885,run of record; m
 rtl-retry,2026-12-22,d905598,signoff-rtl,,,,,,,--only rtl with signoff 1.6d on release-7's layout; points list identical to rtl-noret's; tool row stays open; see runs/closure.rst
 bench-record,2026-12-22,f519973,signoff-function,,,,,,,signoff run --only lock design bench coverage mutants --record on a clean clone; workload at the TD-SCDMA frame timing; bench_slot_cycles 33818 recorded; mutants 27/30 and 17/20 as before; coverage 98.1% lines 97.0% branches
 r3-bench,2026-12-22,f519973 with ROT_CELLS = 3,signoff-bench,,,,,,,--only bench on a copy; workload fails (slot 0 46234 cycles then slot 1 dropped by overrun); other eleven runs pass; make bench-sim the same; see runs/schedule.rst
+ci5,2026-12-22,9c7ff51,ci,,,,,,,.ci/run in a clean clone with env -i and an empty HOME from a new empty build folder; 8 of 8 steps pass in 838 s
