@@ -682,8 +682,10 @@ module jd_tb;
   endtask
 
   // ZERO_PIVOT holds the codes of the last completed slot, so it is read soon
-  // after each slot's last symbol.
+  // after each slot's last symbol. In runs that drop no slot, DROP_COUNT is
+  // read there too, so that a drop is named as soon as a slot after it ends.
   int pivots_checked = 0;
+  bit no_drops = 1'b0;
 
   task automatic pivot_monitor();
     int case_slot;
@@ -694,6 +696,9 @@ module jd_tb;
       repeat (24) @(negedge clk_ctl);
       check_register(REG_ZERO_PIVOT, {16'b0, pivot_words[case_slot][15:0]},
                      $sformatf("ZERO_PIVOT after case slot %0d", case_slot));
+      if (no_drops) begin
+        check_register(REG_DROP_COUNT, 32'h0, $sformatf("DROP_COUNT after case slot %0d", case_slot));
+      end
     end
   endtask
 
@@ -745,6 +750,7 @@ module jd_tb;
 
     load_case("workload");
     watchdog_cycles = case_slots * SLOT_CORE_CYCLES + 100000;
+    no_drops = 1'b1;
     write_config(0);
     settle_after_write();
     fork
@@ -805,6 +811,7 @@ module jd_tb;
   task automatic test_framed(string name, int write_chip);
     load_case(name);
     watchdog_cycles = case_slots * SLOT_CORE_CYCLES + 100000;
+    no_drops = 1'b1;
     write_config(0);
     settle_after_write();
     fork
@@ -878,6 +885,7 @@ module jd_tb;
   task automatic test_in_turn(string name, bit write_ahead, int spacing);
     load_case(name);
     watchdog_cycles = case_slots * 90000 + 20000;
+    no_drops = 1'b1;
     fork
       pivot_monitor();
       run_slots_in_turn(case_slots, spacing, write_ahead);
@@ -903,6 +911,7 @@ module jd_tb;
   task automatic test_stall();
     load_case("smallslot");
     watchdog_cycles = 2 * SLOT_CORE_CYCLES + 100000;
+    no_drops = 1'b1;
     write_config(0);
     settle_after_write();
     ready_percent = 60;
