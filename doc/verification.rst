@@ -63,7 +63,8 @@ Checks in every run
   and tlast), in order. A symbol with nothing left to expect and a symbol
   still due at the end both fail.
 * ZERO_PIVOT is read after every completed slot and compared with
-  ``pivot.hex``.
+  ``pivot.hex``. In the runs that should drop no slot, DROP_COUNT is read
+  there as well and must be 0.
 * resp_tready must be high once the first reset is over, since the response
   macro is empty.
 * At the end, SLOT_COUNT, DROP_COUNT, BUSY and STATUS are read and compared
@@ -240,8 +241,10 @@ registers                   checks are about framing, resets and registers,
 No run sends a slot sooner than the frame timing with the sink ready, so that
 the block's own lag, not a stalled sink, overruns the FIFO. A copy of the RTL
 at ROT_CELLS = 3 shows that case in the workload (``runs/schedule.rst``,
-section Third study), where the run reports the dropped slot as wrong
-symbols of that slot, because it reads STATUS and DROP_COUNT only at its end.
+section Third study). The runs that should drop no slot (workload, depths,
+masks, zeropivot, saturate and stall) read DROP_COUNT after every completed
+slot, so such a drop fails the run when the next slot ends; the R = 3 copy's
+workload fails with ``DROP_COUNT after case slot 0 reads 00000001``.
 
 Where the specification leaves a choice
 ---------------------------------------
@@ -571,7 +574,7 @@ remain, answered by reasoning only:
   the two-cycle step on every vector position of a walk, which costs a cycle
   at each step boundary, and no run checks the cycle count that closely.
 
-With the runs at the frame timing (commit f519973, sign-off's function
+With the runs at the frame timing (commit 8cc17d5, sign-off's function
 checks in run bench-record) the figures do not move: 27 of 30 mutants over
 all modules (90%) and 17 of 20 in control logic (85%), with the same six
 survivors under the same numbers (10, 18, 28, 102, 103 and 107), and the
@@ -712,27 +715,29 @@ At the frame timing
 
 Since commit f519973 the workload, depths, zeropivot, saturate and stall
 runs send their slots at the frame timing, and overflow uses the ctlreset
-case (see Frame timing in the runs). On the frozen RTL all twelve runs pass
-in sign-off's bench check (run bench-record, 27.1 s of simulation for the
-twelve, against sign-off's 40 s) and in ``make bench-sim`` (four-state
-simulator, two threads a run, 23 s of wall time for the twelve). Verilator's
-figures from run bench-record:
+case (see Frame timing in the runs); since 8cc17d5 the runs that should drop
+no slot read DROP_COUNT after each one. On the frozen RTL all twelve runs
+pass in sign-off's bench check (run bench-record at 8cc17d5, 32.0 s of
+simulation for the twelve against sign-off's 40 s, with two four-state runs
+beside it; 26.1 s with nothing beside it) and in ``make bench-sim``
+(four-state simulator, two threads a run, 26 s of wall time for the
+twelve). Verilator's figures from run bench-record:
 
 ==========  =======  =========  ========
 run         result   wall time  cycles
 ==========  =======  =========  ========
-workload    pass     6.7 s      350,685
-depths      pass     2.4 s      183,069
-masks       pass     3.4 s      186,639
-zeropivot   pass     2.2 s      134,207
-stall       pass     1.5 s      122,689
-overflow    pass     2.4 s      121,117
-framing     pass     2.1 s      188,091
-reset_rx    pass     0.8 s      54,791
-reset_ctl   pass     1.6 s      99,683
-reset_core  pass     1.2 s      75,683
-registers   pass     0.6 s      42,625
-saturate    pass     2.2 s      134,167
+workload    pass     6.8 s      350,685
+depths      pass     3.3 s      183,063
+masks       pass     3.8 s      186,631
+zeropivot   pass     2.7 s      134,203
+stall       pass     2.1 s      122,693
+overflow    pass     2.2 s      121,117
+framing     pass     2.3 s      188,091
+reset_rx    pass     1.5 s      54,791
+reset_ctl   pass     2.4 s      99,683
+reset_core  pass     1.8 s      75,683
+registers   pass     0.7 s      42,625
+saturate    pass     2.9 s      134,163
 ==========  =======  =========  ========
 
 The workload prints ``FIGURE slot_cycles 33818``: each of its six slots,
@@ -741,8 +746,10 @@ response's last beat 7,997 cycles after field 1's first chip. On a copy at
 ROT_CELLS = 3 the workload fails and the other eleven runs pass
 (``runs/schedule.rst``, section Third study).
 
-Each of the two checks that the frame-timing runs added was seen to fail on a
-bad copy of the bench (not committed). With the dropped slot in overflow
+Each of the three checks that the frame-timing runs added was seen to fail on
+a bad input. The DROP_COUNT read after each slot fails on the copy at
+ROT_CELLS = 3, as above. The other two failed on bad copies of the bench
+(not committed). With the dropped slot in overflow
 sent the third slot's response and the third slot sent the first's, the run
 fails with ``slot 2 symbol 0: got ... expected ...``. With the next slot's
 registers written after that slot's 20th chip, saturate fails with

@@ -25,6 +25,6 @@ release-7a,2026-12-22,94680cd,signoff,,,,,,,make release stopped in its sign-off
 rtl-noret,2026-12-22,94680cd without the entry,signoff-rtl,,,,,,,--only rtl with signoff 1.6d and no [[retimed]] entry on release-7a's layout; 8389 of 21363 registers as before; tool row restored; see runs/closure.rst
 release-7,2026-12-22,f8b2b03,signoff,1.63,0.00,0.12,0,0,4210885,run of record; make release from a clean clone and empty build; SIGNOFF OPEN: 28 pass and rtl is open as a tool fault; own checks pass; --release SIGNOFF FAIL on rtl alone; see runs/release-7.rst
 rtl-retry,2026-12-22,d905598,signoff-rtl,,,,,,,--only rtl with signoff 1.6d on release-7's layout; points list identical to rtl-noret's; tool row stays open; see runs/closure.rst
-bench-record,2026-12-22,f519973,signoff-function,,,,,,,signoff run --only lock design bench coverage mutants --record on a clean clone; workload at the TD-SCDMA frame timing; bench_slot_cycles 33818 recorded; mutants 27/30 and 17/20 as before; coverage 98.1% lines 97.0% branches
-r3-bench,2026-12-22,f519973 with ROT_CELLS = 3,signoff-bench,,,,,,,--only bench on a copy; workload fails (slot 0 46234 cycles then slot 1 dropped by overrun); other eleven runs pass; make bench-sim the same; see runs/schedule.rst
+bench-record,2026-12-22,8cc17d5,signoff-function,,,,,,,signoff run --only lock design bench coverage mutants --record on a clean clone; workload at the TD-SCDMA frame timing; bench_slot_cycles 33818 recorded; mutants 27/30 and 17/20 as before; coverage 98.1% lines 97.0% branches
+r3-bench,2026-12-22,8cc17d5 with ROT_CELLS = 3,signoff-bench,,,,,,,--only bench on a copy; workload fails with DROP_COUNT 1 after slot 0 (46234 cycles) as slot 1 is dropped by overrun; other eleven runs pass; make bench-sim the same; see runs/schedule.rst
 ci5,2026-12-22,9c7ff51,ci,,,,,,,.ci/run in a clean clone with env -i and an empty HOME from a new empty build folder; 8 of 8 steps pass in 838 s

@@ -276,7 +276,7 @@ follow schedule (23,819) fits, and keeps all six slots at 41,702 cycles,
 while in the packed framing it drops the second slot. That is the one
 outcome that the framing changes.
 
-The testbench in this timing, at commit f519973: on the frozen RTL (R = 4,
+The testbench in this timing, at commit 8cc17d5: on the frozen RTL (R = 4,
 sign-off's bench check in run bench-record) and on a copy whose only change
 is ROT_CELLS = 3 in ``rtl/jd_pkg.sv`` (sign-off's bench check, run r3-bench,
 ``--only bench`` with its own output folder). Both were also run in the
@@ -304,11 +304,12 @@ At R = 3 the workload loses its second slot, as the model's early schedule
 predicts. A copy of the bench that reads STATUS and DROP_COUNT every 10,000
 cycles (not committed) read 0 at cycle 60,089 and OVERRUN with DROP_COUNT 1
 at 70,101; the model puts the overflow at slot 1's chip 160, cycle 62,501.
-The bench itself reports the drop later, as the third slot's symbols arriving
-where the second slot's were due (``slot 1 symbol 0: got ... tdata
-052dfa2a``, cycle 169,990), because it reads STATUS and DROP_COUNT only at
-the end. The bench and the model agree on the first slot to within two
-cycles (46,234 and 46,232).
+The bench reads DROP_COUNT after every slot of the runs that should drop
+none, and fails when the first slot ends (``DROP_COUNT after case slot 0
+reads 00000001, expected 00000000``, cycle 99,061). Before it read DROP_COUNT
+there (commit f519973), the same run failed only at cycle 169,990, with the
+third slot's symbols where the second slot's were due. The bench and the
+model agree on the first slot to within two cycles (46,234 and 46,232).
 
 So in the frame timing the built engine still needs four cells, and the
 record's choice stands for it. Three cells would need a schedule that fits a
