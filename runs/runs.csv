@@ -28,3 +28,4 @@ rtl-retry,2026-12-22,d905598,signoff-rtl,,,,,,,--only rtl with signoff 1.6d on r
 bench-record,2026-12-22,8cc17d5,signoff-function,,,,,,,signoff run --only lock design bench coverage mutants --record on a clean clone; workload at the TD-SCDMA frame timing; bench_slot_cycles 33818 recorded; mutants 27/30 and 17/20 as before; coverage 98.1% lines 97.0% branches
 r3-bench,2026-12-22,8cc17d5 with ROT_CELLS = 3,signoff-bench,,,,,,,--only bench on a copy; workload fails with DROP_COUNT 1 after slot 0 (46234 cycles) as slot 1 is dropped by overrun; other eleven runs pass; make bench-sim the same; see runs/schedule.rst
 ci5,2026-12-22,9c7ff51,ci,,,,,,,.ci/run in a clean clone with env -i and an empty HOME from a new empty build folder; 8 of 8 steps pass in 838 s
+ci6,2026-12-22,dbca5b4,ci,,,,,,,.ci/run in a clean clone with env -i and an empty HOME from a new empty build folder; 8 of 8 steps pass in 934 s
