@@ -2,6 +2,7 @@
 
 kind = "block"
 kit = "sky130hd"
+# size: the specification estimates about 38,000 cells; the ceiling is twice that
 cells = 76000
 
 [[corner]]
@@ -18,6 +19,8 @@ role = "fast"
 
 [limits]
 ir_drop_pct = 3.0
+# synthesized cells may not exceed the 76,000 of the ceiling above
+size_ratio = 1.0
 
 [routing]
 top_layer = "met4"
