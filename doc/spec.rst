@@ -297,24 +297,131 @@ macro is free again within about 150 cycles. A response found bad before its
 slot has started frees the response macro at once, and the slot is dropped
 as it starts.
 
-In the generator the next pass loads a cell's input row as soon as the
-current stream has left that cell, while the later cells still drain. In the
-Schur steps each cell, once the stream has left it, reads back its row and
-takes its row for the next pass in one walk over the positions, cell after
-cell. A band entry is read back and loaded in the same cycle. A vector entry
-takes two cycles, because the read-back and the load both use the burst
-macro's single port. A cell with no row in the next pass (the last pass of a
-step at R = 3) is marked empty. Only the last pass of the field reads its
-rows back alone.
+Pass engine: the follow schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The next pass's stream does not wait for the last cell. Once that cell's
-walk (or, after a clear, its load) is past the old row's diagonal and the new
-row's first entry, and has at most 24 (R - 1) cycles left, the rest of it
-runs beside the stream on a second read path into the array. The stream
-reaches the last cell 24 (R - 1) + 5 cycles later, so every entry it needs
-is loaded by then, and no read-back shares the cell's read port with it.
-The walk's reads (u_resp, u_gen_a and the burst macro) never meet the
-stream's on one macro.
+Release 1.0 built the *early* schedule: after a stream, one walk went over
+the cells in turn, each cell reading back its row and taking the next
+pass's row position by position, and the next stream started once the last
+cell's walk had at most 24 (R - 1) cycles left. At R = 3 that takes 26,084
+cycles a field, more than the about 25,200 that the sample FIFO allows at
+the frame timing (section Cycle budget). The follow schedule replaces that
+walk. Its aim is a field's pass of at most about 24,600 cycles at R = 3, and
+it keeps every macro port, the array's cell pipeline and the results.
+
+*Where the time goes.* A cell's row store has one read port, shared by the
+stream and the read-back, and one write port, shared by the load and the
+stream's write-back, so a cell can be walked only while no stream element is
+in it. Within that rule the early walk loses time in two places. It takes the
+cells one after the other, although a cell's band entries (u_resp or u_gen_a)
+and vector entries (the burst macro) come from different macros. And in a
+Schur step every vector entry costs two cycles of the burst macro's single
+port (its read-back and its load), about 44 cycles a cell, which the band
+entries of the next cell could overlap.
+
+*Two lanes.* The walk is split by macro into two lanes that run at once on
+different cells.
+
+* The band lane walks positions 0 to 31. In the generator it loads the input
+  row's band from u_resp. In a Schur step it reads back the old row's band
+  entries into u_gen_a (port 0), and on the first field into u_factor_k, and
+  loads the new row's band from u_gen_a (port 1), both in the same cycle.
+* The vector lane walks positions 32 to 53. It loads the vector part from the
+  burst macro and, in a Schur step, reads back y_A into it. A position with
+  both a read-back and a load takes two cycles, since both use port 0, the
+  burst macro's only port; a position with one of them takes one.
+
+Each lane has one load path into the array and one read-back path out of it,
+with its own issue register and tag line, so the array takes up to two loads
+and two read-backs a cycle, always in different cells. The cell itself is
+unchanged: the array steers each lane's load and read-back to the cell it
+names.
+
+*Hand-over from cell to cell.* The band lane takes the cells in order 0 to
+R - 1. It starts cell c once the stream's last element has left that cell:
+an element enters cell 0 three cycles after its read and is written back
+there 23 cycles later, and leaves each cell 24 cycles after entering it, so
+cell c is free 26 + 24 c cycles after the stream's last read. On the first
+field the band lane waits at an old diagonal while the previous diagonal's
+reciprocal is still pending, as the early walk did. The vector lane takes
+cell c once the band lane has finished cell c and the vector lane has
+finished cell c - 1. So the vector lane works on cell c while the band lane
+works on cell c + 1 or later, and no cell ever sees both lanes. In the
+generator the band lane is the longer one (32 cycles a cell against 22); in
+a Schur step the vector lane is (up to 44 against at most 32).
+
+*Each cell's pass context.* Between passes a cell holds parts of two rows:
+once the band lane has passed, its band entries and its settings (pivot
+position and row-valid, written with the first band load, or the empty
+marker) belong to the next pass, while its vector entries are still the old
+row's until the vector lane has passed. Nothing reads the cell in between,
+because the stream enters a cell only after both lanes have finished it. The
+stream's elements carry their position and first and last flags, so a cell
+needs no pass number. The mode (circular or hyperbolic) and D stay the same
+for all passes of one field's generator or Schur steps; the copies, and the
+clear before the generator's last pass, wait for a full drain, so no cell
+holds rows of two phases. A Schur step boundary changes only the row spans,
+which each lane takes from its own copy of the old and new step.
+
+*Start of the next stream.* The stream reaches cell c 3 + 24 c cycles after
+its first read and writes back there from 23 cycles later. In a Schur step
+the lanes' read-backs use a cell's read port, so every lane must have left a
+cell before the stream's first element reaches it. The stream therefore
+starts once the vector lane is on the last cell (so the band lane is done)
+and has at most 24 (R - 1) cycles left; every earlier cell was left by both
+lanes before the vector lane started the last one. In the generator the
+lanes only load, which uses the write port alone, and a load only has to
+come before the stream's read of its position and before the stream's first
+write-back in its cell. The stream starts once the rest of the whole walk
+takes at most 24 (R - 1) + 20 cycles, counted as if every cell still to come
+held a full row (so a pass with empty cells starts later, never sooner).
+Since the band lane is the longer one there, each cell's walk ends 32 cycles
+after the one before, while the stream reaches it only 24 cycles later, so
+the last cell is the tightest: its last load lands before the stream's first
+write-back in it, and the loads, which go position by position a cycle each
+from the cell's start, stay ahead of the stream's reads. A cell with nothing
+to walk takes one cycle (its empty marker). Only the last pass of the field
+reads its rows back alone, on both lanes, before the flush. The rotation
+cell's simulation checks flag a load that meets a write-back and a read-back
+that meets a stream element, so a schedule error fails every bench run that
+reaches it.
+
+*Ports.* The stream reads u_gen_a and u_z in the generator and u_gen_b and
+u_z in a Schur step. The band lane reads u_resp in the generator and u_gen_a
+port 1 in a Schur step, where the stream does not use u_gen_a; it writes
+u_gen_a port 0 only in a Schur step, where the stream's write-back goes to
+u_gen_b. The vector lane alone uses the burst macro's port 0 during a walk;
+the burst writer takes the cycles it leaves free, as before. u_factor_k is
+written by the band lane's read-backs and the reciprocal's second write,
+which still takes a cycle with no band write.
+
+*Clock gating.* The array's clock gate and each macro group's gate keep
+their enables: the array and u_gen_a, u_gen_b and u_z are open while the
+engine is busy, the burst group while the engine, the back-substitution or
+the burst writer is active.
+
+*Cost.* The second lane adds a load bus and a read-back bus to the array
+(a two-way select at each cell's load inputs and a wider read-back select),
+and a second issue register, tag line and address generator in jd_seq. The
+rotation cells do not change. At R = 3 this should cost well under 1,000
+cells against the 14,700 of the rotation cell it saves.
+
+*Cap.* At R = 3 a field's pass must fit in about 25,200 cycles (section Cycle
+budget). The schedule model (``python3 model/schedule.py --schedule follow``)
+gives these figures for the plan, in the slot framing with six slots:
+
+===========================  =============  =============  =============
+cycles                       R = 2          R = 3          R = 4
+===========================  =============  =============  =============
+generator                    13,032         9,085          6,752
+Schur steps 1 to 3           19,937         15,154         11,022
+one field's pass             33,328         24,598         18,133
+latency, slots back to back  second drops   43,260         30,330
+largest sample FIFO fill     overflows      6 chips        0
+===========================  =============  =============  =============
+
+R = 3 fits with ten FIFO entries to spare, about 600 cycles of pass time.
+R = 2 still drops the second slot.
 
 Cycle budget
 ~~~~~~~~~~~~

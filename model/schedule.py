@@ -26,7 +26,7 @@ FRAMINGS = {
 Z_BASE = 511
 FREE_AFTER_GENERATOR = 160
 
-SCHEDULES = ("serial", "walk", "early", "follow", "retire", "parallel")
+SCHEDULES = ("serial", "walk", "early", "follow", "chained", "retire", "parallel")
 
 
 @dataclass
@@ -203,6 +203,125 @@ def built_pass(timing):
     return cycles
 
 
+# The follow schedule as planned (doc/spec.rst, "Pass engine: the follow
+# schedule"): the walk runs on two lanes, the band lane over positions 0 to 31
+# and the vector lane over 32 to 53, each on its own cell; the stream enters a
+# cell only after both lanes have left it.
+
+LANE_READY = 26  # last stream read to the first cell free, as in the early engine
+GENERATOR_SLACK = 20
+
+
+def lane_cells(timing, old_pivots, old_step, new_pivots, new_step):
+    """Band and vector lane cycles of each cell in one walk."""
+    band = []
+    vector = []
+    for cell in range(timing.cells):
+        old = old_pivots[cell] if cell < len(old_pivots) else None
+        new = new_pivots[cell] if cell < len(new_pivots) else None
+        if old is None and new is None:
+            band.append(1 if new_pivots is not None else 0)
+            vector.append(0)
+            continue
+        old_span = set(schur_span(old_step, old)) if old is not None and old_step else \
+            (set(range(ROW_LEN)) if old is not None else set())
+        new_span = set(schur_span(new_step, new)) if new is not None and new_step else \
+            (set(range(ROW_LEN)) if new is not None else set())
+        if old is not None and not old_step:
+            old_span = set()  # generator rows are dropped, never read back
+        touched = old_span | new_span
+        band_positions = [p for p in touched if p < BAND]
+        # an empty cell still takes its marker on the band lane
+        band.append(max(1, len(band_positions)))
+        vector.append(sum(2 if (p in old_span and p in new_span) else 1
+                          for p in touched if p >= BAND))
+    return band, vector
+
+
+def lane_walk(timing, ready, band, vector, generator):
+    """Run both lanes from the cycle the first cell is free; return (stream start, walk end)."""
+    band_free = 0
+    vector_free = 0
+    band_start = []
+    vector_start = []
+    vector_end = []
+    for cell in range(timing.cells):
+        start = max(ready + timing.cell_latency * cell, band_free)
+        band_start.append(start)
+        band_free = start + band[cell]
+        start = max(band_free, vector_free)
+        vector_start.append(start)
+        vector_free = start + vector[cell]
+        vector_end.append(vector_free)
+    last = timing.cells - 1
+    if generator:
+        stream = max(band_start[0], vector_end[last] - timing.cell_latency * last - GENERATOR_SLACK)
+    else:
+        stream = max(vector_start[last], vector_end[last] - timing.cell_latency * last)
+    return stream, max(vector_end)
+
+
+def lane_pass(timing):
+    cycles = PassCycles()
+    cells = timing.cells
+    now = 0
+
+    passes = generator_passes(cells)
+    stream_end = None
+    for index, rows in enumerate(passes):
+        rows_new = [0] * len(rows)
+        if stream_end is None:
+            ready = now + 1
+        elif index >= len(passes) - 1:
+            # the last pass follows a full drain and a clear
+            ready = stream_end + timing.drain + 1
+        else:
+            ready = stream_end + LANE_READY + 1
+        band, vector = lane_cells(timing, [], 0, rows_new, 0)
+        start, _ = lane_walk(timing, ready, band, vector, generator=True)
+        if index == len(passes) - 1:
+            cycles.factor_need.append(ready - 1)
+        cycles.loads += start - (stream_end if stream_end is not None else now)
+        stream = sum(len(positions) for positions in GENERATOR_STREAM)
+        cycles.streams += stream
+        stream_end = start + stream
+    now = stream_end + timing.drain
+    cycles.drains += timing.drain
+    cycles.generator = now
+
+    cycles.copies = SYMBOLS * CODES + timing.flush
+    now += cycles.copies
+
+    schur = [(step, pivots) for step in range(1, timing.depth) for pivots in schur_passes(cells)]
+    if not schur:
+        return cycles
+    old = []
+    old_step = 0
+    stream_end = None
+    for index, (step, pivots) in enumerate(schur):
+        if index == 0 or step != schur[index - 1][0]:
+            begin = now if stream_end is None else stream_end
+            if index > 0:
+                cycles.steps.append(begin - step_begin)
+            step_begin = begin
+        ready = now + 1 if stream_end is None else stream_end + LANE_READY
+        band, vector = lane_cells(timing, old, old_step, pivots, step)
+        start, _ = lane_walk(timing, ready, band, vector, generator=False)
+        if pivots[0] == 0:
+            cycles.factor_need.append(ready)
+        cycles.loads += start - (stream_end if stream_end is not None else now)
+        stream = CODES * len(schur_span(step, pivots[0]))
+        cycles.streams += stream
+        stream_end = start + stream
+        old, old_step = pivots, step
+    band, vector = lane_cells(timing, old, old_step, [], old_step)
+    _, end = lane_walk(timing, stream_end + LANE_READY, band, vector, generator=False)
+    end += timing.unload_latency + timing.write_latency + timing.flush
+    cycles.unloads += end - stream_end
+    cycles.steps.append(end - step_begin)
+    return cycles
+
+
 # passes chained entry by entry
 
 class Chain:
@@ -211,8 +330,10 @@ class Chain:
     An entry of a held row is free once the last streamed row that uses it has
     passed the cell: at once in the generator, whose input rows are dropped,
     and after the rotation (one cell latency) in a Schur step, whose rows are
-    read back. In "follow" an entry waits instead until the whole stream has
-    left its cell. A Schur entry is read back through one unload path before
+    read back. In "chained" an entry waits instead until the whole stream has
+    left its cell. This idealizes the follow schedule: the stream may meet a
+    load or a read-back in the same cell, which needs a second read and write
+    port on every row store. A Schur entry is read back through one unload path before
     the next row's entry is written. Loads go
     through one path, a word a cycle, cell by cell and position by position,
     except in "parallel", where each cell has a path of its own. A vector
@@ -240,7 +361,7 @@ class Chain:
         last_entry = now - 1 + timing.read_latency
         for cell in range(self.cells):
             for position in self.held[cell]:
-                if timing.schedule == "follow":
+                if timing.schedule == "chained":
                     ready = last_entry + timing.cell_latency * (cell + 1)
                 elif self.keep:
                     ready = entry[position] + timing.cell_latency * (cell + 1)
@@ -345,6 +466,8 @@ def chained_pass(timing):
 def field_pass(timing):
     if timing.schedule in ("serial", "walk", "early"):
         return built_pass(timing)
+    if timing.schedule == "follow":
+        return lane_pass(timing)
     return chained_pass(timing)
 
 

@@ -81,13 +81,15 @@ SLOT_FRAMING = {
     ("serial", 3): None,
     ("walk", 3): None,
     ("early", 3): None,
-    ("follow", 3): 41702,
+    ("follow", 3): 43260,
+    ("chained", 3): 41702,
     ("retire", 3): 38720,
     ("parallel", 3): 38260,
     ("serial", 4): 38048,
     ("walk", 4): 35956,
     ("early", 4): 33816,
-    ("follow", 4): 29230,
+    ("follow", 4): 30330,
+    ("chained", 4): 29230,
     ("retire", 4): 27086,
     ("parallel", 4): 26320,
 }
@@ -117,9 +119,11 @@ def test_isolated_slot_latency():
 @pytest.mark.parametrize("cells", [2, 3, 4])
 @pytest.mark.parametrize("depth", [1, 2, 4])
 def test_hiding_never_costs(cells, depth):
-    totals = [schedule.field_pass(schedule.Timing(cells=cells, depth=depth, schedule=name)).total
-              for name in schedule.SCHEDULES]
-    assert totals == sorted(totals, reverse=True)
+    # the built line of engines, and the chained models among themselves
+    for names in (("serial", "walk", "early", "follow"), ("chained", "retire", "parallel")):
+        totals = [schedule.field_pass(schedule.Timing(cells=cells, depth=depth, schedule=name)).total
+                  for name in names]
+        assert totals == sorted(totals, reverse=True)
 
 
 @pytest.mark.parametrize("cells", [2, 3, 4])
