@@ -403,3 +403,106 @@ time a slot to spare. On the serial engine that R2S-1 counted, the factor
 pass takes 37,060 cycles, as that finding estimated. This paragraph records
 figures only and is not a review. The figures are set out in *Pass
 schedule, R = 2, 3 and 4* (section R = 2 attempts).
+
+Follow schedule
+---------------
+
+The plan of the two-lane walk (*Joint detector specification*, section
+Pass engine: the follow schedule) was reviewed before its RTL was written,
+by a reader who had no part in it. The review used that plan, the sections
+Memory use, Passes and schedule, Cycle budget and Back-to-back slots, the
+*Joint detector interface* (Frame timing), the early engine it replaces
+(``jd_seq``, ``jd_array``, ``jd_rot_cell``) for the ports and latencies, and
+the schedule model's ``lane_pass``, which was run with small changes to try
+each case. In the cases, L is the cycle of a pass's last stream read, S the
+next stream's first read and r the cycle the first cell is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - FS-1
+     - The vector lane collides with itself on the burst port at a Schur
+       step boundary. A load reads the macro one cycle after issue and a
+       read-back writes it four cycles after. At a boundary each cell's old
+       row reaches position 53 - k and the new one 52 - k, so the cell ends
+       with a read-back alone and the lane goes straight on to the next
+       cell's loads: at R = 3, from step 1 pass [15] to step 2 [0, 1, 2],
+       the write of position 51 of cell 0 meets the load of position 32 of
+       cell 1 (74 cycles after r). The write wins, and y_A is wrong for the
+       whole next step.
+     - serious
+     - The vector lane holds a load while a read-back issued three cycles
+       before is still to be written. The schedule model counts the hold.
+     - Walk port checks (``tests/follow/jd_follow_tb.sv``, ``make
+       follow-check``: a vector load meeting a burst write fails the run),
+       and their bad case ``burst_hold``, which removes the hold and fails
+       in the workload run at its first step boundary.
+   * - FS-2
+     - A generator stream starts before the previous one has drained: the
+       rule gives S - L = 54 + 8R against 6 + 24R for the last element to
+       leave the array, 86 against 102 at R = 4. The write-back keeps one
+       row count, reset when a stream starts, so row 15's tail would be
+       written over row 0.
+     - serious
+     - The write-back keeps the next stream's row count and B word swap
+       until the earlier stream's row 15 is out, so two streams can be in
+       the array at once. The early engine's wait for a full drain is not
+       kept, since it costs about 16 cycles a generator pass at R = 4.
+     - Locked bench at R = 4 on a copy (all twelve runs pass, run
+       follow-r4 of the schedule record) and at R = 3.
+   * - FS-3
+     - The model let the generator's last pass (one row at R = 3) start its
+       stream with the first load, not with the plan's count of full rows.
+       Loads would run on 30 cycles past the stream's first write-back.
+     - minor
+     - The model follows the RTL: the stream starts when the band lane is
+       done, or when the rest of the walk with full rows fits. This adds
+       about 50 cycles a field at R = 3.
+     - Model test ``test_follow_workload_in_the_simulator``.
+   * - FS-4
+     - The model freed a cell 26 cycles after the last stream read and
+       called that the early engine's figure, which is 33.
+     - minor
+     - The RTL frees cell c 26 + 24 c cycles after the last read, which the
+       cell's timing allows with one cycle to spare; the plan and the model
+       say so.
+     - Walk port checks (a load meeting a write-back fails the run), bad
+       case ``generator_tail``.
+   * - FS-5
+     - The section Cycle budget still gave 23,819 and 41,702 cycles for the
+       follow schedule, from the chained model.
+     - minor
+     - The section gives the figures of the built engine, measured and
+       modelled.
+     - Document.
+   * - FS-6
+     - The plan did not say what the lanes do when a slot is dropped. A
+       lane still walking after the burst macro is released would write
+       y_A over the next slot's chips.
+     - minor
+     - A kill stops both lanes' issue in the cycle after it, as the early
+       walk's tail was stopped, and the abort waits for every write in
+       flight.
+     - Locked bench runs ``overflow`` and ``framing`` (drops during passes).
+   * - FS-7
+     - The plan relied on simulation checks of the cell ports that did not
+       exist.
+     - minor
+     - The walk port checks wrap the testbench and check the cell ports,
+       the burst port and the two lanes' cells in every run (``make
+       follow-check``). Each check is seen to fail on a broken copy
+       (``make follow-check-bad``). They reach into the design's hierarchy,
+       so they cannot be a sign-off extra bench, which the mutant runs
+       build on a flattened design.
+     - ``tests/follow/jd_follow_tb.sv``, ``tests/cases/follow_bad``.
+
+The review also found no fault in the cell timing at 26 + 24 c, in the
+u_gen_a reads and writes of the band lane (always different rows), in the
+empty markers, in the reciprocal's waits (the vector lane is the longer one
+in a Schur step, so they cost nothing) or in the clock-gate enables.

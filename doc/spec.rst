@@ -27,7 +27,7 @@ W       16       channel window in chips
 P       31       chips per combined response (Q + W - 1)
 M       367      chips per field as received (N·Q + W - 1)
 D       1 to 4   recursion depth in block rows (register ``DEPTH``)
-R       4        rotation cells (package parameter ``ROT_CELLS``, 3 or 4)
+R       3        rotation cells (package parameter ``ROT_CELLS``, 2 to 4)
 ======  =======  ===========================================================
 
 Algorithm
@@ -381,10 +381,11 @@ the last cell is the tightest: its last load lands before the stream's first
 write-back in it, and the loads, which go position by position a cycle each
 from the cell's start, stay ahead of the stream's reads. A cell with nothing
 to walk takes one cycle (its empty marker). Only the last pass of the field
-reads its rows back alone, on both lanes, before the flush. The rotation
-cell's simulation checks flag a load that meets a write-back and a read-back
-that meets a stream element, so a schedule error fails every bench run that
-reaches it.
+reads its rows back alone, on both lanes, before the flush. The walk port
+checks (``tests/follow``) wrap the testbench and flag a load that meets a
+write-back, a read-back that meets a stream element, a vector load that meets
+a burst write and two lanes on one cell, so a schedule error fails every run
+that reaches it.
 
 *Ports.* The stream reads u_gen_a and u_z in the generator and u_gen_b and
 u_z in a Schur step. The band lane reads u_resp in the generator and u_gen_a
@@ -406,22 +407,18 @@ and a second issue register, tag line and address generator in jd_seq. The
 rotation cells do not change. At R = 3 this should cost well under 1,000
 cells against the 14,700 of the rotation cell it saves.
 
+*Drops and resets.* A kill stops both lanes' issue in the cycle after it,
+and the abort waits until every read-back and load in flight has been
+written, so no lane writes the burst macro once it is free again. A core
+reset clears both lanes with the rest of the engine.
+
 *Cap.* At R = 3 a field's pass must fit in about 25,200 cycles (section Cycle
-budget). The schedule model (``python3 model/schedule.py --schedule follow``)
-gives these figures for the plan, in the slot framing with six slots:
-
-===========================  =============  =============  =============
-cycles                       R = 2          R = 3          R = 4
-===========================  =============  =============  =============
-generator                    13,032         9,085          6,752
-Schur steps 1 to 3           19,937         15,154         11,022
-one field's pass             33,328         24,598         18,133
-latency, slots back to back  second drops   43,260         30,330
-largest sample FIFO fill     overflows      6 chips        0
-===========================  =============  =============  =============
-
-R = 3 fits with ten FIFO entries to spare, about 600 cycles of pass time.
-R = 2 still drops the second slot.
+budget). Before the RTL was written, the schedule model gave the plan 24,598
+cycles a field's pass at R = 3 (43,260 a slot, six slots sustained, FIFO fill
+6 of 16), 18,133 at R = 4 and an overflow at R = 2. The design review added
+the vector lane's hold after a read-back (FS-1) and the generator's count of
+full rows (FS-3), which bring the model to 24,650, 18,183 and 33,357; the
+section Cycle budget sets these against the RTL.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -435,44 +432,42 @@ with D = 4, all 16 codes, the response at its deadline and six slots back to
 back.
 
 The model counts the pass engine's states cycle by cycle with the RTL's
-latencies: 24 cycles a rotation cell, 4 from a read to the array, 33 from a
-pass's last stream read to a free first cell, and one word a cycle for
-loads, read-backs and the stream of all 16 rows. The copies take 359 cycles
-and the back-substitution 8,401 per field (8,016 multiply-accumulates, one
-cycle a row and 33 of pipeline). A chip that finds the 16-entry sample FIFO
-full drops its slot.
+latencies: 24 cycles a rotation cell, 4 from a read to the array, 26 from a
+pass's last stream read to a free first cell, the two walk lanes of the
+follow schedule, and one word a cycle for loads, read-backs and the stream of
+all 16 rows. The copies take 359 cycles and the back-substitution 8,401 per
+field (8,016 multiply-accumulates, one cycle a row and 33 of pipeline). A chip
+that finds the 16-entry sample FIFO full drops its slot.
 
-===========================  =============  =============  =========
+===========================  =============  =============  =============
 cycles                       R = 2          R = 3          R = 4
-===========================  =============  =============  =========
-generator                    13,370         9,794          7,666
-Schur steps 1 to 3           20,694         15,931         11,851
-one field's pass             34,423         26,084         19,876
-latency, one slot alone      62,910         46,232         33,816
-slots back to back           second drops   second drops   33,816
-===========================  =============  =============  =========
+===========================  =============  =============  =============
+generator, model             13,055         9,133          6,784
+Schur steps 1 to 3, model    19,943         15,158         11,040
+one field's pass, model      33,357         24,650         18,183
+one field's pass, RTL        33,446         24,646         18,181
+latency, model               second drops   43,364         30,430
+latency, testbench           second drops   43,356         30,426
+===========================  =============  =============  =============
 
-The RTL takes 19,877 cycles for a field's pass at R = 4 and 26,085 at R = 3.
-The testbench sends its slots at the frame timing. Its workload run, six
-slots back to back with each response at its deadline, measures 33,818
-cycles for every slot at R = 4 (``FIGURE slot_cycles``, run bench-record in
-``runs/runs.csv``), against the bound of 48,000.
+The testbench figures come from the workload run, six slots at the frame
+timing with each response at its deadline (``FIGURE slot_cycles``), on the
+RTL at R = 3 and on copies at R = 4 and R = 2 (runs follow-r3, follow-r4 and
+follow-r2 of ``runs/schedule.rst``). The RTL's pass is the first field's,
+from the pass start to its end in the simulator; it differs from the model
+by the reciprocal's waits on the first field, which the model leaves out.
 
-ROT_CELLS is 4. It was chosen when the testbench still sent each slot's
-field 2 right after field 1 and the next slot right after field 2, 734 chips
-(44,800 cycles) a slot, and the schedule record judged three cells in that
-packed framing, not in the 864-chip slot. In the frame timing the engine as
-built still needs four cells. At R = 3 (the workload run on a copy of the
-RTL, run r3-bench of ``runs/schedule.rst``) the first slot takes 46,234
-cycles, and the second overruns the sample FIFO in its field 1. The first slot's
-pass of field 1 starts at its response deadline and ends 26,084 cycles
-later, but the second slot's chips reach word 160 of u_burst1 about 24,200
-cycles after that start, and words from 160 on are free only once the
-back-substitution of field 1 reads them. With the FIFO's 16 chips, a field's
-pass must fit in about 25,200 cycles. The follow schedule, which loads each
-cell's next row as soon as that cell has drained, fits in 23,819 and would
-keep three cells at 41,702 cycles a slot. It is modelled, not built. The
-study is in ``runs/schedule.rst``.
+ROT_CELLS is 3, the value nearest the requirements' size at which the bound
+holds with slots back to back. A field's pass must fit in about 25,200 cycles
+at R = 3. The first slot's pass of field 1 starts at its response deadline,
+the second slot's chips reach word 160 of u_burst1 about 24,200 cycles after
+that start, and words from 160 on are free only once the back-substitution of
+field 1 reads them, so the 16-chip FIFO covers about 1,000 cycles more. The
+follow engine's 24,646 leaves about 550 of them, and the largest FIFO fill is
+6 chips in the model. The early engine of release 1.0 took 26,085 cycles at
+R = 3 and dropped the second slot, so that release kept four cells. At R = 2
+the follow engine still drops the second slot in its field 1. The study is
+in ``runs/schedule.rst``.
 
 Back-to-back slots
 ~~~~~~~~~~~~~~~~~~

@@ -208,54 +208,76 @@ def built_pass(timing):
 # and the vector lane over 32 to 53, each on its own cell; the stream enters a
 # cell only after both lanes have left it.
 
-LANE_READY = 26  # last stream read to the first cell free, as in the early engine
+LANE_READY = 26  # last stream read to the first cell free, counted from the read after it
 GENERATOR_SLACK = 20
 
 
 def lane_cells(timing, old_pivots, old_step, new_pivots, new_step):
-    """Band and vector lane cycles of each cell in one walk."""
+    """Band and vector lane cycles of each cell in one walk, and whether the
+    vector part ends with read-backs alone and starts with a load."""
     band = []
     vector = []
+    ends_unload = []
+    starts_load = []
     for cell in range(timing.cells):
         old = old_pivots[cell] if cell < len(old_pivots) else None
         new = new_pivots[cell] if cell < len(new_pivots) else None
         if old is None and new is None:
-            band.append(1 if new_pivots is not None else 0)
-            vector.append(0)
+            band.append(1)
+            vector.append(1)
+            ends_unload.append(False)
+            starts_load.append(False)
             continue
-        old_span = set(schur_span(old_step, old)) if old is not None and old_step else \
-            (set(range(ROW_LEN)) if old is not None else set())
-        new_span = set(schur_span(new_step, new)) if new is not None and new_step else \
-            (set(range(ROW_LEN)) if new is not None else set())
-        if old is not None and not old_step:
-            old_span = set()  # generator rows are dropped, never read back
+        # generator rows are dropped after their pass, never read back
+        old_span = set(schur_span(old_step, old)) if old is not None else set()
+        if new is None:
+            new_span = set()
+        elif new_step:
+            new_span = set(schur_span(new_step, new))
+        else:
+            new_span = set(range(ROW_LEN))
         touched = old_span | new_span
-        band_positions = [p for p in touched if p < BAND]
-        # an empty cell still takes its marker on the band lane
-        band.append(max(1, len(band_positions)))
+        band.append(len([p for p in touched if p < BAND]))
         vector.append(sum(2 if (p in old_span and p in new_span) else 1
                           for p in touched if p >= BAND))
-    return band, vector
+        last = max(p for p in touched)
+        ends_unload.append(last in old_span and last not in new_span)
+        starts_load.append(BAND in new_span)
+    return band, vector, ends_unload, starts_load
 
 
-def lane_walk(timing, ready, band, vector, generator):
-    """Run both lanes from the cycle the first cell is free; return (stream start, walk end)."""
+def lane_walk(timing, ready, lanes, generator):
+    """Run both lanes from the cycle the first cell is free; return (stream start, walk end).
+
+    A vector load waits three cycles after a read-back, whose burst write
+    comes four cycles after it is issued. In the generator the stream starts
+    when the band lane is done, or once the rest of the walk, counted with
+    full rows in the cells to come, fits in 24 (R - 1) + 20 cycles.
+    """
+    band, vector, ends_unload, starts_load = lanes
+    cells = timing.cells
     band_free = 0
     vector_free = 0
     band_start = []
     vector_start = []
     vector_end = []
-    for cell in range(timing.cells):
+    for cell in range(cells):
         start = max(ready + timing.cell_latency * cell, band_free)
         band_start.append(start)
         band_free = start + band[cell]
         start = max(band_free, vector_free)
+        if cell and ends_unload[cell - 1] and starts_load[cell]:
+            start = max(start, vector_free + 3)
         vector_start.append(start)
         vector_free = start + vector[cell]
         vector_end.append(vector_free)
-    last = timing.cells - 1
+    last = cells - 1
     if generator:
-        stream = max(band_start[0], vector_end[last] - timing.cell_latency * last - GENERATOR_SLACK)
+        stream = band_free
+        limit = timing.cell_latency * last + GENERATOR_SLACK
+        for cell in range(cells):
+            full_left = BAND * (last - cell) + BAND + (ROW_LEN - BAND)
+            stream = min(stream, max(band_start[cell], band_start[cell] + full_left - limit))
     else:
         stream = max(vector_start[last], vector_end[last] - timing.cell_latency * last)
     return stream, max(vector_end)
@@ -277,8 +299,7 @@ def lane_pass(timing):
             ready = stream_end + timing.drain + 1
         else:
             ready = stream_end + LANE_READY + 1
-        band, vector = lane_cells(timing, [], 0, rows_new, 0)
-        start, _ = lane_walk(timing, ready, band, vector, generator=True)
+        start, _ = lane_walk(timing, ready, lane_cells(timing, [], 0, rows_new, 0), generator=True)
         if index == len(passes) - 1:
             cycles.factor_need.append(ready - 1)
         cycles.loads += start - (stream_end if stream_end is not None else now)
@@ -305,8 +326,7 @@ def lane_pass(timing):
                 cycles.steps.append(begin - step_begin)
             step_begin = begin
         ready = now + 1 if stream_end is None else stream_end + LANE_READY
-        band, vector = lane_cells(timing, old, old_step, pivots, step)
-        start, _ = lane_walk(timing, ready, band, vector, generator=False)
+        start, _ = lane_walk(timing, ready, lane_cells(timing, old, old_step, pivots, step), generator=False)
         if pivots[0] == 0:
             cycles.factor_need.append(ready)
         cycles.loads += start - (stream_end if stream_end is not None else now)
@@ -314,8 +334,8 @@ def lane_pass(timing):
         cycles.streams += stream
         stream_end = start + stream
         old, old_step = pivots, step
-    band, vector = lane_cells(timing, old, old_step, [], old_step)
-    _, end = lane_walk(timing, stream_end + LANE_READY, band, vector, generator=False)
+    _, end = lane_walk(timing, stream_end + LANE_READY, lane_cells(timing, old, old_step, [], old_step),
+                       generator=False)
     end += timing.unload_latency + timing.write_latency + timing.flush
     cycles.unloads += end - stream_end
     cycles.steps.append(end - step_begin)

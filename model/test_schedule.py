@@ -81,14 +81,14 @@ SLOT_FRAMING = {
     ("serial", 3): None,
     ("walk", 3): None,
     ("early", 3): None,
-    ("follow", 3): 43260,
+    ("follow", 3): 43364,
     ("chained", 3): 41702,
     ("retire", 3): 38720,
     ("parallel", 3): 38260,
     ("serial", 4): 38048,
     ("walk", 4): 35956,
     ("early", 4): 33816,
-    ("follow", 4): 30330,
+    ("follow", 4): 30430,
     ("chained", 4): 29230,
     ("retire", 4): 27086,
     ("parallel", 4): 26320,
@@ -105,6 +105,15 @@ def test_slot_framing(name, cells):
     else:
         assert schedule.sustained(slots, 6)
         assert all(slot.latency == latency for slot in slots)
+
+
+# Slot latency of the workload run in the simulator on the follow engine, at
+# the frame timing, as built (R = 3) and on a copy at R = 4
+def test_follow_workload_in_the_simulator():
+    for cells, measured in ((3, 43356), (4, 30426)):
+        _, _, slots = schedule.run_slots(schedule.Timing(cells=cells, schedule="follow"), 6)
+        assert schedule.sustained(slots, 6)
+        assert all(abs(slot.latency - measured) <= 20 for slot in slots)
 
 
 def test_isolated_slot_latency():

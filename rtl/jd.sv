@@ -337,6 +337,11 @@ module jd (
   logic [17:0] arr_load_im;
   logic [4:0]  arr_load_pivot_pos;
   logic        arr_load_row_valid;
+  logic        arr_load2_valid;
+  logic [1:0]  arr_load2_cell;
+  logic [5:0]  arr_load2_pos;
+  logic [17:0] arr_load2_re;
+  logic [17:0] arr_load2_im;
   logic        arr_s_valid;
   logic        arr_s_first;
   logic        arr_s_last;
@@ -350,6 +355,10 @@ module jd (
   logic [1:0]  arr_unload_cell;
   logic [5:0]  arr_unload_pos;
   logic [31:0] arr_unload_data;
+  logic        arr_unload2_req;
+  logic [1:0]  arr_unload2_cell;
+  logic [5:0]  arr_unload2_pos;
+  logic [31:0] arr_unload2_data;
 
   logic        rc_start;
   logic [15:0] rc_a;
@@ -432,6 +441,11 @@ module jd (
     .arr_load_im         (arr_load_im),
     .arr_load_pivot_pos  (arr_load_pivot_pos),
     .arr_load_row_valid  (arr_load_row_valid),
+    .arr_load2_valid     (arr_load2_valid),
+    .arr_load2_cell      (arr_load2_cell),
+    .arr_load2_pos       (arr_load2_pos),
+    .arr_load2_re        (arr_load2_re),
+    .arr_load2_im        (arr_load2_im),
     .arr_s_valid         (arr_s_valid),
     .arr_s_first         (arr_s_first),
     .arr_s_last          (arr_s_last),
@@ -445,6 +459,10 @@ module jd (
     .arr_unload_cell     (arr_unload_cell),
     .arr_unload_pos      (arr_unload_pos),
     .arr_unload_data     (arr_unload_data),
+    .arr_unload2_req     (arr_unload2_req),
+    .arr_unload2_cell    (arr_unload2_cell),
+    .arr_unload2_pos     (arr_unload2_pos),
+    .arr_unload2_data    (arr_unload2_data),
     .rc_start            (rc_start),
     .rc_a                (rc_a),
     .rc_done             (rc_done),
@@ -498,6 +516,11 @@ module jd (
     .load_im        (arr_load_im),
     .load_pivot_pos (arr_load_pivot_pos),
     .load_row_valid (arr_load_row_valid),
+    .load2_valid    (arr_load2_valid),
+    .load2_cell     (arr_load2_cell),
+    .load2_pos      (arr_load2_pos),
+    .load2_re       (arr_load2_re),
+    .load2_im       (arr_load2_im),
     .s_valid        (arr_s_valid),
     .s_first        (arr_s_first),
     .s_last         (arr_s_last),
@@ -512,6 +535,10 @@ module jd (
     .unload_cell    (arr_unload_cell),
     .unload_pos     (arr_unload_pos),
     .unload_data    (arr_unload_data),
+    .unload2_req    (arr_unload2_req),
+    .unload2_cell   (arr_unload2_cell),
+    .unload2_pos    (arr_unload2_pos),
+    .unload2_data   (arr_unload2_data),
     .busy           ()
   );
 

@@ -1,4 +1,7 @@
 // Rotation array: the vectoring cell and the chain of rotation cells, each row opened by a load with load_row_valid
+//
+// The band and vector walk lanes each have a load bus and a read-back bus,
+// and always name different cells.
 module jd_array
   import jd_pkg::*;
 (
@@ -14,6 +17,11 @@ module jd_array
   input  logic signed [DW-1:0] load_im,
   input  logic [4:0]           load_pivot_pos,
   input  logic                 load_row_valid,
+  input  logic                 load2_valid,
+  input  logic [1:0]           load2_cell,
+  input  logic [5:0]           load2_pos,
+  input  logic signed [DW-1:0] load2_re,
+  input  logic signed [DW-1:0] load2_im,
   input  logic                 cell_clear,
 
   // stream in
@@ -35,6 +43,10 @@ module jd_array
   input  logic [1:0]           unload_cell,
   input  logic [5:0]           unload_pos,
   output logic [31:0]          unload_data,
+  input  logic                 unload2_req,
+  input  logic [1:0]           unload2_cell,
+  input  logic [5:0]           unload2_pos,
+  output logic [31:0]          unload2_data,
 
   output logic                 busy
 );
@@ -73,6 +85,9 @@ module jd_array
   logic [5:0]              unload_pos_held;
   logic [1:0]              unload_cell_held;
   logic                    unload_pending;
+  logic [5:0]              unload2_pos_held;
+  logic [1:0]              unload2_cell_held;
+  logic                    unload2_pending;
 
   assign link_valid[0] = s_valid;
   assign link_first[0] = s_first;
@@ -108,23 +123,37 @@ module jd_array
   );
 
   for (genvar index = 0; index < ROT_CELLS; index++) begin : rot
-    logic selected;
+    logic                 band_load;
+    logic                 vector_load;
+    logic                 band_unload;
+    logic                 vector_unload;
+    logic                 cell_load;
+    logic [5:0]           cell_load_pos;
+    logic signed [DW-1:0] cell_load_re;
+    logic signed [DW-1:0] cell_load_im;
 
-    assign selected = load_cell == 2'(index);
+    assign band_load = load_valid && load_cell == 2'(index);
+    assign vector_load = load2_valid && load2_cell == 2'(index);
+    assign cell_load = band_load || vector_load;
+    assign cell_load_pos = vector_load ? load2_pos : load_pos;
+    assign cell_load_re = vector_load ? load2_re : load_re;
+    assign cell_load_im = vector_load ? load2_im : load_im;
+    assign band_unload = unload_pending && unload_cell_held == 2'(index);
+    assign vector_unload = unload2_pending && unload2_cell_held == 2'(index);
 
     jd_rot_cell u_cell (
       .clk               (clk),
       .rst_n             (rst_n),
       .mode_hyp          (mode_hyp),
       .clear             (cell_clear),
-      .load_valid        (load_valid && selected),
-      .load_pos          (load_pos),
-      .load_re           (load_re),
-      .load_im           (load_im),
-      .config_valid      (load_valid && load_row_valid && selected),
+      .load_valid        (cell_load),
+      .load_pos          (cell_load_pos),
+      .load_re           (cell_load_re),
+      .load_im           (cell_load_im),
+      .config_valid      (band_load && load_row_valid),
       .config_pivot_pos  (load_pivot_pos),
-      .unload_read       (unload_pending && unload_cell_held == 2'(index)),
-      .unload_pos        (unload_pos_held),
+      .unload_read       (band_unload || vector_unload),
+      .unload_pos        (vector_unload ? unload2_pos_held : unload_pos_held),
       .unload_word       (unload_word[index]),
       .in_valid          (link_valid[index]),
       .in_first          (link_first[index]),
@@ -156,8 +185,10 @@ module jd_array
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unload_pending <= 1'b0;
+      unload2_pending <= 1'b0;
     end else begin
       unload_pending <= unload_req;
+      unload2_pending <= unload2_req;
     end
   end
 
@@ -166,8 +197,15 @@ module jd_array
       unload_pos_held <= unload_pos;
       unload_cell_held <= unload_cell;
     end
+    if (unload2_req) begin
+      unload2_pos_held <= unload2_pos;
+      unload2_cell_held <= unload2_cell;
+    end
     if (unload_pending) begin
       unload_data <= unload_word[unload_cell_held];
+    end
+    if (unload2_pending) begin
+      unload2_data <= unload_word[unload2_cell_held];
     end
   end
 

@@ -8,8 +8,8 @@ package jd_pkg;
   localparam int P = 31;
   localparam int M = 367;
 
-  // rotation cells in the array (3 or 4, and 4 to keep up with back-to-back slots)
-  localparam int ROT_CELLS = 4;
+  // rotation cells in the array (2 to 4)
+  localparam int ROT_CELLS = 3;
 
   // row layout: 32 band entries, then up to 22 vector entries
   localparam int BAND = 32;

@@ -3,8 +3,8 @@
 // A slot sits in the receive stage while its chips come in, moves to the pass
 // stage once field 0 is in, and each finished pass queues a back-substitution
 // job. The pass engine runs one field at a time through the generator, the
-// copies and the Schur steps, loading rows into the array, streaming the other
-// rows through it and writing every result back. Every macro pin is driven from
+// copies and the Schur steps, loading rows into the array on two lanes,
+// streaming the other rows through it and writing every result back. Every macro pin is driven from
 // a register, so a read issued in cycle t reaches the array in cycle t + 4.
 module jd_seq
   import jd_pkg::*;
@@ -92,6 +92,11 @@ module jd_seq
   output logic [17:0] arr_load_im,
   output logic [4:0]  arr_load_pivot_pos,
   output logic        arr_load_row_valid,
+  output logic        arr_load2_valid,
+  output logic [1:0]  arr_load2_cell,
+  output logic [5:0]  arr_load2_pos,
+  output logic [17:0] arr_load2_re,
+  output logic [17:0] arr_load2_im,
   output logic        arr_s_valid,
   output logic        arr_s_first,
   output logic        arr_s_last,
@@ -105,6 +110,10 @@ module jd_seq
   output logic [1:0]  arr_unload_cell,
   output logic [5:0]  arr_unload_pos,
   input  logic [31:0] arr_unload_data,
+  output logic        arr_unload2_req,
+  output logic [1:0]  arr_unload2_cell,
+  output logic [5:0]  arr_unload2_pos,
+  input  logic [31:0] arr_unload2_data,
 
   // reciprocal of a factor diagonal
   output logic        rc_start,
@@ -197,12 +206,10 @@ module jd_seq
   typedef enum logic [3:0] {
     E_IDLE,
     E_CLEAR,
-    E_LOAD,
+    E_WALK,
     E_STREAM,
     E_DRAIN,
     E_COPY,
-    E_UNLOAD,
-    E_SWAP,
     E_FLUSH,
     E_ABORT,
     E_END
@@ -623,12 +630,16 @@ module jd_seq
   end
 
   // Pass engine
+  // A field's pass alternates walks and streams. A walk reads back the rows
+  // of the pass that just streamed and loads the next pass's rows, on two
+  // lanes: the band lane over positions 0 to 31 and the vector lane over 32 to
+  // 53, each on a different cell. The next stream starts while the last cell
+  // is still walked, early enough that both lanes have left every cell before
+  // the stream reaches it (see the specification, follow schedule).
 
-  logic [1:0]  cell_index;
   logic [5:0]  pos;
   logic [3:0]  row;
   logic [8:0]  copy_word;
-  logic [4:0]  out_row;
   logic [3:0]  flush_count;
   logic [7:0]  drain_count;
   logic [7:0]  abort_count;
@@ -636,176 +647,262 @@ module jd_seq
   logic        clear_cells;
   logic        stream_factor;
   logic        diag_pending;
-  logic [4:0]  swap_base;
-  logic [1:0]  swap_step;
-  logic        swap_half;
+  logic [4:0]  out_row;
   logic [4:0]  out_xor;
 
-  // The last cell's walk, finished beside the next stream
-  logic        tail_active;
-  logic        tail_half;
-  logic [5:0]  tail_pos;
-  logic        tail_old_valid;
-  logic [4:0]  tail_old_row;
-  logic [1:0]  tail_old_step;
-  logic [5:0]  tail_old_last;
-  logic        tail_new_valid;
-  logic [4:0]  tail_new_row;
-  logic [5:0]  tail_new_first;
-  logic [5:0]  tail_new_last;
-
   // Pass geometry
-  // In the generator the cells hold input rows c = row_base + cell_index (below 31).
-  // In a Schur step they hold A rows j = row_base + cell_index, and B rows stream
+  // In the generator the cells hold input rows c = row_base + cell (below 31).
+  // In a Schur step they hold A rows j = row_base + cell, and B rows stream
   // from position row_base.
-  logic [4:0] cell_row;
-  logic       cell_row_valid;
   logic       last_pass;
-  logic       last_cell;
+  logic       next_last_pass;
   logic [5:0] row_last_pos;
-  logic [5:0] load_first_pos;
   logic [5:0] stream_first_pos;
   logic [4:0] b_xor;
   logic       factor_pass;
   logic       factor_free;
+  logic       pos_at_end;
 
-  // The sum can pass 31 in the last generator pass at R = 3, so the check takes a sixth bit.
-  assign cell_row = row_base + 5'(cell_index);
-  assign cell_row_valid = (6'(row_base) + 6'(cell_index)) < (eng_hyp ? 6'd16 : 6'(P));
   assign last_pass = eng_hyp ? ((row_base + CELLS) >= 5'd16) : ((6'(row_base) + 6'(CELLS)) >= 6'(P));
-  assign last_cell = (cell_index == 2'(ROT_CELLS - 1));
+  assign next_last_pass = (6'(row_base) + 6'(2 * CELLS)) >= 6'(P);
   assign row_last_pos = LAST_POS - (eng_hyp ? 6'(eng_step) : 6'd0);
-  assign load_first_pos = eng_hyp ? 6'(cell_row) : 6'd0;
   assign stream_first_pos = eng_hyp ? 6'(row_base) : 6'(row);
   assign b_xor = eng_step[0] ? 5'd16 : 5'd0;
   assign factor_pass = ~eng_field & ~eng_hyp & last_pass;
   assign factor_free = (job_count == 2'd0) & ~bs_running & ~bs_start;
-
-  logic pos_at_end;
-  logic next_last_pass;
-  logic cell_free;
-
   assign pos_at_end = (pos == row_last_pos);
-  assign next_last_pass = (6'(row_base) + 6'(2 * CELLS)) >= 6'(P);
-  assign drained = (out_row == 5'd16);
+  assign drained = (out_row == 5'd16) & ~out_next;
 
-  // Early loads
-  // A cell is free for loads once the stream's last element has left it, which
-  // is CELL_LATENCY (c + 1) cycles after the stream ends for cell c. Cell c is
-  // loaded from CELL_LATENCY + 8 + 54 c cycles on, so the next generator rows
-  // load while the later cells still drain.
-  localparam logic [7:0] DRAIN_CYCLES = 8'(CELL_LATENCY + 8);
+  // Walk context
+  logic       walk_gen;
+  logic       walk_old;
+  logic [4:0] walk_old_base;
+  logic [1:0] walk_old_step;
+  logic       walk_new;
+  logic [4:0] walk_new_base;
+  logic [1:0] walk_new_step;
+  logic       walk_start;
+  logic       walk_busy;
+  logic       stream_end;
 
-  assign cell_free = (drain_count >= DRAIN_CYCLES);
+  assign stream_end = (eng_state == E_STREAM) & pos_at_end & (row == 4'd15);
+  assign walk_start = ((eng_state == E_CLEAR) & (~factor_pass | factor_free | eng_dead))
+                    | (stream_end & (eng_hyp | ~(last_pass | next_last_pass)));
+  assign walk_busy = ~eng_dead & ((eng_state == E_WALK) | (eng_state == E_STREAM));
 
-  // Row swap between Schur passes
-  // Each cell gives back its row (swap_base, swap_step) and takes its row for
-  // the next pass (row_base, eng_step) in one walk over the positions, once the
-  // stream has left it. A vector entry that is both read back and loaded is
-  // started for both at once and followed by an idle cycle. The load reads the
-  // burst macro one cycle after it starts and the read-back writes it four
-  // cycles after, so this keeps the two on alternate cycles of its one port.
-  logic [5:0] old_index;
-  logic [4:0] old_row;
-  logic       old_valid;
-  logic [5:0] old_last;
-  logic       new_valid;
-  logic [5:0] old_next_index;
-  logic [5:0] new_next_index;
-  logic       old_next_valid;
-  logic       new_next_valid;
-  logic [5:0] next_cell_lo;
-  logic       swap_unload;
-  logic       swap_load;
-  logic       swap_both;
-  logic       swap_hold;
-  logic       swap_step_done;
-  logic       swap_cell_end;
-  logic       swap_cell_ready;
+  // Cell c is free once the stream's last element has been written back
+  // there, 26 + 24 c cycles after the stream's last read.
+  localparam logic [7:0] DRAIN_CYCLES = 8'd26;
+  localparam logic [7:0] CELL_STEP = 8'(CELL_LATENCY);
+  localparam logic [7:0] TAIL_CYCLES = 8'(CELL_LATENCY * (ROT_CELLS - 1));
+  localparam logic [7:0] GEN_TAIL_CYCLES = 8'(CELL_LATENCY * (ROT_CELLS - 1) + 20);
 
-  assign old_index = 6'(swap_base) + 6'(cell_index);
-  assign old_row = old_index[4:0];
-  assign old_valid = old_index < 6'd16;
-  assign old_last = LAST_POS - 6'(swap_step);
-  assign new_valid = cell_row_valid;
-  assign old_next_index = old_index + 6'd1;
-  assign new_next_index = 6'(row_base) + 6'(cell_index) + 6'd1;
-  assign old_next_valid = old_next_index < 6'd16;
-  assign new_next_valid = new_next_index < 6'd16;
+  function automatic logic row_in_pass(input logic generator, input logic [5:0] index);
+    row_in_pass = generator ? (index < 6'(P)) : (index < 6'd16);
+  endfunction
+
+  // Band lane
+  logic       band_done;
+  logic [1:0] band_cell;
+  logic [5:0] band_pos_reg;
+  logic       band_enter;
+  logic [5:0] band_old_index;
+  logic [5:0] band_new_index;
+  logic       band_old_valid;
+  logic       band_new_valid;
+  logic [5:0] band_first;
+  logic [5:0] band_pos;
+  logic       band_nothing;
+  logic       band_ready;
+  logic       band_unload;
+  logic       band_load;
+  logic       band_marker;
+  logic       band_hold;
+  logic       band_step;
+  logic       band_cell_end;
+  logic       band_last_cell;
+
+  assign band_old_index = 6'(walk_old_base) + 6'(band_cell);
+  assign band_new_index = 6'(walk_new_base) + 6'(band_cell);
+  assign band_old_valid = walk_old & row_in_pass(1'b0, band_old_index);
+  assign band_new_valid = walk_new & row_in_pass(walk_gen, band_new_index);
+  assign band_last_cell = (band_cell == 2'(ROT_CELLS - 1));
 
   always_comb begin
-    next_cell_lo = 6'd0;
-    if (old_next_valid && new_next_valid) begin
-      next_cell_lo = (old_next_index < new_next_index) ? old_next_index : new_next_index;
-    end else if (old_next_valid) begin
-      next_cell_lo = old_next_index;
-    end else if (new_next_valid) begin
-      next_cell_lo = new_next_index;
+    band_first = 6'd0;
+    if (!walk_gen) begin
+      if (band_old_valid && band_new_valid) begin
+        band_first = (band_old_index < band_new_index) ? band_old_index : band_new_index;
+      end else if (band_old_valid) begin
+        band_first = band_old_index;
+      end else begin
+        band_first = band_new_index;
+      end
     end
   end
 
-  assign swap_unload = old_valid & (pos >= 6'(old_row)) & (pos <= old_last);
-  assign swap_load = new_valid & (pos >= 6'(cell_row)) & (pos <= row_last_pos);
-  assign swap_both = swap_unload & swap_load & pos[5];
-  assign swap_cell_ready = drain_count >= (DRAIN_CYCLES + 8'(CELL_LATENCY) * 8'(cell_index));
-  assign swap_hold = ~swap_cell_ready | (swap_unload & ~(swap_both & swap_half) & (pos == 6'(old_row)) & diag_pending);
-  assign swap_step_done = ~swap_hold & ~(swap_both & ~swap_half);
-  assign swap_cell_end = (~old_valid & ~new_valid) | (pos == (old_valid ? old_last : row_last_pos)) | (pos == 6'd63);
+  assign band_pos = band_enter ? band_first : band_pos_reg;
+  assign band_nothing = ~band_old_valid & ~band_new_valid;
+  assign band_ready = drain_count >= (DRAIN_CYCLES + CELL_STEP * 8'(band_cell));
+  assign band_unload = band_old_valid & (band_pos >= band_old_index);
+  assign band_load = band_new_valid & (walk_gen | (band_pos >= band_new_index));
+  assign band_marker = ~walk_gen & walk_new & ~band_new_valid & band_old_valid & (band_pos == band_first);
+  assign band_hold = ~band_ready | (band_unload & (band_pos == band_old_index) & diag_pending);
+  assign band_step = walk_busy & ~band_done & ~band_nothing & ~band_hold;
+  assign band_cell_end = band_nothing | (band_step & (band_pos == 6'd31));
 
-  // Early stream start
-  // The next stream starts while the last cell still walks, from the first
-  // position past both the old row's diagonal and the new row's first entry
-  // at which the walk has at most 24 (R - 1) cycles left. The stream reaches
-  // the last cell 24 (R - 1) + 5 cycles after the handover, so by then every
-  // entry is loaded and the read-backs no longer share the cell's read mux
-  // with it.
-  localparam logic [6:0] TAIL_CYCLES = 7'(CELL_LATENCY * (ROT_CELLS - 1));
+  // Vector lane
+  logic       vec_done;
+  logic [1:0] vec_cell;
+  logic [5:0] vec_pos;
+  logic       vec_half;
+  logic [5:0] vec_old_index;
+  logic [5:0] vec_new_index;
+  logic       vec_old_valid;
+  logic       vec_new_valid;
+  logic [5:0] vec_old_last;
+  logic [5:0] vec_new_last;
+  logic [5:0] vec_last;
+  logic       vec_nothing;
+  logic       vec_ready;
+  logic       vec_unload;
+  logic       vec_load;
+  logic       vec_both;
+  logic       vec_active;
+  logic       vec_issue;
+  logic       vec_step_done;
+  logic       vec_cell_end;
+  logic       vec_last_cell;
+  logic [7:0] vec_left;
+  logic [2:0] vec_unload_history;
 
-  logic [5:0] handover_pos;
-  logic [6:0] walk_left;
-  logic [6:0] doubles_left;
-  logic       swap_handover;
-  logic       load_handover;
-  logic       tail_old_hit;
-  logic       tail_new_hit;
-  logic       tail_both;
-  logic       tail_load;
-  logic       tail_unload;
-  logic       tail_step_done;
-  logic       tail_end;
+  assign vec_old_index = 6'(walk_old_base) + 6'(vec_cell);
+  assign vec_new_index = 6'(walk_new_base) + 6'(vec_cell);
+  assign vec_old_valid = walk_old & row_in_pass(1'b0, vec_old_index);
+  assign vec_new_valid = walk_new & row_in_pass(walk_gen, vec_new_index);
+  assign vec_old_last = LAST_POS - 6'(walk_old_step);
+  assign vec_new_last = LAST_POS - (walk_gen ? 6'd0 : 6'(walk_new_step));
+  assign vec_last = (vec_old_valid && (!vec_new_valid || vec_old_last > vec_new_last)) ? vec_old_last : vec_new_last;
+  assign vec_last_cell = (vec_cell == 2'(ROT_CELLS - 1));
+  assign vec_nothing = ~vec_old_valid & ~vec_new_valid;
+  assign vec_ready = band_done | (band_cell > vec_cell);
+  assign vec_unload = vec_old_valid & (vec_pos <= vec_old_last);
+  assign vec_load = vec_new_valid & (vec_pos <= vec_new_last);
+  assign vec_both = vec_unload & vec_load;
+  assign vec_active = walk_busy & ~vec_done & vec_ready & ~vec_nothing
+                    & ~(vec_load & ~vec_half & vec_unload_history[2]);
+  assign vec_issue = vec_active & ~(vec_both & vec_half);
+  assign vec_step_done = ~(vec_both & ~vec_half);
+  assign vec_cell_end = walk_busy & ~vec_done & vec_ready & (vec_nothing | (vec_active & vec_step_done & (vec_pos == vec_last)));
 
-  always_comb begin
-    if (!new_valid) begin
-      handover_pos = 6'(old_row) + 6'd1;
-    end else if (!old_valid || 6'(cell_row) > 6'(old_row)) begin
-      handover_pos = 6'(cell_row);
+  // A position with both a read-back and a load takes two cycles on the burst
+  // port: the load reads it one cycle after issue and the read-back writes it
+  // four cycles after, so the two never meet. For the same reason a load is
+  // held while a read-back issued three cycles before is still to be written,
+  // which happens where a cell ends with read-backs only (a step boundary).
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vec_unload_history <= 3'd0;
     end else begin
-      handover_pos = 6'(old_row) + 6'd1;
+      vec_unload_history <= {vec_unload_history[1:0], vec_issue & vec_unload};
     end
   end
 
   always_comb begin
-    doubles_left = 7'd0;
-    if (old_valid && new_valid && pos <= row_last_pos) begin
-      doubles_left = pos[5] ? 7'(row_last_pos - pos) : 7'(row_last_pos - 6'd31);
+    vec_left = 8'(vec_last - vec_pos) + 8'd1;
+    if (vec_old_valid && vec_new_valid && vec_pos <= vec_new_last) begin
+      vec_left = vec_left + 8'(vec_new_last - vec_pos) + 8'd1 - 8'(vec_half);
+    end
+    if (vec_load && vec_unload_history != 3'd0) begin
+      vec_left = vec_left + 8'd3;
+    end
+    if (vec_nothing) begin
+      vec_left = 8'd0;
     end
   end
 
-  assign walk_left = (old_valid ? 7'(old_last) : 7'(row_last_pos)) - 7'(pos) + doubles_left;
-  assign swap_handover = (eng_state == E_SWAP) & last_cell & (old_valid | new_valid) & swap_step_done
-                       & ~swap_cell_end & (pos >= handover_pos) & (walk_left <= TAIL_CYCLES) & drained;
-  assign load_handover = (eng_state == E_LOAD) & last_cell & cell_row_valid & ~pos_at_end
-                       & (pos == load_first_pos) & drained;
+  // Start of the next stream
+  // In a Schur step the lanes read back through a cell's read port, so the
+  // vector lane must have left the last cell before the stream reaches it.
+  // In the generator the lanes only load: the rest of the walk, counted as if
+  // every cell to come held a full row, must end before the stream's first
+  // write-back in the last cell.
+  logic [7:0] gen_left;
+  logic       walk_done;
+  logic       stream_go;
 
-  assign tail_old_hit = tail_old_valid & (tail_pos >= 6'(tail_old_row)) & (tail_pos <= tail_old_last);
-  assign tail_new_hit = tail_new_valid & (tail_pos >= tail_new_first) & (tail_pos <= tail_new_last);
-  assign tail_both = tail_old_hit & tail_new_hit & tail_pos[5];
-  assign tail_load = tail_active & tail_new_hit & ~(tail_both & tail_half);
-  assign tail_unload = tail_active & tail_old_hit & ~(tail_both & tail_half);
-  assign tail_step_done = ~(tail_both & ~tail_half);
-  assign tail_end = tail_pos == (tail_old_valid ? tail_old_last : tail_new_last);
+  assign walk_done = band_done & vec_done;
+  assign gen_left = 8'd32 * 8'(2'(ROT_CELLS - 1) - band_cell) + 8'(6'd32 - band_pos) + 8'd22;
+
+  always_comb begin
+    stream_go = 1'b0;
+    if (eng_state == E_WALK && walk_new) begin
+      if (walk_done) begin
+        stream_go = 1'b1;
+      end else if (walk_gen) begin
+        stream_go = band_done | (band_ready & (gen_left <= GEN_TAIL_CYCLES));
+      end else begin
+        stream_go = band_done & vec_last_cell & (vec_left <= TAIL_CYCLES);
+      end
+    end
+  end
+
+  // Lane state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_done <= 1'b1;
+      band_cell <= 2'd0;
+      band_pos_reg <= 6'd0;
+      band_enter <= 1'b1;
+      vec_done <= 1'b1;
+      vec_cell <= 2'd0;
+      vec_pos <= 6'd32;
+      vec_half <= 1'b0;
+    end else if (walk_start) begin
+      band_done <= 1'b0;
+      band_cell <= 2'd0;
+      band_enter <= 1'b1;
+      vec_done <= 1'b0;
+      vec_cell <= 2'd0;
+      vec_pos <= 6'd32;
+      vec_half <= 1'b0;
+    end else if (!walk_busy) begin
+      band_done <= 1'b1;
+      vec_done <= 1'b1;
+    end else begin
+      if (band_step) begin
+        band_pos_reg <= band_pos + 6'd1;
+        band_enter <= 1'b0;
+      end
+      if (!band_done && band_cell_end) begin
+        band_enter <= 1'b1;
+        if (band_last_cell) begin
+          band_done <= 1'b1;
+        end else begin
+          band_cell <= band_cell + 2'd1;
+        end
+      end
+      if (vec_active && vec_both) begin
+        vec_half <= ~vec_half;
+      end
+      if (vec_active && vec_step_done) begin
+        vec_pos <= vec_pos + 6'd1;
+      end
+      if (vec_cell_end) begin
+        vec_pos <= 6'd32;
+        vec_half <= 1'b0;
+        if (vec_last_cell) begin
+          vec_done <= 1'b1;
+        end else begin
+          vec_cell <= vec_cell + 2'd1;
+        end
+      end
+    end
+  end
 
   // Engine state
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eng_state <= E_IDLE;
@@ -817,7 +914,6 @@ module jd_seq
       eng_scale <= 6'd0;
       eng_step <= 2'd0;
       row_base <= 5'd0;
-      cell_index <= 2'd0;
       pos <= 6'd0;
       row <= 4'd0;
       copy_word <= 9'd0;
@@ -826,49 +922,20 @@ module jd_seq
       abort_count <= 8'd0;
       clear_cells <= 1'b0;
       stream_factor <= 1'b0;
-      swap_base <= 5'd0;
-      swap_step <= 2'd0;
-      swap_half <= 1'b0;
-      tail_active <= 1'b0;
-      tail_half <= 1'b0;
-      tail_pos <= 6'd0;
-      tail_old_valid <= 1'b0;
-      tail_old_row <= 5'd0;
-      tail_old_step <= 2'd0;
-      tail_old_last <= 6'd0;
-      tail_new_valid <= 1'b0;
-      tail_new_row <= 5'd0;
-      tail_new_first <= 6'd0;
-      tail_new_last <= 6'd0;
+      walk_gen <= 1'b0;
+      walk_old <= 1'b0;
+      walk_old_base <= 5'd0;
+      walk_old_step <= 2'd0;
+      walk_new <= 1'b0;
+      walk_new_base <= 5'd0;
+      walk_new_step <= 2'd0;
       gen_done <= 1'b0;
       pass_end <= 1'b0;
     end else begin
       gen_done <= 1'b0;
       pass_end <= 1'b0;
-      if (tail_active) begin
-        if (tail_both) begin
-          tail_half <= ~tail_half;
-        end
-        if (tail_step_done) begin
-          if (tail_end) begin
-            tail_active <= 1'b0;
-          end else begin
-            tail_pos <= tail_pos + 6'd1;
-          end
-        end
-      end
-      if (swap_handover || load_handover) begin
-        tail_active <= 1'b1;
-        tail_half <= 1'b0;
-        tail_pos <= pos + 6'd1;
-        tail_old_valid <= swap_handover & old_valid;
-        tail_old_row <= old_row;
-        tail_old_step <= swap_step;
-        tail_old_last <= old_last;
-        tail_new_valid <= new_valid;
-        tail_new_row <= cell_row;
-        tail_new_first <= load_first_pos;
-        tail_new_last <= row_last_pos;
+      if (drain_count != 8'hFF) begin
+        drain_count <= drain_count + 8'd1;
       end
       case (eng_state)
         E_IDLE: begin
@@ -889,33 +956,27 @@ module jd_seq
         // A factor pass waits here until the previous slot's jobs are done.
         E_CLEAR: begin
           if (!factor_pass || factor_free || eng_dead) begin
-            eng_state <= E_LOAD;
-            cell_index <= 2'd0;
-            pos <= eng_hyp ? 6'(row_base) : 6'd0;
+            eng_state <= E_WALK;
             clear_cells <= 1'b0;
+            drain_count <= 8'hFF;
+            walk_gen <= ~eng_hyp;
+            walk_old <= 1'b0;
+            walk_new <= 1'b1;
+            walk_new_base <= row_base;
+            walk_new_step <= eng_step;
           end
         end
 
-        E_LOAD: begin
-          if (!cell_row_valid || pos_at_end) begin
-            if (last_cell) begin
-              if (drained) begin
-                eng_state <= E_STREAM;
-                row <= 4'd0;
-                pos <= eng_hyp ? 6'(row_base) : 6'd0;
-                stream_factor <= factor_pass;
-              end
-            end else begin
-              cell_index <= cell_index + 2'd1;
-              pos <= eng_hyp ? 6'(cell_row + 5'd1) : 6'd0;
-            end
-          end else if (load_handover) begin
+        // The final read-back of a field ends the walk without a stream.
+        E_WALK: begin
+          if (stream_go) begin
             eng_state <= E_STREAM;
             row <= 4'd0;
             pos <= eng_hyp ? 6'(row_base) : 6'd0;
             stream_factor <= factor_pass;
-          end else begin
-            pos <= pos + 6'd1;
+          end else if (!walk_new && walk_done) begin
+            eng_state <= E_FLUSH;
+            flush_count <= 4'd0;
           end
         end
 
@@ -924,57 +985,59 @@ module jd_seq
             row <= row + 4'd1;
             pos <= eng_hyp ? 6'(row_base) : 6'(row + 4'd1);
             if (row == 4'd15) begin
-              eng_state <= E_DRAIN;
               drain_count <= 8'd0;
+              if (!eng_hyp) begin
+                if (last_pass || next_last_pass) begin
+                  eng_state <= E_DRAIN;
+                end else begin
+                  eng_state <= E_WALK;
+                  walk_gen <= 1'b1;
+                  walk_old <= 1'b0;
+                  walk_new <= 1'b1;
+                  walk_new_base <= row_base + CELLS;
+                  walk_new_step <= 2'd0;
+                  row_base <= row_base + CELLS;
+                end
+              end else begin
+                eng_state <= E_WALK;
+                walk_gen <= 1'b0;
+                walk_old <= 1'b1;
+                walk_old_base <= row_base;
+                walk_old_step <= eng_step;
+                if (last_pass && eng_step == eng_depth_m1) begin
+                  walk_new <= 1'b0;
+                end else if (last_pass) begin
+                  walk_new <= 1'b1;
+                  walk_new_base <= 5'd0;
+                  walk_new_step <= eng_step + 2'd1;
+                  eng_step <= eng_step + 2'd1;
+                  row_base <= 5'd0;
+                end else begin
+                  walk_new <= 1'b1;
+                  walk_new_base <= row_base + CELLS;
+                  walk_new_step <= eng_step;
+                  row_base <= row_base + CELLS;
+                end
+              end
             end
           end else begin
             pos <= pos + 6'd1;
           end
         end
 
-        // Generator rows load as soon as their cell is free, and in a Schur step
-        // each cell swaps its row for the next pass's once the stream has left
-        // it. The copy and the clear before the last generator pass wait for
+        // The copies and the clear before the last generator pass wait for
         // the whole stream.
         E_DRAIN: begin
-          if (!cell_free) begin
-            drain_count <= drain_count + 8'd1;
-          end
-          if (eng_hyp) begin
-            if (cell_free && !tail_active && last_pass && eng_step == eng_depth_m1) begin
-              eng_state <= E_UNLOAD;
-              cell_index <= 2'd0;
-              pos <= 6'(row_base);
-            end else if (cell_free && !tail_active) begin
-              eng_state <= E_SWAP;
-              swap_base <= row_base;
-              swap_step <= eng_step;
-              swap_half <= 1'b0;
-              cell_index <= 2'd0;
-              if (last_pass) begin
-                eng_step <= eng_step + 2'd1;
-                row_base <= 5'd0;
-                pos <= 6'd0;
-              end else begin
-                row_base <= row_base + CELLS;
-                pos <= 6'(row_base);
-              end
-            end
-          end else if (last_pass) begin
-            if (drained && !diag_pending && !tail_active) begin
+          if (last_pass) begin
+            if (drained && !diag_pending) begin
               eng_state <= E_COPY;
               copy_word <= 9'd0;
               gen_done <= 1'b1;
             end
-          end else if (next_last_pass) begin
-            if (drained && !tail_active) begin
-              eng_state <= E_CLEAR;
-              row_base <= row_base + CELLS;
-              clear_cells <= 1'b1;
-            end
-          end else if (cell_free && !tail_active) begin
+          end else if (drained) begin
             eng_state <= E_CLEAR;
             row_base <= row_base + CELLS;
+            clear_cells <= 1'b1;
           end
         end
 
@@ -983,53 +1046,6 @@ module jd_seq
           if (copy_word == 9'd351) begin
             eng_state <= E_FLUSH;
             flush_count <= 4'd0;
-          end
-        end
-
-        // A new row waits for the previous diagonal's reciprocal to be written.
-        E_UNLOAD: begin
-          if (!cell_row_valid || pos_at_end) begin
-            if (last_cell) begin
-              eng_state <= E_FLUSH;
-              flush_count <= 4'd0;
-            end else begin
-              cell_index <= cell_index + 2'd1;
-              pos <= 6'(cell_row + 5'd1);
-            end
-          end else if (pos != 6'(cell_row) || !diag_pending) begin
-            pos <= pos + 6'd1;
-          end
-        end
-
-        E_SWAP: begin
-          if (drain_count != 8'hFF) begin
-            drain_count <= drain_count + 8'd1;
-          end
-          if (swap_both && !swap_hold) begin
-            swap_half <= ~swap_half;
-          end
-          if (swap_step_done) begin
-            if (swap_cell_end) begin
-              if (last_cell) begin
-                pos <= 6'd63;
-                if (drained) begin
-                  eng_state <= E_STREAM;
-                  row <= 4'd0;
-                  pos <= 6'(row_base);
-                  stream_factor <= 1'b0;
-                end
-              end else begin
-                cell_index <= cell_index + 2'd1;
-                pos <= next_cell_lo;
-              end
-            end else if (swap_handover) begin
-              eng_state <= E_STREAM;
-              row <= 4'd0;
-              pos <= 6'(row_base);
-              stream_factor <= 1'b0;
-            end else begin
-              pos <= pos + 6'd1;
-            end
           end
         end
 
@@ -1069,7 +1085,6 @@ module jd_seq
       endcase
       if (ps_kill && eng_busy && !eng_dead) begin
         eng_dead <= 1'b1;
-        tail_active <= 1'b0;
         if (eng_state != E_END) begin
           eng_state <= E_ABORT;
           abort_count <= 8'd0;
@@ -1092,94 +1107,83 @@ module jd_seq
   localparam logic [1:0] CONV_RESP = 2'd1;
   localparam logic [1:0] CONV_CHIP = 2'd2;
 
-  logic issue_load;
   logic issue_stream;
   logic issue_copy;
-  logic issue_unload;
+  logic band_issue_load;
+  logic band_issue_unload;
+  logic vec_issue_load;
+  logic vec_issue_unload;
 
-  logic empty_load;
-
-  // A cell with no row in the next pass is given an empty one, marked by a
-  // load past the row's end, at its old row's diagonal.
-  assign empty_load = (eng_state == E_SWAP) & ~swap_hold & ~new_valid & old_valid & (pos == 6'(old_row));
-  assign issue_load = ((eng_state == E_LOAD) & cell_row_valid)
-                    | ((eng_state == E_SWAP) & swap_load & ~swap_hold & ~(swap_both & swap_half));
   assign issue_stream = (eng_state == E_STREAM);
   assign issue_copy = (eng_state == E_COPY);
-  assign issue_unload = ((eng_state == E_UNLOAD) & cell_row_valid & ((pos != 6'(cell_row)) | ~diag_pending))
-                      | ((eng_state == E_SWAP) & swap_unload & ~swap_hold & ~(swap_both & swap_half));
+  assign band_issue_load = band_step & (band_load | band_marker);
+  assign band_issue_unload = band_step & band_unload;
+  assign vec_issue_load = vec_issue & vec_load;
+  assign vec_issue_unload = vec_issue & vec_unload;
 
-  // Load source
-  // Input row c takes V[c][k] at positions k and V[c-16][k] at 16 + k, and its
-  // chips x[16n + c] at 32 + n. An A row takes its band from u_gen_a and
-  // y_A[step + m][j] from word 511 - (16 (step + m) + j) of the burst macro.
-  logic       pos_vector;
-  logic [5:0] src_pos;
-  logic [4:0] src_row;
-  logic       src_vector;
-  logic [3:0] pos_code;
+  // Band lane source
+  // Input row c takes V[c][k] at positions k and V[c-16][k] at 16 + k. An A
+  // row takes its band from u_gen_a.
+  logic [4:0] band_row;
+  logic [3:0] band_code;
   logic       resp_upper;
   logic [4:0] resp_chip;
   logic [8:0] resp_word;
-  logic [4:0] chip_block;
-  logic [4:0] ya_block;
-  logic       load_masked;
-  logic       load_zero;
-  logic [2:0] load_src;
-  logic [8:0] load_addr;
-  logic [1:0] load_conv;
+  logic [2:0] band_src;
+  logic [8:0] band_addr;
+  logic [1:0] band_conv;
+  logic       band_zero;
 
-  // The last cell's walk and the engine never load in the same cycle, so they
-  // share this address logic.
-  assign pos_vector = pos[5];
-  assign src_pos = tail_active ? tail_pos : pos;
-  assign src_row = tail_active ? tail_new_row : cell_row;
-  assign src_vector = src_pos[5];
-  assign pos_code = src_pos[3:0];
-  assign resp_upper = src_pos[4];
-  assign resp_chip = resp_upper ? (src_row - 5'd16) : src_row;
-  assign resp_word = {pos_code, 5'd0} - 9'(pos_code) + 9'(resp_chip);
-  assign chip_block = src_pos[4:0] + 5'(src_row[4]);
-  assign ya_block = src_pos[4:0] + 5'(eng_step);
-  assign load_masked = ~eng_mask[pos_code];
+  assign band_row = band_new_index[4:0];
+  assign band_code = band_pos[3:0];
+  assign resp_upper = band_pos[4];
+  assign resp_chip = resp_upper ? (band_row - 5'd16) : band_row;
+  assign resp_word = {band_code, 5'd0} - 9'(band_code) + 9'(resp_chip);
 
   always_comb begin
-    load_src = SRC_NONE;
-    load_addr = 9'd0;
-    load_conv = CONV_PLAIN;
-    load_zero = 1'b0;
-    if (!eng_hyp) begin
-      if (src_vector) begin
-        load_src = SRC_BURST;
-        load_addr = {chip_block, src_row[3:0]};
-        load_conv = CONV_CHIP;
-      end else if (resp_upper && !src_row[4]) begin
-        load_zero = 1'b1;
-      end else if (load_masked) begin
-        load_zero = 1'b1;
+    band_src = SRC_NONE;
+    band_addr = 9'd0;
+    band_conv = CONV_PLAIN;
+    band_zero = 1'b0;
+    if (band_marker) begin
+      band_zero = 1'b1;
+    end else if (walk_gen) begin
+      if ((resp_upper && !band_row[4]) || !eng_mask[band_code]) begin
+        band_zero = 1'b1;
       end else begin
-        load_src = SRC_RESP;
-        load_addr = resp_word;
-        load_conv = CONV_RESP;
+        band_src = SRC_RESP;
+        band_addr = resp_word;
+        band_conv = CONV_RESP;
       end
     end else begin
-      if (src_vector) begin
-        load_src = SRC_BURST;
-        load_addr = ~{ya_block, src_row[3:0]};
-      end else begin
-        load_src = SRC_GA;
-        load_addr = {src_row[3:0], src_pos[4:0]};
-      end
+      band_src = SRC_GA;
+      band_addr = {band_row[3:0], band_pos[4:0]};
     end
   end
+
+  // Vector lane source
+  // Input row c takes its chips x[16n + c] at 32 + n, and an A row takes
+  // y_A[step + m][j] from word 511 - (16 (step + m) + j) of the burst macro.
+  logic [4:0] vec_row;
+  logic [4:0] chip_block;
+  logic [4:0] ya_block;
+  logic [8:0] vec_addr;
+
+  assign vec_row = vec_new_index[4:0];
+  assign chip_block = vec_pos[4:0] + 5'(vec_row[4]);
+  assign ya_block = vec_pos[4:0] + 5'(walk_new_step);
+  assign vec_addr = walk_gen ? {chip_block, vec_row[3:0]} : ~{ya_block, vec_row[3:0]};
 
   // Stream source
   // A rows stream from u_gen_a in the generator and B rows from u_gen_b in the
   // Schur steps, each with its vector part from u_z. The first generator pass
   // reads zeros, and so do B entries 16 to 31 in the first pass of a step.
+  logic       pos_vector;
   logic [2:0] stream_src;
   logic [8:0] stream_addr;
   logic       stream_zero;
+
+  assign pos_vector = pos[5];
 
   always_comb begin
     stream_src = SRC_Z;
@@ -1200,65 +1204,41 @@ module jd_seq
     end
   end
 
-  // Issue registers
+  // Issue registers of the stream and the copies
   // These drive the read pins directly.
   logic        iss_valid;
-  logic        iss_load;
   logic        iss_stream;
   logic        iss_copy;
   logic [2:0]  iss_src;
   logic [8:0]  iss_addr;
   logic        iss_zero;
-  logic [1:0]  iss_conv;
-  logic [1:0]  iss_cell;
   logic [5:0]  iss_pos;
   logic        iss_first;
   logic        iss_last;
-  logic        iss_row_first;
-  logic [4:0]  iss_pivot;
   logic [8:0]  iss_copy_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       iss_valid <= 1'b0;
-      iss_load <= 1'b0;
       iss_stream <= 1'b0;
       iss_copy <= 1'b0;
       iss_src <= SRC_NONE;
       iss_addr <= 9'd0;
       iss_zero <= 1'b0;
-      iss_conv <= CONV_PLAIN;
-      iss_cell <= 2'd0;
       iss_pos <= 6'd0;
       iss_first <= 1'b0;
       iss_last <= 1'b0;
-      iss_row_first <= 1'b0;
-      iss_pivot <= 5'd0;
       iss_copy_word <= 9'd0;
     end else begin
-      iss_valid <= issue_load | empty_load | issue_stream | issue_copy;
-      iss_load <= issue_load | empty_load;
+      iss_valid <= issue_stream | issue_copy;
       iss_stream <= issue_stream;
       iss_copy <= issue_copy;
       iss_src <= SRC_NONE;
       iss_zero <= 1'b0;
-      iss_conv <= CONV_PLAIN;
-      iss_cell <= cell_index;
-      iss_pos <= empty_load ? 6'd63 : pos;
+      iss_pos <= pos;
       iss_first <= (pos == stream_first_pos);
       iss_last <= pos_at_end;
-      iss_row_first <= (pos == load_first_pos) | empty_load;
-      iss_pivot <= cell_row;
       iss_copy_word <= copy_word;
-      if (empty_load) begin
-        iss_zero <= 1'b1;
-      end
-      if (issue_load) begin
-        iss_src <= load_src;
-        iss_addr <= load_addr;
-        iss_zero <= load_zero;
-        iss_conv <= load_conv;
-      end
       if (issue_stream) begin
         iss_src <= stream_src;
         iss_addr <= stream_addr;
@@ -1271,152 +1251,177 @@ module jd_seq
     end
   end
 
-  // Read registers and tag line of the last cell's walk
-  logic        tl_iss_valid;
-  logic [2:0]  tl_iss_src;
-  logic [8:0]  tl_iss_addr;
-  logic        tl_iss_zero;
-  logic [1:0]  tl_iss_conv;
-  logic [5:0]  tl_iss_pos;
-  logic        tl_tag_valid [2];
-  logic [2:0]  tl_tag_src [2];
-  logic        tl_tag_zero [2];
-  logic [1:0]  tl_tag_conv [2];
-  logic [5:0]  tl_tag_pos [2];
+  // Issue registers and tag lines of the two lanes
+  logic        bl_iss_valid;
+  logic [2:0]  bl_iss_src;
+  logic [8:0]  bl_iss_addr;
+  logic        bl_iss_zero;
+  logic [1:0]  bl_iss_conv;
+  logic [1:0]  bl_iss_cell;
+  logic [5:0]  bl_iss_pos;
+  logic        bl_iss_row_first;
+  logic [4:0]  bl_iss_pivot;
+  logic        bl_tag_valid [2];
+  logic [2:0]  bl_tag_src [2];
+  logic        bl_tag_zero [2];
+  logic [1:0]  bl_tag_conv [2];
+  logic [1:0]  bl_tag_cell [2];
+  logic [5:0]  bl_tag_pos [2];
+  logic        bl_tag_row_first [2];
+  logic [4:0]  bl_tag_pivot [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tl_iss_valid <= 1'b0;
-      tl_iss_src <= SRC_NONE;
-      tl_iss_addr <= 9'd0;
-      tl_iss_zero <= 1'b0;
-      tl_iss_conv <= CONV_PLAIN;
-      tl_iss_pos <= 6'd0;
+      bl_iss_valid <= 1'b0;
+      bl_iss_src <= SRC_NONE;
+      bl_iss_addr <= 9'd0;
+      bl_iss_zero <= 1'b0;
+      bl_iss_conv <= CONV_PLAIN;
+      bl_iss_cell <= 2'd0;
+      bl_iss_pos <= 6'd0;
+      bl_iss_row_first <= 1'b0;
+      bl_iss_pivot <= 5'd0;
       for (int n = 0; n < 2; n++) begin
-        tl_tag_valid[n] <= 1'b0;
-        tl_tag_src[n] <= SRC_NONE;
-        tl_tag_zero[n] <= 1'b0;
-        tl_tag_conv[n] <= CONV_PLAIN;
-        tl_tag_pos[n] <= 6'd0;
+        bl_tag_valid[n] <= 1'b0;
+        bl_tag_src[n] <= SRC_NONE;
+        bl_tag_zero[n] <= 1'b0;
+        bl_tag_conv[n] <= CONV_PLAIN;
+        bl_tag_cell[n] <= 2'd0;
+        bl_tag_pos[n] <= 6'd0;
+        bl_tag_row_first[n] <= 1'b0;
+        bl_tag_pivot[n] <= 5'd0;
       end
     end else begin
-      tl_iss_valid <= tail_load;
-      tl_iss_src <= tail_load ? load_src : SRC_NONE;
-      tl_iss_addr <= load_addr;
-      tl_iss_zero <= load_zero;
-      tl_iss_conv <= load_conv;
-      tl_iss_pos <= tail_pos;
-      tl_tag_valid[0] <= tl_iss_valid;
-      tl_tag_src[0] <= tl_iss_src;
-      tl_tag_zero[0] <= tl_iss_zero;
-      tl_tag_conv[0] <= tl_iss_conv;
-      tl_tag_pos[0] <= tl_iss_pos;
-      tl_tag_valid[1] <= tl_tag_valid[0];
-      tl_tag_src[1] <= tl_tag_src[0];
-      tl_tag_zero[1] <= tl_tag_zero[0];
-      tl_tag_conv[1] <= tl_tag_conv[0];
-      tl_tag_pos[1] <= tl_tag_pos[0];
+      bl_iss_valid <= band_issue_load;
+      bl_iss_src <= band_issue_load ? band_src : SRC_NONE;
+      bl_iss_addr <= band_addr;
+      bl_iss_zero <= band_zero;
+      bl_iss_conv <= band_conv;
+      bl_iss_cell <= band_cell;
+      bl_iss_pos <= band_marker ? 6'd63 : band_pos;
+      bl_iss_row_first <= band_marker | (band_pos == (walk_gen ? 6'd0 : band_new_index));
+      bl_iss_pivot <= band_row;
+      bl_tag_valid[0] <= bl_iss_valid;
+      bl_tag_src[0] <= bl_iss_src;
+      bl_tag_zero[0] <= bl_iss_zero;
+      bl_tag_conv[0] <= bl_iss_conv;
+      bl_tag_cell[0] <= bl_iss_cell;
+      bl_tag_pos[0] <= bl_iss_pos;
+      bl_tag_row_first[0] <= bl_iss_row_first;
+      bl_tag_pivot[0] <= bl_iss_pivot;
+      bl_tag_valid[1] <= bl_tag_valid[0];
+      bl_tag_src[1] <= bl_tag_src[0];
+      bl_tag_zero[1] <= bl_tag_zero[0];
+      bl_tag_conv[1] <= bl_tag_conv[0];
+      bl_tag_cell[1] <= bl_tag_cell[0];
+      bl_tag_pos[1] <= bl_tag_pos[0];
+      bl_tag_row_first[1] <= bl_tag_row_first[0];
+      bl_tag_pivot[1] <= bl_tag_pivot[0];
+    end
+  end
+
+  logic        vl_tag_valid [3];
+  logic        vl_tag_chip [3];
+  logic [1:0]  vl_tag_cell [3];
+  logic [5:0]  vl_tag_pos [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 3; n++) begin
+        vl_tag_valid[n] <= 1'b0;
+        vl_tag_chip[n] <= 1'b0;
+        vl_tag_cell[n] <= 2'd0;
+        vl_tag_pos[n] <= 6'd0;
+      end
+    end else begin
+      vl_tag_valid[0] <= vec_issue_load;
+      vl_tag_chip[0] <= walk_gen;
+      vl_tag_cell[0] <= vec_cell;
+      vl_tag_pos[0] <= vec_pos;
+      for (int n = 1; n < 3; n++) begin
+        vl_tag_valid[n] <= vl_tag_valid[n - 1];
+        vl_tag_chip[n] <= vl_tag_chip[n - 1];
+        vl_tag_cell[n] <= vl_tag_cell[n - 1];
+        vl_tag_pos[n] <= vl_tag_pos[n - 1];
+      end
     end
   end
 
   // Read pins
   // A zero entry still issues its read when it has a source, which keeps the
-  // pipeline uniform; zeros without a source read nothing. The walk's reads
-  // (u_resp, u_gen_a in a Schur step) never meet the stream's on one macro.
-  logic tl_rd_resp;
-  logic tl_rd_ga;
-  logic rd_resp;
+  // pipeline uniform; zeros without a source read nothing. The band lane
+  // reads u_gen_a only in a Schur step, where the stream does not.
   logic rd_ga;
   logic rd_gb;
   logic rd_z;
+  logic bl_rd_resp;
+  logic bl_rd_ga;
   logic copy_ga;
   logic [8:0] copy_ga_word;
 
-  assign rd_resp = iss_valid & (iss_src == SRC_RESP);
   assign rd_ga = iss_valid & (iss_src == SRC_GA);
   assign rd_gb = iss_valid & (iss_src == SRC_GB);
   assign rd_z = iss_valid & (iss_src == SRC_Z);
+  assign bl_rd_resp = bl_iss_valid & (bl_iss_src == SRC_RESP);
+  assign bl_rd_ga = bl_iss_valid & (bl_iss_src == SRC_GA);
   assign copy_ga = iss_copy & (iss_copy_word < 9'd256);
   assign copy_ga_word = {iss_copy_word[7:4], 1'b1, iss_copy_word[3:0]};
 
-  assign tl_rd_resp = tl_iss_valid & (tl_iss_src == SRC_RESP);
-  assign tl_rd_ga = tl_iss_valid & (tl_iss_src == SRC_GA);
-
-  assign rsp_csb = ~(rd_resp | tl_rd_resp);
-  assign rsp_addr = tl_rd_resp ? tl_iss_addr : iss_addr;
-  assign ga_csb1 = ~(rd_ga | copy_ga | tl_rd_ga);
-  assign ga_addr1 = copy_ga ? copy_ga_word : (tl_rd_ga ? tl_iss_addr : iss_addr);
+  assign rsp_csb = ~bl_rd_resp;
+  assign rsp_addr = bl_iss_addr;
+  assign ga_csb1 = ~(rd_ga | copy_ga | bl_rd_ga);
+  assign ga_addr1 = copy_ga ? copy_ga_word : (bl_rd_ga ? bl_iss_addr : iss_addr);
   assign gb_csb1 = ~rd_gb;
   assign gb_addr1 = iss_addr;
   assign z_csb1 = ~rd_z;
   assign z_addr1 = iss_addr;
 
-  // Tag pipeline to the read data
+  // Tag pipeline of the stream and the copies
   logic        tag_valid [2];
-  logic        tag_load [2];
   logic        tag_stream [2];
   logic        tag_copy [2];
   logic        tag_copy_ga [2];
   logic [2:0]  tag_src [2];
   logic        tag_zero [2];
-  logic [1:0]  tag_conv [2];
-  logic [1:0]  tag_cell [2];
   logic [5:0]  tag_pos [2];
   logic        tag_first [2];
   logic        tag_last [2];
-  logic        tag_row_first [2];
-  logic [4:0]  tag_pivot [2];
   logic [8:0]  tag_word [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 0; n < 2; n++) begin
         tag_valid[n] <= 1'b0;
-        tag_load[n] <= 1'b0;
         tag_stream[n] <= 1'b0;
         tag_copy[n] <= 1'b0;
         tag_copy_ga[n] <= 1'b0;
         tag_src[n] <= SRC_NONE;
         tag_zero[n] <= 1'b0;
-        tag_conv[n] <= CONV_PLAIN;
-        tag_cell[n] <= 2'd0;
         tag_pos[n] <= 6'd0;
         tag_first[n] <= 1'b0;
         tag_last[n] <= 1'b0;
-        tag_row_first[n] <= 1'b0;
-        tag_pivot[n] <= 5'd0;
         tag_word[n] <= 9'd0;
       end
     end else begin
       tag_valid[0] <= iss_valid;
-      tag_load[0] <= iss_load;
       tag_stream[0] <= iss_stream;
       tag_copy[0] <= iss_copy;
       tag_copy_ga[0] <= copy_ga;
       tag_src[0] <= iss_src;
       tag_zero[0] <= iss_zero;
-      tag_conv[0] <= iss_conv;
-      tag_cell[0] <= iss_cell;
       tag_pos[0] <= iss_pos;
       tag_first[0] <= iss_first;
       tag_last[0] <= iss_last;
-      tag_row_first[0] <= iss_row_first;
-      tag_pivot[0] <= iss_pivot;
       tag_word[0] <= iss_copy_word;
       tag_valid[1] <= tag_valid[0];
-      tag_load[1] <= tag_load[0];
       tag_stream[1] <= tag_stream[0];
       tag_copy[1] <= tag_copy[0];
       tag_copy_ga[1] <= tag_copy_ga[0];
       tag_src[1] <= tag_src[0];
       tag_zero[1] <= tag_zero[0];
-      tag_conv[1] <= tag_conv[0];
-      tag_cell[1] <= tag_cell[0];
       tag_pos[1] <= tag_pos[0];
       tag_first[1] <= tag_first[0];
       tag_last[1] <= tag_last[0];
-      tag_row_first[1] <= tag_row_first[0];
-      tag_pivot[1] <= tag_pivot[0];
       tag_word[1] <= tag_word[0];
     end
   end
@@ -1429,8 +1434,6 @@ module jd_seq
 
   always_comb begin
     case (tag_src[1])
-      SRC_RESP: rd_word = rsp_dout;
-      SRC_BURST: rd_word = bst_dout;
       SRC_GA: rd_word = ga_dout1;
       SRC_GB: rd_word = gb_dout1;
       SRC_Z: rd_word = z_dout1;
@@ -1443,46 +1446,32 @@ module jd_seq
 
   // Store to array conversion
   // v = (s << 1) >>> shift, with the chip or response shift from the slot's SCALE.
-  logic [2:0]  conv_shift;
-  logic [17:0] conv_re;
-  logic [17:0] conv_im;
+  logic [31:0] bl_rd_word;
+  logic [2:0]  bl_conv_shift;
+  logic [17:0] bl_conv_re;
+  logic [17:0] bl_conv_im;
+  logic [2:0]  vl_conv_shift;
+  logic [17:0] vl_conv_re;
+  logic [17:0] vl_conv_im;
 
   always_comb begin
-    case (tag_conv[1])
-      CONV_RESP: conv_shift = eng_scale[2:0];
-      CONV_CHIP: conv_shift = eng_scale[5:3];
-      default: conv_shift = 3'd0;
+    case (bl_tag_src[1])
+      SRC_RESP: bl_rd_word = rsp_dout;
+      SRC_GA: bl_rd_word = ga_dout1;
+      default: bl_rd_word = 32'd0;
     endcase
-  end
-
-  assign conv_re = $signed({rd_word[15], rd_word[15:0], 1'b0}) >>> conv_shift;
-  assign conv_im = $signed({rd_word[31], rd_word[31:16], 1'b0}) >>> conv_shift;
-
-  // The same for the last cell's walk
-  logic [31:0] tl_rd_word;
-  logic [2:0]  tl_conv_shift;
-  logic [17:0] tl_conv_re;
-  logic [17:0] tl_conv_im;
-
-  always_comb begin
-    case (tl_tag_src[1])
-      SRC_RESP: tl_rd_word = rsp_dout;
-      SRC_BURST: tl_rd_word = bst_dout;
-      SRC_GA: tl_rd_word = ga_dout1;
-      default: tl_rd_word = 32'd0;
-    endcase
-    if (tl_tag_zero[1]) begin
-      tl_rd_word = 32'd0;
+    if (bl_tag_zero[1]) begin
+      bl_rd_word = 32'd0;
     end
-    case (tl_tag_conv[1])
-      CONV_RESP: tl_conv_shift = eng_scale[2:0];
-      CONV_CHIP: tl_conv_shift = eng_scale[5:3];
-      default: tl_conv_shift = 3'd0;
-    endcase
   end
 
-  assign tl_conv_re = $signed({tl_rd_word[15], tl_rd_word[15:0], 1'b0}) >>> tl_conv_shift;
-  assign tl_conv_im = $signed({tl_rd_word[31], tl_rd_word[31:16], 1'b0}) >>> tl_conv_shift;
+  assign bl_conv_shift = (bl_tag_conv[1] == CONV_RESP) ? eng_scale[2:0] : 3'd0;
+  assign bl_conv_re = $signed({bl_rd_word[15], bl_rd_word[15:0], 1'b0}) >>> bl_conv_shift;
+  assign bl_conv_im = $signed({bl_rd_word[31], bl_rd_word[31:16], 1'b0}) >>> bl_conv_shift;
+
+  assign vl_conv_shift = vl_tag_chip[2] ? eng_scale[5:3] : 3'd0;
+  assign vl_conv_re = $signed({bst_dout[15], bst_dout[15:0], 1'b0}) >>> vl_conv_shift;
+  assign vl_conv_im = $signed({bst_dout[31], bst_dout[31:16], 1'b0}) >>> vl_conv_shift;
 
   // Array load and stream inputs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1494,19 +1483,29 @@ module jd_seq
       arr_load_im <= 18'd0;
       arr_load_pivot_pos <= 5'd0;
       arr_load_row_valid <= 1'b0;
+      arr_load2_valid <= 1'b0;
+      arr_load2_cell <= 2'd0;
+      arr_load2_pos <= 6'd0;
+      arr_load2_re <= 18'd0;
+      arr_load2_im <= 18'd0;
       arr_s_valid <= 1'b0;
       arr_s_first <= 1'b0;
       arr_s_last <= 1'b0;
       arr_s_pos <= 6'd0;
       arr_s_data <= 32'd0;
     end else begin
-      arr_load_valid <= (tag_valid[1] & tag_load[1]) | tl_tag_valid[1];
-      arr_load_cell <= tl_tag_valid[1] ? 2'(ROT_CELLS - 1) : tag_cell[1];
-      arr_load_pos <= tl_tag_valid[1] ? tl_tag_pos[1] : tag_pos[1];
-      arr_load_re <= tl_tag_valid[1] ? tl_conv_re : conv_re;
-      arr_load_im <= tl_tag_valid[1] ? tl_conv_im : conv_im;
-      arr_load_pivot_pos <= tag_pivot[1];
-      arr_load_row_valid <= tag_valid[1] & tag_load[1] & tag_row_first[1];
+      arr_load_valid <= bl_tag_valid[1];
+      arr_load_cell <= bl_tag_cell[1];
+      arr_load_pos <= bl_tag_pos[1];
+      arr_load_re <= bl_conv_re;
+      arr_load_im <= bl_conv_im;
+      arr_load_pivot_pos <= bl_tag_pivot[1];
+      arr_load_row_valid <= bl_tag_valid[1] & bl_tag_row_first[1];
+      arr_load2_valid <= vl_tag_valid[2];
+      arr_load2_cell <= vl_tag_cell[2];
+      arr_load2_pos <= vl_tag_pos[2];
+      arr_load2_re <= vl_conv_re;
+      arr_load2_im <= vl_conv_im;
       arr_s_valid <= tag_valid[1] & tag_stream[1];
       arr_s_first <= tag_valid[1] & tag_stream[1] & tag_first[1];
       arr_s_last <= tag_valid[1] & tag_stream[1] & tag_last[1];
@@ -1528,18 +1527,22 @@ module jd_seq
   // Write-back
 
   // Stream output
-  // The B word's block swap is kept for the stream in flight, because the
-  // next pass's step is set while that stream still drains.
+  // A generator stream can start while the last row of the one before is
+  // still in the array, so the output keeps the next stream's row count and
+  // B word swap until the earlier stream's row 15 is out.
   logic        stream_begin;
+  logic        out_next;
+  logic [4:0]  out_next_xor;
 
-  assign stream_begin = ((eng_state == E_LOAD) && last_cell && (!cell_row_valid || pos_at_end) && drained)
-                      || ((eng_state == E_SWAP) && swap_step_done && swap_cell_end && last_cell && drained)
-                      || swap_handover || load_handover;
+  assign stream_begin = stream_go;
 
   logic        out_valid;
   logic        out_last;
   logic [5:0]  out_pos;
   logic [31:0] out_data;
+  logic        out_row_end;
+
+  assign out_row_end = out_valid & out_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1549,104 +1552,116 @@ module jd_seq
       out_data <= 32'd0;
       out_row <= 5'd16;
       out_xor <= 5'd0;
+      out_next <= 1'b0;
+      out_next_xor <= 5'd0;
     end else begin
       out_valid <= arr_o_valid;
       out_last <= arr_o_last;
       out_pos <= arr_o_pos;
       out_data <= arr_o_data;
-      if (stream_begin) begin
-        out_xor <= b_xor;
-      end
       if (pass_start) begin
         out_row <= 5'd16;
-      end else if (stream_begin) begin
-        out_row <= 5'd0;
-      end else if (out_valid && out_last) begin
-        out_row <= out_row + 5'd1;
+        out_next <= 1'b0;
+      end else begin
+        if (out_row_end) begin
+          out_row <= out_row + 5'd1;
+          if (out_row == 5'd15) begin
+            out_row <= 5'd16;
+            if (out_next) begin
+              out_row <= 5'd0;
+              out_xor <= out_next_xor;
+              out_next <= 1'b0;
+            end else if (stream_begin) begin
+              out_row <= 5'd0;
+              out_xor <= b_xor;
+            end
+          end
+        end
+        if (stream_begin && !(out_row_end && out_row == 5'd15)) begin
+          if (out_row == 5'd16) begin
+            out_row <= 5'd0;
+            out_xor <= b_xor;
+          end else begin
+            out_next <= 1'b1;
+            out_next_xor <= b_xor;
+          end
+        end
       end
     end
   end
 
-  // Unload issue and its tag line
-  // In a swap the row read back is the previous pass's, from swap_base and
-  // swap_step, and the last cell's walk reads back its own.
-  logic              any_unload;
-  logic [1:0]        unload_cell;
-  logic [5:0]        unload_pos;
-  logic [4:0]        unload_row;
-  logic [1:0]        unload_step;
-  logic [4:0]        unload_ya_block;
+  // Read-back issue and tag lines
+  // The band lane reads back band entries into u_gen_a and the factor macro,
+  // and the vector lane reads back y_A into the burst macro, from the rows of
+  // the pass that streamed last (walk_old_base, walk_old_step).
+  logic [4:0]  band_old_row;
+  logic [4:0]  vec_old_row;
+  logic [4:0]  unload_ya_block;
 
-  always_comb begin
-    unload_cell = cell_index;
-    unload_pos = pos;
-    unload_row = (eng_state == E_SWAP) ? old_row : cell_row;
-    unload_step = (eng_state == E_SWAP) ? swap_step : eng_step;
-    if (tail_unload) begin
-      unload_cell = 2'(ROT_CELLS - 1);
-      unload_pos = tail_pos;
-      unload_row = tail_old_row;
-      unload_step = tail_old_step;
-    end
-  end
+  assign band_old_row = band_old_index[4:0];
+  assign vec_old_row = vec_old_index[4:0];
+  assign unload_ya_block = vec_pos[4:0] + 5'(walk_old_step);
 
-  assign any_unload = issue_unload | tail_unload;
-  assign unload_ya_block = unload_pos[4:0] + 5'(unload_step);
-
-  logic              unl_vector [UNLOAD_LATENCY + 1];
-  logic [1:0]        unl_step [UNLOAD_LATENCY + 1];
   logic              unl_valid [UNLOAD_LATENCY + 1];
+  logic [1:0]        unl_step [UNLOAD_LATENCY + 1];
   logic              unl_diag [UNLOAD_LATENCY + 1];
   logic [8:0]        unl_band_word [UNLOAD_LATENCY + 1];
-  logic [8:0]        unl_ya_word [UNLOAD_LATENCY + 1];
+  logic              unl2_valid [UNLOAD_LATENCY + 1];
+  logic [8:0]        unl2_ya_word [UNLOAD_LATENCY + 1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arr_unload_req <= 1'b0;
       arr_unload_cell <= 2'd0;
       arr_unload_pos <= 6'd0;
+      arr_unload2_req <= 1'b0;
+      arr_unload2_cell <= 2'd0;
+      arr_unload2_pos <= 6'd0;
       for (int n = 0; n <= UNLOAD_LATENCY; n++) begin
         unl_valid[n] <= 1'b0;
-        unl_vector[n] <= 1'b0;
         unl_step[n] <= 2'd0;
         unl_diag[n] <= 1'b0;
         unl_band_word[n] <= 9'd0;
-        unl_ya_word[n] <= 9'd0;
+        unl2_valid[n] <= 1'b0;
+        unl2_ya_word[n] <= 9'd0;
       end
     end else begin
-      arr_unload_req <= any_unload;
-      arr_unload_cell <= unload_cell;
-      arr_unload_pos <= unload_pos;
-      unl_valid[0] <= any_unload;
-      unl_vector[0] <= unload_pos[5];
-      unl_step[0] <= unload_step;
-      unl_diag[0] <= (unload_pos == 6'(unload_row));
-      unl_band_word[0] <= {unload_row[3:0], unload_pos[4:0]};
-      unl_ya_word[0] <= ~{unload_ya_block, unload_row[3:0]};
+      arr_unload_req <= band_issue_unload;
+      arr_unload_cell <= band_cell;
+      arr_unload_pos <= band_pos;
+      arr_unload2_req <= vec_issue_unload;
+      arr_unload2_cell <= vec_cell;
+      arr_unload2_pos <= vec_pos;
+      unl_valid[0] <= band_issue_unload;
+      unl_step[0] <= walk_old_step;
+      unl_diag[0] <= (band_pos == 6'(band_old_row));
+      unl_band_word[0] <= {band_old_row[3:0], band_pos[4:0]};
+      unl2_valid[0] <= vec_issue_unload;
+      unl2_ya_word[0] <= ~{unload_ya_block, vec_old_row[3:0]};
       for (int n = 1; n <= UNLOAD_LATENCY; n++) begin
         unl_valid[n] <= unl_valid[n - 1];
-        unl_vector[n] <= unl_vector[n - 1];
         unl_step[n] <= unl_step[n - 1];
         unl_diag[n] <= unl_diag[n - 1];
         unl_band_word[n] <= unl_band_word[n - 1];
-        unl_ya_word[n] <= unl_ya_word[n - 1];
+        unl2_valid[n] <= unl2_valid[n - 1];
+        unl2_ya_word[n] <= unl2_ya_word[n - 1];
       end
     end
   end
 
   logic        unl_arrive;
-  logic        unl_arrive_vector;
   logic [1:0]  unl_arrive_step;
   logic        unl_arrive_diag;
   logic [8:0]  unl_arrive_band;
-  logic [8:0]  unl_arrive_ya;
+  logic        unl2_arrive;
+  logic [8:0]  unl2_arrive_ya;
 
   assign unl_arrive = unl_valid[UNLOAD_LATENCY];
-  assign unl_arrive_vector = unl_vector[UNLOAD_LATENCY];
   assign unl_arrive_step = unl_step[UNLOAD_LATENCY];
   assign unl_arrive_diag = unl_diag[UNLOAD_LATENCY];
   assign unl_arrive_band = unl_band_word[UNLOAD_LATENCY];
-  assign unl_arrive_ya = unl_ya_word[UNLOAD_LATENCY];
+  assign unl2_arrive = unl2_valid[UNLOAD_LATENCY];
+  assign unl2_arrive_ya = unl2_ya_word[UNLOAD_LATENCY];
 
   // Write targets
   logic        wb_stream;
@@ -1662,7 +1677,7 @@ module jd_seq
   assign stream_band_word = eng_hyp ? {out_row[3:0], out_pos[4:0] ^ out_xor} : {out_row[3:0], out_pos[4:0]};
   assign copy_arrive = tag_valid[1] & tag_copy[1];
   assign factor_from_stream = wb_band & stream_factor;
-  assign factor_write_band = ~eng_field & (factor_from_stream | (unl_arrive & ~unl_arrive_vector));
+  assign factor_write_band = ~eng_field & (factor_from_stream | unl_arrive);
   assign wb_diag = (wb_band & stream_factor & (out_pos[4:0] == out_row)) | (unl_arrive & unl_arrive_diag & ~eng_field);
 
   // Reciprocal of each factor diagonal
@@ -1729,13 +1744,13 @@ module jd_seq
       fac_req <= 1'b0;
       fac_sel <= factor_from_stream ? 2'd0 : unl_arrive_step;
 
-      // u_gen_a: generator rows, then Schur unloads
+      // u_gen_a: generator rows, then Schur read-backs
       if (wb_band && !eng_hyp) begin
         ga_csb0 <= 1'b0;
         ga_addr0 <= stream_band_word;
         ga_din0 <= out_data;
       end
-      if (unl_arrive && !unl_arrive_vector) begin
+      if (unl_arrive) begin
         ga_csb0 <= 1'b0;
         ga_addr0 <= unl_arrive_band;
         ga_din0 <= arr_unload_data;
@@ -1774,7 +1789,7 @@ module jd_seq
     end
   end
 
-  // Burst macro port 0: loads, copies of y and unloads of y_A
+  // Burst macro port 0: vector loads, copies of y and read-backs of y_A
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bst_req <= 1'b0;
@@ -1784,9 +1799,9 @@ module jd_seq
     end else begin
       bst_req <= 1'b0;
       bst_web <= 1'b1;
-      if ((issue_load || tail_load) && load_src == SRC_BURST) begin
+      if (vec_issue_load) begin
         bst_req <= 1'b1;
-        bst_addr <= load_addr;
+        bst_addr <= vec_addr;
       end
       if (copy_arrive) begin
         bst_req <= 1'b1;
@@ -1794,11 +1809,11 @@ module jd_seq
         bst_addr <= ~tag_word[1];
         bst_din <= z_dout1;
       end
-      if (unl_arrive && unl_arrive_vector) begin
+      if (unl2_arrive) begin
         bst_req <= 1'b1;
         bst_web <= 1'b0;
-        bst_addr <= unl_arrive_ya;
-        bst_din <= arr_unload_data;
+        bst_addr <= unl2_arrive_ya;
+        bst_din <= arr_unload2_data;
       end
     end
   end
