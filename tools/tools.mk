@@ -149,3 +149,30 @@ units-seeds: kit
 	    || { tail -20 $$run/syn/synth_units.log; exit 1; }; \
 	  grep -h 'Note: \[FLOW-040\]' $$run/syn/synth_units.log | sed "s/^/seed $$seed: /"; \
 	done
+
+# Port checks of the two-lane walk: every bench run passes with the checks of
+# tests/follow on the RTL, and the workload run fails with the expected
+# message on each broken copy in tests/cases/follow_bad
+FOLLOW_DIR ?= $(JD_BUILD)/follow
+follow_sources = tb/models/$(SRAM).sv $(addprefix $(1)/,$(RTL_FILES)) tb/jd_tb.sv tests/follow/jd_follow_tb.sv +test=$(2)
+
+.PHONY: follow-check follow-check-bad
+follow-check:
+	@rm -rf $(FOLLOW_DIR)/good && mkdir -p $(FOLLOW_DIR)/good && cp -r rtl $(FOLLOW_DIR)/good/
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  $(call sim_command,$(call follow_sources,$(FOLLOW_DIR)/good,$$run),jd_follow_tb,rtl,$(FOLLOW_DIR)/good/$$run.log) || true; \
+	  if grep -q '^BENCH PASS' $(FOLLOW_DIR)/good/$$run.log; then echo "follow checks pass in $$run"; \
+	  else echo "follow checks FAIL in $$run ($(FOLLOW_DIR)/good/$$run.log)"; failed=1; fi; \
+	done; exit $$failed
+
+follow-check-bad:
+	@failed=0; while read -r name message; do \
+	  rm -rf $(FOLLOW_DIR)/$$name && mkdir -p $(FOLLOW_DIR)/$$name && cp -r rtl $(FOLLOW_DIR)/$$name/ && \
+	  patch -s -p1 -d $(FOLLOW_DIR)/$$name < tests/cases/follow_bad/$$name.patch || { failed=1; continue; }; \
+	  $(call sim_command,$(call follow_sources,$(FOLLOW_DIR)/$$name,workload),jd_follow_tb,rtl,$(FOLLOW_DIR)/$$name.log) || true; \
+	  if grep -q "BENCH FAIL at cycle [0-9]*: .*$$message" $(FOLLOW_DIR)/$$name.log; then \
+	    echo "follow checks reject $$name: $$(grep -m 1 'BENCH FAIL at' $(FOLLOW_DIR)/$$name.log)"; \
+	  else \
+	    echo "follow checks miss $$name"; failed=1; \
+	  fi; \
+	done < tests/cases/follow_bad/expect.txt; exit $$failed
