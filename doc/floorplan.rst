@@ -55,10 +55,10 @@ wide channel              120          between columns 3 and 4
 halo                      10           round every macro, no rows
 routing strip             14.72        between core and die, 32 sites
 core width                2,382.80     5 x 416.54 + 3 x 60 + 120, in whole sites
-core height               2,271.20     835 rows, from the utilization below
-die                       2,412.24 x   aspect 1.05
-                          2,304.84
-logic band                897.2        between the macro rows, edge to edge
+core height               2,091.68     769 rows, from the utilization below
+die                       2,412.24 x   aspect 1.13
+                          2,125.32
+logic band                717.7        between the macro rows, edge to edge
 ========================  ===========  =========================================
 
 A narrow channel keeps 40 um of rows between its two halos, and has about
@@ -83,18 +83,20 @@ its macros plus their halos, clipped where a macro sits at the core edge:
 um in all. Each row of macros blocks about 697 um of height, so the ten
 macros block 2,162.70 x 1,393.98 = 3.015 mm2 whatever the height.
 
-The netlist of the frozen RTL (commit b8b3a42, run trial8) has 83,303 cells
-and 21,339 flops besides the SRAMs, and 1.146 mm2 of cells enter placement
-once the flops are scan flops and the taps are in. At 48% the free area must
-be 2.387 mm2, which needs a core of 833.5 rows. Heights of 826 to 834 rows
-leave no row that lets the north macro row meet the 6.9 um rule below, so we
-keep the 835 rows (2,271.20 um) of the first freeze, which never grows. The
-free area is then 2.397 mm2 and the utilization 47.8%. The first freeze's
-netlist (82,033 cells, 1.143 mm2) gave the same 835 rows. The plan's estimate
-of 0.46 mm2 gave a core of 614 rows (die 2,412.24 x 1,702.04 um). The
-measured area is 2.5 times that, so the band grew from about 296 um to 897 um.
+The netlist of the frozen RTL (commit 7aebfc1, three rotation cells) has
+67,969 cells and 17,316 flops besides the SRAMs, and 0.943 mm2 of cells enter
+placement once the flops are scan flops and the taps are in. At 48% the free
+area must be 1.964 mm2, which needs a core of 768.2 rows. The next height,
+769 rows (2,091.68 um), lets the north macro row meet the 6.9 um rule below,
+so the free area is 1.969 mm2 and the utilization 47.9% by that estimate;
+global placement measures 47.5% (0.936 mm2, since the smaller core has fewer
+taps). Release 1.0's
+netlist at four rotation cells (83,303 cells, 1.146 mm2) needed 833.5 rows and
+kept 835 (2,271.20 um), in a die of 2,412.24 x 2,304.84 um. The plan's
+estimate of 0.46 mm2 gave a core of 614 rows (die 2,412.24 x 1,702.04 um).
 Only the band changes with the cell area, since the width is set by the
-macros and channels.
+macros and channels: it shrinks from 897.2 um to 717.7 um, and the die from
+5.560 to 5.127 mm2.
 
 Vertical placement
 ~~~~~~~~~~~~~~~~~~
@@ -104,7 +106,8 @@ about 0.8 um above a multiple of 6.9 um, and badly at 2.5 to 3.6 um. The
 macro is exactly 99 x 6.9 um tall, so both edges have the same offset. For
 each row the script takes the row boundary within one halo of the core edge
 that comes closest: the south row starts at 21.76 um (offset 1.06) and the
-north row at 1,602.08 um (offset 1.28). Any rows left between a macro and the
+north row at 1,422.56 um (offset 1.16). Heights of 772 and 777 rows, for
+example, leave no such boundary. Any rows left between a macro and the
 core edge lie inside its halo, so no short row is made. When no boundary
 within the halo comes within 0.5 um of the rule, the script stops, and the
 outline is moved by a row. Every macro x lies on the 0.46 um site grid, and

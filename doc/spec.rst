@@ -580,44 +580,47 @@ apart, so the recursion never stalls the stream.
 RTL freeze
 ----------
 
-The RTL is frozen at commit b8b3a42, the last change to ``rtl/``. It follows
-the first freeze (fc8d090) with the reset bypass moved into the layout's scan
-stage, the pass engine's row walk and early stream start, the fix of the row
-base at R = 3, and registers removed from the vectoring cell, the rotation
-cells' delay line and the back-substitution. From here on an RTL change needs
-a reason from a report, a review or a failing test, and is recorded in
-``runs/``.
+The RTL is frozen again at commit 7aebfc1, the last change to ``rtl/``, with
+ROT_CELLS = 3 and the follow schedule's two walk lanes (section Pass engine:
+the follow schedule). It follows the freeze of release 1.0 (b8b3a42, four
+cells and the early walk). From here on an RTL change needs a reason from a
+report, a review or a failing test, and is recorded in ``runs/``.
 
-The requirements call their cell figures estimates. The planned size is the
-measured one at ROT_CELLS = 4: the frozen RTL synthesizes at ss_100C_1v60 to
-83,303 standard cells and the 10 SRAM macros, with 21,339 flops (run trial8).
-That is 2.19 times the requirements' estimate of about 38,000 cells. The
-units, from the synthesis run that keeps them (seed 0), are:
+The requirements call their cell figures estimates, and the limits hold the
+synthesized count to 76,000 cells, twice the estimate of about 38,000. The
+frozen RTL synthesizes at ss_100C_1v60 to 67,969 standard cells and the 10
+SRAM macros, with 17,316 flops (sign-off's count is 67,959), 1.79 times the
+estimate. Release 1.0 had 83,303 (2.19 times). The units, from the synthesis
+run that keeps them (``reports/units.rpt``), are:
 
-=====================  ==========  ==========================================
-unit                   cells       note
-=====================  ==========  ==========================================
-jd_rot_cell            14,795      each, four of them: 59,180
-jd_vec_cell            6,533
-jd_backsub             8,948
-jd_seq                 3,890
-jd_rx_fifo             915
-other units and top    2,208       registers, stream ports, SRAM wrappers,
-                                   synchronizers, array glue
-total                  81,674      the flat build has 83,303
-=====================  ==========  ==========================================
+=====================  ==========  ==========  ================================
+unit                   R = 3       release     note
+                                   1.0, R = 4
+=====================  ==========  ==========  ================================
+jd_rot_cell            15,159 to   14,795      each; three of them: 46,134
+                       15,660                  (four in 1.0: 59,180)
+jd_vec_cell            6,210       6,533
+jd_backsub             9,068       8,948
+jd_seq                 3,834       3,890       two walk lanes replace the walk
+                                               and its tail
+jd_array               538         in other    the lanes' load and read-back
+                                               selects
+jd_rx_fifo             935         915
+other units and top    2,040       2,208       registers, stream ports, SRAM
+                                               wrappers, synchronizers
+total of the units     68,759      81,674      the flat build has 67,969
+=====================  ==========  ==========  ================================
 
-The rotation cells are the main reason for the size: each holds a 54-entry
+The three rotation cells are still most of the size: each holds a 54-entry
 complex row and two CORDIC pipelines, against the plan's 7,000 cells. The
-breakdown by block is in the schedule record (runs/schedule.rst, "Cells by
-block"). The standard cells take 0.973 mm2 after synthesis and 1.146 mm2 once
-the flops are scan flops and the taps are in, which is the area that the
-utilization counts.
+standard cells take 0.795 mm2 after synthesis and 0.943 mm2 once the flops
+are scan flops and the taps are in, which is the area that the utilization
+counts.
 
-At 48% that area needs a core of 833.5 rows. The nearest height at or above
-it whose rows let the north macro row meet the 6.9 um rule is 835 rows, the
-outline of the first freeze, so the outline stays: a core of 2,382.80 x
-2,271.20 um in a die of 2,412.24 x 2,304.84 um (aspect 1.05), where the
-starting utilization measures 47.8%. The next height below that meets the
-rule is 826 rows, at 49.0%. The derivation is in ``floorplan.rst``. The
-outline does not grow after freeze.
+At 48% that area needs 1.964 mm2 of free core, a core of 768.2 rows. The
+nearest height at or above it whose rows let the north macro row meet the
+6.9 um rule is 769 rows, so the outline shrinks to a core of 2,382.80 x
+2,091.68 um in a die of 2,412.24 x 2,125.32 um (aspect 1.13), where global
+placement measures 47.5%, and the die takes 5.127 mm2
+against release 1.0's 5.560 mm2 (7.8% less). The derivation is in
+``floorplan.rst``. The outline does not grow after freeze.
