@@ -755,3 +755,59 @@ fails with ``slot 2 symbol 0: got ... expected ...``. With the next slot's
 registers written after that slot's 20th chip, saturate fails with
 ``registers for slot 1 written after its first chip``.
 
+
+On the follow engine
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench and its case folders are locked at their state of commit
+e10855e and did not change with the follow engine. On the RTL frozen at
+7aebfc1 (three rotation cells) all twelve runs pass in sign-off's bench
+check (Verilator, run fn1) and in ``make bench-sim`` (the four-state
+simulator, three threads a run, 21 s of wall time for the twelve). The
+workload prints ``FIGURE slot_cycles 43356``: each of its six slots ends
+43,356 cycles after its last chip, against the 48,000-cycle bound. Copies at
+ROT_CELLS = 4 and 2 are in the schedule record (``runs/schedule.rst``, Fourth
+study).
+
+The walk port checks (``tests/follow/jd_follow_tb.sv``) wrap the testbench
+and reach into the design: they fail a run when a rotation cell takes a load
+in the cycle of a write-back, or a read-back in the cycle of a stream
+element, when a vector load meets a burst write on port 0, or when both
+lanes load one cell. ``make follow-check`` runs all twelve runs with them
+and passes. Each check was seen to fail on a broken copy of ``jd_seq``
+(``make follow-check-bad``, patches in ``tests/cases/follow_bad``):
+
+==================  =====================================  ==============================
+copy                change                                 first failure in workload
+==================  =====================================  ==============================
+burst_hold          no hold of a vector load after a       a vector load meets a burst
+                    read-back                              write on port 0 (cycle 53,128)
+generator_tail      the generator's stream may start 6     cell 2: load at position 52
+                    cycles sooner                          meets a write-back at 0
+schur_start         a Schur stream may start with the      cell 2: read-back at position
+                    vector lane still on cell R - 2        51 meets a stream element at 5
+same_cell           the vector lane may enter the band     both lanes load cell 0
+                    lane's cell
+==================  =====================================  ==============================
+
+The testbench alone fails on all four copies too, on wrong soft symbols in
+the workload and depths runs (``make bench-sim``). The port checks name the
+clash and its cycle, and they also catch a clash whose two accesses happen
+to leave the same values. They run in CI beside sign-off's function checks,
+and cannot be sign-off's extra bench: the mutant runs build a flattened
+design, in which the hierarchy they read does not exist.
+
+Sign-off's function checks on the frozen RTL (run fn1): the bench 17 of 17
+items, line coverage 97.8% (1,714 of 1,753), branch coverage 97.4% (751 of
+771), mutants 28 of 30 over all modules (93%, bar 26) and 20 of 20 in control
+logic (bar 14), with one more proved equal. Two survive:
+
+* 4, ``vec_ready`` stuck at 1 in the vector lane's cell end. The lane may
+  then leave a cell with nothing to walk before the band lane has left it.
+  Cells with nothing to walk come only after the last row of a pass (the
+  generator's last pass at R = 3 and R = 2), and every use of the lane's
+  end, the walk's end, also waits for the band lane, so no output can
+  change.
+* 26, ``en_q2[2]`` stuck at 0 in the burst macros' clock gate enable. This
+  is survivor 27 of the release 1.0 draw under a new number, and its answer
+  above stands.

@@ -29,3 +29,8 @@ bench-record,2026-12-22,8cc17d5,signoff-function,,,,,,,signoff run --only lock d
 r3-bench,2026-12-22,8cc17d5 with ROT_CELLS = 3,signoff-bench,,,,,,,--only bench on a copy; workload fails with DROP_COUNT 1 after slot 0 (46234 cycles) as slot 1 is dropped by overrun; other eleven runs pass; make bench-sim the same; see runs/schedule.rst
 ci5,2026-12-22,9c7ff51,ci,,,,,,,.ci/run in a clean clone with env -i and an empty HOME from a new empty build folder; 8 of 8 steps pass in 838 s
 ci6,2026-12-22,dbca5b4,ci,,,,,,,.ci/run in a clean clone with env -i and an empty HOME from a new empty build folder; 8 of 8 steps pass in 934 s
+follow-r3,2026-12-22,7aebfc1,bench-sim,,,,,,,make bench-sim on the follow engine at ROT_CELLS = 3: twelve of twelve runs pass; workload 43356 cycles every slot; first field's pass 24646 cycles in the simulator; see runs/schedule.rst
+follow-r4,2026-12-22,7aebfc1 with ROT_CELLS = 4,bench-sim,,,,,,,copy of rtl/ with ROT_CELLS = 4: twelve of twelve runs pass; workload 30426 cycles every slot; pass 18181 cycles
+follow-r2,2026-12-22,7aebfc1 with ROT_CELLS = 2,bench-sim,,,,,,,copy of rtl/ with ROT_CELLS = 2: nine of twelve pass; workload drops its second slot by overrun (first slot 60956 cycles); zeropivot and saturate second slot 59144 cycles over the bound; pass 33446 cycles
+fn1,2026-12-22,7aebfc1,signoff-function,,,,,,,signoff run --only lock design bench coverage mutants: all pass; bench_slot_cycles 43356; coverage 97.8% lines (1714/1753) 97.4% branches (751/771); mutants 28/30 all 20/20 control; survivors 4 and 26
+place-769,2026-12-22,ee26d13,place,1.87,0.00,0.15,,,935500,new outline of 769 rows (die 2412.24 x 2125.32); starting utilization 47.5%; floorplan rules pass; hotspots of placement congestion at the wide channel's south mouth

@@ -1,7 +1,9 @@
 Pass schedule, R = 2, 3 and 4
 =============================
 
-This record decided ROT_CELLS. Note that its first two studies judged the
+This record decided ROT_CELLS: four cells with the early engine of release
+1.0, and three with the follow engine of the fourth study. Note that its
+first two studies judged the
 choice in the testbench's framing of the time, which sent each slot's field
 2 right after field 1 and the next slot right after field 2, so its slots
 came every 734 chips (44,800 cycles) instead of every 864. The model now
@@ -496,6 +498,73 @@ outside the array. It was the row base of the last generator pass wrapping
 to 0 in five bits at R = 3, fixed in ``jd_seq`` with the pass engine's
 walk. On the frozen RTL eleven of the twelve runs pass at R = 3, and the
 workload run fails only because the second slot is dropped (see above).
+
+
+Fourth study: the follow engine
+-------------------------------
+
+The third study showed that at the frame timing three cells need a field's
+pass of about 25,200 cycles or less, which none of the built engines met.
+The follow engine (*Joint detector specification*, section Pass engine: the
+follow schedule) walks the cells on two lanes at once, the band lane over
+positions 0 to 31 and the vector lane over 32 to 53, and starts the next
+stream as soon as both have left every cell it reaches. It was modelled
+before its RTL was written (``lane_pass`` in ``model/schedule.py``), the
+design review's FS-1 and FS-3 changed the model before building, and
+``ROT_CELLS`` is now 3 (commit 7aebfc1).
+
+The model's figures are from ``python3 model/schedule.py --schedule follow``
+at commit 7aebfc1. The testbench's are from ``make bench-sim`` (the
+four-state simulator, all twelve runs) on the RTL and on copies with
+``ROT_CELLS`` set to 4 and to 2 in ``jd_pkg`` (runs follow-r3, follow-r4
+and follow-r2 in ``runs/runs.csv``). The RTL's pass is the first field's,
+counted in the simulator from the pass start to its end.
+
+=============================  =============  =============  =============
+cycles                         R = 2          R = 3          R = 4
+=============================  =============  =============  =============
+one field's pass, model        33,357         24,650         18,183
+one field's pass, RTL          33,446         24,646         18,181
+workload latency, model        second drops   43,364         30,430
+workload latency, testbench    second drops   43,356         30,426
+largest FIFO fill, model       overflows      6 chips        0
+=============================  =============  =============  =============
+
+The model and the simulator agree within 8 cycles a slot at three and four
+cells. At two they differ by 89 cycles a pass, mostly the reciprocal's waits
+on the first field, which the model leaves out and which come twice as often
+per cell at R = 2. Every run of the testbench, at each size:
+
+==========  ===========================  ===========================  ==========================
+run         R = 3 (as built)             R = 4 (copy)                 R = 2 (copy)
+==========  ===========================  ===========================  ==========================
+workload    pass, 43,356 every slot      pass, 30,426 every slot      fail: second slot dropped
+                                                                      by overrun (first 60,956)
+depths      pass, 17,839 / 23,045 /      pass, 16,760 / 19,325 /      pass, 21,776 / 28,638 /
+            28,084                       22,977                       35,302
+masks       pass                         pass                         pass
+zeropivot   pass, 33,006                 pass, 26,541                 fail: second slot 59,144,
+                                                                      over the bound
+stall       pass                         pass                         pass
+overflow    pass                         pass                         pass
+framing     pass                         pass                         pass
+reset_rx    pass                         pass                         pass
+reset_ctl   pass                         pass                         pass
+reset_core  pass                         pass                         pass
+registers   pass                         pass                         pass
+saturate    pass, 33,005 / 33,006        pass, 26,540 / 26,541        fail: second slot 59,144,
+                                                                      over the bound
+==========  ===========================  ===========================  ==========================
+
+At R = 2 the first slot of zeropivot and saturate takes 44,981 cycles and
+the second waits for the array, so only the cycle budget fails, never a
+symbol: every run that keeps its slots passes on its data. At R = 3 the
+walk port checks (``make follow-check``) pass in all twelve runs.
+
+Against release 1.0's early engine at R = 4 (19,877 cycles a pass, 33,818 a
+slot), the follow engine at R = 3 takes 24% more per pass and 28% more per
+slot, within the bound by 4,644 cycles, with one rotation cell less. At R = 4
+it would take 8.5% less than the early engine.
 
 
 R = 2 attempts
