@@ -70,7 +70,7 @@ module jd_array
   logic [ROT_CELLS*DW-1:0] request_pivot;
   logic [ROT_CELLS*DW-1:0] request_re;
   logic [ROT_CELLS*DW-1:0] request_im;
-  logic [ROT_CELLS*DW-1:0] pivot_live;
+  logic signed [DW-1:0]    pivot_live [ROT_CELLS];
   logic [ROT_CELLS-1:0]    pivot_write;
   logic signed [DW-1:0]    pivot_value;
   logic [ROT_CELLS-1:0]    rotation_flip;
@@ -169,7 +169,7 @@ module jd_array
       .request_pivot     (request_pivot[index*DW +: DW]),
       .request_re        (request_re[index*DW +: DW]),
       .request_im        (request_im[index*DW +: DW]),
-      .pivot_live        (pivot_live[index*DW +: DW]),
+      .pivot_live        (pivot_live[index]),
       .pivot_write       (pivot_write[index]),
       .pivot_value       (pivot_value),
       .rotation_flip     (rotation_flip[index]),

@@ -110,7 +110,6 @@ module jd_rot_cell
   logic [ROW_LEN-1:0]   loaded;
   logic                 row_valid;
   logic [4:0]           pivot_pos;
-  logic signed [DW-1:0] pivot;
   logic [4:0]           next_pivot_pos;
 
   logic                 write_valid;
@@ -161,16 +160,16 @@ module jd_rot_cell
     end
   end
 
-  // The Schur pivot has its own register so that the recursion skips the row read.
+  // The Schur pivot has its own register, the port itself, so that the
+  // recursion skips the row read.
   always_ff @(posedge clk) begin
     if (load_valid && load_pos == {1'b0, next_pivot_pos}) begin
-      pivot <= load_re;
+      pivot_live <= load_re;
     end else if (pivot_write) begin
-      pivot <= pivot_value;
+      pivot_live <= pivot_value;
     end
   end
 
-  assign pivot_live = pivot;
 
   // Row read, for the stream or a read-back
   logic [5:0]           read_pos;
@@ -200,7 +199,7 @@ module jd_rot_cell
   assign in_row_start = in_valid && in_first;
 
   assign request = in_row_start && row_valid && in_loaded && (!hyperbolic || in_pos == {1'b0, pivot_pos});
-  assign request_pivot = hyperbolic ? pivot : in_stream_re;
+  assign request_pivot = hyperbolic ? pivot_live : in_stream_re;
   assign request_re = hyperbolic ? in_stream_re : in_held_re;
   assign request_im = hyperbolic ? in_stream_im : in_held_im;
 

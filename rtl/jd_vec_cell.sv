@@ -20,7 +20,7 @@ module jd_vec_cell
   input  logic [CELLS*DW-1:0]   request_pivot,
   input  logic [CELLS*DW-1:0]   request_re,
   input  logic [CELLS*DW-1:0]   request_im,
-  input  logic [CELLS*DW-1:0]   pivot_live,
+  input  logic signed [DW-1:0]  pivot_live [CELLS],
 
   // pivot recursion
   output logic [CELLS-1:0]      pivot_write,
@@ -185,7 +185,7 @@ module jd_vec_cell
   // are 25 elements or longer.
   logic signed [DW-1:0] pivot;
 
-  assign pivot = hyperbolic ? pivot_live[stage_cell[5]*DW +: DW] : held_pivot[stage_cell[5]];
+  assign pivot = hyperbolic ? pivot_live[stage_cell[5]] : held_pivot[stage_cell[5]];
 
   // Gain of the orthogonal CORDIC and the identity test, stage 6
   assign step_x_out[6] = pivot;
@@ -290,12 +290,8 @@ module jd_vec_cell
   end
 
   // Result and pivot write-back
-  logic                 result_valid;
-  logic [CELL_BITS-1:0] result_cell;
   logic signed [DW-1:0] result_pivot;
 
-  assign result_valid = stage_valid[STAGES];
-  assign result_cell = stage_cell[STAGES];
   assign result_pivot = gain(hyperbolic, stage_x[STAGES]);
   assign pivot_value = result_pivot;
 
@@ -318,7 +314,7 @@ module jd_vec_cell
     logic signed [DW-1:0] staged_pivot;
 
     assign orth_found = stage_valid[6] && stage_cell[6] == CELL_BITS'(index);
-    assign arrival = result_valid && result_cell == CELL_BITS'(index);
+    assign arrival = stage_valid[STAGES] && stage_cell[STAGES] == CELL_BITS'(index);
     assign pivot_write[index] = arrival && hyperbolic && !staged_identity;
     assign counting[index] = timer != '0;
 
