@@ -807,7 +807,11 @@ logic (bar 14), with one more proved equal. Two survive:
   Cells with nothing to walk come only after the last row of a pass (the
   generator's last pass at R = 3 and R = 2), and every use of the lane's
   end, the walk's end, also waits for the band lane, so no output can
-  change.
+  change. ``make equiv-mutant MUTANT=survivor_4 MUTANT_UNIT=jd_seq`` tried
+  to prove the copy's jd_seq equal to the RTL's at the unit's ports and
+  ended undecided after 831 s (no relation found between the registers,
+  whose lane positions differ in the copy), so the answer rests on this
+  reasoning.
 * 26, ``en_q2[2]`` stuck at 0 in the burst macros' clock gate enable. This
   is survivor 27 of the release 1.0 draw under a new number, and its answer
   above stands.

@@ -5,7 +5,8 @@ source $::env(JD_ROOT)/flow/setup.tcl
 
 # Clock cells
 # The clock buffers and inverters are barred from data nets, so they are freed
-# for the tree alone and barred again before repair.
+# for the tree and its long-wire repair alone and barred again before timing
+# repair.
 set clock_cells [string trim [read [open $kit/cells_clock_only.txt]]]
 unset_dont_use $clock_cells
 
@@ -16,7 +17,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -max_skew 0.15
-set_dont_use $clock_cells
 
 # Latency of the small trees
 # clk_ctl is related to clk_core in both modes, and the tester runs rx_clk in
@@ -83,7 +83,11 @@ proc balance_latency {clock} {
 # of the 1.3 mm wire from the clk_core root buffer to its first leaf, and at the
 # end of the 350 um wire that the last rx_clk delay cell drove to its tree. The
 # small trees now get a clock buffer behind their delay cells, and clock wires
-# over 800 um get buffers.
+# over 800 um get buffers. On release-8 those were data buffers (buf_6 and
+# buf_8), since the clock cells were barred again before the repair: their
+# slow edges put the sym_out registers 0.57 ns after the clock's mean, over
+# the port limit of 0.5 ns, and one leaf of a gated branch at 0.57 ns of slew.
+# The repair now still has the clock cells.
 foreach clock {clk_ctl rx_clk} {
   set port [[ord::get_db_block] findBTerm $clock]
   lassign [[$port getBBox] ll] port_x port_y
@@ -92,6 +96,7 @@ foreach clock {clk_ctl rx_clk} {
     -buffer_cell sky130_fd_sc_hd__clkbuf_8 -buffer_name ${clock}_root -net_name ${clock}_root
 }
 repair_clock_nets -max_wire_length 800
+set_dont_use $clock_cells
 estimate_parasitics -placement
 
 balance_latency clk_ctl
