@@ -84,10 +84,9 @@ proc balance_latency {clock} {
 # end of the 350 um wire that the last rx_clk delay cell drove to its tree. The
 # small trees now get a clock buffer behind their delay cells, and clock wires
 # over 800 um get buffers. On release-8 those were data buffers (buf_6 and
-# buf_8), since the clock cells were barred again before the repair: their
-# slow edges put the sym_out registers 0.57 ns after the clock's mean, over
-# the port limit of 0.5 ns, and one leaf of a gated branch at 0.57 ns of slew.
-# The repair now still has the clock cells.
+# buf_8), whose slow edges put the sym_out registers 0.57 ns after the
+# clock's mean, over the port limit of 0.5 ns, and one leaf of a gated branch
+# at 0.57 ns of slew.
 foreach clock {clk_ctl rx_clk} {
   set port [[ord::get_db_block] findBTerm $clock]
   lassign [[$port getBBox] ll] port_x port_y
@@ -95,7 +94,19 @@ foreach clock {clk_ctl rx_clk} {
     -location [list [ord::dbu_to_microns $port_x] [expr {[ord::dbu_to_microns $port_y] + 20}]] \
     -buffer_cell sky130_fd_sc_hd__clkbuf_8 -buffer_name ${clock}_root -net_name ${clock}_root
 }
+foreach inst [[ord::get_db_block] getInsts] {
+  set before_repair([$inst getName]) 1
+}
 repair_clock_nets -max_wire_length 800
+
+# The repair picks small data buffers (buf_4 on trial9), whose 800 um wires
+# still end at up to 0.95 ns of slew in sign-off, so each of its buffers
+# becomes a clkbuf_16.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![info exists before_repair([$inst getName])]} {
+    replace_cell [$inst getName] sky130_fd_sc_hd__clkbuf_16
+  }
+}
 set_dont_use $clock_cells
 estimate_parasitics -placement
 
