@@ -580,11 +580,14 @@ apart, so the recursion never stalls the stream.
 RTL freeze
 ----------
 
-The RTL is frozen again at commit 7aebfc1, the last change to ``rtl/``, with
-ROT_CELLS = 3 and the follow schedule's two walk lanes (section Pass engine:
-the follow schedule). It follows the freeze of release 1.0 (b8b3a42, four
-cells and the early walk). From here on an RTL change needs a reason from a
-report, a review or a failing test, and is recorded in ``runs/``.
+The RTL was frozen again at commit 7aebfc1, with ROT_CELLS = 3 and the
+follow schedule's two walk lanes (section Pass engine: the follow schedule).
+It follows the freeze of release 1.0 (b8b3a42, four cells and the early
+walk). From there on an RTL change needs a reason from a report, a review or
+a failing test, and is recorded in ``runs/``. One has been made since:
+commit 8c140ef, the last change to ``rtl/``, renames the pivot registers so
+that sign-off's RTL comparison can pair them, with no change of function
+(``runs/release-8.rst``). The figures below are those of 7aebfc1.
 
 The requirements call their cell figures estimates, and the limits hold the
 synthesized count to 76,000 cells, twice the estimate of about 38,000. The

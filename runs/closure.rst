@@ -216,3 +216,78 @@ The row stays open::
 
     OPEN  rtl          5 of 6 items passed, 988 s
             fail registers: 8389 of 21363 registers' next states differ from the RTL
+
+
+The three-cell design
+---------------------
+
+Release-8 (``runs/release-8.rst``) was the first layout of the RTL frozen
+at 7aebfc1, on the 769-row outline. It failed the IR drop check (feed points
+of the old outline), the port skew at clk_core (0.574 ns against 0.5) and
+the slew on three clock pins (0.574 ns), and the project's correlation
+(met4 +24.4%) and stage margins. Trial9 is ``make signoff`` at 9f0e361 with
+the renewed RC fit and feed points, the long-wire repair of the clock tree
+stage moved ahead of the clock cells' bar, and the RTL naming attempt
+below. Trial10 is the layout of trial9's flow with the repair's buffers
+changed to clkbuf_16, judged by ``signoff run --only electrical,clocks,slack``.
+
+=============================  ==============  ==============  ==============
+check                          release-8       trial9          trial10
+=============================  ==============  ==============  ==============
+port skew at clk_core (ss)     0.574 ns, FAIL  pass            pass
+worst clock pin slew (ss)      0.574 ns, FAIL  0.953 ns, FAIL  pass
+IR drop                        ERROR           pass            not run
+setup / hold (sign-off)        +1.39 / +0.13   +1.67 / +0.11   +1.53 / +0.11
+correlate_rc, worst layer      met4 +24.4%,    met4 -21.1%,    met4 -20.4%,
+                               FAIL            FAIL            FAIL
+correlate_paths                2.1%            7.1%            5.7%
+stage margins, largest excess  +1.09 ns at     +0.32 ns at     +0.33 ns at
+                               place, FAIL     place, pass     place, pass
+synthesized cells              67,959          68,754          68,754
+=============================  ==============  ==============  ==============
+
+On trial9 the sym_out and resp_in registers reached their clock pins within
+36 ps of each other at the tree stage (3.77 to 3.80 ns, estimated), against
+a spread of 0.79 ns on release-8. The slew failure moved to a leaf of the
+generator macros' gated branch, at the north macro row: the repair had put a
+buf_4 (``wire73386``) at the band's edge to drive 790 um of wire up the wide
+channel, and that pin ends at 0.95 ns at ss. The clock nets pass the flow's
+own repair by (its design repair leaves clock nets alone), so the tree
+stage now replaces each of the repair's buffers with a clkbuf_16 (commit
+faa8722), and trial10 passes.
+
+The RC fit from release-8 overshot. It raised met2's capacitance factor
+from 1.25 to 1.45 and cut met4's from 0.82 to 0.66, and the next layout
+routes differently on both: trial10 reads met2 16.2% high and met4 20.4%
+low (total +4.5%, paths within 5.7%). The fit follows one layout's share of
+wire on each layer, which moves with the estimates themselves, so the next
+fit should be damped (for example, half the step) and checked on a second
+layout before a run of record. With the sym_out branch on time, the stage
+margins pass again (largest excess 0.33 ns at placement, against 0.65).
+Synthesis of trial9, with the new fit and the register names of 8c140ef,
+gives 68,754 cells against release-8's 67,959; which of the two changes
+adds them was not separated. The count stays under the ceiling of 76,000.
+
+The RTL comparison on the three-cell design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On release-8 the comparison left 138 registers unmatched: the three
+rotation cells' pivots and the vectoring cell's staged pivot and second
+values, with ``u_array.u_vec.stage_valid[11]`` a register of the final
+netlist without a partner. Two features of the RTL matched the earlier
+diagnosis (the comparison names a register after a net at a higher level):
+the pivot reached the vectoring cell through an alias, the array's packed
+net ``pivot_live``, and the staged values are loaded on ``result_valid``, an
+alias of ``stage_valid[11]``. The stream links, whose registers drive an
+unpacked array of the array and were paired, showed the other way. Commit
+8c140ef makes the pivot register the rotation cell's output port, carries
+the pivots in an unpacked array and drops the alias. The function is the
+same (twelve bench runs pass, and the equivalence tool proves trial9's ECO
+netlist equal to that RTL).
+
+On trial9 the comparison gave the same points under the new name: 138
+unmatched (``rot[k].u_cell.pivot_live`` 54, ``staged_pivot`` 54,
+``staged_second`` 30), 6,156 differing, 925 undecided, and
+``stage_valid[11]`` still without a partner, so the aliases were not the
+cause. The row ``jd:rtl:registers`` stays open as a fault of the command,
+with these figures, and the equivalence tool's proof stands in.
