@@ -261,8 +261,30 @@ from 1.25 to 1.45 and cut met4's from 0.82 to 0.66, and the next layout
 routes differently on both: trial10 reads met2 16.2% high and met4 20.4%
 low (total +4.5%, paths within 5.7%). The fit follows one layout's share of
 wire on each layer, which moves with the estimates themselves, so the next
-fit should be damped (for example, half the step) and checked on a second
-layout before a run of record. With the sym_out branch on time, the stage
+fit should be damped and checked on a second layout before a run of
+record. Trial11 tried that: its capacitance factors are those at which the
+errors of release-8 and trial10 cross zero, by linear interpolation on each
+layer (met2 1.338, met4 0.732; met1 and met3, which moved against their
+factors, take the mean), and its resistance factors the geometric mean of
+the two fits. On trial11's layout (the flow of faa8722 with that fit,
+``make eco`` and ``make correlate``) the errors shrink but do not pass::
+
+    layer       est pF       ext pF    error
+    met1        214.47       208.94    +2.6%
+    met2        324.68       293.59   +10.6%
+    met3        172.72       179.38    -3.7%
+    met4         73.44        80.34    -8.6%
+    total       785.30       762.25    +3.0%
+    FAIL correlate_rc: worst layer met2, estimate +10.6% against extraction (limit 5%)
+    PASS correlate_paths: worst delay error 6.7% over 1000 endpoints (limit 10%), 0 beyond
+
+Three fits have now missed on met2 and met4 in turn, each time on a new
+layout, so the per-layer factor alone does not hold the estimate to 5% on
+this outline; the interpolated fit is kept as the best so far. The stage
+margins pass on trial11 as well (largest excess 0.52 ns at placement,
+against 0.65; routed setup slack on the 1,000 worst endpoints from 1.39 ns). What limits
+it is the share of wire each layer gets, which the estimates themselves
+move. With the sym_out branch on time, the stage
 margins pass again (largest excess 0.33 ns at placement, against 0.65).
 Synthesis of trial9, with the new fit and the register names of 8c140ef,
 gives 68,754 cells against release-8's 67,959; which of the two changes
