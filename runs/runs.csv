@@ -38,3 +38,6 @@ release-8,2026-12-22,ee26d13,signoff,1.39,0.00,0.127,,0,1115200,make release fro
 trial9,2026-12-22,9f0e361,signoff,1.67,0.00,0.111,,0,1135600,make signoff in a clean clone; RC fit from release-8 feed points regenerated long-wire clock repair before the clock cells are barred RTL register names of 8c140ef; SIGNOFF FAIL on electrical (0.953 ns slew at a leaf of u_cg_gen's branch behind a buf_4) and record (figures of release-7 in runs/signoff.csv); rtl open with the same points (138 unmatched); correlate_rc met4 -21.1% FAIL; stage margins pass; synth_cells 68754; 162.15 mW at tt
 trial10,2026-12-22,faa8722,signoff-partial,1.53,0.00,0.112,,,,layout of trial9's flow with the long-wire repair's buffers as clkbuf_16; signoff run --only electrical clocks slack all pass; make correlate: correlate_rc met4 -20.4% met2 +16.2% FAIL, correlate_paths 5.7% pass; make margins pass (largest excess 0.325 ns at place)
 trial11,2026-12-22,faa8722 with an interpolated RC fit,grt-correlate,,,,,,,make eco and make correlate with capacitance factors interpolated between the fits of release-8 and trial10 (met2 1.338 met4 0.732); correlate_rc met2 +10.6% met4 -8.6% FAIL (was +16.2% and -20.4%); correlate_paths 6.7% pass
+ci8,2026-12-22,fecdae8,ci,,,,,,,.ci/run in a clean clone with env -i and an empty HOME from a new empty build folder; 10 of 10 steps pass in 870 s (walk port checks added)
+ci9,2026-12-22,d9ba83a,ci,,,,,,,.ci/run as ci8; 10 of 10 steps pass in 679 s
+ci10,2026-12-22,2e2f341,ci,,,,,,,.ci/run as ci8 with the interpolated RC fit; 10 of 10 steps pass in 842 s
