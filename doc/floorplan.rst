@@ -235,30 +235,40 @@ Each stage's predicted setup slack must not beat the post-route extracted
 slack on the 1,000 worst endpoints by more than its margin, so a stage that
 shows at least its margin of slack can be expected to close after routing.
 ``make margins`` (``scripts/stage_margins.tcl``) checks this on a routed run.
-The margins below come from that comparison on runs trial10 and trial11,
-the layouts of the RTL frozen at b8b3a42 with the fixes listed under the
-table, with about a fifth added to the larger of the two (trial8 for CTS). The earlier margins (1.75, 1.60 and 0.30 ns, from
+The CTS and global-route margins come from that comparison on the four-cell
+design's last trials (trial10 and trial11 at b8b3a42, with the fixes listed
+under the table), with about a fifth added to the larger excess (trial8 for
+CTS); the three-cell layouts stay within them. The placement margin was
+derived again on trial12c, the layout of the three-cell design with the RC
+fit of the run of record, by the same rule: its largest excess, 0.88 ns,
+with about a fifth added. The earlier margins (1.75, 1.60 and 0.30 ns, from
 release-1) covered paths that hold repair after the tree had padded.
 
 =========  =======  =========  =========  =============================================
 stage      margin   largest    mean       reason
                     excess     excess
 =========  =======  =========  =========  =============================================
-placement  0.65 ns  0.54 ns    -0.03 ns   ideal clocks, with 0.4 ns of tree allowance
-                                          on clk_core setup; the largest excess is on
-                                          the rotation cells' row writes (trial11) and
-                                          the vectoring cell's staged pivots (trial10,
-                                          0.35 ns), where the tree's skew inside the
-                                          gated array branch exceeds the allowance
-CTS        0.62 ns  0.48 ns    +0.07 ns   real clock latencies, wires still estimated
+placement  1.05 ns  0.88 ns    -0.08 ns   ideal clocks, with 0.4 ns of tree allowance
+                                          on clk_core setup. The largest excess
+                                          (trial12c) is on the register file's
+                                          drop_count and slot_count counters,
+                                          captured by clk_ctl from the core reset
+                                          synchronizer: its leaf of the clk_core
+                                          tree is reached 0.69 ns after the balanced
+                                          clk_ctl root, and the inter-clock setup
+                                          uncertainty, which replaces the clock's
+                                          own, carries no tree allowance. The
+                                          rotation cells' row writes came next on
+                                          the four-cell design (0.54 ns)
+CTS        0.62 ns  0.49 ns    +0.10 ns   real clock latencies, wires still estimated
                                           from placement; the rotation cells' row
                                           writes lose up to 0.5 ns to global routes
                                           and hold repair at that stage (0.61 ns on
-                                          trial8)
-global     0.35 ns  0.25 ns    +0.01 ns   routes known to the gcell; the largest excess
+                                          the four-cell trial8)
+global     0.35 ns  0.20 ns    +0.02 ns   routes known to the gcell; the largest excess
 route                                     is on the vectoring cell's held registers,
                                           where detailed routes add coupling (0.34 ns
-                                          on trial8)
+                                          on the four-cell trial8)
 =========  =======  =========  =========  =============================================
 
 Four causes of the old excess were fixed in the flow rather than covered by

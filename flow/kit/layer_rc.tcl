@@ -2,8 +2,8 @@
 #
 # The kit table comes from the technology LEF and the nominal OpenRCX rules. The
 # flow uses it scaled by the factors in layer_rc_fit.tcl, which were fit to the
-# maximum-rules extraction of this block's routed database (run release-8 of
-# the three-cell design, see runs/release-8.rst). Each factor also takes in the difference between
+# maximum-rules extraction of this block's routed database (trial11 of the
+# three-cell design, see runs/closure.rst). Each factor also takes in the difference between
 # global-route and detailed-route lengths on its layer. make correlate writes a
 # new fit beside its report.
 
