@@ -45,3 +45,4 @@ trial12a,2026-12-22,721e9d1 with a candidate RC fit,route-correlate,,,,,,,make r
 trial12b,2026-12-22,721e9d1 with a candidate RC fit,route-correlate,,,,,,,as trial12a with a secant estimate of each layer's fixed point from trial10 and trial11 (met2 1.151 met4 0.783); correlate_rc met4 -7.8% FAIL; correlate_paths 5.4% pass; stage margins fail at place (2.328 ns) and cts (1.230 ns)
 trial12c,2026-12-22,721e9d1 with trial11's own RC fit,route-correlate,,,,,,,as trial12a with the fit that correlate_rc wrote on trial11 (met1 0.847 met2 1.210 met3 0.857 met4 0.801) and resistance the mean of trial10's and trial11's; correlate_rc PASS worst met1 and met4 -4.2%; correlate_paths 3.7% pass; stage margins 0.882 ns at place over 0.65 on the register file's counters (clk_core to clk_ctl from the reset synchronizer); the fit and a placement margin of 1.05 ns committed in df5c3db
 rtl-retry2,2026-12-22,9f0e361,signoff-rtl,,,,,,,--only rtl with signoff 1.6d as reinstalled on trial9's layout; same points (6156 differ 138 unmatched 1 only in the final netlist; 925 undecided); tool row stays open
+ci11,2026-12-22,353e8ab,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME beside the release-9 run; 10 of 10 steps pass in 777 s
