@@ -1,14 +1,16 @@
 Integration notes
 =================
 
-``jd`` is hardened flat as one block of 2,412.24 by 2,304.84 um. Its 230
+``jd`` is hardened flat as one block of 2,412.24 by 2,125.32 um. Its 230
 signal pins sit on the west (samples and responses), east (soft symbols)
 and south (registers, scan, clk_core, clk_ctl and the core and register
 resets) edges, and its supply comes in on met5 straps that run the full
 width of the block. rx_clk and rx_rst_n are on the west edge with the
 samples. These notes are for the engineers of the modem top. Figures come
-from run release-7 (``make release`` from an empty build folder at commit
-f8b2b03), the run of release 1.0.
+from run release-9 (``make release`` from an empty build folder at commit
+df5c3db), the run of release 1.1, with three rotation cells; the tables of
+port slacks and clock arrivals are printed by ``scripts/port_figures.py``
+from that run's sign-off folder.
 
 Views
 -----
@@ -46,10 +48,11 @@ file                           content
 
 ``make handoff-check`` reads the views back. The abstract is compared with
 the routed DEF, and each Liberty view is timed as a cell in a test top with
-the block's budgets. On release-7 its 75 port slacks were within 12 ps of
+the block's budgets. On release-9 its 75 port slacks were within 8.1 ps of
 sign-off's at each of the three corners, each view written in a session of
-its own, and its pin capacitances equal to the extraction's (record
-*Hand-off views of release-4 and their read-back*, section "Release-7").
+its own, and its 30 pin capacitances within 0.5 fF of the extraction's
+(``runs/release-9.rst``; the method is in the record *Hand-off views of
+release-4 and their read-back*).
 
 Two rules apply when the top times the block from the views. The top must
 put its own 5% OCV derate on the ``jd`` cell as on any other cell, because
@@ -77,23 +80,27 @@ top must deliver the rising edges of clk_core and clk_ctl to the block's
 two pins within 0.4 ns of each other at every corner. rx_clk needs no
 relation to either, since it only crosses through the sample FIFO.
 
-The block's trees are deep. Inside it, clk_ctl and rx_clk carry delay cells
-so that their registers are clocked close to the clk_core registers. The
+The block's trees are deep. Inside it, clk_ctl and rx_clk carry delay cells.
+rx_clk's are set so that the sample FIFO's registers are clocked close to
+the clk_core registers; clk_ctl gets only as many as balance the hold slack
+of the paths in the two directions between clk_core and clk_ctl, so its
+registers are clocked about 0.7 ns before the clk_core registers at ss. The
 mean arrival at the registers, from the clock pin with sign-off's drivers,
 was:
 
 ========  ============  ============  ============
 clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ============  ============  ============
-clk_core  4.418 ns      2.460 ns      1.633 ns
-clk_ctl   4.301 ns      2.403 ns      1.609 ns
-rx_clk    4.214 ns      2.368 ns      1.580 ns
+clk_core  4.273 ns      2.371 ns      1.581 ns
+clk_ctl   3.554 ns      1.988 ns      1.333 ns
+rx_clk    4.807 ns      2.678 ns      1.791 ns
 ========  ============  ============  ============
 
 The port budgets below count from that mean arrival, not from the pin. A
 top register that talks to a block port and is clocked at the time of the
-block's pin therefore launches about 4.4 ns early at ss, which the Liberty
-views account for.
+block's pin therefore launches about 4.3 ns early at ss for a clk_core port
+(3.6 ns for clk_ctl, 4.8 ns for rx_clk), which the Liberty views account
+for.
 
 Port budgets and loads
 ----------------------
@@ -107,20 +114,20 @@ are the worst that sign-off's table of endpoints lists for it.
 ========================  ====  ========  ========  ======  ===========  ==========
 ports                     dir   clock     budget    load    setup slack  hold slack
 ========================  ====  ========  ========  ======  ===========  ==========
-rx_valid, rx_first,       in    rx_clk    26.0 ns           34.29 ns     0.145 ns
+rx_valid, rx_first,       in    rx_clk    26.0 ns           34.37 ns     0.129 ns
 rx_field, rx_i, rx_q
-resp_tvalid, resp_tdata,  in    clk_core  4.5 ns            2.43 ns      0.163 ns
+resp_tvalid, resp_tdata,  in    clk_core  4.5 ns            2.14 ns      0.162 ns
 resp_tlast
-resp_tready               out   clk_core  4.5 ns    10 fF   5.72 ns      0.621 ns
-sym_tready                in    clk_core  7.0 ns            1.50 ns      0.199 ns
-sym_tvalid, sym_tdata,    out   clk_core  7.0 ns    25 fF   4.01 ns      0.300 ns
+resp_tready               out   clk_core  4.5 ns    10 fF   5.66 ns      0.593 ns
+sym_tready                in    clk_core  7.0 ns            1.78 ns      0.182 ns
+sym_tvalid, sym_tdata,    out   clk_core  7.0 ns    25 fF   2.99 ns      0.390 ns
 sym_tlast, sym_tuser
-axil_* inputs             in    clk_ctl   10.2 ns           9.54 ns      0.127 ns
-axil_* outputs, irq       out   clk_ctl   10.2 ns   15 fF   12.44 ns     0.255 ns
+axil_* inputs             in    clk_ctl   10.2 ns           9.14 ns      0.134 ns
+axil_* outputs, irq       out   clk_ctl   10.2 ns   15 fF   12.85 ns     0.255 ns
 ========================  ====  ========  ========  ======  ===========  ==========
 
-sym_tready carries the block's worst setup path (1.50 ns at ss, into the
-sym_tdata registers), so the demodulator's 7.0 ns is the budget with least
+sym_tready carries the block's worst setup path (1.78 ns at ss, into the
+sequencer's ``ev_done_toggle`` register), so the demodulator's 7.0 ns is the budget with least
 room. The resets have no budget. Each is bounded to
 12.8 ns from its pin to its synchronizers and has no hold check. scan_in and
 scan_out are bounded to 12.8 ns in func (scan_out loaded with 10 fF), and
@@ -181,16 +188,19 @@ The response of a slot (496 beats) must deliver its last beat at most
 with sym_tready high, the last symbol leaves within 48,000 clk_core cycles
 of the slot's last chip. The testbench's workload run, six slots back to
 back at the frame timing (*Joint detector interface*, Frame timing) with
-each response at that deadline, measures 33,818 cycles for every slot (run
-bench-record).
+each response at that deadline, measures 43,356 cycles for every slot (run
+release-9, sign-off's bench).
 
 The block has no time-out. A late response holds back its slot's first pass
 by as much as it is late, so that slot's 48,000-cycle bound no longer
-holds. With slots back to back the schedule leaves 4,014 cycles of the slot
-period (*Joint detector specification*, Cycle budget). A response later
-than that keeps the burst macros busy into the next slot, whose chips then
-wait in the sample FIFO and, once it overflows, that slot is dropped. We
-have not simulated a late response.
+holds. With slots back to back a field's pass must fit in about 25,200
+cycles at three rotation cells, and the follow engine's 24,646 leaves about
+550 (*Joint detector specification*, Cycle budget). A response later than
+that keeps the burst macros busy into the next slot, whose chips then wait
+in the sample FIFO and, once it overflows, that slot is dropped. Release 1.0,
+with four rotation cells, left 4,014 cycles here, so the top's response
+deadline has much less slack in 1.1. A late response has not been
+simulated.
 
 Both streams are AXI4-Stream and take back-pressure:
 
@@ -222,9 +232,9 @@ interface*, section Registers.
 Scan
 ----
 
-The block is full scan with eight chains, scan_in[i] to scan_out[i]. Chains 0
-to 6 hold 2,687 flops and chain 7 holds 2,688, 21,497 in all, and none
-inverts. The flops are walked rx_clk first, then clk_core, then clk_ctl, so
+The block is full scan with eight chains, scan_in[i] to scan_out[i]. The
+even chains hold 2,164 flops and the odd chains 2,165, 17,316 in all, and
+none inverts. The flops are walked rx_clk first, then clk_core, then clk_ctl, so
 chain 0 passes from rx_clk to clk_core and chain 7 from clk_core to clk_ctl.
 Each of these two changes has a lock-up latch (sky130_fd_sc_hd__dlxtn_1) on
 the launching clock. ``jd_scan_chains.txt`` gives the flop order.
@@ -234,20 +244,20 @@ In shift, scan_mode and scan_en are both high and all three clocks run at
 synchronizers, so that shifting never clears a chain, and the reset pins
 then reach the flops directly. The tester must therefore hold all three
 resets high while shifting. The clock gates take scan_en as their test
-enable. The shift mode was signed off with +18.2 ns of setup and +0.12 ns of
+enable. The shift mode was signed off with +18.49 ns of setup and +0.121 ns of
 hold slack.
 
 Supply
 ------
 
-The supply pins are the met5 straps VDD and VSS, 43 of each, which run from
+The supply pins are the met5 straps VDD and VSS, 41 of each, which run from
 the west to the east edge. They come in pairs of 3.2 um straps every 56 um,
 and a pair of 1.6 um straps lies at each end of each macro row. Signals use
 met1 to met4 only, so met5 between the straps is free for the chip.
 
 The IR analysis fed every strap only at its two ends (x = 1.00 and
-2,411.24 um), 86 points for each rail, and counted 4 mW for every SRAM. On
-that basis the block drops 0.60% on VDD (10.8 mV at u_gen_a) and 0.59% on
+2,411.24 um), 82 points for each rail, and counted 4 mW for every SRAM. On
+that basis the block drops 0.58% on VDD (10.4 mV at u_gen_b) and 0.59% on
 VSS (10.6 mV at u_gen_b), against 3%. The top must feed every strap at both
 ends on met5. Its own drop up to those points adds to the block's, so with
 the same 3% per rail the top keeps 2.4% for itself.
@@ -255,18 +265,18 @@ the same 3% per rail the top keeps 2.4% for itself.
 Power
 -----
 
-The block draws 183.0 mW at tt_025C_1v80 in the func mode, with the
+The block draws 159.3 mW at tt_025C_1v80 in the func mode, with the
 activity of the testbench's workload run: six slots back to back at depth
 4 with all 16 codes.
 
 ==============  ========
 part            mW
 ==============  ========
-registers       65.2
-logic           28.3
-clock tree      27.7
+registers       53.1
+logic           21.2
+clock tree      23.3
 SRAMs           61.7
-total           183.0
+total           159.3
 ==============  ========
 
 Of the SRAMs' share, 40.0 mW is the 4 mW a macro that sign-off adds to what

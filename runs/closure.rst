@@ -338,6 +338,11 @@ rule of ``doc/floorplan.rst`` (its largest excess with about a fifth
 added): 1.05 ns. With it, ``make margins`` passes on trial12c (0.882 / 1.05,
 0.491 / 0.62, 0.195 / 0.35).
 
+Release-9, ``make release`` at df5c3db (``runs/release-9.rst``), built the
+routed DEF of trial12c byte for byte, and its correlation and stage margins
+give trial12c's figures: SIGNOFF OPEN with the RTL comparison as the only
+open check, and every project check passing.
+
 The RTL comparison on the three-cell design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

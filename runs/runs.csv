@@ -34,8 +34,8 @@ follow-r4,2026-12-22,7aebfc1 with ROT_CELLS = 4,bench-sim,,,,,,,copy of rtl/ wit
 follow-r2,2026-12-22,7aebfc1 with ROT_CELLS = 2,bench-sim,,,,,,,copy of rtl/ with ROT_CELLS = 2: nine of twelve pass; workload drops its second slot by overrun (first slot 60956 cycles); zeropivot and saturate second slot 59144 cycles over the bound; pass 33446 cycles
 fn1,2026-12-22,7aebfc1,signoff-function,,,,,,,signoff run --only lock design bench coverage mutants: all pass; bench_slot_cycles 43356; coverage 97.8% lines (1714/1753) 97.4% branches (751/771); mutants 28/30 all 20/20 control; survivors 4 and 26
 place-769,2026-12-22,ee26d13,place,1.87,0.00,0.15,,,935500,new outline of 769 rows (die 2412.24 x 2125.32); starting utilization 47.5%; floorplan rules pass; hotspots of placement congestion at the wide channel's south mouth
-release-8,2026-12-22,ee26d13,signoff,1.39,0.00,0.127,,0,1115200,make release from an empty build folder in a clean clone; first layout of ROT_CELLS = 3 on 769 rows; SIGNOFF FAIL on ir (feed points of the old outline) clocks (port skew 0.574 ns at clk_core) electrical (3 clock pins at 0.574 ns slew); rtl open on its tool row (138 unmatched 6156 differ); correlate_rc met4 +24.4% and stage margins fail; release bars stopped; 159.96 mW at tt; see runs/release-8.rst
-trial9,2026-12-22,9f0e361,signoff,1.67,0.00,0.111,,0,1135600,make signoff in a clean clone; RC fit from release-8 feed points regenerated long-wire clock repair before the clock cells are barred RTL register names of 8c140ef; SIGNOFF FAIL on electrical (0.953 ns slew at a leaf of u_cg_gen's branch behind a buf_4) and record (figures of release-7 in runs/signoff.csv); rtl open with the same points (138 unmatched); correlate_rc met4 -21.1% FAIL; stage margins pass; synth_cells 68754; 162.15 mW at tt
+release-8,2026-12-22,ee26d13,signoff,1.39,0.00,0.127,,0,3960585,make release from an empty build folder in a clean clone; first layout of ROT_CELLS = 3 on 769 rows; SIGNOFF FAIL on ir (feed points of the old outline) clocks (port skew 0.574 ns at clk_core) electrical (3 clock pins at 0.574 ns slew); rtl open on its tool row (138 unmatched 6156 differ); correlate_rc met4 +24.4% and stage margins fail; release bars stopped; 159.96 mW at tt; see runs/release-8.rst
+trial9,2026-12-22,9f0e361,signoff,1.67,0.00,0.111,,0,3980985,make signoff in a clean clone; RC fit from release-8 feed points regenerated long-wire clock repair before the clock cells are barred RTL register names of 8c140ef; SIGNOFF FAIL on electrical (0.953 ns slew at a leaf of u_cg_gen's branch behind a buf_4) and record (figures of release-7 in runs/signoff.csv); rtl open with the same points (138 unmatched); correlate_rc met4 -21.1% FAIL; stage margins pass; synth_cells 68754; 162.15 mW at tt
 trial10,2026-12-22,faa8722,signoff-partial,1.53,0.00,0.112,,,,layout of trial9's flow with the long-wire repair's buffers as clkbuf_16; signoff run --only electrical clocks slack all pass; make correlate: correlate_rc met4 -20.4% met2 +16.2% FAIL; correlate_paths 5.7% pass; make margins pass (largest excess 0.325 ns at place)
 trial11,2026-12-22,faa8722 with an interpolated RC fit,grt-correlate,,,,,,,make eco and make correlate with capacitance factors interpolated between the fits of release-8 and trial10 (met2 1.338 met4 0.732); correlate_rc met2 +10.6% met4 -8.6% FAIL (was +16.2% and -20.4%); correlate_paths 6.7% pass
 ci8,2026-12-22,fecdae8,ci,,,,,,,.ci/run in a clean clone with env -i and an empty HOME from a new empty build folder; 10 of 10 steps pass in 870 s (walk port checks added)
@@ -46,3 +46,4 @@ trial12b,2026-12-22,721e9d1 with a candidate RC fit,route-correlate,,,,,,,as tri
 trial12c,2026-12-22,721e9d1 with trial11's own RC fit,route-correlate,,,,,,,as trial12a with the fit that correlate_rc wrote on trial11 (met1 0.847 met2 1.210 met3 0.857 met4 0.801) and resistance the mean of trial10's and trial11's; correlate_rc PASS worst met1 and met4 -4.2%; correlate_paths 3.7% pass; stage margins 0.882 ns at place over 0.65 on the register file's counters (clk_core to clk_ctl from the reset synchronizer); the fit and a placement margin of 1.05 ns committed in df5c3db
 rtl-retry2,2026-12-22,9f0e361,signoff-rtl,,,,,,,--only rtl with signoff 1.6d as reinstalled on trial9's layout; same points (6156 differ 138 unmatched 1 only in the final netlist; 925 undecided); tool row stays open
 ci11,2026-12-22,353e8ab,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME beside the release-9 run; 10 of 10 steps pass in 777 s
+release-9,2026-12-22,df5c3db,signoff,1.78,0.00,0.121,,0,3958550,make release from an empty build folder in a clean clone; run of record of release 1.1 (ROT_CELLS = 3 on 769 rows); SIGNOFF OPEN (28 passed; rtl open on its tool row); release bars SIGNOFF FAIL on rtl alone (29 passed); every project check passes and rejects its bad case (correlate_rc met4 -4.2%; stage margins 0.882/1.05 at place); routed DEF identical to trial12c's; 67115 synthesized cells; 159.34 mW at tt; 7420 s; see runs/release-9.rst
