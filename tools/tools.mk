@@ -176,3 +176,34 @@ follow-check-bad:
 	    echo "follow checks miss $$name"; failed=1; \
 	  fi; \
 	done < tests/cases/follow_bad/expect.txt; exit $$failed
+
+# Late responses: the workload run on a copy of the testbench whose response
+# deadline is moved later by the cycles on each line of LATE_EXPECT, each held
+# to the outcome that the line names (see tests/cases/late_response)
+LATE_DIR ?= $(JD_BUILD)/late
+LATE_EXPECT ?= tests/cases/late_response/expect.txt
+late_sources = tb/models/$(SRAM).sv $(RTL_FILES) $(1)/jd_tb.sv +test=workload
+
+.PHONY: late-response late-response-bad
+late-response:
+	@failed=0; while read -r late verdict message; do \
+	  dir=$(LATE_DIR)/$$late; rm -rf $$dir && mkdir -p $$dir; \
+	  sed "s/localparam int RESPONSE_DEADLINE = 8000;/localparam int RESPONSE_DEADLINE = $$((8000 + late));/" \
+	    tb/jd_tb.sv > $$dir/jd_tb.sv; \
+	  if ! grep -q "RESPONSE_DEADLINE = $$((8000 + late));" $$dir/jd_tb.sv; then \
+	    echo "late-response $$late: the deadline was not found in tb/jd_tb.sv"; failed=1; continue; fi; \
+	  $(call sim_command,$(call late_sources,$$dir),jd_tb,tb,$$dir/workload.log) || true; \
+	  first=$$(grep -m 1 -E '^BENCH (PASS|FAIL)' $$dir/workload.log); \
+	  if [ "$$verdict" = pass ] && [ "$$first" = "BENCH PASS" ]; then \
+	    echo "late-response $$late cycles: pass, $$(grep -m 1 '^FIGURE slot_cycles' $$dir/workload.log)"; \
+	  elif [ "$$verdict" = fail ] && echo "$$first" | grep -q "^BENCH FAIL at cycle [0-9]*: $$message"; then \
+	    echo "late-response $$late cycles: fails as expected: $$first"; \
+	  else \
+	    echo "late-response $$late cycles: expected $$verdict $$message, got: $${first:-no verdict} ($$dir/workload.log)"; failed=1; \
+	  fi; \
+	done < $(LATE_EXPECT); exit $$failed
+
+late-response-bad:
+	@if $(MAKE) --no-print-directory late-response LATE_EXPECT=tests/cases/late_response/bad.txt LATE_DIR=$(LATE_DIR)/bad; then \
+	  echo "late-response passed the wrong expectation"; exit 1; \
+	else echo "late-response rejects the wrong expectation"; fi
