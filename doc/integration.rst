@@ -194,13 +194,22 @@ release-9, sign-off's bench).
 The block has no time-out. A late response holds back its slot's first pass
 by as much as it is late, so that slot's 48,000-cycle bound no longer
 holds. With slots back to back a field's pass must fit in about 25,200
-cycles at three rotation cells, and the follow engine's 24,646 leaves about
-550 (*Joint detector specification*, Cycle budget). A response later than
-that keeps the burst macros busy into the next slot, whose chips then wait
-in the sample FIFO and, once it overflows, that slot is dropped. Release 1.0,
-with four rotation cells, left 4,014 cycles here, so the top's response
-deadline has much less slack in 1.1. A late response has not been
-simulated.
+cycles at three rotation cells, and the follow engine's 24,646 leaves a few
+hundred (*Joint detector specification*, Cycle budget). A response later
+than that keeps the burst macros busy into the next slot, whose chips then
+wait in the sample FIFO and, once it overflows, that slot is dropped.
+
+``make late-response`` (``tests/cases/late_response``, run in CI) measures
+this on the RTL: in the workload run with every response equally late, all
+six slots keep their symbols up to 493 cycles after the deadline (43,849
+cycles a slot); at 494 the fourth slot is dropped and counted in
+DROP_COUNT, and from 495 the second. The schedule model gives 553, and 492
+with a sample FIFO of 15 chips in place of 16, so the two differ by about
+one chip of FIFO room; where the RTL loses it was not traced. The symbols
+that follow a drop were not compared with the next slot's, since the
+workload run expects no drop. Release 1.0, with four rotation cells, left
+4,014 cycles here, so the top's response deadline has much less slack in
+1.1: at most 493 cycles.
 
 Both streams are AXI4-Stream and take back-pressure:
 

@@ -463,8 +463,10 @@ at R = 3. The first slot's pass of field 1 starts at its response deadline,
 the second slot's chips reach word 160 of u_burst1 about 24,200 cycles after
 that start, and words from 160 on are free only once the back-substitution of
 field 1 reads them, so the 16-chip FIFO covers about 1,000 cycles more. The
-follow engine's 24,646 leaves about 550 of them, and the largest FIFO fill is
-6 chips in the model. The early engine of release 1.0 took 26,085 cycles at
+follow engine's 24,646 leaves about 550 of them in the model, and the largest
+FIFO fill is 6 chips there. On the RTL every response of the workload run may
+be 493 cycles late before a slot is dropped (``make late-response``), where
+the model allows 553. The early engine of release 1.0 took 26,085 cycles at
 R = 3 and dropped the second slot, so that release kept four cells. At R = 2
 the follow engine still drops the second slot in its field 1. The study is
 in ``runs/schedule.rst``.

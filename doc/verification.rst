@@ -797,6 +797,16 @@ to leave the same values. They run in CI beside sign-off's function checks,
 and cannot be sign-off's extra bench: the mutant runs build a flattened
 design, in which the hierarchy they read does not exist.
 
+``make late-response`` (``tests/cases/late_response``) runs the workload on a
+run-time copy of the testbench whose response deadline is moved later, and
+holds each run to an expected outcome: 493 cycles late passes (43,849 cycles
+a slot), 494 drops the fourth slot and 495 the second, each failing on
+DROP_COUNT. It pins the response slack that the integration notes give the
+top, and it rejects a wrong expectation (``make late-response-bad``: 494
+cycles expected to pass). Both run in CI. The schedule model allows 553
+cycles, and 492 with a FIFO of 15 chips; the cause of that one chip was not
+traced in the RTL, and the symbols that follow a drop are not compared.
+
 Sign-off's function checks on the frozen RTL (run fn1): the bench 17 of 17
 items, line coverage 97.8% (1,714 of 1,753), branch coverage 97.4% (751 of
 771), mutants 28 of 30 over all modules (93%, bar 26) and 20 of 20 in control

@@ -99,8 +99,8 @@ on two lanes and starts the next pass's stream while the last cell finishes
 Each field's pass takes 24,646 cycles against 26,085 for release 1.0's
 engine at three cells, inside the 25,200 that back-to-back slots allow. The
 top sees the same ports, registers and behaviour; its response deadline has
-about 550 cycles of slack against 4,014 in release 1.0
-(``doc/integration.rst``, Streams and slots).
+493 cycles of slack on the RTL (``make late-response``) against 4,014 in
+release 1.0 (``doc/integration.rst``, Streams and slots).
 
 Contents
 --------
