@@ -10,12 +10,13 @@ two items open (below).
 
 The figures come from run release-9 (``runs/release-9.rst``): ``make
 release JD_THREADS=4 SIGNOFF_JOBS=8`` in a clean clone of commit df5c3db
-with an empty build folder. The tag ``v1.1`` sits on the commit that adds
-this note; between df5c3db and the tag only the records (``runs/``, the
-README, ``doc/integration.rst``, the layout pictures) and the wording of
-the RTL comparison's row in ``signoff/pending`` changed, and
-``scripts/port_figures.py``, which prints the integration notes' figures
-from a sign-off folder, was added. No file that the flow or sign-off reads
+with an empty build folder. The tag ``v1.1`` sits on the last commit that
+edits this note; between df5c3db and the tag only the records (``runs/``,
+the README, the documents in ``doc/``, the layout pictures), the wording of
+the RTL comparison's row in ``signoff/pending`` and checks outside the flow
+changed: ``scripts/port_figures.py``, which prints the integration notes'
+figures from a sign-off folder, and ``make late-response`` with its cases
+and its steps in CI. No file that the flow or sign-off reads
 as design input changed, so ``make release`` at the tag builds the same
 layout.
 
