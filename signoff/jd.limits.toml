@@ -117,7 +117,8 @@ load_ff = 10.0
 figure = "bench_slot_cycles"
 max = 48000
 
-# outline fixed at RTL freeze: die 2,412.24 x 2,304.84 um at 48% utilization; it never grows
+# outline fixed at the second RTL freeze (three rotation cells): die 2,412.24 x 2,125.32 um
+# (5,126,781.9 um2) at 48% starting utilization; it never grows
 [[goal]]
 figure = "die_area_um2"
-max = 5559828
+max = 5126782
