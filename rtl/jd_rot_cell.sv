@@ -204,7 +204,9 @@ module jd_rot_cell
   assign request_im = hyperbolic ? in_stream_im : in_held_im;
 
   // Delay line, index 0 being the input register
-  logic                 line_valid [0:DELAY];
+  // The valid flags with their asynchronous reset are packed, as in the
+  // vectoring cell, so that each register keeps its element index as its name.
+  logic [DELAY:0]       line_valid;
   logic                 line_first [0:DELAY];
   logic                 line_last [0:DELAY];
   logic [5:0]           line_pos [0:DELAY];
@@ -279,7 +281,7 @@ module jd_rot_cell
   end
 
   // Rotation pipeline, stage 0 flips the other side's entry
-  logic                 stage_valid [0:LAST];
+  logic [LAST:0]        stage_valid;
   logic                 stage_first [0:LAST];
   logic                 stage_last [0:LAST];
   logic [5:0]           stage_pos [0:LAST];

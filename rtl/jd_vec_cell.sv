@@ -136,7 +136,11 @@ module jd_vec_cell
   end
 
   // Pipeline registers
-  logic                 stage_valid [1:STAGES];
+  // The valid flags are packed: read as RTL, an unpacked array with an
+  // asynchronous reset becomes one vector whose bits run against the element
+  // order and start from 0, so its register names would not be the element
+  // indices that synthesis gives them.
+  logic [STAGES:1]      stage_valid;
   logic [CELL_BITS-1:0] stage_cell [1:STAGES];
   logic signed [DW-1:0] stage_x [1:STAGES];
   logic signed [DW-1:0] stage_y [1:STAGES];
