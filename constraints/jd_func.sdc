@@ -16,9 +16,12 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # clk_ctl is clk_core divided by two outside the block, and the two rising edges may
 # reach our ports up to 0.4 ns apart. Inter-clock uncertainty replaces the clock's own,
-# so each value below is the capturing clock's uncertainty plus those 0.4 ns.
-set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_ctl] -setup 1.168
-set_clock_uncertainty -from [get_clocks clk_ctl] -to [get_clocks clk_core] -setup 0.78
+# so each setup value below is the capturing clock's uncertainty plus those 0.4 ns,
+# and carries the tree allowance too, since either end of the path is on clk_core.
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_ctl] \
+  -setup [expr {1.168 + $tree_allowance}]
+set_clock_uncertainty -from [get_clocks clk_ctl] -to [get_clocks clk_core] \
+  -setup [expr {0.78 + $tree_allowance}]
 set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_ctl] -hold 0.45
 set_clock_uncertainty -from [get_clocks clk_ctl] -to [get_clocks clk_core] -hold 0.45
 
