@@ -142,6 +142,20 @@ foreach west {0 1 3} {
   }
 }
 
+# The wide channel's ends at the band filled the same way in release 1.1 and
+# overflowed there, so it is blocked too, save the southmost stretch where the
+# AXI4-Lite slave sits by its pins.
+set slave_height 280
+set x0 [expr {[lindex $column_x 2] + $macro_width + $halo}]
+set x1 [expr {[lindex $column_x 3] - $halo}]
+foreach {y0 y1} [list [expr {$south_y + $slave_height}] [expr {$south_y + $macro_height}] \
+    $north_y [expr {$north_y + $macro_height}]] {
+  set blockage [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  $blockage setSoft
+}
+
 # Rows and taps
 # Row pieces under 14 um would get no tap, so they are dropped.
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
