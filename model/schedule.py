@@ -2,6 +2,7 @@
 """Cycle model of the pass schedule and of back-to-back slots."""
 
 import argparse
+import bisect
 import math
 from dataclasses import dataclass, field
 
@@ -13,6 +14,7 @@ INPUT_ROWS = 31
 FIELD_CHIPS = 367
 FIELD_SYMBOLS = SYMBOLS * CODES
 FIFO_DEPTH = 16
+RX_CLOCKS_PER_CHIP = 12
 RESPONSE_BEATS = 496
 
 # First chip of each field and chips per slot. The slot framing has the
@@ -47,6 +49,7 @@ class Timing:
     flush: int = 7
     backsub_row_cycles: int = 1
     backsub_latency: int = 33
+    z_free_delay: int = 5  # pass end to the first freed z word
     output_latency: int = 2
 
     @property
@@ -57,6 +60,11 @@ class Timing:
     def chip_time(self, chip):
         """Core cycle at which a chip, counted from the first slot's start, arrives."""
         return math.ceil(chip * self.chip_cycles)
+
+    @property
+    def fifo_crossing(self):
+        """Cycles before a chip's arrival by which a read must come to free its entry."""
+        return math.ceil(self.chip_cycles / RX_CLOCKS_PER_CHIP)
 
 
 @dataclass
@@ -542,7 +550,8 @@ class SlotTimes:
         return self.pass_start[0] - self.response_done
 
 
-def run_slots(timing, count):
+def run_slots(timing, count, late=None):
+    """Slots back to back; late gives each slot's response that many cycles past its deadline."""
     pass_cycles = field_pass(timing)
     rows, backsub_cycles = backsub_rows(timing)
     release = factor_release(timing, rows, backsub_cycles)
@@ -550,6 +559,7 @@ def run_slots(timing, count):
     slots = []
     array_free = 0
     backsub_free = 0
+    response_free = 0
     previous = None
 
     for number in range(count):
@@ -558,9 +568,11 @@ def run_slots(timing, count):
                          last_chip=timing.chip_time(first + field_start[1] + FIELD_CHIPS - 1))
 
         # burst writer: a chip waits in the FIFO for a free word
+        # The write side sees a read only once the read pointer has crossed into
+        # rx_clk, so a chip finds an entry free only if it was read at least
+        # fifo_crossing cycles before the chip arrived.
         for field_index in range(2):
             written = []
-            arrivals = []
             for word in range(FIELD_CHIPS):
                 arrival = timing.chip_time(first + field_start[field_index] + word)
                 free = 0
@@ -568,23 +580,29 @@ def run_slots(timing, count):
                     if word < FREE_AFTER_GENERATOR:
                         free = previous.generator_done[field_index]
                     else:
-                        free = previous.backsub_start[field_index] + rows[Z_BASE - word]
+                        free = previous.backsub_start[field_index] + rows[Z_BASE - word] + timing.z_free_delay
                 write = max(arrival, free, written[-1] + 1 if written else 0)
-                waiting = sum(1 for earlier in written if earlier > arrival)
+                waiting = len(written) - bisect.bisect_right(written, arrival - timing.fifo_crossing)
                 slot.fifo_peak = max(slot.fifo_peak, waiting)
                 if waiting >= FIFO_DEPTH:
                     slot.dropped = True
+                    break
                 written.append(write)
-                arrivals.append(arrival)
+            if slot.dropped:
+                break
             slot.field_done.append(written[-1])
+
+        # The response is taken once the previous slot's second generator is
+        # done. A dropped slot still takes its own.
+        deadline = timing.chip_time(first + field_start[1]) + timing.response_delay
+        if late:
+            deadline += late[number]
+        taken = previous.generator_done[1] + RESPONSE_BEATS + 1 if previous else 0
+        slot.response_done = max(deadline, taken, response_free + RESPONSE_BEATS)
+        response_free = slot.response_done
         if slot.dropped:
             slots.append(slot)
-            break
-
-        # the response is taken once the previous slot's second generator is done
-        deadline = timing.chip_time(first + field_start[1]) + timing.response_delay
-        taken = previous.generator_done[1] + RESPONSE_BEATS + 1 if previous else 0
-        slot.response_done = max(deadline, taken)
+            continue
 
         for field_index in range(2):
             ready = max(slot.field_done[field_index], array_free)
@@ -614,6 +632,24 @@ def run_slots(timing, count):
         slots.append(slot)
         previous = slot
     return pass_cycles, backsub_cycles, slots
+
+
+def response_slack(timing, count, limit=20000):
+    """Largest lateness of every response at which all slots are kept, by bisection."""
+    def kept(late):
+        _, _, slots = run_slots(timing, count, [late] * count)
+        return not any(slot.dropped for slot in slots)
+
+    low, high = 0, limit
+    if not kept(low):
+        return None
+    while high - low > 1:
+        middle = (low + high) // 2
+        if kept(middle):
+            low = middle
+        else:
+            high = middle
+    return low
 
 
 # report
@@ -648,9 +684,12 @@ def report(cells_list, count, timing_args):
                      + " ".join(str(slot.late) for slot in done))
         lines.append("  factor wait, slot by slot: "
                      + " ".join(str(slot.factor_wait) for slot in done))
-        if len(done) < len(slots):
-            lines.append(f"  slot {len(done)} dropped: the sample FIFO overflows")
+        dropped = [str(number) for number, slot in enumerate(slots) if slot.dropped]
+        if dropped:
+            lines.append(f"  slots dropped, the sample FIFO overflowing: {' '.join(dropped)}")
         lines.append(f"  largest FIFO fill {max(slot.fifo_peak for slot in slots)} chips")
+        if not dropped:
+            lines.append(f"  every response may be {response_slack(timing, count)} cycles late")
         lines.append(f"  back-to-back slots sustained: {'yes' if sustained(slots, count) else 'no'}")
     return lines
 

@@ -76,7 +76,7 @@ def test_packed_workload_drops_the_second_slot_at_three_cells():
 
 
 # Six slots in the slot framing: the latency of every slot kept, or None
-# where the second slot is dropped
+# where the second slot is dropped (the model goes on past a drop)
 SLOT_FRAMING = {
     ("serial", 3): None,
     ("walk", 3): None,
@@ -101,7 +101,7 @@ def test_slot_framing(name, cells):
     _, _, slots = schedule.run_slots(timing, 6)
     latency = SLOT_FRAMING[(name, cells)]
     if latency is None:
-        assert len(slots) == 2 and slots[1].dropped
+        assert len(slots) == 6 and not slots[0].dropped and slots[1].dropped
     else:
         assert schedule.sustained(slots, 6)
         assert all(slot.latency == latency for slot in slots)
@@ -114,6 +114,36 @@ def test_follow_workload_in_the_simulator():
         _, _, slots = schedule.run_slots(schedule.Timing(cells=cells, schedule="follow"), 6)
         assert schedule.sustained(slots, 6)
         assert all(abs(slot.latency - measured) <= 20 for slot in slots)
+
+
+# Response slack of the workload run: every response equally late, counted
+# from the specification's deadline (field 1's first chip on the rx port).
+# make late-response keeps all six slots at 493 cycles past the testbench's
+# deadline and drops one at 494; the testbench's deadline lies 50 cycles after
+# the specification's, so the RTL's slack is 543.
+RTL_RESPONSE_SLACK = 493 + 50
+
+
+def test_response_slack_follows_the_rtl():
+    timing = schedule.Timing(cells=3, schedule="follow")
+    slack = schedule.response_slack(timing, 6)
+    assert slack == 542
+    assert abs(slack - RTL_RESPONSE_SLACK) <= 2
+
+
+def test_fifo_crossing_and_free_delay():
+    # A read must come a full rx_clk period (5.09 cycles) before the chip, and
+    # each cycle of delay to the first freed z word costs a cycle of slack.
+    timing = schedule.Timing(cells=3, schedule="follow", z_free_delay=0)
+    assert timing.fifo_crossing == 6
+    assert schedule.response_slack(timing, 6) == 542 + 5
+
+
+def test_one_late_response_drops_the_next_slot():
+    timing = schedule.Timing(cells=3, schedule="follow")
+    _, _, slots = schedule.run_slots(timing, 4, [0, 1000, 0, 0])
+    assert [slot.dropped for slot in slots] == [False, False, True, False]
+    assert slots[1].late == 0 and slots[3].late == 0
 
 
 def test_isolated_slot_latency():
