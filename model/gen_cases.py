@@ -11,6 +11,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import jd_model as jd  # noqa: E402
+import schedule  # noqa: E402
 import td_signal as ts  # noqa: E402
 
 DEFAULT_OUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -27,6 +28,7 @@ class SlotPlan:
     column_norm: float = 25000.0
     weak_codes: tuple = ()
     weak_gain: float = 1.0
+    late: int = 0
 
 
 CASES = {
@@ -49,7 +51,18 @@ CASES = {
     # into their clamps.
     "saturate": [SlotPlan(6002, taps=8, weak_codes=(3,), weak_gain=0.005),
                  SlotPlan(6001, taps=8, weak_codes=(3,), weak_gain=0.003)],
+    # The second slot's response comes 1,000 cycles late, so the third slot
+    # overruns the sample FIFO.
+    "late_drop": [SlotPlan(7001, taps=6), SlotPlan(7002, taps=9, late=1000),
+                  SlotPlan(7003, taps=14), SlotPlan(7004, taps=3)],
 }
+
+ROT_CELLS = 3
+
+# The testbench marks field 1's first chip 53 cycles after the rx port takes
+# it and ends the response 3 cycles before mark plus deadline, so its
+# responses come 50 cycles after the specification's deadline.
+BENCH_DEADLINE_OFFSET = 50
 
 
 def slot_files(plan):
@@ -98,6 +111,16 @@ def write_case(out_dir, name, plans):
     write_hex(os.path.join(folder, "resp.hex"), resp, 8)
     write_hex(os.path.join(folder, "expect.hex"), expect, 16)
     write_hex(os.path.join(folder, "pivot.hex"), pivots, 4)
+    if any(plan.late for plan in plans):
+        write_hex(os.path.join(folder, "late.hex"), late_words(plans), 8)
+
+
+def late_words(plans):
+    """Each slot's lateness with bit 16 set where the schedule model drops the slot."""
+    timing = schedule.Timing(cells=ROT_CELLS, schedule="follow")
+    late = [plan.late + BENCH_DEADLINE_OFFSET for plan in plans]
+    _, _, slots = schedule.run_slots(timing, len(plans), late)
+    return [(int(slot.dropped) << 16) | plan.late for plan, slot in zip(plans, slots)]
 
 
 def main():

@@ -20,6 +20,10 @@ def test_regenerated_case_is_identical(name, tmp_path):
         committed = os.path.join(CASES_DIR, name, file_name)
         assert os.path.exists(committed), committed
         assert filecmp.cmp(tmp_path / name / file_name, committed, shallow=False), file_name
+    late = tmp_path / name / "late.hex"
+    assert late.exists() == os.path.exists(os.path.join(CASES_DIR, name, "late.hex"))
+    if late.exists():
+        assert filecmp.cmp(late, os.path.join(CASES_DIR, name, "late.hex"), shallow=False)
 
 
 @pytest.mark.parametrize("name", sorted(gen_cases.CASES))
@@ -41,6 +45,12 @@ def test_case_format(name):
     assert len(lines["expect.hex"]) == sum(44 * bin(mask).count("1") for mask in masks)
     lasts = [int(line, 16) >> 48 for line in lines["expect.hex"]]
     assert sum(lasts) == sum(1 for mask in masks if mask)
+
+
+def test_late_drop_case_drops_exactly_the_slot_after_the_late_response():
+    words = [int(line, 16) for line in open(os.path.join(CASES_DIR, "late_drop", "late.hex"))]
+    assert [word & 0xFFFF for word in words] == [0, 1000, 0, 0]
+    assert [word >> 16 for word in words] == [0, 0, 1, 0]
 
 
 def test_saturate_case_reaches_every_clamp(monkeypatch):
