@@ -199,17 +199,21 @@ hundred (*Joint detector specification*, Cycle budget). A response later
 than that keeps the burst macros busy into the next slot, whose chips then
 wait in the sample FIFO and, once it overflows, that slot is dropped.
 
+In the workload run with every response equally late, all six slots keep
+their symbols while each response ends at most 543 cycles after the
+deadline, that is 8,543 cycles after field 1's first chip at the rx port.
+One cycle later a slot is dropped and counted in DROP_COUNT. The schedule
+model gives 542. Release 1.0, with four rotation cells, left 4,014 cycles
+here, so the top's response deadline has much less slack in 1.1.
+
 ``make late-response`` (``tests/cases/late_response``, run in CI) measures
-this on the RTL: in the workload run with every response equally late, all
-six slots keep their symbols up to 493 cycles after the deadline (43,849
-cycles a slot); at 494 the fourth slot is dropped and counted in
-DROP_COUNT, and from 495 the second. The schedule model gives 553, and 492
-with a sample FIFO of 15 chips in place of 16, so the two differ by about
-one chip of FIFO room; where the RTL loses it was not traced. The symbols
-that follow a drop were not compared with the next slot's, since the
-workload run expects no drop. Release 1.0, with four rotation cells, left
-4,014 cycles here, so the top's response deadline has much less slack in
-1.1: at most 493 cycles.
+this on the RTL. The testbench counts its deadline from the end of its own
+task for field 1's first chip, 50 cycles after the rx port takes that chip,
+so there the slack reads 493 cycles (43,849 cycles a slot); at 494 the
+fifth slot is dropped, and from 495 the second. ``make late-drop``
+(``tests/cases/late_drop``) makes one response 1,000 cycles late and checks
+that exactly the next slot is dropped, that DROP_COUNT counts it, and that
+the slot after it sends the right symbols.
 
 Both streams are AXI4-Stream and take back-pressure:
 

@@ -463,10 +463,12 @@ at R = 3. The first slot's pass of field 1 starts at its response deadline,
 the second slot's chips reach word 160 of u_burst1 about 24,200 cycles after
 that start, and words from 160 on are free only once the back-substitution of
 field 1 reads them, so the 16-chip FIFO covers about 1,000 cycles more. The
-follow engine's 24,646 leaves about 550 of them in the model, and the largest
-FIFO fill is 6 chips there. On the RTL every response of the workload run may
-be 493 cycles late before a slot is dropped (``make late-response``), where
-the model allows 553. The early engine of release 1.0 took 26,085 cycles at
+follow engine's 24,646 leaves about 540 of them, and the largest FIFO fill
+is 7 chips in the model. Every response of the workload run may end 542
+cycles after its deadline in the model and 543 on the RTL before a slot is
+dropped. The testbench counts its own deadline 50 cycles later, so ``make
+late-response`` gives 493 for the RTL (section Back-to-back slots has the
+FIFO rule that the model follows). The early engine of release 1.0 took 26,085 cycles at
 R = 3 and dropped the second slot, so that release kept four cells. At R = 2
 the follow engine still drops the second slot in its field 1. The study is
 in ``runs/schedule.rst``.
@@ -486,6 +488,12 @@ Two slots can be in flight. These rules keep them apart.
   overflows, the whole slot is dropped: its chips so far and to come are
   discarded, it is counted in ``DROP_COUNT``, and ``STATUS.OVERRUN`` and
   the interrupt are raised. No partial field is processed.
+* The FIFO is full for a chip when 16 entries are unread as its write side
+  sees them. A read reaches the write side through the two-flop
+  synchronizer on rx_clk, so it makes room only for a chip that reaches the
+  rx port more than one rx_clk period (5.09 clk_core cycles) after the read.
+  The back-substitution frees its first z word 5 cycles after its pass
+  ends.
 * Responses pair with slots by count: the n-th response taken after reset
   belongs to the n-th slot started after reset. A dropped slot still takes
   its response, which is read and discarded. The response port takes a

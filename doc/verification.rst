@@ -800,12 +800,35 @@ design, in which the hierarchy they read does not exist.
 ``make late-response`` (``tests/cases/late_response``) runs the workload on a
 run-time copy of the testbench whose response deadline is moved later, and
 holds each run to an expected outcome: 493 cycles late passes (43,849 cycles
-a slot), 494 drops the fourth slot and 495 the second, each failing on
+a slot), 494 drops the fifth slot and 495 the second, each failing on
 DROP_COUNT. It pins the response slack that the integration notes give the
 top, and it rejects a wrong expectation (``make late-response-bad``: 494
-cycles expected to pass). Both run in CI. The schedule model allows 553
-cycles, and 492 with a FIFO of 15 chips; the cause of that one chip was not
-traced in the RTL, and the symbols that follow a drop are not compared.
+cycles expected to pass). Both run in CI. The testbench's deadline lies 50
+cycles after the specification's, because it marks field 1's first chip
+when its chip task returns, 53 cycles after the rx port takes the chip, and
+ends the response 3 cycles before that mark plus the deadline. So 493 is
+543 cycles after the specification's deadline, where the schedule model
+gives 542.
+
+Before commit d40ece7 the model gave 553. We traced the 60 cycles by
+printing, in a run-time copy of the testbench, every chip's arrival, FIFO
+write and read and the burst writer's free pointer, and setting them against
+the model's times. At 495 cycles late the second slot's chip 176 reaches the
+rx port at cycle 63,574. Chips 160 to 175 fill all 16 entries, and the
+back-substitution frees word 160 at cycle 63,569, five cycles before. The
+write side still sees 16 entries, because the read pointer has not yet
+crossed into rx_clk, so the chip is lost while 14 entries are really in
+use. The model had counted that read as soon as it happened, and freed word
+160 at the end of the pass, where the RTL takes 5 cycles more. Besides the testbench's 50 cycles,
+these cost the RTL 10 cycles against the old model. Neither the FIFO's
+depth nor the model's count of 16 entries was wrong, and the model now
+follows both latencies.
+
+``make late-drop`` (``tests/cases/late_drop``) runs four slots with the
+second response 1,000 cycles late. It expects the third slot dropped as
+the schedule model gives it, checks DROP_COUNT after each slot's chips and
+the symbols of the three kept slots, the fourth coming after the drop, and
+rejects a plan that keeps every slot (``make late-drop-bad``).
 
 Sign-off's function checks on the frozen RTL (run fn1): the bench 17 of 17
 items, line coverage 97.8% (1,714 of 1,753), branch coverage 97.4% (751 of
