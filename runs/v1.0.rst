@@ -8,13 +8,13 @@ release run is SIGNOFF OPEN, with two items open (below).
 
 The figures come from run release-7 (``runs/release-7.rst``): ``make
 release JD_THREADS=4 SIGNOFF_JOBS=8`` in a clean clone of commit f8b2b03
-with an empty build folder. The tag ``v1.0`` sits on the commit that adds
-this note; between f8b2b03 and the tag only the records (``runs/``, the
+with an empty build folder. The release is commit 82f8538, which added
+this note; between f8b2b03 and 82f8538 only the records (``runs/``, the
 README, ``doc/integration.rst``, the layout pictures) and the test setup
 changed: the Makefile exports PDK_ROOT, with the same value, to its recipes,
 and the CI script gives PDK_ROOT its default in an empty environment. No
 file that the flow or sign-off reads as design input changed, so ``make
-release`` at the tag builds the same layout.
+release`` at 82f8538 builds the same layout.
 
 Verdicts
 --------

@@ -10,14 +10,15 @@ two items open (below).
 
 The figures come from run release-9 (``runs/release-9.rst``): ``make
 release JD_THREADS=4 SIGNOFF_JOBS=8`` in a clean clone of commit df5c3db
-with an empty build folder. The tag ``v1.1`` sits on the last commit that
-edits this note; between df5c3db and the tag only the records (``runs/``,
+with an empty build folder. The release is commit c23fd6d, the last
+commit of release 1.1 that edited this note; between df5c3db and c23fd6d
+only the records (``runs/``,
 the README, the documents in ``doc/``, the layout pictures), the wording of
 the RTL comparison's row in ``signoff/pending`` and checks outside the flow
 changed: ``scripts/port_figures.py``, which prints the integration notes'
 figures from a sign-off folder, and ``make late-response`` with its cases
 and its steps in CI. No file that the flow or sign-off reads
-as design input changed, so ``make release`` at the tag builds the same
+as design input changed, so ``make release`` at c23fd6d builds the same
 layout.
 
 Verdicts
