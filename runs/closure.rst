@@ -371,3 +371,54 @@ Run rtl-retry2 repeated ``signoff run --only rtl`` on trial9's layout after
 the command had been installed again (still version 1.6d). It took 1,054 s
 and gave the same points: 6,294 of 17,345 registers (6,156 differing and
 138 unmatched), 925 undecided, and ``stage_valid[11]`` without a partner.
+
+The comparison's fault traced to the valid pipelines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The points list of release-9 names more than the unmatched registers. All
+ten of ``u_array.u_vec.stage_valid[1]`` to ``[10]`` are listed as
+differing, and every unmatched register (``rot[k].u_cell.pivot_live``,
+``staged_pivot``, ``staged_second``) is loaded under ``arrival``, which
+reads ``stage_valid[11]``. The rotation cells' ``stage_valid[0]`` to
+``[11]`` and ``line_valid[0]`` to ``[10]`` differ as well. These are the
+only unpacked register arrays of the array with an asynchronous reset, and
+``stage_valid`` is the only one whose range starts at 1.
+
+Reading the RTL as the check's logs show it is read (``read_slang``, then
+``proc``) on a small module and on the block shows the cause. An unpacked
+array whose registers have an asynchronous reset becomes one vector, whose
+bit 0 holds the last element: ``logic v [1:3]`` gives ``v[1]`` as bit 2 and
+``v[3]`` as bit 0, and ``[0:LAST]`` is reversed in the same way. Arrays
+without a reset become memories and keep their element indices. Synthesis
+names each flop by its element (``u_vec.stage_valid[1]`` to ``[11]``), so
+pairing by name put element 11 - k of the RTL against element k of the
+netlist, and left the netlist's ``stage_valid[11]`` without a partner.
+``scripts/array_bits.py`` compares each flop's element index with the bit
+it drives. On the RTL of release 1.1 it lists exactly these arrays in the
+cells (139 flops), and also 62 flops of the sequencer's arrays of two and
+three elements (``tag_valid``, ``unl_valid`` and others). The comparison
+pairs those, which are shallow, and they never appeared in its points.
+
+Commit 0d76274 packs the three arrays (``logic [STAGES:1] stage_valid``,
+``logic [DELAY:0] line_valid``, ``logic [LAST:0] stage_valid``), so that
+every reader names bit k as element k. The function is unchanged: the
+equivalence tool proves both cells equal to the frozen RTL (``make
+equiv-mutant`` with the reverse change as the patch, ``MUTANT_UNIT`` each
+cell: EQUIVALENT), the walk port checks pass on every bench run, and the
+late-response runs give the same outcomes (493 cycles pass, 494 and 495
+drop).
+
+Run rtl-pack ran ``signoff run --only rtl`` with that RTL on release-9's
+layout, whose netlist names are unchanged by the packing:
+
+::
+
+    PASS  rtl          7 of 7 items passed, 1364 s
+            note: not a full proof: 5573 of 52564 compare points rest on 20000 random cycles
+
+11,726 of 17,299 registers' next states are proved and the rest rest on 64
+random runs of 20,000 cycles without a difference; every output, clock,
+reset and macro input is proved. The row ``jd:rtl:registers`` is removed.
+The two attempts before (the ``[[retimed]]`` entry, withdrawn, and the
+renaming of 8c140ef) had looked at the unmatched registers rather than at
+the pipeline that loads them.

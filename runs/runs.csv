@@ -49,3 +49,4 @@ ci11,2026-12-22,353e8ab,ci,,,,,,,.ci/run from an empty build folder in a clean c
 release-9,2026-12-22,df5c3db,signoff,1.78,0.00,0.121,,0,3958550,make release from an empty build folder in a clean clone; run of record of release 1.1 (ROT_CELLS = 3 on 769 rows); SIGNOFF OPEN (28 passed; rtl open on its tool row); release bars SIGNOFF FAIL on rtl alone (29 passed); every project check passes and rejects its bad case (correlate_rc met4 -4.2%; stage margins 0.882/1.05 at place); routed DEF identical to trial12c's; 67115 synthesized cells; 159.34 mW at tt; 7420 s; see runs/release-9.rst
 late-response,2026-12-23,21b984d,bench-sim,,,,,,,workload run on a copy of the testbench with the response deadline moved later; 300 to 493 cycles late pass (43849 cycles a slot at 493); 494 drops the fourth slot; 495 to 1000 drop the second; schedule model 553 (492 with a 15-chip FIFO); pinned by make late-response
 ci13,2026-12-23,c23fd6d,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME; 12 of 12 steps pass in 771 s (late-response steps added)
+rtl-pack,2026-12-23,0d76274,signoff-rtl,,,,,,,--only rtl with the valid flags packed on release-9's layout (netlist unchanged); PASS 7 of 7 items in 1364 s; 11726 of 17299 registers proved and 5573 on 64 random runs of 20000 cycles; pending row jd:rtl:registers removed; see runs/closure.rst
