@@ -810,7 +810,7 @@ ends the response 3 cycles before that mark plus the deadline. So 493 is
 543 cycles after the specification's deadline, where the schedule model
 gives 542.
 
-Before commit d40ece7 the model gave 553. We traced the 60 cycles by
+Before commit c4bde98 the model gave 553. We traced the 60 cycles by
 printing, in a run-time copy of the testbench, every chip's arrival, FIFO
 write and read and the burst writer's free pointer, and setting them against
 the model's times. At 495 cycles late the second slot's chip 176 reaches the
