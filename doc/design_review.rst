@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 saw only the requirements and the plan. Each finding below came with a
 concrete failing case. A second reading of the plan added the cases R2-1 to
-R2-6, and a review of the R = 2 schedules added R2S-1 to R2S-9. The last
+R2-6, a review of the R = 2 schedules added R2S-1 to R2S-9, and a review
+of release 1.1 added R11-1 to R11-5. The last
 column names the test or run that covers the finding, and says where that is
 not landed yet.
 
@@ -506,3 +507,69 @@ The review also found no fault in the cell timing at 26 + 24 c, in the
 u_gen_a reads and writes of the band lane (always different rows), in the
 empty markers, in the reciprocal's waits (the vector lane is the longer one
 in a Schur step, so they cost nothing) or in the clock-gate enables.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 (run release-9) was reviewed after its release against its
+records, the sign-off folder and the layout. The findings and the runs that
+answer them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - finding
+     - severity
+     - fix, or reason for none
+     - answered by
+   * - R11-1
+     - The RTL comparison's points list names all ten of
+       ``u_vec.stage_valid[1]`` to ``[10]`` as differing and
+       ``stage_valid[11]`` as the netlist's one register without a partner,
+       which the closure record did not read.
+     - serious
+     - Read as the comparison reads it, an unpacked register array with an
+       asynchronous reset is one vector laid out against its element order,
+       so the valid pipelines of both cell kinds were paired reversed. They
+       are packed (commit 0d76274), with no change of function.
+     - Run rtl-pack: the comparison passes on release-9's layout; the
+       equivalence tool proves both cells equal to the frozen RTL;
+       ``scripts/array_bits.py``; ``runs/closure.rst``.
+   * - R11-2
+     - The tree allowance was added to clk_core's own setup uncertainty
+       only, and the inter-clock values replace it, so placement timed the
+       paths between clk_core and clk_ctl 0.4 ns too kindly, and the
+       placement margin had been raised to cover them.
+     - minor
+     - Both inter-clock setup values carry the allowance (commit f12bcfb).
+       The placement margin is derived again on the new layout.
+     - ``make margins`` on the run of record (``doc/floorplan.rst``, Stage
+       margins).
+   * - R11-3
+     - The RTL was one chip (60 cycles) less tolerant of a late response
+       than the schedule model, untraced, and no run checked the slots after
+       a drop.
+     - minor
+     - Traced: 50 cycles are where the testbench marks its deadline, 6 the
+       read pointer's crossing into rx_clk and about 4 the first freed
+       word. The model was wrong and now follows both latencies; no RTL
+       change.
+     - ``make late-response``, ``make late-drop`` and their bad cases;
+       ``doc/verification.rst``.
+   * - R11-4
+     - Global routing started detailed routing with 2,449 gcell edges over
+       the adjusted capacity, hottest at the wide channel's mouths.
+     - minor
+     - The overflow at the mouths came from logic placed in the open wide
+       channel. Soft blockages now cover it but for the slave's stretch
+       (commit ad35070).
+     - Trials 13a and 13b at global route, and the run of record
+       (``runs/closure.rst``).
+   * - R11-5
+     - The tags of releases 1.0 and 1.1 do not reach the delivered
+       repository.
+     - minor
+     - The README and the release notes name each release by its commits.
+     - ``runs/v1.0.rst``, ``runs/v1.1.rst`` and the README.

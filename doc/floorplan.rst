@@ -66,8 +66,17 @@ A narrow channel keeps 40 um of rows between its two halos, and has about
 keeps out of the narrow channels (soft blockages), because logic placed there
 made their mouths overflow in a trial route: on an earlier netlist of
 98,000 cells the overflow in the channels fell from about 11,300 to 2,400
-tracks with the blockages. Repair buffers and legalization may still use those rows. The
-wide channel stays open, since the AXI4-Lite slave sits at its mouth.
+tracks with the blockages. Repair buffers and legalization may still use those rows.
+
+The wide channel was first left open, since the AXI4-Lite slave sits at its
+south mouth by the pins. In release 1.1 global placement put some 5,000
+cells of the array, sequencer and burst writer in each half of it, and their
+wiring overflowed the channel's vertical tracks where it meets the band. Its
+two halves are now blocked as well, save the southmost 280 um, where the
+slave's 154 flops lie. On the same netlist that took the overflow at global
+route from 6,146 to 3,936 tracks (trials 13a and 13b), and what remains is
+the band's west half, where the rotation array's wiring meets about ten
+horizontal tracks a gcell after the layer adjustments.
 
 Utilization
 ~~~~~~~~~~~
@@ -239,27 +248,26 @@ The CTS and global-route margins come from that comparison on the four-cell
 design's last trials (trial10 and trial11 at b8b3a42, with the fixes listed
 under the table), with about a fifth added to the larger excess (trial8 for
 CTS); the three-cell layouts stay within them. The placement margin was
-derived again on trial12c, the layout of the three-cell design with the RC
-fit of the run of record, by the same rule: its largest excess, 0.88 ns,
-with about a fifth added. The earlier margins (1.75, 1.60 and 0.30 ns, from
-release-1) covered paths that hold repair after the tree had padded.
+derived again on trial14a, the layout of the run of record of release 1.2,
+by the same rule: its largest excess, 0.35 ns, with about a fifth added.
+The earlier margins (1.75, 1.60 and 0.30 ns, from release-1) covered paths
+that hold repair after the tree had padded, and 1.05 ns (release 1.1)
+covered the register file's counters, which the constraints then timed
+without the tree allowance.
 
 =========  =======  =========  =========  =============================================
 stage      margin   largest    mean       reason
                     excess     excess
 =========  =======  =========  =========  =============================================
-placement  1.05 ns  0.88 ns    -0.08 ns   ideal clocks, with 0.4 ns of tree allowance
-                                          on clk_core setup. The largest excess
-                                          (trial12c) is on the register file's
-                                          drop_count and slot_count counters,
-                                          captured by clk_ctl from the core reset
-                                          synchronizer: its leaf of the clk_core
-                                          tree is reached 0.69 ns after the balanced
-                                          clk_ctl root, and the inter-clock setup
-                                          uncertainty, which replaces the clock's
-                                          own, carries no tree allowance. The
-                                          rotation cells' row writes came next on
-                                          the four-cell design (0.54 ns)
+placement  0.42 ns  0.35 ns    -0.07 ns   ideal clocks, with 0.4 ns of tree allowance
+                                          on clk_core setup, and on the setup
+                                          between clk_core and clk_ctl. The largest
+                                          excess is on the rotation cells' row
+                                          writes, which the tree and hold repair
+                                          lengthen in the dense band. On trials 13b
+                                          and 14b, with other RC fits, they reached
+                                          0.88 and 0.85 ns, so a change that moves
+                                          the layout needs the margin derived anew
 CTS        0.62 ns  0.49 ns    +0.10 ns   real clock latencies, wires still estimated
                                           from placement; the rotation cells' row
                                           writes lose up to 0.5 ns to global routes

@@ -1,10 +1,6 @@
 # Factors on the kit table of flow/kit/layer_rc.tcl
-# Capacitance: the fit that scripts/correlate_rc.tcl wrote on trial11's
-# routed layout, that is the factors that zero each layer's error on that
-# layout (one step of fixed-point iteration from trial11's interpolated fit).
-# Resistance: the mean of the fits written on trial10 and trial11. On its own
-# layout (trial12c) this fit gives a worst layer error of -4.2%; the mean of
-# the two fits (trial12a) and a secant estimate of the fixed point (trial12b)
-# missed. See runs/closure.rst.
-set fit_capacitance { met1 0.8471 met2 1.2102 met3 0.8570 met4 0.8013 }
-set fit_resistance { met1 0.9708 met2 1.7144 met3 1.1136 met4 1.2220 }
+# The fit that scripts/correlate_rc.tcl wrote on trial13b's routed layout,
+# the factors that zero each layer's error there. On its own layout
+# (trial14a) it gives a worst layer error of -1.8%. See runs/closure.rst.
+set fit_capacitance { met1 0.8386 met2 1.2789 met3 0.8728 met4 0.8149 }
+set fit_resistance { met1 1.0488 met2 1.7375 met3 1.0710 met4 1.2601 }
