@@ -422,3 +422,61 @@ reset and macro input is proved. The row ``jd:rtl:registers`` is removed.
 The two attempts before (the ``[[retimed]]`` entry, withdrawn, and the
 renaming of 8c140ef) had looked at the unmatched registers rather than at
 the pipeline that loads them.
+
+Release 1.2: inter-clock allowance, wide channel and a fifth fit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit f12bcfb adds the tree allowance to both inter-clock setup values,
+and ad35070 puts soft blockages over the wide channel but for the slave's
+southmost 280 um. Release-9's congestion report put the worst of its
+overflow in the wide channel's two ends at the band: 2,031 of its 4,062
+tracks over the adjusted capacity were on the channel's vertical edges.
+The nets there were mostly local to logic placed inside the channel (about
+5,000 cells in each half, from the array, sequencer and burst writer), not
+the south-edge ports, which end in the slave by the pins, or the
+generators' port 1. Four trials took the flow to the routed database from
+an empty build folder, four threads each, two at a time. Overflow is
+counted over the router's adjusted capacity (met1 to met4 at 0.6, 0.45,
+0.2 and 0.15 of their tracks held back); no edge of any of them is over
+the full capacity.
+
+=========  ======================  ================  =========  ===========  ======================
+trial      change                  grt overflow      setup at   correlation  largest excess place /
+                                   (edges, tracks)   grt (ns)   worst layer  cts / grt (ns)
+=========  ======================  ================  =========  ===========  ======================
+release-9  (release 1.1)           2,449   4,062     +1.78      met4 -4.2%   0.88 / 0.49 / 0.20
+13a        allowance, packed       2,921   6,146     +1.55      not run      0.38 / 0.47 / 0.34
+           flags
+13b        13a and the wide        2,647   3,936     +1.19      met2 -5.4%   0.88 / 0.40 / 0.23
+           channel blocked
+14a        13b with 13b's own      3,042   4,695     +1.65      met4 -1.8%   0.35 / 0.40 / 0.16
+           fit
+14b        13b with the mean of    1,802   2,488     +1.27      met3 +3.1%   0.85 / 0.53 / 0.17
+           1.1's fit and 13b's
+=========  ======================  ================  =========  ===========  ======================
+
+On the same netlist (13a against 13b) the blockage took the overflow from
+6,146 to 3,936 tracks, and on the channel's vertical edges from 3,846 to 2; what
+remains lies in the band's south-west half, on horizontal edges, where the
+rotation array's wiring meets about ten tracks a gcell after the
+adjustments, and mostly by one track. Its amount follows the netlist more
+than the floorplan: 13b, 14a and 14b differ only in the RC fit that
+synthesis and the estimates read, and give 2,488 to 4,695 tracks. Detailed
+routing is started on it because every edge still has free tracks at its
+full capacity, and the router ends with no violations in about two minutes
+on each trial.
+
+Trial13a times the register file's counters with the allowance, and its
+largest excess at placement falls to 0.38 ns. With the channel blocked the
+band is denser, and the rotation cells' row writes, which the tree and hold
+repair lengthen there, set the excess (0.85 to 0.88 ns on 13b and 14b).
+13b failed the correlation on met2, so by the rule above the fit written
+on 13b's layout was taken (14a). It passes with the smallest error so far
+(-1.8%, paths within 4.8%), and its largest placement excess is 0.35 ns,
+which gives a placement margin of 0.42 ns by the rule of
+``doc/floorplan.rst``. 14b, the mean fit, also passes the correlation but
+needs the old margin. Commit 90e9fbc takes 14a's fit and margin; 14a's
+overflow is above release-9's in tracks although the channel mouths are
+clear, and is left as found. Sign-off on 13b's layout (``--only
+rtl,slack,electrical``) passed all three checks, with setup +1.45 ns and
+hold +0.090 ns.
