@@ -828,7 +828,9 @@ follows both latencies.
 second response 1,000 cycles late. It expects the third slot dropped as
 the schedule model gives it, checks DROP_COUNT after each slot's chips and
 the symbols of the three kept slots, the fourth coming after the drop, and
-rejects a plan that keeps every slot (``make late-drop-bad``).
+rejects a plan that keeps every slot (``make late-drop-bad``). The same
+run is sign-off's extra bench (``jd_late_drop_tb`` in ``signoff/jd.toml``),
+so it counts for coverage and for the mutants, though not at a release.
 
 Sign-off's function checks on the frozen RTL (run fn1): the bench 17 of 17
 items, line coverage 97.8% (1,714 of 1,753), branch coverage 97.4% (751 of
