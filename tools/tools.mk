@@ -208,25 +208,24 @@ late-response-bad:
 	  echo "late-response passed the wrong expectation"; exit 1; \
 	else echo "late-response rejects the wrong expectation"; fi
 
-# One late response: the late_drop case on a run-time copy of the testbench
-# that holds the test of tests/late_drop, which expects the slots and
-# DROP_COUNT that the schedule model gives in the case's late.hex. The plan
-# bad.hex keeps every slot, and the run must fail on DROP_COUNT.
+# One late response: the late_drop case on the late-drop bench, the testbench
+# with the test of tests/late_drop, which expects the slots and DROP_COUNT that
+# the schedule model gives in the case's late.hex. The committed bench must
+# match what its generator writes from the testbench now. The plan bad.hex
+# keeps every slot, and the run must fail on DROP_COUNT.
 LATE_DROP_DIR ?= $(JD_BUILD)/late-drop
+LATE_DROP_BENCH = tests/late_drop/jd_late_drop_tb.sv
 LATE_DROP_BAD = DROP_COUNT after slot 2's chips reads 00000001, expected 00000000
-late_drop_sources = tb/models/$(SRAM).sv $(RTL_FILES) $(LATE_DROP_DIR)/jd_tb.sv +test=late_drop $(1)
+late_drop_sources = tb/models/$(SRAM).sv $(RTL_FILES) $(LATE_DROP_BENCH) +test=late_drop $(1)
 late_drop_copy = mkdir -p $(LATE_DROP_DIR) && \
-	sed -e 's|^  // run selection$$|  `include "late_drop_test.svh"\n\n  // run selection|' \
-	  -e 's|^      "workload": test_workload();|      "late_drop": test_late_drop();\n&|' \
-	  tb/jd_tb.sv > $(LATE_DROP_DIR)/jd_tb.sv && \
-	grep -q 'include "late_drop_test.svh"' $(LATE_DROP_DIR)/jd_tb.sv && \
-	grep -q '"late_drop": test_late_drop();' $(LATE_DROP_DIR)/jd_tb.sv \
-	  || { echo "late-drop: the run selection was not found in tb/jd_tb.sv"; exit 1; }
+	python3 tests/late_drop/make_bench.py $(LATE_DROP_DIR)/jd_late_drop_tb.sv && \
+	cmp -s $(LATE_DROP_DIR)/jd_late_drop_tb.sv $(LATE_DROP_BENCH) \
+	  || { echo "late-drop: $(LATE_DROP_BENCH) is not what tests/late_drop/make_bench.py writes"; exit 1; }
 
 .PHONY: late-drop late-drop-bad
 late-drop:
 	@$(late_drop_copy)
-	@$(call sim_command,$(call late_drop_sources,),jd_tb,tests/late_drop,$(LATE_DROP_DIR)/late_drop.log) || true
+	@$(call sim_command,$(call late_drop_sources,),jd_late_drop_tb,tests/late_drop,$(LATE_DROP_DIR)/late_drop.log) || true
 	@first=$$(grep -m 1 -E '^BENCH (PASS|FAIL)' $(LATE_DROP_DIR)/late_drop.log); \
 	if [ "$$first" = "BENCH PASS" ]; then \
 	  echo "late-drop: pass, $$(grep -m 1 '^late plan' $(LATE_DROP_DIR)/late_drop.log)"; \
@@ -236,7 +235,7 @@ late-drop:
 
 late-drop-bad:
 	@$(late_drop_copy)
-	@$(call sim_command,$(call late_drop_sources,+late_plan=tests/cases/late_drop/bad.hex),jd_tb,tests/late_drop,$(LATE_DROP_DIR)/late_drop_bad.log) || true
+	@$(call sim_command,$(call late_drop_sources,+late_plan=tests/cases/late_drop/bad.hex),jd_late_drop_tb,tests/late_drop,$(LATE_DROP_DIR)/late_drop_bad.log) || true
 	@first=$$(grep -m 1 -E '^BENCH (PASS|FAIL)' $(LATE_DROP_DIR)/late_drop_bad.log); \
 	if echo "$$first" | grep -q "^BENCH FAIL at cycle [0-9]*: $(LATE_DROP_BAD)"; then \
 	  echo "late-drop rejects the plan without the drop: $$first"; \
