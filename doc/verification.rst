@@ -850,3 +850,17 @@ logic (bar 14), with one more proved equal. Two survive:
 * 26, ``en_q2[2]`` stuck at 0 in the burst macros' clock gate enable. This
   is survivor 27 of the release 1.0 draw under a new number, and its answer
   above stands.
+
+On release 1.2's RTL (run release-10, with the late-drop extra bench) the
+draw differs: 29 of 30 over all modules and 19 of 20 in control logic by
+the design's own bench, with survivor 26 as above and a new one in control:
+
+* 109, ``wb_diag`` stuck at 0 as the load condition of ``diag_a``. The
+  register is then never loaded and every diagonal word goes to the factor
+  macro with a low half of 0. That half reaches no output. Port 0 of the
+  factor macros is read only by the back-substitution (``entry``), which
+  takes the reciprocal and the zero-pivot test from the high half of a
+  diagonal word, and adds no product to the accumulator on a diagonal token
+  (``tok5_diag``). The path runs through the macro, so sign-off's proof
+  that a mutant changes no output does not reach it, and the answer rests
+  on this reasoning.
