@@ -594,10 +594,13 @@ The RTL was frozen again at commit 7aebfc1, with ROT_CELLS = 3 and the
 follow schedule's two walk lanes (section Pass engine: the follow schedule).
 It follows the freeze of release 1.0 (b8b3a42, four cells and the early
 walk). From there on an RTL change needs a reason from a report, a review or
-a failing test, and is recorded in ``runs/``. One has been made since:
-commit 8c140ef, the last change to ``rtl/``, renames the pivot registers so
-that sign-off's RTL comparison can pair them, with no change of function
-(``runs/release-8.rst``). The figures below are those of 7aebfc1.
+a failing test, and is recorded in ``runs/``. Two have been made since,
+neither of function. Commit 8c140ef renames the pivot registers
+(``runs/release-8.rst``), and commit 0d76274, the last change to ``rtl/``,
+packs the valid flags of both cell kinds, because sign-off's RTL comparison
+paired their unpacked arrays against the element order (``runs/closure.rst``,
+"The comparison's fault traced to the valid pipelines"). The figures below
+are those of 7aebfc1.
 
 The requirements call their cell figures estimates, and the limits hold the
 synthesized count to 76,000 cells, twice the estimate of about 38,000. The
