@@ -534,9 +534,9 @@ answer them:
        asynchronous reset is one vector laid out against its element order,
        so the valid pipelines of both cell kinds were paired reversed. They
        are packed (commit 0d76274), with no change of function.
-     - Run rtl-pack: the comparison passes on release-9's layout; the
-       equivalence tool proves both cells equal to the frozen RTL;
-       ``scripts/array_bits.py``; ``runs/closure.rst``.
+     - Runs rtl-pack (release-9's layout) and release-10: the comparison
+       passes; the equivalence tool proves both cells equal to the frozen
+       RTL; ``scripts/array_bits.py``; ``runs/closure.rst``.
    * - R11-2
      - The tree allowance was added to clk_core's own setup uncertainty
        only, and the inter-clock values replace it, so placement timed the
@@ -545,8 +545,8 @@ answer them:
      - minor
      - Both inter-clock setup values carry the allowance (commit f12bcfb).
        The placement margin is derived again on the new layout.
-     - ``make margins`` on the run of record (``doc/floorplan.rst``, Stage
-       margins).
+     - ``make margins`` on release-10: largest excess at placement 0.35 ns,
+       margin 0.42 ns (``doc/floorplan.rst``, Stage margins).
    * - R11-3
      - The RTL was one chip (60 cycles) less tolerant of a late response
        than the schedule model, untraced, and no run checked the slots after
@@ -565,7 +565,9 @@ answer them:
      - The overflow at the mouths came from logic placed in the open wide
        channel. Soft blockages now cover it but for the slave's stretch
        (commit ad35070).
-     - Trials 13a and 13b at global route, and the run of record
+     - Trials 13a and 13b at global route; release-10 leaves one edge at
+       the mouths, and 3,042 edges (4,695 tracks) over the adjusted
+       capacity in the band, none over the full capacity
        (``runs/closure.rst``).
    * - R11-5
      - The tags of releases 1.0 and 1.1 do not reach the delivered

@@ -7,8 +7,8 @@ and south (registers, scan, clk_core, clk_ctl and the core and register
 resets) edges, and its supply comes in on met5 straps that run the full
 width of the block. rx_clk and rx_rst_n are on the west edge with the
 samples. These notes are for the engineers of the modem top. Figures come
-from run release-9 (``make release`` from an empty build folder at commit
-df5c3db), the run of release 1.1, with three rotation cells; the tables of
+from run release-10 (``make release`` from an empty build folder at commit
+2010589), the run of release 1.2, with three rotation cells; the tables of
 port slacks and clock arrivals are printed by ``scripts/port_figures.py``
 from that run's sign-off folder.
 
@@ -48,10 +48,10 @@ file                           content
 
 ``make handoff-check`` reads the views back. The abstract is compared with
 the routed DEF, and each Liberty view is timed as a cell in a test top with
-the block's budgets. On release-9 its 75 port slacks were within 8.1 ps of
+the block's budgets. On release-10 its 75 port slacks were within 8.7 ps of
 sign-off's at each of the three corners, each view written in a session of
 its own, and its 30 pin capacitances within 0.5 fF of the extraction's
-(``runs/release-9.rst``; the method is in the record *Hand-off views of
+(``runs/release-10.rst``; the method is in the record *Hand-off views of
 release-4 and their read-back*).
 
 Two rules apply when the top times the block from the views. The top must
@@ -91,15 +91,15 @@ was:
 ========  ============  ============  ============
 clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ============  ============  ============
-clk_core  4.273 ns      2.371 ns      1.581 ns
-clk_ctl   3.554 ns      1.988 ns      1.333 ns
-rx_clk    4.807 ns      2.678 ns      1.791 ns
+clk_core  4.214 ns      2.354 ns      1.571 ns
+clk_ctl   3.551 ns      1.988 ns      1.334 ns
+rx_clk    5.174 ns      2.890 ns      1.933 ns
 ========  ============  ============  ============
 
 The port budgets below count from that mean arrival, not from the pin. A
 top register that talks to a block port and is clocked at the time of the
-block's pin therefore launches about 4.3 ns early at ss for a clk_core port
-(3.6 ns for clk_ctl, 4.8 ns for rx_clk), which the Liberty views account
+block's pin therefore launches about 4.2 ns early at ss for a clk_core port
+(3.6 ns for clk_ctl, 5.2 ns for rx_clk), which the Liberty views account
 for.
 
 Port budgets and loads
@@ -114,20 +114,20 @@ are the worst that sign-off's table of endpoints lists for it.
 ========================  ====  ========  ========  ======  ===========  ==========
 ports                     dir   clock     budget    load    setup slack  hold slack
 ========================  ====  ========  ========  ======  ===========  ==========
-rx_valid, rx_first,       in    rx_clk    26.0 ns           34.37 ns     0.129 ns
+rx_valid, rx_first,       in    rx_clk    26.0 ns           34.47 ns     0.147 ns
 rx_field, rx_i, rx_q
-resp_tvalid, resp_tdata,  in    clk_core  4.5 ns            2.14 ns      0.162 ns
+resp_tvalid, resp_tdata,  in    clk_core  4.5 ns            2.08 ns      0.148 ns
 resp_tlast
-resp_tready               out   clk_core  4.5 ns    10 fF   5.66 ns      0.593 ns
-sym_tready                in    clk_core  7.0 ns            1.78 ns      0.182 ns
-sym_tvalid, sym_tdata,    out   clk_core  7.0 ns    25 fF   2.99 ns      0.390 ns
+resp_tready               out   clk_core  4.5 ns    10 fF   4.76 ns      0.868 ns
+sym_tready                in    clk_core  7.0 ns            1.81 ns      0.191 ns
+sym_tvalid, sym_tdata,    out   clk_core  7.0 ns    25 fF   3.30 ns      0.326 ns
 sym_tlast, sym_tuser
-axil_* inputs             in    clk_ctl   10.2 ns           9.14 ns      0.134 ns
-axil_* outputs, irq       out   clk_ctl   10.2 ns   15 fF   12.85 ns     0.255 ns
+axil_* inputs             in    clk_ctl   10.2 ns           9.79 ns      0.132 ns
+axil_* outputs, irq       out   clk_ctl   10.2 ns   15 fF   12.84 ns     0.251 ns
 ========================  ====  ========  ========  ======  ===========  ==========
 
-sym_tready carries the block's worst setup path (1.78 ns at ss, into the
-sequencer's ``ev_done_toggle`` register), so the demodulator's 7.0 ns is the budget with least
+sym_tready carries the block's worst setup path (1.81 ns at ss, into the
+symbol output's ``sym_tdata`` registers), so the demodulator's 7.0 ns is the budget with least
 room. The resets have no budget. Each is bounded to
 12.8 ns from its pin to its synchronizers and has no hold check. scan_in and
 scan_out are bounded to 12.8 ns in func (scan_out loaded with 10 fF), and
@@ -189,7 +189,7 @@ with sym_tready high, the last symbol leaves within 48,000 clk_core cycles
 of the slot's last chip. The testbench's workload run, six slots back to
 back at the frame timing (*Joint detector interface*, Frame timing) with
 each response at that deadline, measures 43,356 cycles for every slot (run
-release-9, sign-off's bench).
+release-10, sign-off's bench).
 
 The block has no time-out. A late response holds back its slot's first pass
 by as much as it is late, so that slot's 48,000-cycle bound no longer
@@ -204,7 +204,7 @@ their symbols while each response ends at most 543 cycles after the
 deadline, that is 8,543 cycles after field 1's first chip at the rx port.
 One cycle later a slot is dropped and counted in DROP_COUNT. The schedule
 model gives 542. Release 1.0, with four rotation cells, left 4,014 cycles
-here, so the top's response deadline has much less slack in 1.1.
+here, so the top's response deadline has much less slack since 1.1.
 
 ``make late-response`` (``tests/cases/late_response``, run in CI) measures
 this on the RTL. The testbench counts its deadline from the end of its own

@@ -54,3 +54,6 @@ trial13a,2026-12-23,f12bcfb,route,,,,0,,,packed valid flags and tree allowance o
 trial13b,2026-12-23,ad35070,eco,1.30,0.00,0.14,0,0,3983585,wide channel blocked but for the slave; grt overflow 2647 edges 3936 tracks over the adjusted capacity; correlation met2 -5.4% fails; excess place 0.88 cts 0.40 grt 0.23; sign-off rtl slack electrical pass (setup 1.45 hold 0.090); see runs/closure.rst
 trial14a,2026-12-23,90e9fbc,eco,1.65,0.00,0.11,0,0,3984940,RC fit of trial13b; 67804 synthesized cells; grt overflow 3042 edges 4695 tracks over the adjusted capacity; correlation met4 -1.8% paths 4.8%; excess place 0.35 cts 0.40 grt 0.16; see runs/closure.rst
 trial14b,2026-12-23,ad35070 with the mean fit,eco,1.33,0.00,0.13,0,0,3982934,mean of release 1.1's fit and trial13b's; 68030 synthesized cells; grt overflow 1802 edges 2488 tracks over the adjusted capacity; correlation met3 +3.1% paths 5.9%; excess place 0.85 cts 0.53 grt 0.17; see runs/closure.rst
+ci14,2026-12-23,90e9fbc,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME beside the first release-10 start; 14 of 14 steps pass in 826 s (late-drop steps added)
+ci15,2026-12-23,2010589,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME beside release-10; 14 of 14 steps pass in 958 s (late-drop run also sign-off's extra bench)
+release-10,2026-12-23,2010589,signoff,1.806,0.00,0.128,0,0,3952991,make release from an empty build folder in a clean clone; run of record of release 1.2; SIGNOFF PASS (29 passed) and release bars SIGNOFF PASS (30 passed); rtl passes; every project check passes and rejects its bad case (correlate_rc met4 -1.8%; stage margins 0.348/0.42 at place); routed DEF identical to trial14a's; 67804 synthesized cells; 158.43 mW at tt; grt 3042 edges 4695 tracks over the adjusted capacity; 8200 s; see runs/release-10.rst
