@@ -57,3 +57,4 @@ trial14b,2026-12-23,ad35070 with the mean fit,eco,1.33,0.00,0.13,0,0,3982934,mea
 ci14,2026-12-23,90e9fbc,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME beside the first release-10 start; 14 of 14 steps pass in 826 s (late-drop steps added)
 ci15,2026-12-23,2010589,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME beside release-10; 14 of 14 steps pass in 958 s (late-drop run also sign-off's extra bench)
 release-10,2026-12-23,2010589,signoff,1.806,0.00,0.128,0,0,3952991,make release from an empty build folder in a clean clone; run of record of release 1.2; SIGNOFF PASS (29 passed) and release bars SIGNOFF PASS (30 passed); rtl passes; every project check passes and rejects its bad case (correlate_rc met4 -1.8%; stage margins 0.348/0.42 at place); routed DEF identical to trial14a's; 67804 synthesized cells; 158.43 mW at tt; grt 3042 edges 4695 tracks over the adjusted capacity; 8200 s; see runs/release-10.rst
+ci16,2026-12-23,b9e84b2,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME with nothing else running; 14 of 14 steps pass in 910 s (model 32 function 366 walk port checks 28 late responses 13 late drop 7 flow 237 floorplan rules 27 equivalence 40 early sign-off 160)
