@@ -14,6 +14,7 @@ EXPECTED = {
     "forward": (45648, 45648, True, True),
     "reload": (50258, None, False, False),
     "replay": (45872, 45872, True, True),
+    "replay-follow": (44555, 44555, True, True),
 }
 
 
@@ -71,7 +72,7 @@ def test_attempt_figures(attempt):
 
 
 @pytest.mark.parametrize("count", range(6, 13))
-@pytest.mark.parametrize("attempt", ["forward", "replay"])
+@pytest.mark.parametrize("attempt", ["forward", "replay", "replay-follow"])
 def test_flag_holds_for_any_slot_count(attempt, count):
     result = r2.figures(attempt, r2_timing(), count)
     assert result.sustained and result.meets
@@ -103,6 +104,158 @@ def test_packed_framing_drops_the_second_slot(attempt):
     result = r2.figures(attempt, r2_timing(framing="packed"))
     assert result.dropped == 1
     assert not result.meets
+
+
+def follow_timing(**settings):
+    return schedule.Timing(cells=2, schedule="follow", **settings)
+
+
+def test_follow_replay_counts():
+    timing = follow_timing()
+    # one position ahead of the stream: start 2 cycles after the first cell is
+    # free, 27 + 2 between passes, and the last pass after a full drain
+    _, generator, _ = r2.follow_generator_replay(timing)
+    assert generator == 3 + 16 * 352 + 14 * (27 + 2) + (55 + 2) + 54
+    # the first stream waits for the lane, a walk of 4n - 24 after the 26-cycle
+    # cell free, 5 more at a step change for the hold, a final read-back
+    _, schur, _ = r2.follow_schur_replay(timing)
+    streams = sum(8 * 16 * n for n in (21, 20, 19))
+    walks = sum(7 * (4 * n + 2) for n in (21, 20, 19)) + (4 * 20 + 7) + (4 * 19 + 7)
+    assert schur == 46 + streams + walks + (26 + 43 + 2 + 2 + 7)
+    assert r2.follow_schur_replay(follow_timing(depth=1))[1] == 0
+
+
+def test_rotation_plan_fills_every_step():
+    for depth in range(1, 5):
+        homes = r2.rotation_homes(depth)
+        assert len(homes) == 496 + 256 * (depth - 1)
+        assert len(set(homes.values())) == len(homes)
+    with pytest.raises(r2.OccupancyError):
+        r2.rotation_homes(4, r2.rotation_plan(4)[:-1])
+
+
+def test_occupancy_finds_two_owners():
+    occupancy = r2.Occupancy()
+    occupancy.claim("u_z", range(4), "first", 0, 10)
+    occupancy.claim("u_z", range(4), "second", 10, 20)
+    occupancy.claim("u_z", [7], "long", 0, 100)
+    occupancy.claim("u_z", [7], "late", 120, 130)
+    assert occupancy.check()
+    occupancy.claim("u_z", [3], "third", 19, 25)
+    with pytest.raises(r2.OccupancyError, match="u_z word 3: second until 20, third from 19"):
+        occupancy.check()
+    with pytest.raises(r2.OccupancyError):
+        r2.Occupancy().claim_word("u_resp", 0, "backwards", 5, 4)
+
+
+def bad_plan(step, macro, words):
+    return [home for home in r2.rotation_plan(4) if home[0] != step] + [(step, macro, words)]
+
+
+@pytest.mark.parametrize("step, macro, words, message", [
+    # step 3 read while the next slot's field 2 chips come in
+    (3, "u_burst2", range(256), "slot 1 field 2 chip"),
+    # step 1 over field 1's y_B
+    (1, "u_z", range(256), "field 1 y_B"),
+    # step 2 over R_1
+    (2, "u_factor1", r2.UPPER[:256], "R_1"),
+])
+def test_bad_word_plan_fails(step, macro, words, message):
+    with pytest.raises(r2.OccupancyError, match=message):
+        r2.figures("replay-follow", r2_timing(), plan=bad_plan(step, macro, list(words)))
+
+
+@pytest.mark.parametrize("depth", range(1, 5))
+def test_word_plan_holds_at_every_depth(depth):
+    result = r2.figures("replay-follow", r2_timing(depth=depth), count=12)
+    assert result.sustained and result.meets
+    assert result.rotation_wait == 0
+
+
+def test_rotation_reads_wait_for_a_busy_port():
+    timing = follow_timing()
+    passes, _, final = r2.follow_schur_replay(timing)
+    homes = r2.rotation_homes(4)
+    reads, late = r2.read_rotations(timing, 0, passes, homes, {})
+    assert not late
+    # every rotation read meets its deadline with a free port, two a row
+    assert all(reads[(step, pivot, row)] < reads[(step, pivot, row + 1)]
+               for step, pivot, row in reads if row < 15)
+    busy = {"u_factor2": set(range(0, 200))}
+    _, late = r2.read_rotations(timing, 0, passes, homes, busy)
+    assert late[0] > 0
+    # the replay then holds its first stream back until the reads come in time
+    _, total, _, wait = r2.replay_phase(timing, r2.follow_schur_replay, 0, homes, lambda lane: busy)
+    assert wait > 0 and total > r2.follow_schur_replay(timing)[1]
+
+
+def test_rotation_reads_leave_back_substitution_alone():
+    slots, _ = r2.run_slots("replay-follow", r2_timing(), 2)
+    for slot in slots:
+        busy = slot.port_use["back-substitution 1"]
+        reads = slot.port_use["rotation reads"]
+        assert {macro for macro, _ in reads} == {"u_resp", "u_factor0", "u_factor1", "u_factor2",
+                                                 "u_gen_a", "u_burst1"}
+        for macro, cycle in reads:
+            assert cycle not in busy.get("z" if macro == "u_resp" else macro, ())
+
+
+def test_rotations_behind_back_substitution_wait():
+    # step 3's first rotations in u_factor3's triangle meet back-substitution
+    # 1 there, and the replay waits for them
+    plan = [home for home in r2.rotation_plan(4) if home[0] != 3] \
+        + [(3, "u_factor3", r2.TRIANGLE), (3, "u_burst1", list(range(367, 503)))]
+    result = r2.figures("replay-follow", r2_timing(), plan=plan)
+    assert result.rotation_wait == 553
+    assert result.array_busy == 49566 + 553
+
+
+def test_replay_follow_figures():
+    result = r2.figures("replay-follow", r2_timing(), count=12)
+    assert result.latencies == [44555] * 12
+    assert result.array_busy == 33357 + 359 + 6152 + 9698
+    assert result.fifo_peak == 0
+    assert result.rotation_wait == 0
+    assert min(result.response_window) == 3600
+    times = result.after_last_chip[0]
+    assert times["u_resp free"] < times["Schur replay done"]
+
+
+def test_replay_follow_limits():
+    timing = r2_timing()
+    assert r2.response_slack("replay-follow", timing) == 2376
+    assert r2.figures("replay-follow", timing, late=2377).dropped == 1
+    # field 1's symbols: slot 3 overruns once slot 2's response comes late
+    assert r2.stall_limit("replay-follow", timing, field_index=1) == 5480
+    assert r2.figures("replay-follow", timing, stall={(1, 1): 5481}).dropped == 3
+    # field 2's symbols: slot 2's field 2 chips wait for z words
+    assert r2.stall_limit("replay-follow", timing, field_index=2) == 4975
+    assert r2.figures("replay-follow", timing, stall={(1, 2): 4976}).dropped == 2
+    assert r2.growth_limit("replay-follow", timing) == 3168
+
+
+def test_replay_follow_gate():
+    passes, latency_margin, array_margin, allowance = r2.gate("replay-follow", r2_timing())
+    assert (latency_margin, array_margin, allowance) == (3445, 3168, 220)
+    assert passes
+    # the allowance grows with the array's work, so 2,940 cycles more in the
+    # factor pass leave an array margin of 228 against an allowance of 228
+    assert r2.gate("replay-follow", r2_timing(), growth=2939)[0]
+    assert r2.gate("replay-follow", r2_timing(), growth=2940)[1:] == (505, 228, 228)
+    assert not r2.gate("replay-follow", r2_timing(), growth=2940)[0]
+
+
+@pytest.mark.parametrize("cells, latency, busy, slack, stall, growth", [
+    (3, 36616, 36927, 6298, 12914, 11384),
+    (4, 31403, 27428, 8647, 18127, 16597),
+])
+def test_replay_follow_at_three_and_four(cells, latency, busy, slack, stall, growth):
+    timing = schedule.Timing(cells=cells)
+    result = r2.figures("replay-follow", timing, count=12)
+    assert result.latencies == [latency] * 12 and result.array_busy == busy
+    assert r2.response_slack("replay-follow", timing) == slack
+    assert r2.stall_limit("replay-follow", timing, field_index=2) == stall
+    assert r2.growth_limit("replay-follow", timing) == growth
 
 
 def record_rotations(monkeypatch):
