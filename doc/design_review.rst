@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 saw only the requirements and the plan. Each finding below came with a
 concrete failing case. A second reading of the plan added the cases R2-1 to
-R2-6, a review of the R = 2 schedules added R2S-1 to R2S-9, and a review
-of release 1.1 added R11-1 to R11-5. The last
+R2-6, a review of the R = 2 schedules added R2S-1 to R2S-9, a review
+of release 1.1 added R11-1 to R11-5, and a review of the replay schedule at
+two rotation cells added RP-1 to RP-8. The last
 column names the test or run that covers the finding, and says where that is
 not landed yet.
 
@@ -575,3 +576,205 @@ answer them:
      - minor
      - The README and the release notes name each release by its commits.
      - ``runs/v1.0.rst``, ``runs/v1.1.rst`` and the README.
+
+Replay schedule
+---------------
+
+The replay of the stored rotations at two rotation cells (*Pass schedule, R =
+2, 3 and 4*, section Fifth study) was reviewed before its RTL was written.
+We read the requirements, the *Joint detector specification* (Memory use,
+Passes and schedule, Pass engine: the follow schedule, Cycle budget,
+Back-to-back slots, Clocks, resets and modes), the *Joint detector interface*
+(Frame timing, Responses, Soft symbols, Registers), the replay plan and the
+model behind it (``schedule_r2.py``, attempt ``replay-follow``, with
+``schedule.py``, ``jd_model.py`` and ``jd_fixed.py``). Latencies and release
+rules were counted from ``jd_seq``, ``jd_rot_cell``, ``jd_vec_cell``,
+``jd_array`` and ``jd_backsub``. The model as it stands (``--limits``, and
+``--depth`` 1 to 3) reproduces every figure of the plan. We then ran copies of
+it with small changes: the rotation read window at the cells' own hand-over
+times, rotation read latencies of 6 and 8 cycles, responses at one beat every
+2, 4 and 8 cycles, the present free-word rule on u_burst1, a stall in every
+slot over 6 to 96 slots, stalls with late responses, and runs whose depth
+changes from slot to slot. Field 2's replay was compared with the reference
+model at D = 1 to 4 with all codes, one code, two zero responses and chips of
+rms 1,400. Nothing was built or simulated, so every RTL figure below is a
+count from the code. Times are in core cycles after field 2's last chip, at
+D = 4 unless stated, and slots are numbered from 0 as in the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - RP-1
+     - u_resp is released too early. The plan keeps field 1's y_A and z in
+       words 160 to 511 from -1,284 to 34,795 and step 1's rotations in words
+       0 to 159 up to 29,773, but states no release rule. The specification
+       (Back-to-back slots) and the interface (Responses) still free the macro
+       once both generator phases are done, and ``jd_seq`` releases it on the
+       second field's ``gen_done`` or as soon as the response's slot has left
+       the pass stage (``resp_orphan``). The second generator phase is now the
+       generator replay, which ends at 6,152, so an estimator that sends the
+       next response as soon as resp_tready rises overwrites field 1's y_A and
+       every field 1 symbol is wrong. Releasing at the end of the pass is not
+       enough either. The model gives the pass end and the last z read as
+       6,511 and 14,852 at D = 1, 16,764 and 21,687 at D = 2, and 26,618 and
+       28,321 at D = 3.
+     - serious
+     - State in both documents that u_resp is released when back-substitution
+       1 has read its last z word and the last step 1 rotation has been read,
+       whichever is later, or when the slot is dropped. The owner of u_resp
+       must be the slot's back-substitution job, not the pass stage.
+     - ``workload`` run at D = 1 and D = 4 with each response offered in the
+       first cycle that resp_tready allows, checked bit-exact.
+   * - RP-2
+     - The free-word rule of u_burst1 is not restated. The plan's figures
+       take every word of u_burst1 as free once the factor generator ends
+       (-1,284), because field 1's y now lives in u_resp, but the plan says
+       only that the burst writer works "as today". Under the present rule,
+       words from 160 on are freed as back-substitution 1 reads z, and that
+       job now reads u_resp and starts only at 26,454. With that rule in the
+       model, slot 1's field 1 overflows the sample FIFO at D = 4 (206 chips
+       waiting at the peak) and slot 1 is dropped. At D = 1 it passes,
+       because back-substitution 1 starts at 6,511.
+     - serious
+     - Give the rule for each burst macro. u_burst1 is wholly free when the
+       factor generator ends, and its free pointer no longer follows
+       back-substitution 1. u_burst2 keeps today's rule with the generator
+       replay as its generator. The burst writer never writes past word 366,
+       so words 367 to 502 stay with the step 3 rotations.
+     - Model test that pins both rules, ``workload`` run at D = 4 with six
+       slots.
+   * - RP-3
+     - The rotation input's hand-over is timed wrongly. A cell takes the
+       orthogonal part (flip, 9 directions, identity) as each element leaves
+       its delay line, 11 cycles after entering, and the second directions
+       at stage 5, 16 cycles after (``jd_rot_cell`` DELAY = 10,
+       ``jd_vec_cell`` ORTH_HANDOVER = 11 and SECOND_HANDOVER = 16). With
+       rows back to back, a row's last element takes its second part 15
+       cycles after the next row's first element has entered. The plan moves
+       the next rotation into use at that first element. Switched at entry,
+       the last 10 elements of every row but the last of a pass then take the
+       next row's orthogonal part and the last 15 its second part. Switched
+       at the delay line's end, the last 5 still take the wrong second part.
+       The model lets row r + 2's rotation overwrite row r's entry 15 cycles
+       before row r is done with it.
+     - serious
+     - Hand the two parts over separately, 11 and 16 cycles after the first
+       element enters, as the vectoring cell does. An entry is free 16 cycles
+       after the next row's first element has entered, and the stream holds
+       a row until the rotations of both cells are in. That leaves a read
+       window of 14 cycles at rows of 19 and 17 at rows of 22, against 19 and
+       22 in the model. With that window, and with read latencies of 4, 6 or
+       8 cycles, the model still shows no rotation wait and the same
+       latencies at D = 1, 3 and 4.
+     - Bit-exact comparison of field 2 at D = 1 to 4, and an assertion that
+       no rotation entry is written before the row that it holds has passed
+       stage 5.
+   * - RP-4
+     - The clock gates do not open u_resp for its new uses. ``en_resp`` is
+       ``resp_macro_active | (eng_busy & ~eng_hyp)``, so the response group's
+       clock is stopped in every hyperbolic phase and during
+       back-substitution 1 unless a response is coming in. The plan uses
+       u_resp in exactly those phases: the factor pass's vector lane on field
+       1's y_A, step 1 pass 0's y_B reads, step 1's rotation writes, the
+       Schur replay's rotation reads and back-substitution 1's z reads
+       (26,454 to 34,790). The factor group (``(eng_busy & ~eng_field) |``
+       back-substitution) is open for the Schur replay's reads only because
+       back-substitution 1 happens to start with it at every depth.
+     - moderate
+     - Open the response group from the factor generator's end until u_resp
+       is released (RP-1), and the factor group for the whole Schur replay.
+       Add both to the specification's paragraph on clock gating.
+     - Any bit-exact run of the replay, and the four-state simulation.
+   * - RP-5
+     - The model takes a response at one beat a cycle once resp_tready rises,
+       3,600 cycles before the deadline, and the interface states no beat
+       rate. This was R2S-8's fix and it is still open. With one beat every
+       2, 4 and 8 cycles the field 1 stall limit falls from 5,480 to 4,984,
+       3,992 and 2,008, and at one beat every 8 cycles every response ends
+       368 or 369 cycles after its deadline with no stall at all. Latency
+       stays at 44,555 in that case only because the array waits 925 cycles
+       for field 2 after the move.
+     - moderate
+     - State in the interface when resp_tready rises in each slot and the
+       slowest beat rate that the block is sized for. One beat every 7
+       cycles (3,472 cycles) fits inside 3,600. Give the stall limits at that
+       rate.
+     - ``workload`` run at the stated rate, and the ``stall`` run at the
+       stated limit with the same rate.
+   * - RP-6
+     - The stall limits hold for one stall only. With sym_tready low at the
+       start of every slot's field 1 symbols, no slot is dropped up to 4,391
+       cycles over 6 slots, 4,173 over 12, 4,094 over 24, 4,059 over 48 and
+       4,043 over 96, against 5,480 for a single stall. By our count a stall
+       beyond 3,103 (3,600 less the 497 cycles of a response) puts the next
+       response past its deadline, the 925 cycles of waiting for field 2
+       absorb part of it, and the rest carries over, so the limit tends to
+       about 4,030. A single stall of 5,481 drops slot 3, two slots later,
+       after slot 2's resp_tready has risen 1,879 cycles after its deadline.
+       The limits also shrink with late responses. With every response 1,000
+       cycles late they are 5,405 and 4,900, and with 2,000 cycles they are
+       4,405 and 3,900. A field 2 stall in every slot keeps 4,974.
+     - moderate
+     - Give the interface's stall limit as a figure per slot for repeated
+       stalls (about 4,000 at D = 4 once measured on a long run) and say that
+       it assumes each response by its deadline at the stated beat rate.
+     - ``stall`` run with a stall in every slot over at least 48 slots, and
+       one with late responses.
+   * - RP-7
+     - A drop in the new wait state is not defined. After field 1's y has
+       moved to u_resp (-925) the factor pass waits for field 2's last chip
+       (0) with the pass still open. A framing error, an overrun or an rx
+       reset of field 2 in that window kills a slot whose engine is neither
+       idle between fields (``ps_kill_idle``, ``job_drop_tail``) nor in a
+       stream (abort). With a late response the two events come in the other
+       order. The plan says only that a drop stops the replay like a pass.
+       This was reasoned, not run.
+     - minor
+     - Treat a kill in the wait like a kill in a pass. The engine aborts, no
+       back-substitution job is pushed, and u_resp is released with field 1's
+       y_A still in it.
+     - rx reset and framing tests placed between the move and field 2's last
+       chip, followed by a slot checked bit-exact.
+   * - RP-8
+     - The plan's reason why rotation writes never wait is not the real one.
+       Step 1's writes to u_resp (passes 3 to 7) share the port with the
+       factor pass's vector lane on field 1's y_A, which under the early
+       start may hold it for 24 cycles after a stream starts, while by our
+       count the pass's first rotation is ready 19 cycles after the first
+       read (3 to cell 0, 16 to the second part). Step 3's writes to u_burst1
+       meet the next slot's field 1 chips from 19,882 until its last chip at
+       about 22,460. Two entries still cover both, because the next capture
+       comes 24 cycles later and a chip waits in the FIFO. This was reasoned,
+       and the model does not count the write buffer.
+     - minor
+     - State the priority on each home port (lane before rotation write,
+       rotation write before the burst writer) and why two entries suffice.
+     - Assertion on the write buffer's fill, in the ``workload`` run.
+
+These parts of the plan held. Field 2's replay is bit-exact to the reference
+in every case that we ran, including identity rotations from zero responses and
+masked codes and saturated z parts (one to seven) at chips of rms 1,400. The
+word plan holds with the depth changing from slot to slot (4 1 4 1 4 1, 1 4 1
+4 1 4, 3 4 2 4 3 4, 4 3 2 1 2 3 4 and 2 3 2 3 2 3), with no drop and each
+slot at its own depth's latency. The last rotation read on a factor macro
+(32,995) comes 651 cycles before back-substitution 1 reaches u_factor2
+(33,646), and no sym_tready stall can bring that read earlier. A response
+2,376 cycles late keeps every slot, and one of 2,377 drops slot 1, which has
+stored nothing yet.
+
+Verdict. The schedule can go to RTL, but the plan needs three changes first.
+The specification and interface must give the release of u_resp (RP-1) and
+the free-word rule of u_burst1 (RP-2), and the rotation input must hand over
+its two parts at the cells' own times (RP-3). Without these, a build from
+today's documents overwrites field 1's z, drops the next slot at D = 4, or
+loses bit-exactness on every row that is followed by another in the same pass.
+The clock-gate change (RP-4) and the response rate and stall limits in the
+interface (RP-5, RP-6) should go in with the same edit. RP-7 and RP-8 can be
+settled while the sequencer is written. The model's margins (3,445 in latency
+and 3,168 in array time) are not touched by any case above.

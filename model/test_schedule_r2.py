@@ -318,3 +318,30 @@ def test_replay_is_bit_exact(monkeypatch):
     assert np.abs(z_re[:, 1, :]).max() > 1000
     assert np.array_equal(ya_re, z_re[:, 1, :])
     assert np.array_equal(ya_im, z_im[:, 1, :])
+
+
+def test_burst1_rule_of_the_follow_engine_overruns():
+    # u_burst1 must be wholly free after the factor generator; with the follow
+    # engine's rule, words from 160 on wait for back-substitution 1, which now
+    # reads u_resp, and slot 1 overruns at D = 4
+    def follow_rule(timing, pass_cycles, slot, resources, chips):
+        done = original(timing, pass_cycles, slot, resources, chips)
+        rows, _ = schedule.backsub_rows(timing)
+        generator_done = slot.times["generator done"]
+        backsub_one = slot.times["back-substitution 1 start"]
+        slot.word_free[0] = (lambda word: generator_done if word < schedule.FREE_AFTER_GENERATOR
+                             else backsub_one + rows[schedule.Z_BASE - word] + timing.z_free_delay)
+        return done
+
+    original = r2.RUNNERS["replay-follow"]
+    kept = r2.figures("replay-follow", r2_timing(), count=6)
+    assert kept.dropped is None and kept.fifo_peak == 0
+
+    r2.RUNNERS["replay-follow"] = follow_rule
+    try:
+        overrun = r2.figures("replay-follow", r2_timing(), count=6)
+        alone = r2.figures("replay-follow", r2_timing(depth=1), count=6)
+    finally:
+        r2.RUNNERS["replay-follow"] = original
+    assert overrun.dropped == 1
+    assert alone.dropped is None

@@ -798,3 +798,78 @@ traffic, the stalls when the burst writer and a copy or the matched filter
 meet on port 0 of a burst macro (one cycle for each chip, about 6 a copy),
 and any wait for rotation reads in attempt 3. No RTL was changed, and no
 testbench run covers these schedules.
+
+
+Fifth study: replay on the follow engine
+----------------------------------------
+
+Attempt 3 of the R = 2 attempts was modelled on the early engine's pass
+costs. We modelled it again on the follow engine as ``replay-follow`` in
+``model/schedule_r2.py`` (commit f6ae9a4). The factor pass is the follow
+engine's field pass with field 1's vector, and every rotation that the
+vectoring cell hands to a rotation cell is written to a store. Field 1's y
+moves to u_resp once the factor generator ends, so u_z is free for field 2's
+y (finding R2S-6). Field 2's generator and Schur steps then run as
+vector-only passes on the follow engine's vector lane, 22 entries a row in
+the generator and 21, 20 and 19 in Schur steps 1 to 3, with each rotation
+read from the store ahead of its row. The rotations go to words that no other
+data holds at the time: the generator's 496 in u_gen_b until B is copied
+there, and the Schur steps' 768 in the free part of u_resp, the unused lower
+triangles of u_gen_a and the factor macros, and words 367 to 502 of
+u_burst1. At D of 3 or less they all go to u_factor3. A word occupancy check
+in the model holds every word of the ten macros to one owner at a time, over
+6 to 12 slots and at D = 1 to 4, and fails on each of three plans with a
+clash.
+
+The gate
+~~~~~~~~
+
+The RTL is built only if slots are sustained at 6 to 12 slots with a latency
+margin (48,000 less the largest latency) and an array margin (52,734 less
+the array's work a slot, the slot period in whole cycles) each larger than an allowance for what the model
+leaves out. The allowance is the largest model-to-RTL difference seen on the
+follow engine (89 cycles a field's pass at R = 2, scaled by the array's work
+a slot to 133), one cycle of rotation read issue for each of the 40 replay
+passes, 6 cycles for each of three copies where the burst writer meets them,
+a 7-cycle flush at each of the three new phase changes and the
+back-substitution's 8 cycles of model-to-testbench difference, 220 cycles in
+all. The list was drawn up after the first run of the new attempt had given
+its margins. Both margins are more than 14 times the allowance, so no
+allowance of the same kind would change the outcome.
+
+=============================================  =========  =========  =========
+replay-follow, cycles                          R = 2      R = 3      R = 4
+=============================================  =========  =========  =========
+latency, every slot of 6 and of 12             44,555     36,616     31,403
+latency, two follow passes a slot              drops      43,364     30,430
+array busy a slot (two follow passes)          49,566     36,927     27,428
+                                               (66,714)   (49,300)   (36,366)
+largest FIFO fill                              0          0          0
+response may be late by                        2,376      6,298      8,647
+sym_tready low, field 1 / field 2 symbols      5,480 /    12,914 /   18,127 /
+                                               4,975      12,914     18,127
+factor pass growth allowed                     3,168      11,384     16,597
+resp_tready high before the deadline           3,600      10,242     15,455
+=============================================  =========  =========  =========
+
+At R = 2 the gate passes with a latency margin of 3,445 cycles and an array
+margin of 3,168, against the allowance of 220::
+
+    replay-follow ... last chip to last symbol, slot by slot: 44555 44555 44555 44555 44555 44555
+      array busy 49566 and MAC busy 16802 cycles a slot
+      every response may be 2376 cycles late
+      sym_tready may be low 5480 cycles at the start of slot 1's field 1 symbols
+      sym_tready may be low 4975 cycles at the start of slot 1's field 2 symbols
+      gate at 6 to 12 slots: latency margin 3445, array margin 3168, allowance 220: passes
+
+The stall limits hold for a single stall with each response at its deadline
+and one beat a cycle. The design review of the plan (*Design review*, section
+Replay schedule) found lower limits with a stall in every slot (about 4,030
+cycles over 96 slots) and with slower response beats, and three changes that
+the RTL needs (RP-1 to RP-3). With the present free-word rule on u_burst1,
+under which words from 160 on wait for back-substitution 1, slot 1 overruns
+at D = 4. The rule therefore changes with the replay: u_burst1 is free once
+the factor generator ends (``test_burst1_rule_of_the_follow_engine_overruns``).
+
+The model leaves out the reciprocal's waits, the rotation write buffer's
+timing and stalls other than one at the start of a field's symbols.
