@@ -355,7 +355,12 @@ MACROS = ("u_resp", "u_gen_a", "u_gen_b", "u_z", "u_burst1", "u_burst2",
           "u_factor0", "u_factor1", "u_factor2", "u_factor3")
 WORDS = 512
 ENTRY = 3  # stream read to cell 0
-TRIANGLE = [32 * row + column for row in range(CODES) for column in range(row)]
+# Free triangle words (32 j + c, c < j) in the RTL's order: rows j and 16 - j
+# together, then row 8.
+TRIANGLE = [word for pair in range(7)
+            for word in ([32 * (pair + 1) + column for column in range(pair + 1)]
+                         + [32 * (15 - pair) + column for column in range(15 - pair)])]
+TRIANGLE += [32 * 8 + column for column in range(8)]
 UPPER = [word for word in range(WORDS) if word not in set(TRIANGLE)]
 STEP_ROTATIONS = CODES * CODES
 

@@ -275,6 +275,7 @@ module jd (
   logic        resp_held;
   logic        resp_macro_active;
   logic        resp_release;
+  logic [9:0]  resp_free_ptr;
 
   jd_resp_in u_resp_in (
     .clk          (clk_core),
@@ -290,18 +291,26 @@ module jd (
     .resp_bad     (resp_bad),
     .resp_held    (resp_held),
     .macro_active (resp_macro_active),
-    .resp_release (resp_release)
+    .resp_release (resp_release),
+    .free_ptr     (resp_free_ptr),
+    .write_block  (bs_z_rd_next & ~bs_field)
   );
 
   // Sequencer
 
   logic        bst_req;
-  logic        bst_field;
+  logic [1:0]  bst_target;
   logic        bst_web;
   logic [8:0]  bst_addr;
   logic [31:0] bst_din;
   logic [31:0] burst1_dout0;
   logic [31:0] burst2_dout0;
+  logic        rot_req;
+  logic        rot_web;
+  logic [2:0]  rot_macro;
+  logic [8:0]  rot_addr;
+  logic [31:0] rot_din;
+  logic [31:0] rot_dout;
   logic        rsp_csb;
   logic [8:0]  rsp_addr;
   logic [31:0] resp_dout0;
@@ -359,6 +368,13 @@ module jd (
   logic [1:0]  arr_unload2_cell;
   logic [5:0]  arr_unload2_pos;
   logic [31:0] arr_unload2_data;
+  logic        arr_replay;
+  logic        arr_replay_valid;
+  logic [1:0]  arr_replay_cell;
+  logic [20:0] arr_replay_rotation;
+  logic        arr_capture_valid;
+  logic [1:0]  arr_capture_cell;
+  logic [20:0] arr_capture_rotation;
 
   logic        rc_start;
   logic [15:0] rc_a;
@@ -373,6 +389,9 @@ module jd (
   logic        bs_done;
   logic [15:0] bs_zero_pivot;
   logic [9:0]  bs_z_free_ptr;
+  logic        bs_z_rd_next;
+  logic        bs_f_rd_next;
+  logic [1:0]  bs_f_sel_next;
   logic        sym_last_sent;
 
   assign sym_last_sent = sym_tvalid & sym_tready & sym_tlast;
@@ -400,13 +419,20 @@ module jd (
     .resp_held           (resp_held),
     .resp_macro_active   (resp_macro_active),
     .resp_release        (resp_release),
+    .resp_free_ptr       (resp_free_ptr),
     .bst_req             (bst_req),
-    .bst_field           (bst_field),
+    .bst_target          (bst_target),
     .bst_web             (bst_web),
     .bst_addr            (bst_addr),
     .bst_din             (bst_din),
     .bst_dout_f0         (burst1_dout0),
     .bst_dout_f1         (burst2_dout0),
+    .rot_req             (rot_req),
+    .rot_web             (rot_web),
+    .rot_macro           (rot_macro),
+    .rot_addr            (rot_addr),
+    .rot_din             (rot_din),
+    .rot_dout            (rot_dout),
     .rsp_csb             (rsp_csb),
     .rsp_addr            (rsp_addr),
     .rsp_dout            (resp_dout0),
@@ -463,6 +489,13 @@ module jd (
     .arr_unload2_cell    (arr_unload2_cell),
     .arr_unload2_pos     (arr_unload2_pos),
     .arr_unload2_data    (arr_unload2_data),
+    .arr_replay          (arr_replay),
+    .arr_replay_valid    (arr_replay_valid),
+    .arr_replay_cell     (arr_replay_cell),
+    .arr_replay_rotation (arr_replay_rotation),
+    .arr_capture_valid   (arr_capture_valid),
+    .arr_capture_cell    (arr_capture_cell),
+    .arr_capture_rotation (arr_capture_rotation),
     .rc_start            (rc_start),
     .rc_a                (rc_a),
     .rc_done             (rc_done),
@@ -475,6 +508,9 @@ module jd (
     .bs_done             (bs_done),
     .bs_zero_pivot       (bs_zero_pivot),
     .bs_z_free_ptr       (bs_z_free_ptr),
+    .bs_z_rd_next        (bs_z_rd_next),
+    .bs_f_rd_next        (bs_f_rd_next),
+    .bs_f_sel_next       (bs_f_sel_next),
     .sym_last_sent       (sym_last_sent),
     .ev_done_toggle      (ev_done_toggle),
     .ev_overrun_toggle   (ev_overrun_toggle),
@@ -539,6 +575,13 @@ module jd (
     .unload2_cell   (arr_unload2_cell),
     .unload2_pos    (arr_unload2_pos),
     .unload2_data   (arr_unload2_data),
+    .replay           (arr_replay),
+    .replay_valid     (arr_replay_valid),
+    .replay_cell      (arr_replay_cell),
+    .replay_rotation  (arr_replay_rotation),
+    .capture_valid    (arr_capture_valid),
+    .capture_cell     (arr_capture_cell),
+    .capture_rotation (arr_capture_rotation),
     .busy           ()
   );
 
@@ -574,6 +617,9 @@ module jd (
     .z_free_ptr (bs_z_free_ptr),
     .f_rd       (f_rd),
     .f_sel      (f_sel),
+    .z_rd_next  (bs_z_rd_next),
+    .f_rd_next  (bs_f_rd_next),
+    .f_sel_next (bs_f_sel_next),
     .f_addr     (f_addr),
     .f_rdata    (f_rdata),
     .sym_valid  (bsym_valid),
@@ -601,6 +647,10 @@ module jd (
   // Burst macros
 
   // Port 0 order: back-substitution z reads, then the sequencer, then the writer.
+  // Field 0's z is read from u_resp, so only u_burst2 sees z reads.
+  localparam logic [2:0] ROT_RESP = 3'd0;
+  localparam logic [2:0] ROT_BURST1 = 3'd1;
+
   logic [1:0]  z_on;
   logic [1:0]  seq_on;
   logic [1:0]  writer_on;
@@ -608,21 +658,24 @@ module jd (
   logic [1:0]  burst_web0;
   logic [8:0]  burst_addr0 [2];
   logic [31:0] burst_din0 [2];
+  logic        rot_burst1;
+
+  assign rot_burst1 = rot_req & (rot_macro == ROT_BURST1);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      z_on[b] = z_rd & (bs_field == b[0]);
-      seq_on[b] = bst_req & (bst_field == b[0]);
+      z_on[b] = z_rd & bs_field & b[0];
+      seq_on[b] = (bst_req & (bst_target == 2'(b))) | (rot_burst1 & ~b[0]);
       writer_on[b] = bw_w_req & (bw_w_field == b[0]) & ~z_on[b] & ~seq_on[b];
       burst_csb0[b] = ~(z_on[b] | seq_on[b] | writer_on[b]);
-      burst_web0[b] = z_on[b] | (seq_on[b] & bst_web);
-      burst_addr0[b] = z_on[b] ? z_addr : (seq_on[b] ? bst_addr : bw_w_addr);
-      burst_din0[b] = seq_on[b] ? bst_din : bw_w_data;
+      burst_web0[b] = z_on[b] | (seq_on[b] & ((rot_burst1 & ~b[0]) ? rot_web : bst_web));
+      burst_addr0[b] = z_on[b] ? z_addr : (seq_on[b] ? ((rot_burst1 & ~b[0]) ? rot_addr : bst_addr) : bw_w_addr);
+      burst_din0[b] = seq_on[b] ? ((rot_burst1 & ~b[0]) ? rot_din : bst_din) : bw_w_data;
     end
   end
 
   assign bw_w_grant = |writer_on;
-  assign z_rdata = bs_field ? burst2_dout0 : burst1_dout0;
+  assign z_rdata = bs_field ? burst2_dout0 : resp_dout0;
 
   jd_sram #(
     .DUAL (1'b0)
@@ -654,16 +707,51 @@ module jd (
 
   // Response macro
 
-  // The sequencer reads only while a response is held, and the response input
-  // writes only while none is.
+  // The sequencer and field 0's back-substitution use it only while a response
+  // is held, and the response input writes only while none is. The sequencer
+  // keeps its own accesses clear of the back-substitution's z reads.
+  logic        resp_z_on;
+  logic        resp_bst_on;
+  logic        resp_rot_on;
+  logic        resp_csb0;
+  logic        resp_web0;
+  logic [8:0]  resp_addr0;
+  logic [31:0] resp_din0;
+
+  assign resp_z_on = z_rd & ~bs_field;
+  assign resp_bst_on = bst_req & (bst_target == 2'd2);
+  assign resp_rot_on = rot_req & (rot_macro == ROT_RESP);
+
+  always_comb begin
+    resp_csb0 = 1'b0;
+    resp_web0 = 1'b1;
+    resp_addr0 = rsp_addr;
+    resp_din0 = ri_din;
+    if (resp_z_on) begin
+      resp_addr0 = z_addr;
+    end else if (resp_bst_on) begin
+      resp_web0 = bst_web;
+      resp_addr0 = bst_addr;
+      resp_din0 = bst_din;
+    end else if (resp_rot_on) begin
+      resp_web0 = rot_web;
+      resp_addr0 = rot_addr;
+      resp_din0 = rot_din;
+    end else if (rsp_csb) begin
+      resp_csb0 = ri_csb;
+      resp_web0 = 1'b0;
+      resp_addr0 = ri_addr;
+    end
+  end
+
   jd_sram #(
     .DUAL (1'b0)
   ) u_resp (
     .clk   (clk_resp),
-    .csb0  (rsp_csb & ri_csb),
-    .web0  (~rsp_csb),
-    .addr0 (rsp_csb ? ri_addr : rsp_addr),
-    .din0  (ri_din),
+    .csb0  (resp_csb0),
+    .web0  (resp_web0),
+    .addr0 (resp_addr0),
+    .din0  (resp_din0),
     .dout0 (resp_dout0),
     .csb1  (1'b1),
     .addr1 (9'd0),
@@ -717,29 +805,55 @@ module jd (
   // Factor macros
 
   // Factor writes and back-substitution reads never overlap: a pass writes the
-  // factors only once the previous slot's jobs are done.
+  // factors only once the previous slot's jobs are done. Stored rotations use
+  // each macro's free words, and the sequencer keeps them off cycles that the
+  // other two take on the same macro, so each macro has its own address.
   logic [1:0]  f_sel_d1;
   logic [1:0]  f_sel_d2;
+  logic [2:0]  rot_macro_d1;
+  logic [2:0]  rot_macro_d2;
   logic [3:0]  factor_csb0;
   logic [3:0]  factor_web0;
+  logic [8:0]  factor_addr0 [4];
+  logic [31:0] factor_din0 [4];
   logic [31:0] factor_dout0 [4];
 
   always_ff @(posedge clk_core or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       f_sel_d1 <= 2'd0;
       f_sel_d2 <= 2'd0;
+      rot_macro_d1 <= 3'd0;
+      rot_macro_d2 <= 3'd0;
     end else begin
       f_sel_d1 <= f_sel;
       f_sel_d2 <= f_sel_d1;
+      rot_macro_d1 <= rot_macro;
+      rot_macro_d2 <= rot_macro_d1;
     end
   end
 
   assign f_rdata = factor_dout0[f_sel_d2];
 
   always_comb begin
+    case (rot_macro_d2)
+      ROT_RESP: rot_dout = resp_dout0;
+      ROT_BURST1: rot_dout = burst1_dout0;
+      default: rot_dout = factor_dout0[rot_macro_d2[1:0]];
+    endcase
+  end
+
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      factor_csb0[k] = ~((fac_req & (fac_sel == k[1:0])) | (f_rd & (f_sel == k[1:0])));
-      factor_web0[k] = ~(fac_req & (fac_sel == k[1:0]));
+      logic write_on;
+      logic read_on;
+      logic rot_on;
+      write_on = fac_req & (fac_sel == k[1:0]);
+      read_on = f_rd & (f_sel == k[1:0]);
+      rot_on = rot_req & (rot_macro == {1'b1, k[1:0]});
+      factor_csb0[k] = ~(write_on | read_on | rot_on);
+      factor_web0[k] = ~(write_on | (rot_on & ~rot_web & ~read_on));
+      factor_addr0[k] = write_on ? fac_addr : (read_on ? f_addr : rot_addr);
+      factor_din0[k] = write_on ? fac_din : rot_din;
     end
   end
 
@@ -749,8 +863,8 @@ module jd (
     .clk   (clk_factor),
     .csb0  (factor_csb0[0]),
     .web0  (factor_web0[0]),
-    .addr0 (fac_req ? fac_addr : f_addr),
-    .din0  (fac_din),
+    .addr0 (factor_addr0[0]),
+    .din0  (factor_din0[0]),
     .dout0 (factor_dout0[0]),
     .csb1  (1'b1),
     .addr1 (9'd0),
@@ -763,8 +877,8 @@ module jd (
     .clk   (clk_factor),
     .csb0  (factor_csb0[1]),
     .web0  (factor_web0[1]),
-    .addr0 (fac_req ? fac_addr : f_addr),
-    .din0  (fac_din),
+    .addr0 (factor_addr0[1]),
+    .din0  (factor_din0[1]),
     .dout0 (factor_dout0[1]),
     .csb1  (1'b1),
     .addr1 (9'd0),
@@ -777,8 +891,8 @@ module jd (
     .clk   (clk_factor),
     .csb0  (factor_csb0[2]),
     .web0  (factor_web0[2]),
-    .addr0 (fac_req ? fac_addr : f_addr),
-    .din0  (fac_din),
+    .addr0 (factor_addr0[2]),
+    .din0  (factor_din0[2]),
     .dout0 (factor_dout0[2]),
     .csb1  (1'b1),
     .addr1 (9'd0),
@@ -791,8 +905,8 @@ module jd (
     .clk   (clk_factor),
     .csb0  (factor_csb0[3]),
     .web0  (factor_web0[3]),
-    .addr0 (fac_req ? fac_addr : f_addr),
-    .din0  (fac_din),
+    .addr0 (factor_addr0[3]),
+    .din0  (factor_din0[3]),
     .dout0 (factor_dout0[3]),
     .csb1  (1'b1),
     .addr1 (9'd0),

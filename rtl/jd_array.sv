@@ -1,7 +1,8 @@
 // Rotation array: the vectoring cell and the chain of rotation cells, each row opened by a load with load_row_valid
 //
 // The band and vector walk lanes each have a load bus and a read-back bus,
-// and always name different cells.
+// and always name different cells. A live pass puts out every rotation on the
+// capture bus, and a replay pass takes them back on the replay bus.
 module jd_array
   import jd_pkg::*;
 (
@@ -48,12 +49,22 @@ module jd_array
   input  logic [5:0]           unload2_pos,
   output logic [31:0]          unload2_data,
 
+  // stored rotations
+  input  logic                 replay,
+  input  logic                 replay_valid,
+  input  logic [1:0]           replay_cell,
+  input  logic [20:0]          replay_rotation,
+  output logic                 capture_valid,
+  output logic [1:0]           capture_cell,
+  output logic [20:0]          capture_rotation,
+
   output logic                 busy
 );
 
   // An element leaves every rotation cell 24 cycles after entering it, and
-  // unload_data holds the entry two cycles after unload_req. Rows must be 25
-  // elements or longer, and mode_hyp must settle a cycle before a pass.
+  // unload_data holds the entry two cycles after unload_req. In each cell a
+  // live row must start 25 cycles or more after the one before, a replayed
+  // row 14. mode_hyp and replay must settle a cycle before a pass.
   localparam int CELL_LATENCY = 24;
   localparam int STREAM_LATENCY = ROT_CELLS * CELL_LATENCY;
   localparam int UNLOAD_LATENCY = 2;
@@ -78,6 +89,9 @@ module jd_array
   logic [ROT_CELLS*10-1:0] rotation_second;
   logic [ROT_CELLS-1:0]    rotation_identity;
   logic [ROT_CELLS*DW-1:0] rotation_pivot;
+
+  logic [ROT_CELLS-1:0]    capture_found;
+  logic [20:0]             capture_word [ROT_CELLS];
 
   logic [ROT_CELLS-1:0]    cell_busy;
   logic                    vec_busy;
@@ -177,6 +191,11 @@ module jd_array
       .rotation_second   (rotation_second[index*10 +: 10]),
       .rotation_identity (rotation_identity[index]),
       .rotation_pivot    (rotation_pivot[index*DW +: DW]),
+      .replay            (replay),
+      .replay_load       (replay_valid && replay_cell == 2'(index)),
+      .replay_rotation   (replay_rotation),
+      .capture_valid     (capture_found[index]),
+      .capture_rotation  (capture_word[index]),
       .busy              (cell_busy[index])
     );
   end
@@ -209,6 +228,80 @@ module jd_array
     end
   end
 
+  // Captured rotations, lowest cell first
+  // A cell finds one word a row, so none waits more than ROT_CELLS-1 cycles,
+  // and each stays at the cell for 20 cycles or more.
+  logic [ROT_CELLS-1:0] capture_pending;
+  logic                 capture_grant_valid;
+  logic [1:0]           capture_grant;
+
+  always_comb begin
+    capture_grant_valid = 1'b0;
+    capture_grant = '0;
+    for (int index = ROT_CELLS - 1; index >= 0; index--) begin
+      if (capture_pending[index]) begin
+        capture_grant_valid = 1'b1;
+        capture_grant = 2'(index);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_pending <= '0;
+      capture_valid <= 1'b0;
+    end else begin
+      for (int index = 0; index < ROT_CELLS; index++) begin
+        if (capture_found[index]) begin
+          capture_pending[index] <= 1'b1;
+        end else if (capture_grant_valid && capture_grant == 2'(index)) begin
+          capture_pending[index] <= 1'b0;
+        end
+      end
+      capture_valid <= capture_grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_cell <= capture_grant;
+    capture_rotation <= capture_word[capture_grant];
+  end
+
   assign busy = vec_busy || (|cell_busy);
+
+`ifndef SYNTHESIS
+  // Row spacing check
+  // A row that starts in a cell sooner than this after the row before reads
+  // held entries that the earlier row's rotation has not written back yet.
+  localparam int LIVE_ROW_CYCLES = 25;
+  localparam int REPLAY_ROW_CYCLES = 14;
+
+  logic replay_pass;
+
+  always_ff @(posedge clk) begin
+    replay_pass <= replay;
+  end
+
+  for (genvar index = 0; index < ROT_CELLS; index++) begin : row_check
+    int since_start;
+    int needed;
+
+    assign needed = replay_pass ? REPLAY_ROW_CYCLES : LIVE_ROW_CYCLES;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        since_start <= LIVE_ROW_CYCLES;
+      end else if (link_valid[index] && link_first[index]) begin
+        if (since_start < needed) begin
+          $error("array: a row started in cell %0d %0d cycles after the one before, while its rotation was still in use (%0d needed)",
+                 index, since_start, needed);
+        end
+        since_start <= 1;
+      end else if (since_start < LIVE_ROW_CYCLES) begin
+        since_start <= since_start + 1;
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -24,6 +24,9 @@ module jd_backsub (
 
   output logic        f_rd,
   output logic [1:0]  f_sel,
+  output logic        z_rd_next,
+  output logic        f_rd_next,
+  output logic [1:0]  f_sel_next,
   output logic [8:0]  f_addr,
   input  logic [31:0] f_rdata,
 
@@ -165,6 +168,12 @@ module jd_backsub (
   end
 
   // Memory requests
+  // The next cycle's requests also go out, so that other users of the macros
+  // can keep clear of them.
+  assign z_rd_next = advance && is_first;
+  assign f_rd_next = advance;
+  assign f_sel_next = block >= {3'd0, cfg_depth_m1} ? cfg_depth_m1 : block[1:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f_rd <= 1'b0;
@@ -173,10 +182,10 @@ module jd_backsub (
       f_addr <= '0;
       z_addr <= '0;
     end else begin
-      f_rd <= advance;
-      z_rd <= advance && is_first;
+      f_rd <= f_rd_next;
+      z_rd <= z_rd_next;
       if (advance) begin
-        f_sel <= block >= {3'd0, cfg_depth_m1} ? cfg_depth_m1 : block[1:0];
+        f_sel <= f_sel_next;
         f_addr <= {code, column};
         z_addr <= ~row_index;
       end

@@ -9,7 +9,7 @@ package jd_pkg;
   localparam int M = 367;
 
   // rotation cells in the array (2 to 4)
-  localparam int ROT_CELLS = 3;
+  localparam int ROT_CELLS = 2;
 
   // row layout: 32 band entries, then up to 22 vector entries
   localparam int BAND = 32;

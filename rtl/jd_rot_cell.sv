@@ -6,6 +6,12 @@
 // waits in a delay line until it is handed over, so every element leaves
 // exactly CELL_LATENCY cycles after it arrived. The held row is the pivot side
 // in a Schur step and the other side in the generator.
+//
+// In a replay pass the rows hold vector entries only, and each row's rotation
+// comes from a store instead of the vectoring cell, with room for the next
+// row's word while a row is in use. The held entry is then read at the end of
+// the delay line, so rows 14 cycles apart can follow each other. In a live
+// pass the cell puts out each row's rotation word for that store.
 module jd_rot_cell
   import jd_pkg::*;
 (
@@ -51,6 +57,13 @@ module jd_rot_cell
   input  logic                 rotation_identity,
   input  logic signed [DW-1:0] rotation_pivot,
 
+  // stored rotations
+  input  logic                 replay,
+  input  logic                 replay_load,
+  input  logic [20:0]          replay_rotation,
+  output logic                 capture_valid,
+  output logic [20:0]          capture_rotation,
+
   output logic                 busy
 );
 
@@ -63,6 +76,18 @@ module jd_rot_cell
 
   always_ff @(posedge clk) begin
     hyperbolic <= mode_hyp;
+  end
+
+  // The replay flag is reset so that a live pass never sees it set, even in
+  // the first cycle after reset.
+  logic replaying;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replaying <= 1'b0;
+    end else begin
+      replaying <= replay;
+    end
   end
 
   // Gain corrections
@@ -170,39 +195,6 @@ module jd_rot_cell
     end
   end
 
-
-  // Row read, for the stream or a read-back
-  logic [5:0]           read_pos;
-  logic signed [DW-1:0] read_re;
-  logic signed [DW-1:0] read_im;
-
-  assign read_pos = unload_read ? unload_pos : in_pos;
-  assign read_re = row_re[read_pos];
-  assign read_im = row_im[read_pos];
-  assign unload_word = {to_store(read_im), to_store(read_re)};
-
-  // Input stage
-  logic                 in_range;
-  logic                 in_loaded;
-  logic signed [DW-1:0] in_held_re;
-  logic signed [DW-1:0] in_held_im;
-  logic signed [DW-1:0] in_stream_re;
-  logic signed [DW-1:0] in_stream_im;
-  logic                 in_row_start;
-
-  assign in_range = in_pos < 6'(ROW_LEN);
-  assign in_loaded = in_range && loaded[in_pos];
-  assign in_held_re = read_re;
-  assign in_held_im = read_im;
-  assign in_stream_re = {in_data[SW-1], in_data[SW-1:0], 1'b0};
-  assign in_stream_im = {in_data[2*SW-1], in_data[2*SW-1:SW], 1'b0};
-  assign in_row_start = in_valid && in_first;
-
-  assign request = in_row_start && row_valid && in_loaded && (!hyperbolic || in_pos == {1'b0, pivot_pos});
-  assign request_pivot = hyperbolic ? pivot_live : in_stream_re;
-  assign request_re = hyperbolic ? in_stream_re : in_held_re;
-  assign request_im = hyperbolic ? in_stream_im : in_held_im;
-
   // Delay line, index 0 being the input register
   // The valid flags with their asynchronous reset are packed, as in the
   // vectoring cell, so that each register keeps its element index as its name.
@@ -216,6 +208,44 @@ module jd_rot_cell
   logic                 line_loaded [0:DELAY];
   logic                 line_asked [0:DELAY];
 
+  // Row read, for the stream or a read-back
+  // A replay reads the held entry one cycle before the head of the delay line,
+  // 10 cycles later than a live pass, so that the loop from the read to the
+  // write-back is 14 cycles instead of 24.
+  logic [5:0]           stream_pos;
+  logic [5:0]           read_pos;
+  logic signed [DW-1:0] read_re;
+  logic signed [DW-1:0] read_im;
+  logic                 read_loaded;
+
+  assign stream_pos = replaying ? line_pos[DELAY-1] : in_pos;
+  assign read_pos = unload_read ? unload_pos : stream_pos;
+  assign read_re = row_re[read_pos];
+  assign read_im = row_im[read_pos];
+  assign read_loaded = stream_pos < 6'(ROW_LEN) && loaded[stream_pos];
+  assign unload_word = {to_store(read_im), to_store(read_re)};
+
+  // Input stage
+  logic                 in_loaded;
+  logic signed [DW-1:0] in_held_re;
+  logic signed [DW-1:0] in_held_im;
+  logic signed [DW-1:0] in_stream_re;
+  logic signed [DW-1:0] in_stream_im;
+  logic                 in_row_start;
+
+  assign in_loaded = read_loaded;
+  assign in_held_re = read_re;
+  assign in_held_im = read_im;
+  assign in_stream_re = {in_data[SW-1], in_data[SW-1:0], 1'b0};
+  assign in_stream_im = {in_data[2*SW-1], in_data[2*SW-1:SW], 1'b0};
+  assign in_row_start = in_valid && in_first;
+
+  assign request = in_row_start && !replaying && row_valid && in_loaded && (!hyperbolic || in_pos == {1'b0, pivot_pos});
+  assign request_pivot = hyperbolic ? pivot_live : in_stream_re;
+  assign request_re = hyperbolic ? in_stream_re : in_held_re;
+  assign request_im = hyperbolic ? in_stream_im : in_held_im;
+
+  // Delay line
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int tap = 0; tap <= DELAY; tap++) begin
@@ -248,6 +278,32 @@ module jd_rot_cell
       line_loaded[tap] <= line_loaded[tap-1];
       line_asked[tap] <= line_asked[tap-1];
     end
+    if (replaying) begin
+      line_held_re[DELAY] <= read_re;
+      line_held_im[DELAY] <= read_im;
+      line_loaded[DELAY] <= read_loaded;
+    end
+  end
+
+  // Stored rotations
+  // A replayed row takes the word in replay_next as its first element reaches
+  // the head, which frees replay_next for the next row's word. Bits 0 to 20
+  // are the flip, the orthogonal directions, the second directions and the
+  // identity flag.
+  logic [20:0]          replay_next;
+  logic [20:0]          replay_now;
+  logic [20:0]          replay_head;
+  logic [9:0]           replay_second;
+
+  assign replay_head = line_first[DELAY] ? replay_next : replay_now;
+
+  always_ff @(posedge clk) begin
+    if (replay_load) begin
+      replay_next <= replay_rotation;
+    end
+    if (replaying && line_valid[DELAY] && line_first[DELAY]) begin
+      replay_now <= replay_next;
+    end
   end
 
   // Row state at the head of the pipeline
@@ -255,6 +311,9 @@ module jd_rot_cell
   // handed over, so it switches the row state for the elements behind it.
   logic                 head_valid;
   logic                 head_pivot_element;
+  logic                 head_flip;
+  logic [8:0]           head_orth;
+  logic                 head_identity;
   logic                 head_rotate;
   logic                 row_active;
   logic signed [DW-1:0] head_stream_re;
@@ -264,7 +323,10 @@ module jd_rot_cell
 
   assign head_valid = line_valid[DELAY];
   assign head_pivot_element = head_valid && line_first[DELAY] && line_asked[DELAY];
-  assign head_rotate = head_valid && !line_first[DELAY] && row_active && line_loaded[DELAY] && !rotation_identity;
+  assign head_flip = replaying ? replay_head[0] : rotation_flip;
+  assign head_orth = replaying ? replay_head[9:1] : rotation_orth;
+  assign head_identity = replaying ? replay_head[20] : rotation_identity;
+  assign head_rotate = head_valid && (replaying || (!line_first[DELAY] && row_active)) && line_loaded[DELAY] && !head_identity;
   assign head_stream_re = {line_data[DELAY][SW-1], line_data[DELAY][SW-1:0], 1'b0};
   assign head_stream_im = {line_data[DELAY][2*SW-1], line_data[DELAY][2*SW-1:SW], 1'b0};
   assign head_n_re = hyperbolic ? head_stream_re : line_held_re[DELAY];
@@ -318,8 +380,8 @@ module jd_rot_cell
     stage_pivot_element[0] <= head_pivot_element;
     stage_p_re[0] <= hyperbolic ? line_held_re[DELAY] : head_stream_re;
     stage_p_im[0] <= hyperbolic ? line_held_im[DELAY] : head_stream_im;
-    stage_n_re[0] <= (head_rotate && rotation_flip) ? -head_n_re : head_n_re;
-    stage_n_im[0] <= (head_rotate && rotation_flip) ? -head_n_im : head_n_im;
+    stage_n_re[0] <= (head_rotate && head_flip) ? -head_n_re : head_n_re;
+    stage_n_im[0] <= (head_rotate && head_flip) ? -head_n_im : head_n_im;
     for (int stage = 1; stage <= LAST; stage++) begin
       stage_first[stage] <= stage_first[stage-1];
       stage_last[stage] <= stage_last[stage-1];
@@ -333,6 +395,15 @@ module jd_rot_cell
     end
   end
 
+  // The second directions of a replayed row are kept from the time its first
+  // element reaches stage 4 until the next row's does, because the next row
+  // may already have taken replay_now.
+  always_ff @(posedge clk) begin
+    if (replaying && stage_valid[3] && stage_first[3]) begin
+      replay_second <= replay_now[19:10];
+    end
+  end
+
   // Rotation bits still ahead of each element
   // Stage 0 takes the orthogonal directions and stage 5 the second ones, each
   // as its part of the rotation is handed over for the row.
@@ -341,7 +412,7 @@ module jd_rot_cell
 
     if (stage == 0) begin : head
       always_ff @(posedge clk) begin
-        bits <= rotation_orth;
+        bits <= head_orth;
       end
     end else begin : next
       always_ff @(posedge clk) begin
@@ -355,7 +426,7 @@ module jd_rot_cell
 
     if (stage == 5) begin : head
       always_ff @(posedge clk) begin
-        bits <= rotation_second;
+        bits <= replaying ? replay_second : rotation_second;
       end
     end else if (stage == 6) begin : hold
       always_ff @(posedge clk) begin
@@ -526,6 +597,44 @@ module jd_rot_cell
     out_pos <= stage_pos[LAST];
     out_data <= {to_store(tail_out_im), to_store(tail_out_re)};
   end
+
+  // Rotation word of a live row
+  // The whole word is in place once the row's first element reaches stage 5,
+  // and stays until the next row's orthogonal part arrives. A row that asked
+  // for no rotation gives the identity word.
+  localparam logic [20:0] IDENTITY_WORD = 21'h100000;
+
+  assign capture_valid = stage_valid[5] && stage_first[5] && !replaying;
+  assign capture_rotation = (row_active && !rotation_identity)
+                          ? {1'b0, rotation_second, rotation_orth, rotation_flip} : IDENTITY_WORD;
+
+`ifndef SYNTHESIS
+  // Stored rotation checks
+  // A clear empties the word as far as these checks go, so that a pass that
+  // was stopped leaves no error behind.
+  logic replay_full;
+  logic replay_take;
+
+  assign replay_take = replaying && head_valid && line_first[DELAY];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_full <= 1'b0;
+    end else begin
+      if (replay_take && !replay_full) begin
+        $error("rotation cell: a replayed row at position %0d started with no stored rotation", line_pos[DELAY]);
+      end
+      if (replay_load && replay_full && !replay_take) begin
+        $error("rotation cell: a stored rotation was replaced before its row took it");
+      end
+      if (replay_load) begin
+        replay_full <= 1'b1;
+      end else if (replay_take || clear) begin
+        replay_full <= 1'b0;
+      end
+    end
+  end
+`endif
 
   // Busy while any element is in the cell
   always_comb begin

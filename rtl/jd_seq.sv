@@ -1,11 +1,12 @@
 // Sequencer: slots, passes, address generators and macro port selection
 //
-// A slot sits in the receive stage while its chips come in, moves to the pass
-// stage once field 0 is in, and each finished pass queues a back-substitution
-// job. The pass engine runs one field at a time through the generator, the
-// copies and the Schur steps, loading rows into the array on two lanes,
-// streaming the other rows through it and writing every result back. Every macro pin is driven from
-// a register, so a read issued in cycle t reaches the array in cycle t + 4.
+// A slot sits in the receive stage while its chips come in and moves to the
+// pass stage once field 0 is in. The pass engine then runs four phases a slot:
+// the factor generator with field 0's vector, field 1's generator replayed on
+// the rotations that the factor generator stored, the factor Schur steps with
+// field 0's vector, and field 1's Schur steps replayed the same way. The two
+// Schur phases each queue a back-substitution job. Every macro pin is driven
+// from a register, so a read issued in cycle t reaches the array in cycle t + 4.
 module jd_seq
   import jd_pkg::*;
 #(
@@ -37,15 +38,24 @@ module jd_seq
   input  logic        resp_held,
   input  logic        resp_macro_active,
   output logic        resp_release,
+  output logic [9:0]  resp_free_ptr,
 
   // burst macro of the field in work, port 0
   output logic        bst_req,
-  output logic        bst_field,
+  output logic [1:0]  bst_target,
   output logic        bst_web,
   output logic [8:0]  bst_addr,
   output logic [31:0] bst_din,
   input  logic [31:0] bst_dout_f0,
   input  logic [31:0] bst_dout_f1,
+
+  // stored rotations in u_resp, u_burst1 and the factor macros, port 0
+  output logic        rot_req,
+  output logic        rot_web,
+  output logic [2:0]  rot_macro,
+  output logic [8:0]  rot_addr,
+  output logic [31:0] rot_din,
+  input  logic [31:0] rot_dout,
 
   // u_resp reads, port 0
   output logic        rsp_csb,
@@ -114,6 +124,13 @@ module jd_seq
   output logic [1:0]  arr_unload2_cell,
   output logic [5:0]  arr_unload2_pos,
   input  logic [31:0] arr_unload2_data,
+  output logic        arr_replay,
+  output logic        arr_replay_valid,
+  output logic [1:0]  arr_replay_cell,
+  output logic [20:0] arr_replay_rotation,
+  input  logic        arr_capture_valid,
+  input  logic [1:0]  arr_capture_cell,
+  input  logic [20:0] arr_capture_rotation,
 
   // reciprocal of a factor diagonal
   output logic        rc_start,
@@ -130,6 +147,9 @@ module jd_seq
   input  logic        bs_done,
   input  logic [15:0] bs_zero_pivot,
   input  logic [9:0]  bs_z_free_ptr,
+  input  logic        bs_z_rd_next,
+  input  logic        bs_f_rd_next,
+  input  logic [1:0]  bs_f_sel_next,
 
   // last symbol taken at the port
   input  logic        sym_last_sent,
@@ -177,14 +197,13 @@ module jd_seq
   logic [15:0] ps_mask;
   logic [5:0]  ps_scale;
   logic        ps_f1_ready;
-  logic        ps_next_field;
+  logic [1:0]  ps_phase;
 
   // back-substitution jobs, head first
   logic [1:0]  job_count;
   logic        job_field [2];
   logic [1:0]  job_depth_m1 [2];
   logic [15:0] job_mask [2];
-  logic        job_wait [2];
 
   // running back-substitution
   logic        bs_running;
@@ -215,7 +234,17 @@ module jd_seq
     E_END
   } eng_state_t;
 
+  // Phases of a slot: bit 0 selects field 1's vector and the replay, bit 1
+  // the Schur steps.
+  localparam logic [1:0] PH_FG = 2'd0;
+  localparam logic [1:0] PH_RG = 2'd1;
+  localparam logic [1:0] PH_FS = 2'd2;
+  localparam logic [1:0] PH_RS = 2'd3;
+
   eng_state_t  eng_state;
+  logic [1:0]  eng_phase;
+  logic        eng_replay;
+  logic        eng_moved;
   logic        eng_hyp;
   logic        eng_field;
   logic        eng_dead;
@@ -230,6 +259,7 @@ module jd_seq
   logic        eng_busy;
 
   assign eng_busy = (eng_state != E_IDLE);
+  assign eng_replay = eng_phase[0];
 
   // Response owner
   // The response's serial is taken on resp_done, one cycle after resp_held
@@ -248,6 +278,9 @@ module jd_seq
   logic resp_orphan;
   logic resp_kill;
   logic ps_resp_ok;
+  logic resp_reusable;
+  logic resp_z_pending;
+  logic field0_read;
 
   assign resp_present = resp_held & ~resp_done;
   assign own_rx = rx_valid & (rx_serial == resp_serial);
@@ -282,24 +315,29 @@ module jd_seq
   assign f1_event = bw_field_done & bw_field_done_field & rx_valid & ~rx_kill;
   assign rx_to_ps = ~ps_valid & rx_valid & rx_f0_done & ~rx_linked & ~rx_kill;
 
-  // Pass start
+  // Phase start
+  // The factor generator needs the slot's response, and field 1's generator
+  // replay needs field 1 complete. The factor generator also waits until the
+  // previous slot's field 0 z has been read, because its band reads of u_resp
+  // would meet the back-substitution's z reads there.
   logic job_room;
+  logic phase_ready;
 
   assign job_room = (job_count < 2'd2);
-  assign pass_start = ~eng_busy & ~pass_end & ps_valid & ps_resp_ok & ~ps_kill & job_room & (~ps_next_field | ps_f1_ready);
+  assign phase_ready = (ps_phase == PH_FG) ? (ps_resp_ok & ~resp_z_pending)
+                                           : ((ps_phase == PH_RG) ? ps_f1_ready : 1'b1);
+  assign pass_start = ~eng_busy & ~pass_end & ps_valid & ~ps_kill & job_room & phase_ready;
 
-  // Job push at the end of a live pass
+  // Job push at the end of each Schur phase
+  // Both come after field 1 is complete, so a slot dropped earlier never
+  // queues a job.
   logic job_push;
-  logic job_push_wait;
   logic job_pop;
-  logic job_drop_tail;
   logic bs_can_start;
 
-  assign job_push = pass_end & ~eng_dead & ~ps_kill;
-  assign job_push_wait = ~eng_field & ~ps_f1_ready & ~(f1_event & rx_linked);
-  assign bs_can_start = ~bs_running & ~bs_start & (job_count != 2'd0) & ~job_wait[0] & ~tlast_pending;
+  assign job_push = pass_end & ~eng_dead & ~ps_kill & eng_phase[1];
+  assign bs_can_start = ~bs_running & ~bs_start & (job_count != 2'd0) & ~tlast_pending;
   assign job_pop = bs_can_start;
-  assign job_drop_tail = ps_kill & ~eng_busy & ps_next_field;
 
   // Receive stage
   always_ff @(posedge clk or negedge rst_n) begin
@@ -361,7 +399,7 @@ module jd_seq
       ps_mask <= 16'd0;
       ps_scale <= 6'd0;
       ps_f1_ready <= 1'b0;
-      ps_next_field <= 1'b0;
+      ps_phase <= PH_FG;
     end else begin
       if (f1_event && rx_linked) begin
         ps_f1_ready <= 1'b1;
@@ -373,11 +411,11 @@ module jd_seq
         ps_mask <= rx_mask;
         ps_scale <= rx_scale;
         ps_f1_ready <= rx_f1_done | f1_event;
-        ps_next_field <= 1'b0;
+        ps_phase <= PH_FG;
       end
       if (pass_end && !eng_dead) begin
-        ps_next_field <= 1'b1;
-        if (eng_field) begin
+        ps_phase <= ps_phase + 2'd1;
+        if (ps_phase == PH_RS) begin
           ps_valid <= 1'b0;
         end
       end
@@ -393,6 +431,8 @@ module jd_seq
       resp_count <= 8'd0;
       resp_serial <= 8'd0;
       resp_release <= 1'b0;
+      resp_z_pending <= 1'b0;
+      field0_read <= 1'b0;
       doomed_ahead <= 3'd0;
     end else begin
       if (resp_doom && !resp_release) begin
@@ -405,7 +445,41 @@ module jd_seq
         resp_serial <= resp_count;
         resp_count <= resp_count + 8'd1;
       end
-      resp_release <= resp_present & ~resp_release & (resp_orphan | resp_kill | resp_doom | (gen_done & eng_field & ~eng_dead) | (ps_kill & own_ps));
+      resp_release <= resp_present & ~resp_release & (resp_orphan | resp_kill | resp_doom | resp_reusable | (ps_kill & own_ps));
+
+      // Once the next response may go in, its beats take only words that
+      // field 0's back-substitution has read.
+      if (pass_start && ps_phase == PH_FS) begin
+        field0_read <= 1'b0;
+      end
+      if (bs_done && bs_running && !bs_start && !bs_field) begin
+        field0_read <= 1'b1;
+        resp_z_pending <= 1'b0;
+      end
+      if (resp_present && !resp_release && resp_reusable) begin
+        resp_z_pending <= ~field0_read;
+      end
+    end
+  end
+
+  // The response is dead after the factor generator, but u_resp then holds
+  // field 0's y_A and z from word 160 up and, at depth 4, Schur step 1's
+  // rotations in words 0 to 159. The next response is let in once the factor
+  // Schur steps are done and, at depth 4, the replay has moved on to step 2.
+  // Its beats then wait for their words, as chips do in a burst macro, so a
+  // stalled symbol port never holds the response port shut.
+  assign resp_reusable = own_ps & ~eng_dead
+                       & ((pass_end & (eng_phase == PH_FS) & (eng_depth_m1 != 2'd3))
+                          | ((eng_phase == PH_RS) & (eng_step >= 2'd2) & (eng_state == E_STREAM))
+                          | (pass_end & (eng_phase == PH_RS)));
+
+  always_comb begin
+    resp_free_ptr = ALL_FREE;
+    if (resp_z_pending) begin
+      resp_free_ptr = Z_FIRST_WORD;
+      if (bs_running && !bs_start && !bs_field) begin
+        resp_free_ptr = bs_z_free_ptr;
+      end
     end
   end
 
@@ -421,9 +495,10 @@ module jd_seq
   end
 
   // Burst macro ownership
-  // A complete field locks its macro until the generator of its pass is done.
-  // The macro is then held (words from 160 up) until its back-substitution ends.
-  // The back-substitution's own pointer is taken only from the cycle after its
+  // A complete field locks its macro until the generator of its phase is done.
+  // Field 0's y then moves to u_resp, so u_burst1 is free at once. u_burst2 is
+  // held (words from 160 up) until its back-substitution ends. The
+  // back-substitution's own pointer is taken only from the cycle after its
   // start, because until then it still shows 512 from its previous field.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -438,7 +513,7 @@ module jd_seq
       end
       if (gen_done) begin
         burst_lock[eng_field] <= 1'b0;
-        burst_held[eng_field] <= 1'b1;
+        burst_held[eng_field] <= eng_field;
       end
       if (pass_end && eng_dead) begin
         burst_lock[eng_field] <= 1'b0;
@@ -456,11 +531,7 @@ module jd_seq
         end
       end
       if (ps_kill_idle) begin
-        if (ps_next_field || (pass_end && !eng_field)) begin
-          burst_held[0] <= 1'b0;
-        end else begin
-          burst_lock[0] <= 1'b0;
-        end
+        burst_lock[0] <= 1'b0;
         if (ps_f1_ready) begin
           burst_lock[1] <= 1'b0;
         end
@@ -470,12 +541,6 @@ module jd_seq
 
   always_comb begin
     free_ptr0 = ALL_FREE;
-    if (burst_held[0]) begin
-      free_ptr0 = Z_FIRST_WORD;
-    end
-    if (bs_running && !bs_start && !bs_field) begin
-      free_ptr0 = bs_z_free_ptr;
-    end
     if (burst_lock[0]) begin
       free_ptr0 = 10'd0;
     end
@@ -495,8 +560,6 @@ module jd_seq
   end
 
   // Back-substitution jobs
-  // Field 0's job waits until field 1 is complete, so a slot that is dropped
-  // late in field 1 never emits a symbol.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_count <= 2'd0;
@@ -504,34 +567,25 @@ module jd_seq
         job_field[n] <= 1'b0;
         job_depth_m1[n] <= 2'd0;
         job_mask[n] <= 16'd0;
-        job_wait[n] <= 1'b0;
       end
     end else begin
-      if (f1_event && rx_linked) begin
-        for (int n = 0; n < 2; n++) begin
-          job_wait[n] <= 1'b0;
-        end
-      end
       if (job_pop) begin
         job_field[0] <= job_field[1];
         job_depth_m1[0] <= job_depth_m1[1];
         job_mask[0] <= job_mask[1];
-        job_wait[0] <= job_wait[1];
       end
       if (job_push) begin
         if ((job_count == 2'd0) || ((job_count == 2'd1) && job_pop)) begin
           job_field[0] <= eng_field;
           job_depth_m1[0] <= eng_depth_m1;
           job_mask[0] <= eng_mask;
-          job_wait[0] <= job_push_wait;
         end else begin
           job_field[1] <= eng_field;
           job_depth_m1[1] <= eng_depth_m1;
           job_mask[1] <= eng_mask;
-          job_wait[1] <= job_push_wait;
         end
       end
-      job_count <= job_count + 2'(job_push) - 2'(job_pop) - 2'(job_drop_tail);
+      job_count <= job_count + 2'(job_push) - 2'(job_pop);
     end
   end
 
@@ -630,12 +684,14 @@ module jd_seq
   end
 
   // Pass engine
-  // A field's pass alternates walks and streams. A walk reads back the rows
+  // Each phase alternates walks and streams. A walk reads back the rows
   // of the pass that just streamed and loads the next pass's rows, on two
   // lanes: the band lane over positions 0 to 31 and the vector lane over 32 to
   // 53, each on a different cell. The next stream starts while the last cell
   // is still walked, early enough that both lanes have left every cell before
-  // the stream reaches it (see the specification, follow schedule).
+  // the stream reaches it (see the specification, follow schedule). A replay
+  // walks and streams the vector positions alone, and its cells take each
+  // row's rotation from the store.
 
   logic [5:0]  pos;
   logic [3:0]  row;
@@ -666,7 +722,7 @@ module jd_seq
   assign last_pass = eng_hyp ? ((row_base + CELLS) >= 5'd16) : ((6'(row_base) + 6'(CELLS)) >= 6'(P));
   assign next_last_pass = (6'(row_base) + 6'(2 * CELLS)) >= 6'(P);
   assign row_last_pos = LAST_POS - (eng_hyp ? 6'(eng_step) : 6'd0);
-  assign stream_first_pos = eng_hyp ? 6'(row_base) : 6'(row);
+  assign stream_first_pos = eng_replay ? 6'd32 : (eng_hyp ? 6'(row_base) : 6'(row));
   assign b_xor = eng_step[0] ? 5'd16 : 5'd0;
   assign factor_pass = ~eng_field & ~eng_hyp & last_pass;
   assign factor_free = (job_count == 2'd0) & ~bs_running & ~bs_start;
@@ -724,8 +780,8 @@ module jd_seq
 
   assign band_old_index = 6'(walk_old_base) + 6'(band_cell);
   assign band_new_index = 6'(walk_new_base) + 6'(band_cell);
-  assign band_old_valid = walk_old & row_in_pass(1'b0, band_old_index);
-  assign band_new_valid = walk_new & row_in_pass(walk_gen, band_new_index);
+  assign band_old_valid = walk_old & ~eng_replay & row_in_pass(1'b0, band_old_index);
+  assign band_new_valid = walk_new & ~eng_replay & row_in_pass(walk_gen, band_new_index);
   assign band_last_cell = (band_cell == 2'(ROT_CELLS - 1));
 
   always_comb begin
@@ -785,7 +841,10 @@ module jd_seq
   assign vec_last = (vec_old_valid && (!vec_new_valid || vec_old_last > vec_new_last)) ? vec_old_last : vec_new_last;
   assign vec_last_cell = (vec_cell == 2'(ROT_CELLS - 1));
   assign vec_nothing = ~vec_old_valid & ~vec_new_valid;
-  assign vec_ready = band_done | (band_cell > vec_cell);
+  // With no band lane ahead of it, a replay's vector lane waits for the
+  // stream to leave each cell itself.
+  assign vec_ready = eng_replay ? (drain_count >= (DRAIN_CYCLES + CELL_STEP * 8'(vec_cell)))
+                                : (band_done | (band_cell > vec_cell));
   assign vec_unload = vec_old_valid & (vec_pos <= vec_old_last);
   assign vec_load = vec_new_valid & (vec_pos <= vec_new_last);
   assign vec_both = vec_unload & vec_load;
@@ -828,9 +887,19 @@ module jd_seq
   // In the generator the lanes only load: the rest of the walk, counted as if
   // every cell to come held a full row, must end before the stream's first
   // write-back in the last cell.
+  // A generator replay loads 22 positions a cell, fewer than the 24 cycles
+  // that the stream takes from one cell to the next, and its cells read the
+  // held entry 10 cycles after an element enters, so the stream may start
+  // with the lane's first load in cell 0. The first pass of Schur step 1
+  // reads y_B from the y_A copy, on the lane's port, so it waits for the lane.
   logic [7:0] gen_left;
   logic       walk_done;
   logic       stream_go;
+  logic       stream_from_copy;
+  logic       vec_begun;
+
+  assign stream_from_copy = eng_hyp & (eng_step == 2'd1) & (row_base == 5'd0);
+  assign vec_begun = (vec_cell != 2'd0) | (vec_pos != 6'd32) | vec_issue;
 
   assign walk_done = band_done & vec_done;
   assign gen_left = 8'd32 * 8'(2'(ROT_CELLS - 1) - band_cell) + 8'(6'd32 - band_pos) + 8'd22;
@@ -840,6 +909,10 @@ module jd_seq
     if (eng_state == E_WALK && walk_new) begin
       if (walk_done) begin
         stream_go = 1'b1;
+      end else if (eng_replay && walk_gen) begin
+        stream_go = vec_begun;
+      end else if (stream_from_copy) begin
+        stream_go = 1'b0;
       end else if (walk_gen) begin
         stream_go = band_done | (band_ready & (gen_left <= GEN_TAIL_CYCLES));
       end else begin
@@ -906,6 +979,8 @@ module jd_seq
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eng_state <= E_IDLE;
+      eng_phase <= PH_FG;
+      eng_moved <= 1'b0;
       eng_hyp <= 1'b0;
       eng_field <= 1'b0;
       eng_dead <= 1'b0;
@@ -938,16 +1013,20 @@ module jd_seq
         drain_count <= drain_count + 8'd1;
       end
       case (eng_state)
+        // At depth 1 both Schur phases end at once, which still queues their
+        // back-substitution jobs.
         E_IDLE: begin
           if (pass_start) begin
-            eng_state <= E_CLEAR;
-            eng_hyp <= 1'b0;
-            eng_field <= ps_next_field;
+            eng_state <= (ps_phase[1] && ps_depth_m1 == 2'd0) ? E_END : E_CLEAR;
+            eng_phase <= ps_phase;
+            eng_moved <= 1'b0;
+            eng_hyp <= ps_phase[1];
+            eng_field <= ps_phase[0];
             eng_dead <= 1'b0;
             eng_depth_m1 <= ps_depth_m1;
             eng_mask <= ps_mask;
             eng_scale <= ps_scale;
-            eng_step <= 2'd0;
+            eng_step <= ps_phase[1] ? 2'd1 : 2'd0;
             row_base <= 5'd0;
             clear_cells <= 1'b1;
           end
@@ -972,7 +1051,7 @@ module jd_seq
           if (stream_go) begin
             eng_state <= E_STREAM;
             row <= 4'd0;
-            pos <= eng_hyp ? 6'(row_base) : 6'd0;
+            pos <= eng_replay ? 6'd32 : (eng_hyp ? 6'(row_base) : 6'd0);
             stream_factor <= factor_pass;
           end else if (!walk_new && walk_done) begin
             eng_state <= E_FLUSH;
@@ -983,7 +1062,7 @@ module jd_seq
         E_STREAM: begin
           if (pos_at_end) begin
             row <= row + 4'd1;
-            pos <= eng_hyp ? 6'(row_base) : 6'(row + 4'd1);
+            pos <= eng_replay ? 6'd32 : (eng_hyp ? 6'(row_base) : 6'(row + 4'd1));
             if (row == 4'd15) begin
               drain_count <= 8'd0;
               if (!eng_hyp) begin
@@ -1033,6 +1112,7 @@ module jd_seq
               eng_state <= E_COPY;
               copy_word <= 9'd0;
               gen_done <= 1'b1;
+              eng_moved <= 1'b1;
             end
           end else if (drained) begin
             eng_state <= E_CLEAR;
@@ -1051,20 +1131,9 @@ module jd_seq
 
         E_FLUSH: begin
           flush_count <= flush_count + 4'd1;
-          if (flush_count >= 4'(UNLOAD_LATENCY + 4) && drained && !diag_pending) begin
+          if (flush_count >= 4'(UNLOAD_LATENCY + 4) && drained && !diag_pending && !rot_write_busy) begin
             clear_cells <= 1'b1;
-            if (!eng_hyp) begin
-              if (eng_depth_m1 == 2'd0) begin
-                eng_state <= E_END;
-              end else begin
-                eng_state <= E_CLEAR;
-                eng_hyp <= 1'b1;
-                eng_step <= 2'd1;
-                row_base <= 5'd0;
-              end
-            end else begin
-              eng_state <= E_END;
-            end
+            eng_state <= E_END;
           end
         end
 
@@ -1102,6 +1171,12 @@ module jd_seq
   localparam logic [2:0] SRC_GA = 3'd3;
   localparam logic [2:0] SRC_GB = 3'd4;
   localparam logic [2:0] SRC_Z = 3'd5;
+
+  localparam logic [1:0] BST_BURST1 = 2'd0;
+  localparam logic [1:0] BST_BURST2 = 2'd1;
+  localparam logic [1:0] BST_RESP = 2'd2;
+
+  logic bst_next_req;
 
   localparam logic [1:0] CONV_PLAIN = 2'd0;
   localparam logic [1:0] CONV_RESP = 2'd1;
@@ -1200,9 +1275,16 @@ module jd_seq
         stream_src = SRC_GB;
         stream_addr = {row, pos[4:0] ^ b_xor};
         stream_zero = (row_base == 5'd0) & pos[4];
+      end else if (stream_from_copy) begin
+        stream_src = SRC_BURST;
+        stream_addr = ~{pos[4:0], row};
       end
     end
   end
+
+  logic stream_bst_read;
+
+  assign stream_bst_read = issue_stream & (stream_src == SRC_BURST);
 
   // Issue registers of the stream and the copies
   // These drive the read pins directly.
@@ -1364,15 +1446,15 @@ module jd_seq
   assign rd_z = iss_valid & (iss_src == SRC_Z);
   assign bl_rd_resp = bl_iss_valid & (bl_iss_src == SRC_RESP);
   assign bl_rd_ga = bl_iss_valid & (bl_iss_src == SRC_GA);
-  assign copy_ga = iss_copy & (iss_copy_word < 9'd256);
+  assign copy_ga = iss_copy & eng_field & (iss_copy_word < 9'd256);
   assign copy_ga_word = {iss_copy_word[7:4], 1'b1, iss_copy_word[3:0]};
 
   assign rsp_csb = ~bl_rd_resp;
   assign rsp_addr = bl_iss_addr;
-  assign ga_csb1 = ~(rd_ga | copy_ga | bl_rd_ga);
-  assign ga_addr1 = copy_ga ? copy_ga_word : (bl_rd_ga ? bl_iss_addr : iss_addr);
-  assign gb_csb1 = ~rd_gb;
-  assign gb_addr1 = iss_addr;
+  assign ga_csb1 = ~(rd_ga | copy_ga | bl_rd_ga | fetch_ga);
+  assign ga_addr1 = fetch_ga ? fetch_word : (copy_ga ? copy_ga_word : (bl_rd_ga ? bl_iss_addr : iss_addr));
+  assign gb_csb1 = ~(rd_gb | fetch_gb);
+  assign gb_addr1 = fetch_gb ? fetch_word : iss_addr;
   assign z_csb1 = ~rd_z;
   assign z_addr1 = iss_addr;
 
@@ -1430,13 +1512,20 @@ module jd_seq
   logic [31:0] bst_dout;
   logic [31:0] rd_word;
 
-  assign bst_dout = eng_field ? bst_dout_f1 : bst_dout_f0;
+  always_comb begin
+    case (bst_target)
+      BST_BURST2: bst_dout = bst_dout_f1;
+      BST_RESP: bst_dout = rsp_dout;
+      default: bst_dout = bst_dout_f0;
+    endcase
+  end
 
   always_comb begin
     case (tag_src[1])
       SRC_GA: rd_word = ga_dout1;
       SRC_GB: rd_word = gb_dout1;
       SRC_Z: rd_word = z_dout1;
+      SRC_BURST: rd_word = bst_dout;
       default: rd_word = 32'd0;
     endcase
     if (tag_zero[1]) begin
@@ -1755,12 +1844,22 @@ module jd_seq
         ga_addr0 <= unl_arrive_band;
         ga_din0 <= arr_unload_data;
       end
+      if (queue_pop && queue_home == HOME_GA) begin
+        ga_csb0 <= 1'b0;
+        ga_addr0 <= queue_word;
+        ga_din0 <= {11'd0, queue_rotation};
+      end
 
       // u_gen_b: right half of A, then B rows
       if (copy_arrive && tag_copy_ga[1]) begin
         gb_csb0 <= 1'b0;
         gb_addr0 <= {tag_word[1][7:4], 1'b1, tag_word[1][3:0]};
         gb_din0 <= ga_dout1;
+      end
+      if (queue_pop && queue_home == HOME_GB) begin
+        gb_csb0 <= 1'b0;
+        gb_addr0 <= queue_word;
+        gb_din0 <= {11'd0, queue_rotation};
       end
       if (wb_band && eng_hyp) begin
         gb_csb0 <= 1'b0;
@@ -1789,7 +1888,20 @@ module jd_seq
     end
   end
 
-  // Burst macro port 0: vector loads, copies of y and read-backs of y_A
+  // Burst macro port 0: vector loads, copies of y, read-backs of y_A and
+  // the first Schur stream's y_B
+  // Field 0's chips are read from u_burst1, but its y moves to u_resp and its
+  // Schur steps use it there.
+  assign bst_next_req = vec_issue_load | copy_arrive | unl2_arrive | stream_bst_read;
+
+  always_comb begin
+    case (eng_phase)
+      PH_FG: bst_target = eng_moved ? BST_RESP : BST_BURST1;
+      PH_FS: bst_target = BST_RESP;
+      default: bst_target = BST_BURST2;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bst_req <= 1'b0;
@@ -1802,6 +1914,10 @@ module jd_seq
       if (vec_issue_load) begin
         bst_req <= 1'b1;
         bst_addr <= vec_addr;
+      end
+      if (stream_bst_read) begin
+        bst_req <= 1'b1;
+        bst_addr <= stream_addr;
       end
       if (copy_arrive) begin
         bst_req <= 1'b1;
@@ -1818,7 +1934,349 @@ module jd_seq
     end
   end
 
-  assign bst_field = eng_field;
+  // Stored rotations
+
+  // Homes
+  // A generator rotation (input row c, streamed row j) sits at word 16 c + j
+  // of u_gen_b. At depth 4 the 256 rotations of a Schur step (pivot j, B row r)
+  // fill the free words below in the order of 16 j + r, and at lower depths
+  // every Schur rotation goes to u_factor3, which those depths leave unused.
+  // Codes with bit 3 set use the rotation port, whose macro is bits 2:0.
+  //
+  //   step 1: u_factor2 triangle 0 to 95, u_resp words 0 to 159
+  //   step 2: u_factor2 triangle 96 to 119, u_factor1 triangle, u_factor0
+  //           triangle 0 to 111
+  //   step 3: u_gen_a triangle, u_burst1 words 367 to 502
+  localparam logic [3:0] HOME_NONE = 4'b0000;
+  localparam logic [3:0] HOME_GA = 4'b0001;
+  localparam logic [3:0] HOME_GB = 4'b0010;
+  localparam logic [3:0] HOME_RESP = 4'b1000;
+  localparam logic [3:0] HOME_BURST1 = 4'b1001;
+  localparam logic [3:0] HOME_F0 = 4'b1100;
+  localparam logic [3:0] HOME_F1 = 4'b1101;
+  localparam logic [3:0] HOME_F2 = 4'b1110;
+  localparam logic [3:0] HOME_F3 = 4'b1111;
+  localparam logic [20:0] IDENTITY_ROTATION = 21'h100000;
+  localparam logic [3:0] LAST_SCHUR_PASS = 4'((16 + ROT_CELLS - 1) / ROT_CELLS - 1);
+
+  // Free words of a factor triangle (32 j + c, c < j), taken by pairs of rows
+  // j and 16 - j, which hold 16 words together, and row 8 last.
+  function automatic logic [8:0] triangle_word(input logic [6:0] index);
+    logic [2:0] pair;
+    logic [3:0] offset;
+    pair = index[6:4];
+    offset = index[3:0];
+    if (pair == 3'd7) begin
+      triangle_word = {4'd8, 1'b0, offset};
+    end else if (offset <= {1'b0, pair}) begin
+      triangle_word = {4'(pair) + 4'd1, 1'b0, offset};
+    end else begin
+      triangle_word = {4'd15 - 4'(pair), 1'b0, offset - 4'(pair) - 4'd1};
+    end
+  endfunction
+
+  // Count of rows seen by a c: {step, pass, row}
+  function automatic logic [9:0] next_count(input logic [9:0] count, input logic schur);
+    next_count = count + 10'd1;
+    if (count[3:0] == 4'd15 && !(schur && count[7:4] == LAST_SCHUR_PASS)) begin
+      next_count = {count[9:8], count[7:4] + 4'd1, 4'd0};
+    end else if (count[3:0] == 4'd15) begin
+      next_count = {count[9:8] + 2'd1, 8'd0};
+    end
+  endfunction
+
+  function automatic logic [12:0] rotation_home(input logic [9:0] count, input logic [1:0] cell_index,
+                                                input logic [1:0] depth_m1);
+    logic [1:0] step;
+    logic [5:0] held;
+    logic [7:0] index;
+    step = count[9:8];
+    held = 6'(ROT_CELLS) * 6'(count[7:4]) + 6'(cell_index);
+    index = {held[3:0], count[3:0]};
+    rotation_home = {HOME_NONE, 9'd0};
+    if (step == 2'd0) begin
+      if (held < 6'(P)) begin
+        rotation_home = {HOME_GB, held[4:0], count[3:0]};
+      end
+    end else if (held < 6'd16) begin
+      if (depth_m1 != 2'd3) begin
+        rotation_home = {HOME_F3, step[1], index};
+      end else if (step == 2'd1) begin
+        if (index < 8'd96) begin
+          rotation_home = {HOME_F2, triangle_word(index[6:0])};
+        end else begin
+          rotation_home = {HOME_RESP, 9'(index - 8'd96)};
+        end
+      end else if (step == 2'd2) begin
+        if (index < 8'd24) begin
+          rotation_home = {HOME_F2, triangle_word(7'(index + 8'd96))};
+        end else if (index < 8'd144) begin
+          rotation_home = {HOME_F1, triangle_word(7'(index - 8'd24))};
+        end else begin
+          rotation_home = {HOME_F0, triangle_word(7'(index - 8'd144))};
+        end
+      end else begin
+        if (index < 8'd120) begin
+          rotation_home = {HOME_GA, triangle_word(index[6:0])};
+        end else begin
+          rotation_home = {HOME_BURST1, 9'(index) + 9'(M - 120)};
+        end
+      end
+    end
+  endfunction
+
+  // Ports taken in the next cycle by everything else
+  // Rotation writes and reads wait for a free cycle on their port.
+  logic       fac_next_req;
+  logic [1:0] fac_next_sel;
+  logic       resp_busy;
+  logic       burst1_busy;
+  logic       ga0_busy;
+  logic       gb0_busy;
+  logic       ga1_busy;
+  logic       gb1_busy;
+  logic [3:0] factor_busy;
+
+  assign fac_next_req = factor_write_band | diag_ready;
+  assign fac_next_sel = factor_write_band ? (factor_from_stream ? 2'd0 : unl_arrive_step) : diag_sel;
+  assign resp_busy = (bst_next_req & (bst_target == BST_RESP)) | (band_issue_load & (band_src == SRC_RESP))
+                   | (bs_z_rd_next & bs_running & ~bs_field);
+  assign burst1_busy = bst_next_req & (bst_target == BST_BURST1);
+  assign ga0_busy = (wb_band & ~eng_hyp) | unl_arrive;
+  assign gb0_busy = (copy_arrive & tag_copy_ga[1]) | (wb_band & eng_hyp);
+  assign ga1_busy = (issue_stream & (stream_src == SRC_GA)) | (issue_copy & eng_field & (copy_word < 9'd256))
+                  | (band_issue_load & (band_src == SRC_GA));
+  assign gb1_busy = issue_stream & (stream_src == SRC_GB);
+
+  // Busy ports by home code, for a write and for a read
+  logic [15:0] write_busy;
+  logic [15:0] read_busy;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      factor_busy[k] = (fac_next_req & (fac_next_sel == 2'(k))) | (bs_f_rd_next & (bs_f_sel_next == 2'(k)));
+    end
+    write_busy = '0;
+    write_busy[HOME_GA] = ga0_busy;
+    write_busy[HOME_GB] = gb0_busy;
+    write_busy[HOME_RESP] = resp_busy;
+    write_busy[HOME_BURST1] = burst1_busy;
+    write_busy[HOME_F3:HOME_F0] = factor_busy;
+    read_busy = write_busy;
+    read_busy[HOME_GA] = ga1_busy;
+    read_busy[HOME_GB] = gb1_busy;
+  end
+
+  // Rotations found in a live phase
+  // The array hands out one word a cycle with its c, and each c sees the
+  // rows of a phase in stream order, so a count per c names the rotation.
+  logic [9:0]  capture_count [ROT_CELLS];
+  logic [12:0] capture_home;
+  logic        capture_keep;
+
+  assign capture_home = rotation_home(capture_count[arr_capture_cell], arr_capture_cell, eng_depth_m1);
+  assign capture_keep = arr_capture_valid & ~eng_replay & ~eng_dead & (capture_home[12:9] != HOME_NONE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < ROT_CELLS; c++) begin
+        capture_count[c] <= 10'd0;
+      end
+    end else if (pass_start) begin
+      for (int c = 0; c < ROT_CELLS; c++) begin
+        capture_count[c] <= {1'b0, ps_phase[1], 8'd0};
+      end
+    end else if (arr_capture_valid) begin
+      capture_count[arr_capture_cell] <= next_count(capture_count[arr_capture_cell], eng_hyp);
+    end
+  end
+
+  // Write queue
+  // A rotation waits here while its port is taken, at most for a band lane's
+  // read-backs of all cells.
+  localparam int QUEUE_DEPTH = 8;
+
+  logic [33:0] queue [QUEUE_DEPTH];
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
+  logic [3:0]  queue_count;
+  logic [3:0]  queue_home;
+  logic [8:0]  queue_word;
+  logic [20:0] queue_rotation;
+  logic        queue_pop;
+  logic        rot_write_busy;
+
+  assign {queue_home, queue_word, queue_rotation} = queue[queue_head];
+  assign queue_pop = (queue_count != 4'd0) & ~write_busy[queue_home];
+  assign rot_write_busy = (queue_count != 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head <= 3'd0;
+      queue_tail <= 3'd0;
+      queue_count <= 4'd0;
+    end else begin
+      if (capture_keep) begin
+        queue_tail <= queue_tail + 3'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 3'd1;
+      end
+      queue_count <= queue_count + 4'(capture_keep) - 4'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_keep) begin
+      queue[queue_tail] <= {capture_home, arr_capture_rotation};
+    end
+  end
+
+  // Rotations for a replay
+  // Cell c asks for row r's rotation 24 c cycles after the row's first read,
+  // so that it reaches the c after the previous row has taken its own and
+  // before row r's first element reaches the head of the delay line, 10
+  // cycles later. One read a cycle goes out, lowest c first.
+  localparam int STROBE_TAPS = CELL_LATENCY * (ROT_CELLS - 1) + 1;
+
+  logic [STROBE_TAPS-1:0] row_strobe;
+  logic [9:0]             request_count [ROT_CELLS];
+  logic [ROT_CELLS-1:0]   pending;
+  logic [12:0]            pending_home [ROT_CELLS];
+  logic                   grant_valid;
+  logic [1:0]             grant_cell;
+  logic [12:0]            grant_home;
+  logic                   fetch_ga;
+  logic                   fetch_gb;
+  logic [8:0]             fetch_word;
+  logic                   fetch_valid [3];
+  logic [1:0]             fetch_cell [3];
+  logic [3:0]             fetch_home [3];
+
+  always_comb begin
+    grant_valid = 1'b0;
+    grant_cell = 2'd0;
+    for (int c = ROT_CELLS - 1; c >= 0; c--) begin
+      if (pending[c] && !read_busy[pending_home[c][12:9]]) begin
+        grant_valid = 1'b1;
+        grant_cell = 2'(c);
+      end
+    end
+    grant_home = pending_home[grant_cell];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_strobe <= '0;
+      pending <= '0;
+      for (int c = 0; c < ROT_CELLS; c++) begin
+        request_count[c] <= 10'd0;
+        pending_home[c] <= 13'd0;
+      end
+    end else begin
+      row_strobe <= {row_strobe[STROBE_TAPS-2:0], issue_stream & eng_replay & (pos == 6'd32)};
+      if (grant_valid) begin
+        pending[grant_cell] <= 1'b0;
+      end
+      for (int c = 0; c < ROT_CELLS; c++) begin
+        if (pass_start) begin
+          request_count[c] <= {1'b0, ps_phase[1], 8'd0};
+        end else if (row_strobe[CELL_LATENCY * c]) begin
+          request_count[c] <= next_count(request_count[c], eng_hyp);
+          pending[c] <= 1'b1;
+          pending_home[c] <= rotation_home(request_count[c], 2'(c), eng_depth_m1);
+        end
+      end
+      if (pass_start) begin
+        row_strobe <= '0;
+        pending <= '0;
+      end
+    end
+  end
+
+  // Fetch pins and tags, and the word into the array
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_ga <= 1'b0;
+      fetch_gb <= 1'b0;
+      fetch_word <= 9'd0;
+      for (int n = 0; n < 3; n++) begin
+        fetch_valid[n] <= 1'b0;
+        fetch_cell[n] <= 2'd0;
+        fetch_home[n] <= HOME_NONE;
+      end
+      arr_replay <= 1'b0;
+      arr_replay_valid <= 1'b0;
+      arr_replay_cell <= 2'd0;
+      arr_replay_rotation <= IDENTITY_ROTATION;
+    end else begin
+      fetch_ga <= grant_valid & (grant_home[12:9] == HOME_GA);
+      fetch_gb <= grant_valid & (grant_home[12:9] == HOME_GB);
+      fetch_word <= grant_home[8:0];
+      fetch_valid[0] <= grant_valid;
+      fetch_cell[0] <= grant_cell;
+      fetch_home[0] <= grant_home[12:9];
+      for (int n = 1; n < 3; n++) begin
+        fetch_valid[n] <= fetch_valid[n - 1];
+        fetch_cell[n] <= fetch_cell[n - 1];
+        fetch_home[n] <= fetch_home[n - 1];
+      end
+      arr_replay <= eng_replay;
+      arr_replay_valid <= fetch_valid[2];
+      arr_replay_cell <= fetch_cell[2];
+      case (fetch_home[2])
+        HOME_NONE: arr_replay_rotation <= IDENTITY_ROTATION;
+        HOME_GA: arr_replay_rotation <= ga_dout1[20:0];
+        HOME_GB: arr_replay_rotation <= gb_dout1[20:0];
+        default: arr_replay_rotation <= rot_dout[20:0];
+      endcase
+    end
+  end
+
+  // Rotation port: queue writes in a live phase, fetches in a replay
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rot_req <= 1'b0;
+      rot_web <= 1'b1;
+      rot_macro <= 3'd0;
+      rot_addr <= 9'd0;
+      rot_din <= 32'd0;
+    end else begin
+      rot_req <= 1'b0;
+      rot_web <= 1'b1;
+      if (queue_pop && queue_home[3]) begin
+        rot_req <= 1'b1;
+        rot_web <= 1'b0;
+        rot_macro <= queue_home[2:0];
+        rot_addr <= queue_word;
+        rot_din <= {11'd0, queue_rotation};
+      end
+      if (grant_valid && grant_home[12]) begin
+        rot_req <= 1'b1;
+        rot_macro <= grant_home[11:9];
+        rot_addr <= grant_home[8:0];
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Rotation path checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (capture_keep && queue_count == 4'(QUEUE_DEPTH) && !queue_pop) begin
+        $error("sequencer: the rotation write queue overflows");
+      end
+      for (int c = 0; c < ROT_CELLS; c++) begin
+        if (row_strobe[CELL_LATENCY * c] && pending[c] && !(grant_valid && grant_cell == 2'(c))) begin
+          $error("sequencer: the rotation for c %0d was not fetched before the next row", c);
+        end
+      end
+      if (pass_start && ps_phase[0] && queue_count != 4'd0) begin
+        $error("sequencer: a replay starts with rotations still to be written");
+      end
+    end
+  end
+`endif
 
   // Clock gate enables
 
@@ -1831,10 +2289,10 @@ module jd_seq
   assign en_raw[0] = eng_busy;
   assign en_raw[1] = bs_running | bs_start;
   assign en_raw[2] = eng_busy | bs_running | bs_start | bw_w_req;
-  assign en_raw[3] = resp_macro_active | (eng_busy & ~eng_hyp);
+  assign en_raw[3] = resp_macro_active | eng_busy | bs_running | bs_start;
   assign en_raw[4] = eng_busy;
   assign en_raw[5] = eng_busy;
-  assign en_raw[6] = (eng_busy & ~eng_field) | bs_running | bs_start;
+  assign en_raw[6] = eng_busy | bs_running | bs_start;
 
   // The gates stay open through reset and two cycles after it, so that every
   // gated register sees clock edges while its reset is low.

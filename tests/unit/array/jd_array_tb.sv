@@ -10,7 +10,8 @@ module jd_array_tb;
   localparam int UNLOAD_LATENCY = 2;
   localparam int MAX_COMMANDS = 32768;
   localparam int MAX_ELEMENTS = 16384;
-  localparam int WATCHDOG_CYCLES = 200000;
+  localparam int WATCHDOG_CYCLES = 400000;
+  localparam int MAX_CAPTURES = 4096;
 
   localparam logic [3:0] OP_END = 4'd0;
   localparam logic [3:0] OP_CLEAR = 4'd1;
@@ -21,6 +22,8 @@ module jd_array_tb;
   localparam logic [3:0] OP_UNLOAD = 4'd6;
   localparam logic [3:0] OP_RESET = 4'd7;
   localparam logic [3:0] OP_DISCARD = 4'd8;
+  localparam logic [3:0] OP_REPLAY = 4'd9;
+  localparam logic [3:0] OP_ROTATION = 4'd10;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -51,6 +54,13 @@ module jd_array_tb;
   logic [1:0]           unload_cell = '0;
   logic [5:0]           unload_pos = '0;
   logic [31:0]          unload_data;
+  logic                 replay = 1'b0;
+  logic                 replay_valid = 1'b0;
+  logic [1:0]           replay_cell = '0;
+  logic [20:0]          replay_rotation = '0;
+  logic                 capture_valid;
+  logic [1:0]           capture_cell;
+  logic [20:0]          capture_rotation;
   logic                 busy;
 
   jd_array u_dut (
@@ -79,12 +89,29 @@ module jd_array_tb;
     .unload_cell    (unload_cell),
     .unload_pos     (unload_pos),
     .unload_data    (unload_data),
+    .unload2_req    (1'b0),
+    .unload2_cell   (2'd0),
+    .unload2_pos    (6'd0),
+    .unload2_data   (),
+    .load2_valid    (1'b0),
+    .load2_cell     (2'd0),
+    .load2_pos      (6'd0),
+    .load2_re       ('0),
+    .load2_im       ('0),
+    .replay           (replay),
+    .replay_valid     (replay_valid),
+    .replay_cell      (replay_cell),
+    .replay_rotation  (replay_rotation),
+    .capture_valid    (capture_valid),
+    .capture_cell     (capture_cell),
+    .capture_rotation (capture_rotation),
     .busy           (busy)
   );
 
   // Vectors
   logic [95:0] commands [MAX_COMMANDS];
   logic [63:0] expected [MAX_ELEMENTS];
+  logic [63:0] expected_captures [MAX_CAPTURES];
   int          sent_cycle [MAX_ELEMENTS];
   string       case_dir;
 
@@ -94,9 +121,40 @@ module jd_array_tb;
   int expected_count = 0;
   int errors = 0;
   int unloads = 0;
+  int replayed = 0;
+  int capture_delay = 0;
   int collisions = 0;
   int max_pending = 0;
   bit discard = 1'b0;
+
+  // Rotation words captured in live passes, by cell in arrival order
+  logic [20:0] captured [4][MAX_CAPTURES];
+  int          captured_count [4] = '{default: 0};
+
+  always @(posedge clk) begin
+    if (rst_n && capture_valid && !discard) begin
+      if (captured_count[capture_cell] < MAX_CAPTURES) begin
+        captured[capture_cell][captured_count[capture_cell]] = capture_rotation;
+      end
+      captured_count[capture_cell]++;
+    end
+  end
+
+  // Capture delay from the row's first element at the cell's input
+`ifndef NETLIST
+  int row_start_cycle [4];
+
+  always @(posedge clk) begin
+    for (int index = 0; index < ROT_CELLS; index++) begin
+      if (u_dut.link_valid[index] && u_dut.link_first[index]) begin
+        row_start_cycle[index] = cycle;
+      end
+    end
+    if (rst_n && capture_valid && cycle - row_start_cycle[capture_cell] > capture_delay) begin
+      capture_delay = cycle - row_start_cycle[capture_cell];
+    end
+  end
+`endif
 
   // Read-backs in flight: due cycle, cell, position and word
   int          unload_due [$];
@@ -171,6 +229,7 @@ module jd_array_tb;
   // Command player
   task automatic idle();
     s_valid = 1'b0;
+    replay_valid = 1'b0;
     load_valid = 1'b0;
     cell_clear = 1'b0;
     unload_req = 1'b0;
@@ -180,6 +239,25 @@ module jd_array_tb;
     @(posedge clk);
     #1ns;
     idle();
+  endtask
+
+  // A stream or rotation command may hand over a captured rotation, named
+  // by its cell and its place in that cell's captures.
+  task automatic hand_over(input logic [95:0] word);
+    int which;
+    int number;
+    if (word[71]) begin
+      which = int'(word[70:69]);
+      number = int'(word[68:54]);
+      replay_valid = 1'b1;
+      replay_cell = word[70:69];
+      replay_rotation = captured[which][number];
+      replayed++;
+      if (number >= captured_count[which]) begin
+        errors++;
+        $display("ERROR: rotation %0d of cell %0d replayed before it was captured", number, which);
+      end
+    end
   endtask
 
   initial begin
@@ -193,6 +271,7 @@ module jd_array_tb;
     end
     $readmemh({case_dir, "/array_commands.hex"}, commands);
     $readmemh({case_dir, "/array_expected.hex"}, expected);
+    $readmemh({case_dir, "/array_captures.hex"}, expected_captures);
     expected_count = int'(expected[0]);
     if (expected_count == 0 || expected_count >= MAX_ELEMENTS) begin
       $display("BENCH FAIL: no vectors in %s", case_dir);
@@ -238,10 +317,20 @@ module jd_array_tb;
           s_last = word[80];
           s_pos = word[89:84];
           s_data = word[31:0];
+          hand_over(word);
           if (!discard) begin
             sent_cycle[sent] = cycle;
             sent++;
           end
+          step();
+        end
+        OP_REPLAY: begin
+          replay = word[80];
+          step();
+        end
+        OP_ROTATION: begin
+          repeat (int'(word[79:72])) step();
+          hand_over(word);
           step();
         end
         OP_DRAIN: begin
@@ -294,8 +383,11 @@ module jd_array_tb;
       errors++;
       $display("ERROR: %0d outputs, want %0d", received, expected_count);
     end
+    check_captures();
     $display("array: %0d elements in, %0d out, %0d unloads, %0d request collisions, %0d requests queued at most",
              sent, received, unloads, collisions, max_pending);
+    $display("array: %0d rotations captured, %0d replayed, capture at most %0d cycles after the row start",
+             captured_count[0] + captured_count[1] + captured_count[2] + captured_count[3], replayed, capture_delay);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -303,6 +395,35 @@ module jd_array_tb;
     end
     $finish;
   end
+
+  // Every captured word against the model's, and no word more or less
+  task automatic check_captures();
+    int total;
+    int want_count [4];
+    total = int'(expected_captures[0]);
+    want_count = '{default: 0};
+    for (int entry = 1; entry <= total; entry++) begin
+      logic [63:0] want;
+      int which;
+      int number;
+      want = expected_captures[entry];
+      which = int'(want[41:40]);
+      number = int'(want[63:48]);
+      want_count[which]++;
+      if (number < captured_count[which] && captured[which][number] !== want[20:0]) begin
+        errors++;
+        if (errors <= 20) begin
+          $display("ERROR capture %0d of cell %0d: got %06h want %06h", number, which, captured[which][number], want[20:0]);
+        end
+      end
+    end
+    for (int which = 0; which < 4; which++) begin
+      if (captured_count[which] != want_count[which]) begin
+        errors++;
+        $display("ERROR: cell %0d gave %0d captures, want %0d", which, captured_count[which], want_count[which]);
+      end
+    end
+  endtask
 
   // Outputs expected from the elements sent so far
   function automatic int sent_expected(input int count);
