@@ -150,9 +150,9 @@ units-seeds: kit
 	  grep -h 'Note: \[FLOW-040\]' $$run/syn/synth_units.log | sed "s/^/seed $$seed: /"; \
 	done
 
-# Port checks of the two-lane walk: every bench run passes with the checks of
-# tests/follow on the RTL, and the workload run fails with the expected
-# message on each broken copy in tests/cases/follow_bad
+# Port checks of the two-lane walk and the rotation store: every bench run
+# passes with the checks of tests/follow on the RTL, and the workload run fails
+# with the expected message on each broken copy in tests/cases/follow_bad
 FOLLOW_DIR ?= $(JD_BUILD)/follow
 follow_sources = tb/models/$(SRAM).sv $(addprefix $(1)/,$(RTL_FILES)) tb/jd_tb.sv tests/follow/jd_follow_tb.sv +test=$(2)
 
