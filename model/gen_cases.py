@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 from dataclasses import dataclass
 
@@ -12,9 +13,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import jd_model as jd  # noqa: E402
 import schedule  # noqa: E402
+import schedule_r2  # noqa: E402
 import td_signal as ts  # noqa: E402
 
-DEFAULT_OUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+DEFAULT_OUT = os.path.join(ROOT, "tests", "cases")
+PACKAGE = os.path.join(ROOT, "rtl", "jd_pkg.sv")
 
 
 @dataclass
@@ -51,18 +55,33 @@ CASES = {
     # into their clamps.
     "saturate": [SlotPlan(6002, taps=8, weak_codes=(3,), weak_gain=0.005),
                  SlotPlan(6001, taps=8, weak_codes=(3,), weak_gain=0.003)],
-    # The second slot's response comes 1,000 cycles late, so the third slot
-    # overruns the sample FIFO.
-    "late_drop": [SlotPlan(7001, taps=6), SlotPlan(7002, taps=9, late=1000),
+    # The second slot's response comes 12,000 cycles late, so the third slot
+    # overruns the sample FIFO at every size from R = 2 to 4.
+    "late_drop": [SlotPlan(7001, taps=6), SlotPlan(7002, taps=9, late=12000),
                   SlotPlan(7003, taps=14), SlotPlan(7004, taps=3)],
+    # the early-response run of the replay schedule at depth 1
+    "replay_d1": [SlotPlan(8001, depth=1, taps=4), SlotPlan(8002, depth=1, taps=8),
+                  SlotPlan(8003, depth=1, taps=12), SlotPlan(8004, depth=1, taps=16),
+                  SlotPlan(8005, depth=1, taps=2), SlotPlan(8006, depth=1, taps=10)],
 }
-
-ROT_CELLS = 3
 
 # The testbench marks field 1's first chip 53 cycles after the rx port takes
 # it and ends the response 3 cycles before mark plus deadline, so its
 # responses come 50 cycles after the specification's deadline.
 BENCH_DEADLINE_OFFSET = 50
+
+# The model must drop the same slots with every late response this much
+# earlier or later, so that a few cycles between model and RTL cannot move a drop.
+LATE_MARGIN = 2000
+
+
+def built_rot_cells():
+    """ROT_CELLS as the RTL package sets it."""
+    with open(PACKAGE) as handle:
+        match = re.search(r"localparam int ROT_CELLS = (\d+);", handle.read())
+    if not match:
+        sys.exit(f"gen_cases.py: ROT_CELLS not found in {PACKAGE}")
+    return int(match.group(1))
 
 
 def slot_files(plan):
@@ -115,12 +134,23 @@ def write_case(out_dir, name, plans):
         write_hex(os.path.join(folder, "late.hex"), late_words(plans), 8)
 
 
-def late_words(plans):
+def model_drops(timing, lateness):
+    late = [cycles + BENCH_DEADLINE_OFFSET for cycles in lateness]
+    slots, _ = schedule_r2.run_slots("replay-follow", timing, len(late), late=late)
+    return [slot.dropped for slot in slots]
+
+
+def late_words(plans, cells=None):
     """Each slot's lateness with bit 16 set where the schedule model drops the slot."""
-    timing = schedule.Timing(cells=ROT_CELLS, schedule="follow")
-    late = [plan.late + BENCH_DEADLINE_OFFSET for plan in plans]
-    _, _, slots = schedule.run_slots(timing, len(plans), late)
-    return [(int(slot.dropped) << 16) | plan.late for plan, slot in zip(plans, slots)]
+    timing = schedule.Timing(cells=cells or built_rot_cells())
+    lateness = [plan.late for plan in plans]
+    drops = model_drops(timing, lateness)
+    for shift in (-LATE_MARGIN, LATE_MARGIN):
+        moved = [cycles + shift if cycles else 0 for cycles in lateness]
+        if model_drops(timing, moved) != drops:
+            raise ValueError(f"at R = {timing.cells} the drops change within {LATE_MARGIN} cycles "
+                             f"of the lateness {lateness}")
+    return [(int(drop) << 16) | plan.late for plan, drop in zip(plans, drops)]
 
 
 def main():

@@ -725,9 +725,10 @@ def factor_pass(timing, growth=0):
 
 
 def run_slots(attempt, timing, count, growth=0, late=0, stall=None, plan=None):
-    """Slots back to back. late delays every response past its deadline, and
-    stall maps (slot, field) to the cycles that sym_tready is low at the
-    start of that field's symbols."""
+    """Slots back to back. late delays every response past its deadline, or
+    each slot's by its own entry where it is a list, and stall maps (slot,
+    field) to the cycles that sym_tready is low at the start of that field's
+    symbols. A dropped slot takes its response and the next slot goes on."""
     follow = attempt == "replay-follow"
     if follow:
         timing = replace(timing, schedule="follow")
@@ -741,7 +742,8 @@ def run_slots(attempt, timing, count, growth=0, late=0, stall=None, plan=None):
 
         # the response port waits while u_resp still holds live data
         deadline = timing.chip_time(number * slot_chips + field_start[1]) + timing.response_delay
-        response_done = max(deadline + late, resources.response + RESPONSE_BEATS + 1)
+        lateness = late[number] if isinstance(late, (list, tuple)) else late
+        response_done = max(deadline + lateness, resources.response + RESPONSE_BEATS + 1)
         last_chip = timing.chip_time(number * slot_chips + field_start[1] + FIELD_CHIPS - 1)
 
         slot = Slot(last_chip, deadline, response_done, field_done, fifo_peak, chip_wait, dropped)
@@ -749,8 +751,12 @@ def run_slots(attempt, timing, count, growth=0, late=0, stall=None, plan=None):
         slot.stall = {field_index: cycles for (stalled, field_index), cycles in (stall or {}).items()
                       if stalled == number}
         slots.append(slot)
+
+        # the response of a dropped slot is read and discarded
         if dropped:
-            break
+            resources.response = response_done
+            continue
+
         done = RUNNERS[attempt](timing, pass_cycles, slot, resources, chips)
         slot.last_symbol = done + timing.output_latency
         previous = slot
@@ -787,7 +793,7 @@ class Figures:
 def figures(attempt, timing, count=6, growth=0, late=0, stall=None, plan=None):
     slots, resources = run_slots(attempt, timing, count, growth, late, stall, plan)
     done = [slot for slot in slots if not slot.dropped]
-    dropped = len(done) if len(done) < len(slots) else None
+    dropped = next((number for number, slot in enumerate(slots) if slot.dropped), None)
     _, slot_chips = FRAMINGS[timing.framing]
     return Figures(
         attempt=attempt,

@@ -3,6 +3,7 @@
 import filecmp
 import os
 import re
+from dataclasses import replace
 
 import numpy as np
 import pytest
@@ -49,8 +50,22 @@ def test_case_format(name):
 
 def test_late_drop_case_drops_exactly_the_slot_after_the_late_response():
     words = [int(line, 16) for line in open(os.path.join(CASES_DIR, "late_drop", "late.hex"))]
-    assert [word & 0xFFFF for word in words] == [0, 1000, 0, 0]
+    assert [word & 0xFFFF for word in words] == [0, 12000, 0, 0]
     assert [word >> 16 for word in words] == [0, 0, 1, 0]
+
+
+@pytest.mark.parametrize("cells", [2, 3, 4])
+def test_late_drop_case_holds_at_every_size(cells):
+    words = [int(line, 16) for line in open(os.path.join(CASES_DIR, "late_drop", "late.hex"))]
+    assert gen_cases.late_words(gen_cases.CASES["late_drop"], cells) == words
+
+
+def test_late_drop_lateness_near_the_drop_is_refused():
+    # at R = 2 the third slot first drops with the second response 2,328
+    # cycles late, so 3,000 is inside the margin
+    plans = [replace(plan, late=3000 if plan.late else 0) for plan in gen_cases.CASES["late_drop"]]
+    with pytest.raises(ValueError, match="drops change"):
+        gen_cases.late_words(plans, 2)
 
 
 def test_saturate_case_reaches_every_clamp(monkeypatch):

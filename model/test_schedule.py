@@ -118,9 +118,10 @@ def test_follow_workload_in_the_simulator():
 
 # Response slack of the workload run: every response equally late, counted
 # from the specification's deadline (field 1's first chip on the rx port).
-# make late-response keeps all six slots at 493 cycles past the testbench's
-# deadline and drops one at 494; the testbench's deadline lies 50 cycles after
-# the specification's, so the RTL's slack is 543.
+# On the follow engine's RTL at R = 3 (commit 0d76274) make late-response kept
+# all six slots at 493 cycles past the testbench's deadline and dropped one at
+# 494. The testbench's deadline lies 50 cycles after the specification's, so
+# that RTL's slack was 543.
 RTL_RESPONSE_SLACK = 493 + 50
 
 

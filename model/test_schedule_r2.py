@@ -221,9 +221,18 @@ def test_replay_follow_figures():
     assert times["u_resp free"] < times["Schur replay done"]
 
 
+# make late-response keeps all six slots of the workload run with every
+# response 2,320 cycles past the testbench's deadline and drops one at 2,321.
+# The testbench's deadline lies 50 cycles after the specification's. The RTL's
+# factor generator ends 5 cycles later than the model's, so its slack is 6 less.
+RTL_RESPONSE_SLACK = 2320 + 50
+
+
 def test_replay_follow_limits():
     timing = r2_timing()
-    assert r2.response_slack("replay-follow", timing) == 2376
+    slack = r2.response_slack("replay-follow", timing)
+    assert slack == 2376
+    assert 0 <= slack - RTL_RESPONSE_SLACK <= 6
     assert r2.figures("replay-follow", timing, late=2377).dropped == 1
     # field 1's symbols: slot 3 overruns once slot 2's response comes late
     assert r2.stall_limit("replay-follow", timing, field_index=1) == 5480
