@@ -799,17 +799,19 @@ design, in which the hierarchy they read does not exist.
 
 ``make late-response`` (``tests/cases/late_response``) runs the workload on a
 run-time copy of the testbench whose response deadline is moved later, and
-holds each run to an expected outcome: 493 cycles late passes (43,849 cycles
-a slot), 494 drops the fifth slot and 495 the second, each failing on
-DROP_COUNT. It pins the response slack that the integration notes give the
-top, and it rejects a wrong expectation (``make late-response-bad``: 494
-cycles expected to pass). Both run in CI. The testbench's deadline lies 50
-cycles after the specification's, because it marks field 1's first chip
-when its chip task returns, 53 cycles after the rx port takes the chip, and
-ends the response 3 cycles before that mark plus the deadline. So 493 is
-543 cycles after the specification's deadline, where the schedule model
-gives 542.
+holds each run to an expected outcome. On the replay engine at R = 2, 2,320
+cycles late passes (46,121 cycles a slot) and 2,321 drops the second slot,
+failing on DROP_COUNT. It rejects a wrong expectation (``make
+late-response-bad``: 2,321 cycles expected to pass). Both run in CI. The
+testbench's deadline lies 50 cycles after the specification's, because it
+marks field 1's first chip when its chip task returns, 53 cycles after the
+rx port takes the chip, and ends the response 3 cycles before that mark plus
+the deadline. So 2,320 is 2,370 cycles after the specification's deadline,
+where the schedule model gives 2,376. The case's README gives the cause of
+the 6 cycles and the figures at R = 3 and 4.
 
+On the follow engine at R = 3, 493 cycles late passed and 494 dropped a
+slot, 543 after the specification's deadline against 542 in the model.
 Before commit c4bde98 the model gave 553. We traced the 60 cycles by
 printing, in a run-time copy of the testbench, every chip's arrival, FIFO
 write and read and the burst writer's free pointer, and setting them against
@@ -825,12 +827,25 @@ depth nor the model's count of 16 entries was wrong, and the model now
 follows both latencies.
 
 ``make late-drop`` (``tests/cases/late_drop``) runs four slots with the
-second response 1,000 cycles late. It expects the third slot dropped as
+second response 12,000 cycles late. It expects the third slot dropped as
 the schedule model gives it, checks DROP_COUNT after each slot's chips and
 the symbols of the three kept slots, the fourth coming after the drop, and
 rejects a plan that keeps every slot (``make late-drop-bad``). The same
 run is sign-off's extra bench (``jd_late_drop_tb`` in ``signoff/jd.toml``),
 so it counts for coverage and for the mutants, though not at a release.
+
+``make replay-limits`` (``tests/cases/replay_limits``) runs the replay
+schedule at the limits of its ports on a generated copy of the testbench with
+three tests added. Responses offered as early as resp_tready allows keep every
+symbol at depth 4 and depth 1, and we record when resp_tready rises and how
+long it is low in mid-response. Responses at one beat every 1 to 18 cycles
+keep every slot, and 19 drops one. Stalls of sym_tready at the start of a
+field's symbols are held at their largest kept value in one slot and in
+every slot over 48 or 96 slots, and each is also run a little past it, where
+a slot must be dropped. Two RTL patches, response beats that ignore the free
+words and a slower pass drain, must fail on the symbols and on the latency
+bound. ``make replay-limits-bad`` rejects two wrong expectations. The
+figures are in the case's README.
 
 Sign-off's function checks on the frozen RTL (run fn1): the bench 17 of 17
 items, line coverage 97.8% (1,714 of 1,753), branch coverage 97.4% (751 of
