@@ -242,3 +242,50 @@ late-drop-bad:
 	else \
 	  echo "late-drop-bad: expected $(LATE_DROP_BAD), got: $${first:-no verdict} ($(LATE_DROP_DIR)/late_drop_bad.log)"; exit 1; \
 	fi
+
+# Replay schedule at its port limits: runs on the limits bench, the testbench
+# with the tests of tests/replay_limits, each held to the outcome on its line
+# of LIMITS_EXPECT (see tests/cases/replay_limits). A line may name a patch,
+# which is applied to a copy of the RTL. Runs go two at a time, each on two
+# threads. The committed bench must match what its generator writes now.
+LIMITS_DIR ?= $(JD_BUILD)/replay-limits
+LIMITS_EXPECT ?= tests/cases/replay_limits/expect.txt
+LIMITS_BENCH = tests/replay_limits/jd_replay_limits_tb.sv
+LIMITS_RUNS = $(shell cut -d '|' -f 1 $(LIMITS_EXPECT))
+limits_copy = mkdir -p $(LIMITS_DIR) && \
+	python3 tests/replay_limits/make_bench.py $(LIMITS_DIR)/jd_replay_limits_tb.sv && \
+	cmp -s $(LIMITS_DIR)/jd_replay_limits_tb.sv $(LIMITS_BENCH) \
+	  || { echo "replay-limits: $(LIMITS_BENCH) is not what tests/replay_limits/make_bench.py writes"; exit 1; }
+
+.PHONY: replay-limits replay-limits-bad
+replay-limits:
+	@$(limits_copy)
+	@rm -f $(LIMITS_DIR)/*.verdict
+	@$(MAKE) --no-print-directory -k -j 2 LIMITS_DIR=$(LIMITS_DIR) LIMITS_EXPECT=$(LIMITS_EXPECT) \
+	  $(addprefix $(LIMITS_DIR)/,$(addsuffix .verdict,$(LIMITS_RUNS))) > /dev/null 2>&1 || true
+	@failed=0; for run in $(LIMITS_RUNS); do \
+	  if [ ! -f $(LIMITS_DIR)/$$run.verdict ]; then echo "replay-limits $$run: no verdict"; failed=1; \
+	  else cat $(LIMITS_DIR)/$$run.verdict; grep -q ': expected ' $(LIMITS_DIR)/$$run.verdict && failed=1; fi; \
+	done; exit $$failed
+
+$(LIMITS_DIR)/%.verdict: SIM_THREADS = 2
+$(LIMITS_DIR)/%.verdict:
+	@grep "^$*|" $(LIMITS_EXPECT) | { IFS='|' read -r name patch args verdict message; \
+	  dir=$(LIMITS_DIR)/$$name; rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/; \
+	  if [ "$$patch" != - ] && ! patch -s -p1 -d $$dir < tests/cases/replay_limits/$$patch; then \
+	    echo "replay-limits $$name: expected $$verdict, but $$patch does not apply" > $@; exit 0; fi; \
+	  $(call sim_command,tb/models/$(SRAM).sv $(addprefix $$dir/,$(RTL_FILES)) $(LIMITS_BENCH) $$args,jd_replay_limits_tb,tests/replay_limits,$$dir/run.log) || true; \
+	  first=$$(grep -m 1 -E '^BENCH (PASS|FAIL)' $$dir/run.log); \
+	  if [ "$$verdict" = pass ] && [ "$$first" = "BENCH PASS" ]; then \
+	    echo "replay-limits $$name: pass, $$(grep '^FIGURE' $$dir/run.log | cut -d ' ' -f 2- | paste -sd ';')"; \
+	  elif [ "$$verdict" = fail ] && echo "$$first" | grep -q "^BENCH FAIL at cycle [0-9]*: $$message"; then \
+	    echo "replay-limits $$name: fails as expected: $$first"; \
+	  else \
+	    echo "replay-limits $$name: expected $$verdict $$message, got: $${first:-no verdict} ($$dir/run.log)"; \
+	  fi > $@; }
+
+replay-limits-bad:
+	@if $(MAKE) --no-print-directory replay-limits LIMITS_EXPECT=tests/cases/replay_limits/bad.txt \
+	     LIMITS_DIR=$(LIMITS_DIR)/bad; then \
+	  echo "replay-limits passed the wrong expectations"; exit 1; \
+	else echo "replay-limits rejects the wrong expectations"; fi
