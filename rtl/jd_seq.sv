@@ -200,10 +200,10 @@ module jd_seq
   logic [1:0]  ps_phase;
 
   // back-substitution jobs, head first
-  logic [1:0]  job_count;
-  logic        job_field [2];
-  logic [1:0]  job_depth_m1 [2];
-  logic [15:0] job_mask [2];
+  logic [1:0] job_count;
+  logic [1:0] job_field;
+  logic [1:0][1:0] job_depth_m1;
+  logic [1:0][15:0] job_mask;
 
   // running back-substitution
   logic        bs_running;
@@ -467,7 +467,10 @@ module jd_seq
   // rotations in words 0 to 159. The next response is let in once the factor
   // Schur steps are done and, at depth 4, the replay has moved on to step 2.
   // Its beats then wait for their words, as chips do in a burst macro, so a
-  // stalled symbol port never holds the response port shut.
+  // stalled symbol port holds the response port shut only while the beat at
+  // the head of the buffer waits for its word. Releasing the macro only after
+  // field 0's last z read instead deadlocks a sink that waits for a whole
+  // response before it takes symbols.
   assign resp_reusable = own_ps & ~eng_dead
                        & ((pass_end & (eng_phase == PH_FS) & (eng_depth_m1 != 2'd3))
                           | ((eng_phase == PH_RS) & (eng_step >= 2'd2) & (eng_state == E_STREAM))
@@ -1343,14 +1346,14 @@ module jd_seq
   logic [5:0]  bl_iss_pos;
   logic        bl_iss_row_first;
   logic [4:0]  bl_iss_pivot;
-  logic        bl_tag_valid [2];
-  logic [2:0]  bl_tag_src [2];
-  logic        bl_tag_zero [2];
-  logic [1:0]  bl_tag_conv [2];
-  logic [1:0]  bl_tag_cell [2];
-  logic [5:0]  bl_tag_pos [2];
-  logic        bl_tag_row_first [2];
-  logic [4:0]  bl_tag_pivot [2];
+  logic [1:0] bl_tag_valid;
+  logic [1:0][2:0] bl_tag_src;
+  logic [1:0] bl_tag_zero;
+  logic [1:0][1:0] bl_tag_conv;
+  logic [1:0][1:0] bl_tag_cell;
+  logic [1:0][5:0] bl_tag_pos;
+  logic [1:0] bl_tag_row_first;
+  logic [1:0][4:0] bl_tag_pivot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1402,10 +1405,10 @@ module jd_seq
     end
   end
 
-  logic        vl_tag_valid [3];
-  logic        vl_tag_chip [3];
-  logic [1:0]  vl_tag_cell [3];
-  logic [5:0]  vl_tag_pos [3];
+  logic [2:0] vl_tag_valid;
+  logic [2:0] vl_tag_chip;
+  logic [2:0][1:0] vl_tag_cell;
+  logic [2:0][5:0] vl_tag_pos;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1459,16 +1462,16 @@ module jd_seq
   assign z_addr1 = iss_addr;
 
   // Tag pipeline of the stream and the copies
-  logic        tag_valid [2];
-  logic        tag_stream [2];
-  logic        tag_copy [2];
-  logic        tag_copy_ga [2];
-  logic [2:0]  tag_src [2];
-  logic        tag_zero [2];
-  logic [5:0]  tag_pos [2];
-  logic        tag_first [2];
-  logic        tag_last [2];
-  logic [8:0]  tag_word [2];
+  logic [1:0] tag_valid;
+  logic [1:0] tag_stream;
+  logic [1:0] tag_copy;
+  logic [1:0] tag_copy_ga;
+  logic [1:0][2:0] tag_src;
+  logic [1:0] tag_zero;
+  logic [1:0][5:0] tag_pos;
+  logic [1:0] tag_first;
+  logic [1:0] tag_last;
+  logic [1:0][8:0] tag_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1685,18 +1688,18 @@ module jd_seq
   // the pass that streamed last (walk_old_base, walk_old_step).
   logic [4:0]  band_old_row;
   logic [4:0]  vec_old_row;
-  logic [4:0]  unload_ya_block;
+  logic [4:0] unload_ya_block;
 
   assign band_old_row = band_old_index[4:0];
   assign vec_old_row = vec_old_index[4:0];
   assign unload_ya_block = vec_pos[4:0] + 5'(walk_old_step);
 
-  logic              unl_valid [UNLOAD_LATENCY + 1];
-  logic [1:0]        unl_step [UNLOAD_LATENCY + 1];
-  logic              unl_diag [UNLOAD_LATENCY + 1];
-  logic [8:0]        unl_band_word [UNLOAD_LATENCY + 1];
-  logic              unl2_valid [UNLOAD_LATENCY + 1];
-  logic [8:0]        unl2_ya_word [UNLOAD_LATENCY + 1];
+  logic [UNLOAD_LATENCY:0] unl_valid;
+  logic [UNLOAD_LATENCY:0][1:0] unl_step;
+  logic [UNLOAD_LATENCY:0] unl_diag;
+  logic [UNLOAD_LATENCY:0][8:0] unl_band_word;
+  logic [UNLOAD_LATENCY:0] unl2_valid;
+  logic [UNLOAD_LATENCY:0][8:0] unl2_ya_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1739,11 +1742,11 @@ module jd_seq
   end
 
   logic        unl_arrive;
-  logic [1:0]  unl_arrive_step;
+  logic [1:0] unl_arrive_step;
   logic        unl_arrive_diag;
-  logic [8:0]  unl_arrive_band;
+  logic [8:0] unl_arrive_band;
   logic        unl2_arrive;
-  logic [8:0]  unl2_arrive_ya;
+  logic [8:0] unl2_arrive_ya;
 
   assign unl_arrive = unl_valid[UNLOAD_LATENCY];
   assign unl_arrive_step = unl_step[UNLOAD_LATENCY];
@@ -2070,7 +2073,7 @@ module jd_seq
   // Rotations found in a live phase
   // The array hands out one word a cycle with its c, and each c sees the
   // rows of a phase in stream order, so a count per c names the rotation.
-  logic [9:0]  capture_count [ROT_CELLS];
+  logic [ROT_CELLS-1:0][9:0] capture_count;
   logic [12:0] capture_home;
   logic        capture_keep;
 
@@ -2140,18 +2143,18 @@ module jd_seq
   localparam int STROBE_TAPS = CELL_LATENCY * (ROT_CELLS - 1) + 1;
 
   logic [STROBE_TAPS-1:0] row_strobe;
-  logic [9:0]             request_count [ROT_CELLS];
+  logic [ROT_CELLS-1:0][9:0] request_count;
   logic [ROT_CELLS-1:0]   pending;
-  logic [12:0]            pending_home [ROT_CELLS];
+  logic [ROT_CELLS-1:0][12:0] pending_home;
   logic                   grant_valid;
   logic [1:0]             grant_cell;
   logic [12:0]            grant_home;
   logic                   fetch_ga;
   logic                   fetch_gb;
-  logic [8:0]             fetch_word;
-  logic                   fetch_valid [3];
-  logic [1:0]             fetch_cell [3];
-  logic [3:0]             fetch_home [3];
+  logic [8:0] fetch_word;
+  logic [2:0] fetch_valid;
+  logic [2:0][1:0] fetch_cell;
+  logic [2:0][3:0] fetch_home;
 
   always_comb begin
     grant_valid = 1'b0;
