@@ -10,7 +10,7 @@ read_constraints
 # The outline is a parameter until RTL freeze. The routing strip lies between
 # die and core, so macros sit flush with the core edge and no row is short.
 set die_width 2412.24
-set die_height 2125.32
+set die_height 1967.56
 if {[info exists ::env(JD_OUTLINE)]} {
   lassign $::env(JD_OUTLINE) die_width die_height
 }
@@ -49,7 +49,9 @@ set row_height 2.72
 # Turned macros are 416.54 wide and 683.1 tall.
 set macro_width 416.54
 set macro_height 683.1
-set channels {60 60 120 60}
+# The channel between the factor columns is the widest, because each factor
+# macro's port 0 has its own address and data for the rotation store.
+set channels {60 60 80 100}
 set halo 10
 
 # Port 0 lies on the LEF's bottom edge and its controls on the left edge.

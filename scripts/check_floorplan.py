@@ -23,7 +23,7 @@ MACRO_PLAN = {
     "u_factor2": (5, "north", "MXR90"),
     "u_factor3": (5, "south", "R270"),
 }
-CHANNELS_UM = (60.0, 60.0, 120.0, 60.0)
+CHANNELS_UM = (60.0, 60.0, 80.0, 100.0)
 CHANNEL_TOLERANCE_UM = 1.0
 HALO_UM = 10.0
 UTILIZATION_TARGET = 48.0
