@@ -134,6 +134,49 @@ equiv-mutant: kit
 	@cd $$(readlink -f $(MUTANT_BUILD)/eq) && status=0 && { eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; } && \
 	  grep -m 1 'Verdict' eqcheck.log | sed 's/^.*Verdict/Verdict/' | cut -c1-200; exit $$status
 
+# Units against the frozen release, at one ROT_CELLS on both sides
+# The unit is synthesized from a copy of rtl/ with its replay inputs tied low and
+# its new outputs made internal (scripts/frozen_copy.py), and proved against the
+# reference of FROZEN_COMMIT from a reset of its rst_n. FROZEN_RUNS lists
+# unit:ROT_CELLS, and equiv-frozen-bad must see each unit's patch in
+# tests/cases/frozen_bad rejected with exit 1.
+FROZEN_COMMIT ?= a3d6f5e
+FROZEN_RUNS ?= jd_rot_cell:3 jd_array:3 jd_array:2 jd_backsub:3
+FROZEN_BAD_RUNS ?= jd_rot_cell:3 jd_array:3 jd_array:2 jd_backsub:3
+FROZEN_DIR ?= $(JD_BUILD)/frozen-eq
+
+# $(call frozen_proof,UNIT,ROT_CELLS,FOLDER,PATCH) leaves eqcheck's exit and seconds in FOLDER/status.
+frozen_proof = rm -rf $(3) && mkdir -p $(3)/old $(3)/new $(3)/eq/in && \
+	git archive $(FROZEN_COMMIT) rtl | tar -x -C $(3)/old && cp -r rtl $(3)/new/ && \
+	$(if $(4),patch -s -p0 -d $(3)/new < $(4) &&) \
+	python3 scripts/frozen_copy.py $(3)/old/rtl --rot-cells $(2) && \
+	python3 scripts/frozen_copy.py $(3)/new/rtl --rot-cells $(2) --unit $(1) && \
+	gatesyn --top $(1) $(MUTANT_LIBS) --threads $(SYNTH_THREADS) --same-polarity \
+	  --stages $(3)/eq/in/stages -o $(3)/eq/in/net.v $(addprefix $(3)/new/,$(RTL_FILES)) > $(3)/synth.log 2>&1 && \
+	gatesyn ref --top $(1) $(MUTANT_LIBS) --findings $(3)/eq/findings.txt \
+	  -o $(3)/eq/in/ref.v $(addprefix $(3)/old/,$(RTL_FILES)) > $(3)/eq/ref.log 2>&1 && \
+	tclsh tools/eq_unit_job.tcl $(3)/eq $(1) $(SLOW_LIB) $(EQ_BUDGET_S) $(JD_THREADS) && \
+	( cd $$(readlink -f $(3)/eq) && start=$$(date +%s) && status=0 && \
+	  { eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; } && \
+	  echo "$$status $$(( $$(date +%s) - start ))" > ../status )
+
+# $(call frozen_runs,RUNS,FOLDER_SUFFIX,PATCH_FOLDER,EXPECTED_EXIT)
+frozen_runs = failed=0; for run in $(1); do \
+	  unit=$${run%:*}; cells=$${run\#*:}; folder=$(FROZEN_DIR)/$$unit-r$$cells$(2); \
+	  $(call frozen_proof,$$unit,$$cells,$$folder,$(if $(3),$(3)/$$unit.patch)) \
+	    || { echo "$$unit-r$$cells$(2): no verdict ($$folder)"; failed=1; continue; }; \
+	  read -r status seconds < $$folder/status; \
+	  echo "$$unit-r$$cells$(2): $$(grep -m 1 -o 'Verdict: [^:]*' $$folder/eq/eqcheck.log), $$seconds s"; \
+	  [ "$$status" = $(4) ] || failed=1; \
+	done; exit $$failed
+
+.PHONY: equiv-frozen equiv-frozen-bad
+equiv-frozen: kit
+	@$(call frozen_runs,$(FROZEN_RUNS),,,0)
+
+equiv-frozen-bad: kit
+	@$(call frozen_runs,$(FROZEN_BAD_RUNS),-bad,tests/cases/frozen_bad,1)
+
 # The unit-keeping run at several seeds, for cell counts by block
 # RTL_FILES may name another checkout of the RTL, so that two versions compare.
 UNITS_DIR ?= $(JD_BUILD)/units
