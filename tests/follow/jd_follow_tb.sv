@@ -193,6 +193,11 @@ module jd_follow_tb;
     return ((slot & 16'hFFFF) << 13) | ((row_name >> 4) << 6) | (cell_index << 4) | (row_name & 15);
   endfunction
 
+  // Input row held by the cell: row base plus cell index
+  function automatic int row_held(int key);
+    return ((key >> 6) & 31) + ((key >> 4) & 3);
+  endfunction
+
   function automatic string row_text(int key);
     return $sformatf("step %0d, pass %0d, row %0d of cell %0d", (key >> 11) & 3, ((key >> 6) & 31) / ROT_CELLS,
                      key & 15, (key >> 4) & 3);
@@ -438,6 +443,10 @@ module jd_follow_tb;
           end
           if (bench.dut.u_seq.capture_keep) begin
             kept.push_back(key);
+            if (row_held(key) >= ((((key >> 11) & 3) == 0) ? P : 16)) begin
+              bench.fail($sformatf("the capture of %s is kept, but its cell holds no row in that pass",
+                                   row_text(key)));
+            end
           end
         end
       end

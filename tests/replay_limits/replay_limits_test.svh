@@ -8,6 +8,7 @@
   int stall_field = 0;
   int stall_cycles = 0;
   int stall_slot = -1;
+  bit stall_last = 1'b0;
 
   // response port record
   // A rise is counted for the response after the last one taken. Low cycles
@@ -61,8 +62,9 @@
     end
   end
 
-  // The sink goes low once the field's first symbol is next in line and
-  // stays low for exactly stall_cycles cycles with that symbol waiting.
+  // The sink goes low once the field's first symbol (or with +stall_last its
+  // last) is next in line and stays low for exactly stall_cycles cycles with
+  // that symbol waiting.
   // Decisions are made 1 ns after the rising edge, so that the sink takes
   // the new level at the falling edge that follows.
   task automatic stall_symbols();
@@ -70,6 +72,7 @@
     for (int slot = 0; slot < limits_slots; slot++) begin
       if (stall_slot >= 0 && slot != stall_slot) continue;
       first_index = stall_field * (expect_count[slot % case_slots] / 2);
+      if (stall_last) first_index += expect_count[slot % case_slots] / 2 - 1;
       forever begin
         @(posedge clk_core);
         #1;
@@ -187,6 +190,8 @@
     void'($value$plusargs("stall_field=%d", stall_field));
     void'($value$plusargs("stall_cycles=%d", stall_cycles));
     void'($value$plusargs("stall_slot=%d", stall_slot));
+    if ($test$plusargs("stall_last")) stall_last = 1'b1;
+    if ($test$plusargs("early")) early_responses = 1'b1;
     load_case(limits_case);
     if (limits_slots == 0) limits_slots = case_slots;
     if (limits_slots > MAX_RUN_SLOTS || beat_cycles < 1 || beat_cycles > 60 || stall_field > 1) begin
