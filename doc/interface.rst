@@ -134,10 +134,37 @@ Responses
 ---------
 
 A response is 496 beats: beat 31k + c carries V[c][k], code k = 0 to 15,
-chip c = 0 to 30, with resp_tlast on beat 495. resp_tready is low while core
-reset is active and while the response macro holds a response still needed.
-It is high otherwise, including before the slot that the response belongs to
-has started.
+chip c = 0 to 30, with resp_tlast on beat 495. A response may be sent before
+the slot that it belongs to has started.
+
+resp_tready is low while core reset is active and high once it has ended.
+After a response's resp_tlast it stays low until the block releases the
+response macro, and it rises in the cycle after the release. The response of
+a slot is released as follows, with the phases of the *Joint detector
+specification* (section Passes and schedule):
+
+==============================================  ============================
+case                                            release
+==============================================  ============================
+DEPTH 1 to 3                                    when the slot's factor Schur
+                                                steps end
+DEPTH 4                                         when the slot's Schur replay
+                                                starts to stream step 2
+slot dropped                                    at once, or when its
+                                                response has ended
+response found bad before its slot has started  at once, and the slot is
+                                                dropped as it starts
+==============================================  ============================
+
+Beats taken after the release pass a three-word buffer, and each waits there
+until word 31k + c of the response macro is free. Words 0 to 159 are free at
+once. Words from 160 up still hold the previous slot's field 0 z until that
+field's back-substitution has read them, word w as it computes symbol 511 - w
+of field 0, and the back-substitution stops while sym_tready holds back its
+symbols. resp_tready falls when two beats are waiting, so it may fall in the
+middle of a response while a beat's word is still held, and rises again as
+the buffer drains. A sink that holds sym_tready low until a response has been
+taken in full can therefore stop both streams.
 
 ================================================  ===========================
 case                                              outcome
@@ -170,6 +197,43 @@ Latency. For every slot at the frame timing above (any DEPTH and
 CODE_MASK, D = 4 with all codes active being the longest), the last symbol
 leaves within 48,000 clk_core cycles of the last chip of field 1 being
 presented on the rx port.
+
+Stalls. While sym_tready is low, the back-substitution stops, so a stall
+delays its own slot by its length. A long stall also delays later slots,
+because the next response waits for field 0's z to be read (section
+Responses) and the next slot's factor generator waits for the stalled
+back-substitution. The limits below are the longest stalls after which no
+slot is dropped and every slot meets the latency bound less its own stall.
+They hold at ROT_CELLS = 2 and D = 4, with the frame timing above and each
+response's last beat by its deadline. They were measured on the RTL by
+``make replay-limits`` (``tests/cases/replay_limits``), one cycle more
+failing in each case, and the schedule model's figures are given beside
+them:
+
+==========================================================  ========  ========
+sym_tready low                                              RTL       model
+==========================================================  ========  ========
+once, at the start of a slot's field 0 symbols              5,852     5,480
+once, at the start of a slot's field 1 symbols              5,209     4,975
+at the start of field 0's symbols in every slot (96 slots)  4,410     4,043
+at the start of field 1's symbols in every slot (48 slots)  5,209     4,974
+==========================================================  ========  ========
+
+A stall in every slot of 4,411 to about 4,440 cycles at field 0's symbols
+lets each response end a little later than the one before, and a slot is
+dropped only after tens of slots, so 4,410 is the limit for runs of any
+length. The model releases the response macro only once field 0's
+back-substitution has read all of its z, later than the block does, so its
+figures are lower.
+
+Response rate. With the response macro released as above, a response sent at
+one beat every 17 clk_core cycles or faster, ending by its deadline, keeps
+every slot. At one beat every 18 cycles each response ends about 463 cycles
+late and every slot is still kept, and at 19 the lateness grows from slot to
+slot until a slot is dropped. A response offered as soon as resp_tready
+allows is taken from about 8,450 cycles before its deadline at D = 4 (31,950
+at D = 1), with resp_tready low for up to 3,960 cycles in spells of at most
+31 cycles while its words are freed.
 
 Registers
 ---------

@@ -8,7 +8,9 @@ symbol for every active code and symbol (16 codes x 44 symbols at most). It
 factors the banded block-Toeplitz system matrix with the Schur algorithm on its
 displacement generator, following *Incremental refinement of a multi-user
 detection algorithm (II)*, sections 3 and 4, on a folded array of CORDIC
-cells, and finishes each field with a back-substitution.
+cells. The factor is computed once a slot with the first field's vector, the
+second field's vector is replayed through the stored rotations, and each
+field ends with a back-substitution.
 
 The block is hardened flat as one level, ``jd``. The port and register
 behaviour that verification needs is in ``interface.rst``. The floorplan and
@@ -27,7 +29,7 @@ W       16       channel window in chips
 P       31       chips per combined response (Q + W - 1)
 M       367      chips per field as received (N·Q + W - 1)
 D       1 to 4   recursion depth in block rows (register ``DEPTH``)
-R       3        rotation cells (package parameter ``ROT_CELLS``, 2 to 4)
+R       2        rotation cells (package parameter ``ROT_CELLS``, 2 to 4)
 ======  =======  ===========================================================
 
 Algorithm
@@ -237,77 +239,194 @@ Memory use
 
 Ten sky130_sram_2kbyte_1rw1r_32x512_8 macros. Port 0 is read-write, port 1
 read-only. Read data appears after the falling edge and is captured at the
-next rising edge by a register beside the macro.
+next rising edge by a register beside the macro. u_burst1, u_burst2, u_resp
+and u_factor0 to u_factor3 use port 0 alone, and their port 1 is tied off
+with its clock held low.
 
-==============  ================================================  ===========
-macro           contents (word address)                           ports
-==============  ================================================  ===========
-u_burst1, 2     chip 16n + c at word 16n + c; after the           port 0
-                generator, y_A[m][j] (later z) at word
-                511 - (16m + j)
-u_resp          V[c][k] at word 31k + c, in beat order            port 0
-u_gen_a         A[j][c] at word 32j + c                           both
-u_gen_b         B[r][c] at word 32r + (c XOR s), s toggling       both
-                between 0 and 16 at every Schur step
-u_z             y[n][j] (then y_B) at word 16n + j                both
-u_factor0..3    R_k[j][c] at word 32j + c, reciprocal in the      port 0
-                imaginary half of the diagonal word
-==============  ================================================  ===========
+Each kind of data has one layout wherever it is kept:
 
-Port 1 of a single-port macro is tied off with its clock held low.
+==================  ==========================================================
+data                word
+==================  ==========================================================
+chip 16n + c        16n + c of its field's burst macro
+V[c][k]             31k + c of u_resp, in beat order
+A[j][c], c >= j     32j + c of u_gen_a
+B[r][c]             32r + (c XOR s) of u_gen_b, s toggling between 0 and 16
+                    at every Schur step
+y[n][j], y_B        16n + j of u_z
+y_A[m][j], z        511 - (16m + j), in u_resp for field 1 and in u_burst2
+                    for field 2
+R_k[j][c], c >= j   32j + c of u_factor_k, reciprocal in the imaginary half
+                    of the diagonal word
+rotation            section Pass engine: the replay schedule
+==================  ==========================================================
+
+The words 32j + c with c < j of u_gen_a and of the factor macros hold no A or
+R entry. We call these 120 words a macro's triangle, and the rotation store
+uses them. The table follows one slot through its four phases (section Passes
+and schedule) at D = 4, with the port of each use as p0 or p1. The next
+slot's burst writer and the previous slot's back-substitution 2 work beside
+it under the rules of section Back-to-back slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 22 22 23 22
+
+   * - macro
+     - factor generator
+     - generator replay
+     - factor Schur steps
+     - Schur replay
+   * - u_burst1
+     - field 1's chips, written by the burst writer and loaded by the vector
+       lane (p0)
+     - free for the next slot's chips, words 0 to 366 (p0)
+     - step 3 rotations written to words 367 to 502 (p0), next slot's chips
+     - step 3 rotations read (p0), next slot's chips
+   * - u_burst2
+     - field 2's chips, written by the burst writer (p0)
+     - chips loaded by the vector lane, then field 2's y_A written by the
+       copy (p0)
+     - field 2's y_A
+     - y_A loaded and read back by the vector lane, y_B read by the first
+       pass of step 1 (p0), then z read by back-substitution 2 (p0)
+   * - u_resp
+     - response read by the band lane, then field 1's y_A written by the
+       copy (p0)
+     - field 1's y_A
+     - y_A loaded and read back by the vector lane, y_B read by the first
+       pass of step 1, step 1 rotations written to words 0 to 159 (p0)
+     - step 1 rotations read, z read by back-substitution 1, then the next
+       response's beats (p0)
+   * - u_gen_a
+     - A, streamed (p1) and written back (p0)
+     - A, its right half read by the copy (p1)
+     - A, loaded by the band lane (p1) and read back (p0), step 3 rotations
+       written to the triangle (p0)
+     - step 3 rotations read (p1)
+   * - u_gen_b
+     - generator rotations written to words 0 to 495 (p0)
+     - generator rotations read (p1), then A's right half written by the
+       copy as B (p0)
+     - B, streamed (p1) and written back (p0)
+     - idle
+   * - u_z
+     - field 1's y, streamed (p1) and written back (p0), then read by the
+       copy (p1)
+     - field 2's y, the same
+     - field 1's y_B, written by the first pass of step 1 (p0), then
+       streamed (p1) and written back (p0)
+     - field 2's y_B, the same
+   * - u_factor0
+     - R_0 and its reciprocals, written by the last generator pass (p0)
+     - R_0
+     - step 2 rotations written to triangle words 0 to 111 (p0)
+     - step 2 rotations read, R_0 read by back-substitution 1 (p0)
+   * - u_factor1
+     - idle
+     - idle
+     - R_1 written by the band lane's read-backs (p0), step 2 rotations
+       written to the whole triangle (p0)
+     - step 2 rotations read, R_1 read by back-substitution 1 (p0)
+   * - u_factor2
+     - idle
+     - idle
+     - R_2 (p0), step 1 rotations in triangle words 0 to 95 and step 2
+       rotations in 96 to 119 (p0)
+     - step 1 and 2 rotations read, R_2 read by back-substitution 1 (p0)
+   * - u_factor3
+     - idle
+     - idle
+     - R_3 (p0)
+     - R_3 read by back-substitution 1 (p0)
+
+At D of 3 or less every Schur rotation goes to u_factor3, which those depths
+leave unused, and at D = 1 there are no Schur phases. Each word has one
+owner at a time. The schedule model checks this for every word of the ten
+macros over 6 to 12 slots at D = 1 to 4 (*Pass schedule, R = 2, 3 and 4*,
+section Fifth study).
+
+On every port the sequencer's streams, lanes, copies, read-backs and factor
+writes and the back-substitution's reads come first. A rotation write or
+fetch takes a cycle that they leave free, and the burst writer and the
+response input come last.
 
 Passes and schedule
 -------------------
 
-A field's pass is its generator, two copies and D-1 Schur steps.
+Both fields of a slot have the same system matrix, so the array factors it
+once a slot, with field 1's vector, and takes field 2's vector through the
+rotations that the factor found. A slot runs four phases on the pass engine.
 
-* Generator pass g (input rows c = Rg to Rg+R-1, below 31). The cells are
-  loaded with their input rows (entries from u_resp, vector part from the
-  burst macro). All 16 pivot rows A[j] stream through, each with its band
-  entries j to 31 from u_gen_a (read as zero in the first pass) and its
-  vector part y[0..21][j] from u_z, and go back where they came from. The
-  last generator pass also writes A into u_factor0 (first field only).
-  Input rows are dropped at the end of the pass.
-* Copies. y moves from u_z into the burst macro as y_A, and A[r][16..31]
-  into u_gen_b at the same words.
-* Schur pass p of step k (pivots j = Rp to Rp+R-1). The cells are loaded
-  with A rows j (band entries from u_gen_a, vector part y_A[k..21][j] from
-  the burst macro). All 16 B rows stream through, with band entries from
-  Rp to 31 (entries 16 to 31 read as zero in the first pass of a step) and
-  their vector part y_B[0..21-k][r] from u_z, and go back. The cells' rows
-  are then written back, and into u_factor_k on the first field.
+1. Factor generator. The generator of section Algorithm with field 1's
+   vector, a live pass on the follow schedule. The cells hold the input rows
+   (band entries from u_resp, chips from u_burst1), and the A rows stream
+   from u_gen_a with their vector part from u_z. Every rotation is stored,
+   and the last generator pass writes A into u_factor0. A copy then moves
+   field 1's y from u_z into u_resp as y_A, so u_burst1 and u_z are free.
+2. Generator replay. Field 2's generator on the stored rotations. The cells
+   hold the input rows' chips from u_burst2 and the A rows' vector parts
+   stream from u_z. The copies then move field 2's y from u_z into u_burst2
+   as y_A, and A[r][16..31] into u_gen_b as B.
+3. Factor Schur steps. Steps 1 to D-1 with field 1's vector, live. The
+   cells hold A rows (band entries from u_gen_a, y_A from u_resp), and the B
+   rows stream from u_gen_b and u_z. R_k goes into u_factor_k and every
+   rotation is stored. The phase queues back-substitution 1.
+4. Schur replay. Field 2's Schur steps on the stored rotations, with y_A in
+   u_burst2 and y_B in u_z. The phase queues back-substitution 2.
 
-Every pass streams all 16 rows. Passes never skip rows that look empty,
+In both Schur phases the first pass of step 1 reads its y_B from the y_A
+copy and writes it into u_z, because u_z has held the other field's y in
+between. A live pass loads R rows into the cells and streams all 16 rows of
+the other kind, as in section Algorithm. A replay pass does the same with
+the vector parts alone, 22 entries a row in the generator and 22 - k in
+Schur step k. Every pass streams all 16 rows, even those that look empty,
 because an input row that still holds entries must reach the pivot that
 takes them.
 
-The first field's pass starts when field 1 and the slot's response are both
-in and the array is free. Its last generator pass is the first to write a
-factor macro, so that pass waits until the previous slot's
-back-substitution has finished. The second field's pass starts once its
-field is in and the array is free. Each field's back-substitution starts
-when its pass has finished, its slot's field 2 is complete and the
-back-substitution unit is free, and the fields run in order. Field 1's
-back-substitution runs during field 2's pass, since they share no macro.
-So a slot dropped at any point before its field 2 is complete sends no
-symbol.
+The factor generator starts when field 1 and the slot's response are in,
+the array is free and the previous slot's back-substitution 1 has finished.
+Its last pass is the first to write a factor macro, so that pass also waits
+until the previous slot's back-substitution 2 has finished. The generator
+replay starts once field 2 is complete, and the two Schur phases follow
+without a wait. At D = 1 both Schur phases are empty, and both jobs are
+queued when the generator replay ends. The back-substitution unit takes the
+jobs in order. Back-substitution 1 reads z from u_resp and runs alongside
+the Schur replay. No job is queued before field 2 is complete, so a slot dropped
+before then sends no symbol.
 
-A slot dropped while one of its passes runs stops that pass, and its burst
-macro is free again within about 150 cycles. A response found bad before its
-slot has started frees the response macro at once, and the slot is dropped
-as it starts.
+In the schedule model at R = 2 with D = 4 (section Cycle budget), a slot in
+steady state runs as follows, in cycles after field 2's last chip:
+
+=========================  ========  =========  =========
+phase                      cycles    from       to
+=========================  ========  =========  =========
+factor generator           13,055    -14,339    -1,284
+field 1's y to u_resp      359       -1,284     -925
+generator replay           6,152     0          6,152
+copies                     359       6,152      6,511
+factor Schur steps         19,943    6,511      26,454
+Schur replay               9,698     26,454     36,152
+back-substitution 1        8,401     26,454     34,855
+back-substitution 2        8,401     36,152     44,553
+=========================  ========  =========  =========
+
+The array waits from -925 to 0 for field 2, and the last symbol leaves at
+44,555.
 
 Pass engine: the follow schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0 built the *early* schedule: after a stream, one walk went over
-the cells in turn, each cell reading back its row and taking the next
-pass's row position by position, and the next stream started once the last
-cell's walk had at most 24 (R - 1) cycles left. At R = 3 that takes 26,084
-cycles a field, more than the about 25,200 that the sample FIFO allows at
-the frame timing (section Cycle budget). The follow schedule replaces that
-walk. Its aim is a field's pass of at most about 24,600 cycles at R = 3, and
-it keeps every macro port, the array's cell pipeline and the results.
+The live phases, the factor generator and the factor Schur steps, run on
+the follow schedule. Release 1.0 built the *early* schedule: after a stream,
+one walk went over the cells in turn, each cell reading back its row and
+taking the next pass's row position by position, and the next stream started
+once the last cell's walk had at most 24 (R - 1) cycles left. At R = 3 that
+takes 26,084 cycles a field, more than the about 25,200 that the sample FIFO
+allowed with two full passes a slot (see Cap below). The follow schedule
+replaces that walk. Its aim is a field's pass of at most about 24,600
+cycles at R = 3, and it keeps every macro port, the array's cell pipeline
+and the results.
 
 *Where the time goes.* A cell's row store has one read port, shared by the
 stream and the read-back, and one write port, shared by the load and the
@@ -324,12 +443,13 @@ different cells.
 
 * The band lane walks positions 0 to 31. In the generator it loads the input
   row's band from u_resp. In a Schur step it reads back the old row's band
-  entries into u_gen_a (port 0), and on the first field into u_factor_k, and
-  loads the new row's band from u_gen_a (port 1), both in the same cycle.
-* The vector lane walks positions 32 to 53. It loads the vector part from the
-  burst macro and, in a Schur step, reads back y_A into it. A position with
-  both a read-back and a load takes two cycles, since both use port 0, the
-  burst macro's only port; a position with one of them takes one.
+  entries into u_gen_a (port 0) and u_factor_k, and loads the new row's
+  band from u_gen_a (port 1), both in the same cycle.
+* The vector lane walks positions 32 to 53. It loads the vector part from
+  u_burst1 in the generator and from u_resp in a Schur step, and in a Schur
+  step it reads back y_A into u_resp. A position with both a read-back and a
+  load takes two cycles, since both use port 0, that macro's only port. A
+  position with one of them takes one.
 
 Each lane has one load path into the array and one read-back path out of it,
 with its own issue register and tag line, so the array takes up to two loads
@@ -358,7 +478,7 @@ row's until the vector lane has passed. Nothing reads the cell in between,
 because the stream enters a cell only after both lanes have finished it. The
 stream's elements carry their position and first and last flags, so a cell
 needs no pass number. The mode (circular or hyperbolic) and D stay the same
-for all passes of one field's generator or Schur steps; the copies, and the
+for all passes of one phase; the copies, and the
 clear before the generator's last pass, wait for a full drain, so no cell
 holds rows of two phases. A Schur step boundary changes only the row spans,
 which each lane takes from its own copy of the old and new step.
@@ -391,15 +511,11 @@ that reaches it.
 u_z in a Schur step. The band lane reads u_resp in the generator and u_gen_a
 port 1 in a Schur step, where the stream does not use u_gen_a; it writes
 u_gen_a port 0 only in a Schur step, where the stream's write-back goes to
-u_gen_b. The vector lane alone uses the burst macro's port 0 during a walk;
-the burst writer takes the cycles it leaves free, as before. u_factor_k is
-written by the band lane's read-backs and the reciprocal's second write,
-which still takes a cycle with no band write.
-
-*Clock gating.* The array's clock gate and each macro group's gate keep
-their enables: the array and u_gen_a, u_gen_b and u_z are open while the
-engine is busy, the burst group while the engine, the back-substitution or
-the burst writer is active.
+u_gen_b. The vector lane alone uses port 0 of the macro that holds the
+vector part during a walk (u_burst1 for field 1's chips, u_resp for its
+y_A), and the burst writer takes the cycles it leaves free in u_burst1.
+u_factor_k is written by the band lane's read-backs and the reciprocal's
+second write, which still takes a cycle with no band write.
 
 *Cost.* The second lane adds a load bus and a read-back bus to the array
 (a two-way select at each cell's load inputs and a wider read-back select),
@@ -412,66 +528,255 @@ and the abort waits until every read-back and load in flight has been
 written, so no lane writes the burst macro once it is free again. A core
 reset clears both lanes with the rest of the engine.
 
-*Cap.* At R = 3 a field's pass must fit in about 25,200 cycles (section Cycle
-budget). Before the RTL was written, the schedule model gave the plan 24,598
-cycles a field's pass at R = 3 (43,260 a slot, six slots sustained, FIFO fill
-6 of 16), 18,133 at R = 4 and an overflow at R = 2. The design review added
+*Cap.* With two full passes a slot at R = 3, a field's pass had to fit in
+about 25,200 cycles, or the next slot's field 1 chips found no free word in
+u_burst1 before the sample FIFO overflowed. Before the RTL was written, the
+schedule model gave the plan 24,598 cycles a field's pass at R = 3 (43,260 a
+slot, six slots sustained, FIFO fill 6 of 16), 18,133 at R = 4 and an
+overflow at R = 2. The design review added
 the vector lane's hold after a read-back (FS-1) and the generator's count of
-full rows (FS-3), which bring the model to 24,650, 18,183 and 33,357; the
-section Cycle budget sets these against the RTL.
+full rows (FS-3), which bring the model to 24,650, 18,183 and 33,357. On
+the RTL of the two-pass schedule the first field's pass took 24,646, 18,181
+and 33,446 cycles, from the pass start to its end in the simulator (runs
+follow-r3, follow-r4 and follow-r2 of ``runs/schedule.rst``). The RTL differs
+from the model by the reciprocal's waits on the first field, which the model
+leaves out.
+
+Pass engine: the replay schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two live phases run on the follow schedule above. The two replays run on
+the same engine with the vector lane alone: each cell holds the vector part
+of its row (positions 32 to 53), the stream brings the vector parts of the
+other rows, and the cell takes each row's rotation from a store instead of
+from the vectoring cell, which stays idle. A replay applies the rotations in
+the order of a live pass and to the same held and streamed sides, so field
+2's results are bit-exact to a full pass of its own (sections Algorithm and
+Rounding across the array).
+
+*Rotation word.* A rotation is stored as one word:
+
+=====  ====================================================================
+bits   content
+=====  ====================================================================
+0      flip of the orthogonal pre-step
+9:1    the 9 orthogonal directions
+19:10  the 10 directions of the second CORDIC
+20     identity, set for a row that takes no rotation (word 0x100000)
+31:21  zero
+=====  ====================================================================
+
+*Capture.* In a live phase each rotation cell offers its row's word when the
+row's first element reaches stage 5, where the whole rotation is in place. A
+row that asked for no rotation, or met an identity rule, gives the identity
+word. The array passes on one word a cycle, lowest cell first, together with
+its cell number c. A cell finds one word a row and holds it for 20 cycles or
+more, so no word is lost. The sequencer counts the rows that each cell has
+seen in the phase, by step, pass and row, and that count names the rotation:
+the held row is R times the pass number plus c, and the streamed row is the
+count's row. Words of held rows past the last (input rows from 31, A rows
+from 16) are dropped.
+
+*Homes.* The rotation of input row c and A row j goes to word 16c + j of
+u_gen_b. A Schur rotation of step k, pivot j and B row r has the index
+16j + r within its step. At D of 3 or less it goes to word 256(k - 1) + 16j +
+r of u_factor3. At D = 4 each step's 256 rotations fill words that no other
+data holds from that step of the factor Schur phase until the same step of
+the replay has read them:
+
+======  ===========  ======================================================
+step    index        word
+======  ===========  ======================================================
+1       0 to 95      u_factor2, triangle words 0 to 95
+1       96 to 255    u_resp, word index - 96
+2       0 to 23      u_factor2, triangle words 96 to 119
+2       24 to 143    u_factor1, triangle word index - 24
+2       144 to 255   u_factor0, triangle word index - 144
+3       0 to 119     u_gen_a, triangle word index
+3       120 to 255   u_burst1, word index + 247
+======  ===========  ======================================================
+
+The triangle words are taken by pairs of rows, p + 1 and 15 - p (16 words
+for each p from 0 to 6), and row 8 last. Triangle word t = 16p + o (o = 0 to
+15) is word 32(p + 1) + o when o <= p, word 32(15 - p) + o - p - 1 when o > p,
+and word 256 + o for p = 7. For example, t = 0 is word 32, t = 1 is word 480
+and t = 16 is word 64.
+
+*Write queue.* A captured word waits in an eight-entry queue until its home
+port is free in the next cycle. Its longest wait is behind the band lane's
+read-backs of all cells, which write u_gen_a port 0 and a factor macro. A
+phase ends only once
+the queue is empty. Simulation checks flag an overflow and a replay that
+starts with words still queued.
+
+*Rotation input.* Each rotation cell holds two words in a replay, the one in
+use and the next row's. The next word comes over the array's replay bus, and
+the row's first element moves it into use as it reaches the end of the
+cell's delay line, where stage 0 applies the flip and the orthogonal
+directions. The second directions are copied aside when the first element
+reaches stage 4 and are used from stage 5 on, because the next row can take
+the word in use before this row's last element gets there. Let S_r be the
+cycle in which row r's first element is on the array's stream input. The
+word for cell c and row r must then arrive in a cycle from S_(r-1) + 24c +
+11 to S_r + 24c + 10. Sooner, it would replace row r - 1's word before that
+row has taken it, and later, row r has started without it. Each cell checks
+both in simulation.
+
+*Fetch.* Cell c asks for row r's word 24c cycles after the stream has read
+row r's first element. One fetch goes out a cycle, lowest cell first, in a
+cycle that its home port leaves free, and its word reaches the cell 4 cycles
+later. u_gen_a and u_gen_b are read on port 1, the other homes on port 0. A
+simulation check flags a request still waiting when the cell asks for the
+next row.
+
+*Row spacing.* In a live pass a cell reads the held entry as the stream
+element enters, because the row's first element takes it to the vectoring
+cell, and writes it back as the element leaves 24 cycles later. Rows must
+then start 25 cycles or more apart in a cell, which live rows of 36 entries
+or more always do. Replay rows have 19 to 22 entries and ask the vectoring
+cell for nothing, so a replay reads the held entry at the end of the delay
+line, 10 cycles later, and the loop from read to write-back is 14 cycles.
+Replay rows can then follow each other with no gap. The array checks the
+spacing of both kinds of rows in simulation.
+
+*Walks and stream start.* With no band lane ahead of it, the vector lane
+takes cell c once the stream has left it, 26 + 24c cycles after the last
+stream read, and once it has finished cell c - 1. In the generator replay
+the lane only loads, 22 positions a cell against the 24 cycles that the
+stream takes from cell to cell, and the held entry is read 10 cycles after
+an element enters, so the stream starts with the lane's first load in cell
+0. In the Schur replay the stream starts as in a live Schur step, once the
+lane is on the last cell with at most 24 (R - 1) cycles left. The first pass
+of step 1 is the exception, because its stream reads y_B on the lane's port,
+so it waits for the lane to finish.
+
+*Clock gating.* The gates open as follows. Each enable stays up two cycles
+after its activity, and every gate is open through reset and two cycles
+after it.
+
+======================  ==================================================
+gate                    open while
+======================  ==================================================
+array                   the engine is busy
+back-substitution       a back-substitution runs
+burst group             the engine, a back-substitution or the burst
+                        writer is active
+response group          a response comes in, the engine is busy or a
+                        back-substitution runs
+u_gen_a and u_gen_b     the engine is busy
+u_z                     the engine is busy
+factor group            the engine is busy or a back-substitution runs
+======================  ==================================================
+
+The response and factor groups are the ones that the replay changed. u_resp
+now holds live data in every phase and is read by back-substitution 1, and
+the factor macros are read for rotations in the Schur replay. Both gates are
+therefore open for the whole of every phase.
+
+*Drops and resets.* Only field 2's chips or a bad response can drop a slot
+once it has reached the pass engine, so the outcome depends on the phase:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 46
+
+   * - slot's state
+     - drop
+     - outcome
+   * - waiting for its response or the previous slot
+     - field 2's framing error, overrun or rx reset, a bad response
+     - The slot leaves, u_burst1 (and u_burst2 if field 2 is in) is freed,
+       u_resp is released and no job is queued.
+   * - factor generator
+     - field 2's framing error, overrun or rx reset
+     - The pass stops issuing in the next cycle and ends once everything in
+       flight has been written. u_burst1 is free within about 150 cycles,
+       u_resp is released and no job is queued.
+   * - waiting for field 2 after the move of y
+     - field 2's framing error, overrun or rx reset
+     - As when waiting for the response, with field 1's y_A still in u_resp.
+   * - generator replay and both Schur phases
+     - none
+     - Field 2 is complete and the response was good.
+
+A core reset stops every phase and clears the write queue and the fetch
+requests with the rest of the engine. No stored word needs clearing, because
+every word is written in the slot's own live phases before its replay reads
+it.
 
 Cycle budget
 ~~~~~~~~~~~~
 
-The block is sized for the frame timing of the rx input that the table in
-``interface.rst`` (section Frame timing) gives, with the fields where the
+The block is sized for the frame timing of the rx input that the *Joint
+detector interface* gives (section Frame timing), with the fields where the
 TD-SCDMA timeslot has them and each response's last beat by its deadline,
-L = 8,000 cycles after field 2's first chip. The figures below come from the
-schedule model (``model/schedule.py``) in that timing (its slot framing),
-with D = 4, all 16 codes, the response at its deadline and six slots back to
-back.
+L = 8,000 cycles after field 2's first chip. The model figures below come
+from the schedule model, ``model/schedule_r2.py`` with attempt
+``replay-follow``, which takes its pass costs from ``model/schedule.py``.
+We ran it as ``python3 schedule_r2.py --attempt replay-follow --limits
+--cells R`` for R = 2, 3 and 4, in that timing with D = 4, all 16 codes,
+each response at its deadline and six slots back to back.
 
 The model counts the pass engine's states cycle by cycle with the RTL's
 latencies: 24 cycles a rotation cell, 4 from a read to the array, 26 from a
-pass's last stream read to a free first cell, the two walk lanes of the
-follow schedule, and one word a cycle for loads, read-backs and the stream of
-all 16 rows. The copies take 359 cycles and the back-substitution 8,401 per
-field (8,016 multiply-accumulates, one cycle a row and 33 of pipeline). A chip
-that finds the 16-entry sample FIFO full drops its slot.
+pass's last stream read to a free first cell, the follow schedule's two lanes
+in the live phases and the vector lane alone in the replays, and one word a
+cycle for loads, read-backs and streams. The copies take 359 cycles and the
+back-substitution 8,401 per field (8,016 multiply-accumulates, one cycle a
+row and 33 of pipeline). A chip that finds the 16-entry sample FIFO full
+drops its slot. The model leaves out the reciprocal's waits, the rotation
+write queue and any stall on sym_tready other than one at the start of a
+field's symbols.
 
-===========================  =============  =============  =============
-cycles                       R = 2          R = 3          R = 4
-===========================  =============  =============  =============
-generator, model             13,055         9,133          6,784
-Schur steps 1 to 3, model    19,943         15,158         11,040
-one field's pass, model      33,357         24,650         18,183
-one field's pass, RTL        33,446         24,646         18,181
-latency, model               second drops   43,364         30,430
-latency, testbench           second drops   43,356         30,426
-===========================  =============  =============  =============
+==========================================  ==========  ==========  ==========
+cycles                                      R = 2       R = 3       R = 4
+==========================================  ==========  ==========  ==========
+factor pass, model                          33,357      24,650      18,183
+generator replay, model                     6,152       4,295       3,200
+Schur replay, steps 1 to 3, model           9,698       7,623       5,686
+array busy a slot, model                    49,566      36,927      27,428
+latency, model                              44,555      36,616      31,403
+latency, testbench                          44,679      36,588      31,368
+latency with two follow passes, model       second      43,364      30,430
+                                            slot drops
+latency with two follow passes, testbench   second      43,356      30,426
+                                            slot drops
+response may end late by, model             2,376       6,298       8,647
+response may end late by, testbench         2,370       6,307       8,641
+factor pass growth allowed, model           3,168       11,384      16,597
+==========================================  ==========  ==========  ==========
 
 The testbench figures come from the workload run, six slots at the frame
-timing with each response at its deadline (``FIGURE slot_cycles``), on the
-RTL at R = 3 and on copies at R = 4 and R = 2 (runs follow-r3, follow-r4 and
-follow-r2 of ``runs/schedule.rst``). The RTL's pass is the first field's,
-from the pass start to its end in the simulator; it differs from the model
-by the reciprocal's waits on the first field, which the model leaves out.
+timing with each response at its deadline (``FIGURE slot_cycles``). The
+replay's are from the RTL of commit 8418ecf at R = 2 and from copies of it at
+R = 3 and 4, where all twelve runs of the testbench pass and field 2 is
+bit-exact. The two-pass figures are runs follow-r3, follow-r4 and follow-r2
+of ``runs/schedule.rst``. At R = 2 the RTL takes 124 cycles more than the
+model, inside the allowance of 220 that the replay's gate set for what the
+model leaves out (*Pass schedule, R = 2, 3 and 4*, section Fifth study).
 
-ROT_CELLS is 3, the value nearest the requirements' size at which the bound
-holds with slots back to back. A field's pass must fit in about 25,200 cycles
-at R = 3. The first slot's pass of field 1 starts at its response deadline,
-the second slot's chips reach word 160 of u_burst1 about 24,200 cycles after
-that start, and words from 160 on are free only once the back-substitution of
-field 1 reads them, so the 16-chip FIFO covers about 1,000 cycles more. The
-follow engine's 24,646 leaves about 540 of them, and the largest FIFO fill
-is 7 chips in the model. Every response of the workload run may end 542
-cycles after its deadline in the model and 543 on the RTL before a slot is
-dropped. The testbench counts its own deadline 50 cycles later, so ``make
-late-response`` gives 493 for the RTL (section Back-to-back slots has the
-FIFO rule that the model follows). The early engine of release 1.0 took 26,085 cycles at
-R = 3 and dropped the second slot, so that release kept four cells. At R = 2
-the follow engine still drops the second slot in its field 1. The study is
-in ``runs/schedule.rst``.
+ROT_CELLS is 2. The requirements plan three rotation cells and accept 2 to
+4 after trial synthesis, and the block synthesizes well above its cell
+estimate (section RTL freeze). We therefore take the count nearest the
+estimate at which the bound holds with slots back to back. With two follow
+passes a slot, R = 2 drops the second slot in its field 1, which is why the
+follow schedule ran at R = 3. With the replay, R = 2 keeps every slot with
+a latency margin of 3,321 cycles on the testbench (48,000 less 44,679), and
+the array is busy 3,168 cycles less than the slot period of 52,734. The model
+finds no chip waiting in the sample FIFO at any R. The replay runs at every
+size, so there is one schedule to verify. At R = 3 it is 6,768 cycles faster
+than two follow passes on the testbench, and at R = 4 it is 942 cycles
+slower, still 16,632 under the bound.
+
+The factor pass may grow by 3,168 cycles at R = 2 before the bound or the
+slot period is missed, and every response may end 2,376 cycles after its
+deadline before a slot is dropped in the model, and 2,370 on the RTL. A
+later response holds back the factor generator, and the next slot's field 1
+then overruns the FIFO. The testbench counts its deadline 50 cycles after
+the specification's, so ``make late-response`` holds the RTL to 2,320 cycles
+as it counts them (``tests/cases/late_response``). The RTL's generator ends
+up to 5 cycles later than the model's, which gives the 6 cycles of
+difference at R = 2. The R = 3 and 4 figures are from copies.
 
 Back-to-back slots
 ~~~~~~~~~~~~~~~~~~
@@ -479,11 +784,14 @@ Back-to-back slots
 Two slots can be in flight. These rules keep them apart.
 
 * The burst writer writes chip w of a field into word w of its macro only
-  when that word holds no live data. A macro is free when empty. Once a
-  field is complete, no word is free until the generator of its pass has
-  finished; then words 0 to 159 are free, and each z word becomes free once
-  the back-substitution has read it (from word 160 upward). After the
-  back-substitution, the macro is free again.
+  when that word holds no live data. A macro is free when empty. u_burst1 is
+  locked from field 1's last chip until the factor generator has ended, and
+  is then wholly free, because field 1's y has moved to u_resp. Its words 367
+  to 502 hold step 3 rotations at D = 4, which the writer never reaches.
+  u_burst2 is locked from field 2's last chip until the generator replay has
+  ended. Then words 0 to 159 are free, each z word becomes free once
+  back-substitution 2 has read it (from word 160 upward), and the macro is
+  free again after back-substitution 2.
 * A chip that finds no free word waits in the sample FIFO. When the FIFO
   overflows, the whole slot is dropped: its chips so far and to come are
   discarded, it is counted in ``DROP_COUNT``, and ``STATUS.OVERRUN`` and
@@ -492,17 +800,37 @@ Two slots can be in flight. These rules keep them apart.
   sees them. A read reaches the write side through the two-flop
   synchronizer on rx_clk, so it makes room only for a chip that reaches the
   rx port more than one rx_clk period (5.09 clk_core cycles) after the read.
-  The back-substitution frees its first z word 5 cycles after its pass
-  ends.
+  The back-substitution frees its first z word 5 cycles after it starts.
 * Responses pair with slots by count: the n-th response taken after reset
   belongs to the n-th slot started after reset. A dropped slot still takes
-  its response, which is read and discarded. The response port takes a
-  response only when the response macro is free (both generator phases of
-  the previous response's slot are done, or that slot was dropped).
+  its response, which is read and discarded.
+* The response port takes the next response once u_resp is released. A slot
+  releases it when its factor Schur steps end at D = 1 to 3, and at D = 4
+  once the Schur replay streams step 2, by which time step 1's rotations in
+  words 0 to 159 have been read. A dropped slot releases it at once, and so
+  does a response found bad before its slot has started (that slot is then
+  dropped as it starts).
+* From the release on, beats pass a three-word buffer in the response input.
+  A beat is written to word 31k + c only when that word is free and
+  back-substitution 1 reads no z from u_resp in that cycle. While the
+  previous slot's field 1 z is unread, words below 160 are free, and each
+  word from 160 up becomes free once back-substitution 1 has read it, as in
+  the burst writer's rule. The response counts as in once its last beat is
+  written.
+* The next slot's factor generator starts only once the previous slot's
+  back-substitution 1 has finished, because its band lane reads u_resp, where
+  that job reads z.
+* The factor generator's last pass writes u_factor0 only after the previous
+  slot's back-substitution 2 has finished reading the factor macros.
 * Each slot copies DEPTH, CODE_MASK and SCALE at its first chip. The copy
-  travels with its passes and back-substitutions.
-* A pass writes the factor macros only after the previous slot's
-  back-substitution has finished reading them.
+  travels with its phases and back-substitutions, and its depth chooses the
+  rotation homes, so consecutive slots may have different depths.
+
+We let the next response in before back-substitution 1 is done on purpose.
+With u_resp held until that job had read all of z, a stall on sym_tready
+held the response port shut, and a testbench that waits for the next
+response before it takes more symbols deadlocked. With each beat waiting for
+its own word, only the beats from word 160 up depend on the symbols.
 
 Clocks, resets and modes
 ------------------------
@@ -563,14 +891,18 @@ jd                         top: ports, units, macros
 jd_pkg                     sizes, ROT_CELLS, PIVOT_MIN, formats
 jd_rx_fifo                 asynchronous sample FIFO, rx_clk to clk_core
 jd_burst_writer            framing, free-word rule, whole-slot drop
-jd_resp_in                 AXI4-Stream response slave, pairing by count
-jd_array                   vectoring cell and the chain of rotation cells
+jd_resp_in                 AXI4-Stream response slave, three-word beat
+                           buffer
+jd_array                   vectoring cell, the chain of rotation cells,
+                           rotation capture and replay buses
 jd_vec_cell                both vectoring CORDICs, pivot threshold
-jd_rot_cell                held row, both rotation CORDICs
+jd_rot_cell                held row, both rotation CORDICs, input for two
+                           stored rotations
 jd_cordic_step             two chained micro-rotations (shared by the cells)
 jd_recip                   serial reciprocal for the factor diagonal
-jd_seq                     slots, phases, passes, address generators, macro
-                           port selection
+jd_seq                     slots, response pairing, phases, passes, address
+                           generators, rotation homes, write queue and
+                           fetches, macro port selection
 jd_backsub                 complex multiply-accumulate, sliding window of the
                            last 31 results
 jd_sym_out                 AXI4-Stream master with a skid buffer
@@ -584,59 +916,54 @@ jd_rst_sync                reset synchronizer with scan bypass
 The vectoring cell chains two dependent micro-rotations in a cycle, and the
 rotation cells use the same step, so their pipelines line up. The pivot
 recursion, from the pivot register through both vectoring CORDICs and back,
-takes 14 cycles or fewer. Successive rows reach a cell at least 36 cycles
-apart, so the recursion never stalls the stream.
+takes 14 cycles or fewer. Successive live rows reach a cell at least 36
+cycles apart, so the recursion never stalls the stream.
 
 RTL freeze
 ----------
 
-The RTL was frozen again at commit 7aebfc1, with ROT_CELLS = 3 and the
-follow schedule's two walk lanes (section Pass engine: the follow schedule).
-It follows the freeze of release 1.0 (b8b3a42, four cells and the early
-walk). From there on an RTL change needs a reason from a report, a review or
-a failing test, and is recorded in ``runs/``. Two have been made since,
-neither of function. Commit 8c140ef renames the pivot registers
-(``runs/release-8.rst``), and commit 0d76274, the last change to ``rtl/``,
-packs the valid flags of both cell kinds, because sign-off's RTL comparison
-paired their unpacked arrays against the element order (``runs/closure.rst``,
-"The comparison's fault traced to the valid pipelines"). The figures below
-are those of 7aebfc1.
+The RTL was frozen for release 1.3 at commit 17c8de4, with ROT_CELLS = 2 and
+the replay schedule (section Pass engine: the replay schedule). The earlier
+freezes were release 1.0's (b8b3a42, four cells and the early walk) and
+commit 7aebfc1 (three cells and the follow schedule). From there on an RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded in ``runs/``. Since 7aebfc1, commit 8c140ef renamed the pivot
+registers and 0d76274 packed the cells' valid flags, because sign-off's RTL
+comparison paired their unpacked arrays against the element order. Commit
+8418ecf brings the replay, after the review of its plan (*Design review*,
+section Replay schedule), because the requirements' bound failed at two cells
+with two passes a slot (run follow-r2). Commit 17c8de4 packs the
+sequencer's register arrays for the same comparison and changes no function.
+The units whose function should not change are proved equal to release 1.2's
+RTL (``make equiv-frozen``).
 
 The requirements call their cell figures estimates, and the limits hold the
 synthesized count to 76,000 cells, twice the estimate of about 38,000. The
-frozen RTL synthesizes at ss_100C_1v60 to 67,969 standard cells and the 10
-SRAM macros, with 17,316 flops (sign-off's count is 67,959), 1.79 times the
-estimate. Release 1.0 had 83,303 (2.19 times). The units, from the synthesis
-run that keeps them (``reports/units.rpt``), are:
+frozen RTL synthesizes at ss_100C_1v60 to 55,106 standard cells and the 10
+SRAM macros, with 13,936 flops, 1.45 times the estimate (release 1.2 had
+67,804 at R = 3). The units, from the synthesis run that keeps them
+(``reports/units.rpt``, run release-11), are:
 
 =====================  ==========  ==========  ================================
-unit                   R = 3       release     note
-                                   1.0, R = 4
+unit                   R = 2       7aebfc1,    note
+                       (1.3)       R = 3
 =====================  ==========  ==========  ================================
-jd_rot_cell            15,159 to   14,795      each; three of them: 46,134
-                       15,660                  (four in 1.0: 59,180)
-jd_vec_cell            6,210       6,533
-jd_backsub             9,068       8,948
-jd_seq                 3,834       3,890       two walk lanes replace the walk
-                                               and its tail
-jd_array               538         in other    the lanes' load and read-back
-                                               selects
-jd_rx_fifo             935         915
-other units and top    2,040       2,208       registers, stream ports, SRAM
-                                               wrappers, synchronizers
-total of the units     68,759      81,674      the flat build has 67,969
+jd_rot_cell            15,216 to   15,159 to   each; two of them (three in
+                       15,399      15,660      1.2), with the replay input
+jd_vec_cell            5,830       6,210
+jd_backsub             8,958       9,068
+jd_seq                 5,717       3,834       phases, rotation homes, write
+                                               queue and fetches
+jd_array               414         538
+jd_rx_fifo             917         935
+other units and top    3,132       2,040       registers, stream ports, SRAM
+                                               wrappers, the rotation store's
+                                               port selects, beat buffer
+total of the units     55,583      68,759      the flat build has 55,106
 =====================  ==========  ==========  ================================
 
-The three rotation cells are still most of the size: each holds a 54-entry
-complex row and two CORDIC pipelines, against the plan's 7,000 cells. The
-standard cells take 0.795 mm2 after synthesis and 0.943 mm2 once the flops
-are scan flops and the taps are in, which is the area that the utilization
-counts.
-
-At 48% that area needs 1.964 mm2 of free core, a core of 768.2 rows. The
-nearest height at or above it whose rows let the north macro row meet the
-6.9 um rule is 769 rows, so the outline shrinks to a core of 2,382.80 x
-2,091.68 um in a die of 2,412.24 x 2,125.32 um (aspect 1.13), where global
-placement measures 47.5%, and the die takes 5.127 mm2
-against release 1.0's 5.560 mm2 (7.8% less). The derivation is in
-``floorplan.rst``. The outline does not grow after freeze.
+The standard cells take 0.648 mm2 after synthesis and 0.761 mm2 once the
+flops are scan flops and the taps are in, which is the area that the
+utilization counts. At 48% that needs a core of 711 rows, so the die is
+2,412.24 x 1,967.56 um (4.746 mm2, release 1.2: 5.127 mm2). The derivation is
+in ``floorplan.rst``.
