@@ -38,8 +38,9 @@ the narrow channels take two ports in each row, except north of the band in
 the first, which takes only u_burst1 (burst and z port 0 in the first,
 response and generator port 0 or z port 1 in the second, the four factor
 macros in the last), while the wide channel takes only port 1 of the
-generators. We leave the wide channel the lightest because the south-edge
-ports enter through it.
+generators and the south-edge ports. With the replay schedule each factor
+macro's port 0 has its own address and data for the rotation store, so the
+channel between the factor columns is the widest.
 
 Sizes
 -----
@@ -50,15 +51,17 @@ The macros are 683.1 by 416.54 um, so turned they are 416.54 um wide and
 ========================  ===========  =========================================
 item                      size (um)    note
 ========================  ===========  =========================================
-narrow channel            60           between columns 1-2, 2-3 and 4-5
-wide channel              120          between columns 3 and 4
+narrow channel            60           between columns 1-2 and 2-3
+south-pin channel         80           between columns 3 and 4
+factor channel            100          between columns 4 and 5
 halo                      10           round every macro, no rows
 routing strip             14.72        between core and die, 32 sites
-core width                2,382.80     5 x 416.54 + 3 x 60 + 120, in whole sites
-core height               2,091.68     769 rows, from the utilization below
-die                       2,412.24 x   aspect 1.13
-                          2,125.32
-logic band                717.7        between the macro rows, edge to edge
+core width                2,382.80     5 x 416.54 + 2 x 60 + 80 + 100, in whole
+                                       sites
+core height               1,933.92     711 rows, from the utilization below
+die                       2,412.24 x   aspect 1.23
+                          1,967.56
+logic band                551.8        between the macro rows, edge to edge
 ========================  ===========  =========================================
 
 A narrow channel keeps 40 um of rows between its two halos, and has about
@@ -92,20 +95,44 @@ its macros plus their halos, clipped where a macro sits at the core edge:
 um in all. Each row of macros blocks about 697 um of height, so the ten
 macros block 2,162.70 x 1,393.98 = 3.015 mm2 whatever the height.
 
-The netlist of the frozen RTL (commit 7aebfc1, three rotation cells) has
-67,969 cells and 17,316 flops besides the SRAMs, and 0.943 mm2 of cells enter
-placement once the flops are scan flops and the taps are in. At 48% the free
-area must be 1.964 mm2, which needs a core of 768.2 rows. The next height,
-769 rows (2,091.68 um), lets the north macro row meet the 6.9 um rule below,
-so the free area is 1.969 mm2 and the utilization 47.9% by that estimate;
-global placement measures 47.5% (0.936 mm2, since the smaller core has fewer
-taps). Release 1.0's
-netlist at four rotation cells (83,303 cells, 1.146 mm2) needed 833.5 rows and
-kept 835 (2,271.20 um), in a die of 2,412.24 x 2,304.84 um. The plan's
-estimate of 0.46 mm2 gave a core of 614 rows (die 2,412.24 x 1,702.04 um).
-Only the band changes with the cell area, since the width is set by the
-macros and channels: it shrinks from 897.2 um to 717.7 um, and the die from
-5.560 to 5.127 mm2.
+The netlist of release 1.3 (commit 17c8de4, two rotation cells and the
+replay) has 55,106 cells and 13,936 flops besides the SRAMs, and 0.761 mm2 of
+cells enter placement once the flops are scan flops and the taps are in. At
+48% the free area must be about 1.585 mm2. With the estimate of 3.015 mm2
+blocked by the macros that needed 710.4 rows, and 711 rows (1,933.92 um) meet
+the 6.9 um rule below. The floorplan check counts the halos of the new
+channel widths exactly, 3.032 mm2, and measures 48.3% (0.7607 mm2 over
+1.5765 mm2, run release-11), within its two points. Counted that way the rule
+would have given 713 rows (47.9%). Release 1.2's netlist at three cells
+(0.943 mm2) kept 769 rows in a die of 2,412.24 x 2,125.32 um, and release
+1.0's at four (1.146 mm2) 835 rows. Only the band changes with the cell area,
+since the width is set by the macros and channels: it shrinks from 717.7
+um to 551.8 um, and the die from 5.127 to 4.746 mm2.
+
+Channels at two cells
+~~~~~~~~~~~~~~~~~~~~~
+
+The column order already follows the data: chips enter from the west into
+the burst macros, the stream macros stand over the array, and the factor
+macros stand by the back-substitution and the symbol pins. The rotation
+store keeps most of its words in u_resp, u_gen_a, u_gen_b and u_burst1, over
+and beside the array, and the rest in the factor macros' free triangles.
+On the replay's netlist with release 1.2's channels (60, 60, 120, 60 um), the
+four factor ports, each now with its own address and data, overflowed both
+mouths of their channel at global route by 919 tracks, while the wide channel
+held 46. Widening the factor channel to 100 um at the expense of the die
+height cleared its mouths but shortened the band, and the band's overflow
+grew. Taking the 40 um from the wide channel instead keeps the core and the
+band as they were and clears the mouths: 10,327 gcell edges over the adjusted
+capacity by 13,625 tracks before, 8,591 by 11,540 after, on the same netlist
+(trials fl_v0, fl_v1 and fl_v2). The 123 south pins need 57 um of the 80 um
+mouth at one met2 track each.
+
+What remains is horizontal, in the south half of the band between columns 2
+and 4, where the sequencer's rotation store paths, the burst ports and the
+array meet. The band is 23% lower than at three cells, for the same
+east-west traffic and the store's buses. Every edge has free tracks at the
+full capacity, and detailed routing ends with no violation (run release-11).
 
 Vertical placement
 ~~~~~~~~~~~~~~~~~~
@@ -134,7 +161,7 @@ axil_*, irq, scan_*, clocks, resets        south   the wide channel's mouth
 =========================================  ======  ==========================
 
 Horizontal pins are on met3 and vertical pins on met2, one track apart. The
-south pins (123 of them) fit in the 120 um mouth at one met2 track each, and
+south pins (123 of them) fit in the 80 um mouth at one met2 track each, and
 the AXI4-Lite slave is placed at that mouth, so only its register fields run
 north to the band.
 
