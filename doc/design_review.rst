@@ -778,3 +778,24 @@ The clock-gate change (RP-4) and the response rate and stall limits in the
 interface (RP-5, RP-6) should go in with the same edit. RP-7 and RP-8 can be
 settled while the sequencer is written. The model's margins (3,445 in latency
 and 3,168 in array time) are not touched by any case above.
+
+The findings were taken up in the RTL of commit 8418ecf as follows. RP-1 was
+answered differently from its fix: the response macro is released once the
+factor Schur steps end (at depth 4 once the replay streams step 2), and each
+beat waits in a three-word buffer until its word has been read, because
+holding the macro until field 0's last z read deadlocked the framing run.
+The early-response runs of ``make replay-limits`` (depth 4 and 1, bit-exact)
+cover it. RP-2 is the u_burst1 rule of the RTL and of the model
+(``test_burst1_rule_of_the_follow_engine_overruns``). RP-3 is met by the
+rotation cells reading the held entry at the end of the delay line and
+taking each row's word there, and the array unit bench replays rows of 19
+to 22 entries back to back bit-exact at 2, 3 and 4 cells, with an assertion
+on the row spacing that fires at 13. RP-4: both clock groups are open while
+the engine or a back-substitution runs. RP-5 and RP-6 are measured by
+``make replay-limits`` and stated in the *Joint detector interface* (Soft
+symbols). RP-7: the engine ends the phase and waits idle, so a kill there is
+the drop of an idle slot. RP-8: the write queue holds eight entries, the port
+priority is the one asked for, and the walk port checks flag a queue
+overflow. None of the review's cases is left without a run, but the write
+queue's and the fetch's waits for a busy port never occur at two cells in
+any run (mutants replay_15 to replay_20, ``tests/cases/mutants/README.rst``).
