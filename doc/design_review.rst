@@ -794,8 +794,10 @@ on the row spacing that fires at 13. RP-4: both clock groups are open while
 the engine or a back-substitution runs. RP-5 and RP-6 are measured by
 ``make replay-limits`` and stated in the *Joint detector interface* (Soft
 symbols). RP-7: the engine ends the phase and waits idle, so a kill there is
-the drop of an idle slot. RP-8: the write queue holds eight entries, the port
+the drop of an idle slot; no run kills a slot in that window, and the idle
+kill's branch in ``jd_seq`` is the one new branch that coverage leaves
+unreached, so RP-7 stays without a run. RP-8: the write queue holds eight entries, the port
 priority is the one asked for, and the walk port checks flag a queue
-overflow. None of the review's cases is left without a run, but the write
+overflow. The write
 queue's and the fetch's waits for a busy port never occur at two cells in
 any run (mutants replay_15 to replay_20, ``tests/cases/mutants/README.rst``).
