@@ -8,7 +8,8 @@ resets) edges, and its supply comes in on met5 straps that run the full
 width of the block. rx_clk and rx_rst_n are on the west edge with the
 samples. These notes are for the engineers of the modem top. Figures come
 from run release-10 (``make release`` from an empty build folder at commit
-2010589), the run of release 1.2, with three rotation cells; the tables of
+2010589), the run of release 1.2, with three rotation cells, except where
+the main branch's replay at two cells is named; the tables of
 port slacks and clock arrivals are printed by ``scripts/port_figures.py``
 from that run's sign-off folder.
 
@@ -186,41 +187,34 @@ Streams and slots
 The response of a slot (496 beats) must deliver its last beat at most
 8,000 clk_core cycles after the first chip of the slot's second field. Then,
 with sym_tready high, the last symbol leaves within 48,000 clk_core cycles
-of the slot's last chip. The testbench's workload run, six slots back to
-back at the frame timing (*Joint detector interface*, Frame timing) with
-each response at that deadline, measures 43,356 cycles for every slot (run
-release-10, sign-off's bench).
+of the slot's last chip. On the main branch after release 1.2 (two rotation
+cells and the replay schedule, commit 17c8de4), the testbench's workload
+run, six slots back to back at the frame timing (*Joint detector
+interface*, Frame timing) with each response at that deadline, measures
+44,679 cycles for every slot (run release-11, sign-off's bench). Release
+1.2 measured 43,356 at three cells.
 
-The block has no time-out. A late response holds back its slot's first pass
-by as much as it is late, so that slot's 48,000-cycle bound no longer
-holds. With slots back to back a field's pass must fit in about 25,200
-cycles at three rotation cells, and the follow engine's 24,646 leaves a few
-hundred (*Joint detector specification*, Cycle budget). A response later
-than that keeps the burst macros busy into the next slot, whose chips then
-wait in the sample FIFO and, once it overflows, that slot is dropped.
-
-In the workload run with every response equally late, all six slots keep
-their symbols while each response ends at most 543 cycles after the
-deadline, that is 8,543 cycles after field 1's first chip at the rx port.
-One cycle later a slot is dropped and counted in DROP_COUNT. The schedule
-model gives 542. Release 1.0, with four rotation cells, left 4,014 cycles
-here, so the top's response deadline has much less slack since 1.1.
-
-``make late-response`` (``tests/cases/late_response``, run in CI) measures
-this on the RTL. The testbench counts its deadline from the end of its own
-task for field 1's first chip, 50 cycles after the rx port takes that chip,
-so there the slack reads 493 cycles (43,849 cycles a slot); at 494 the
-fifth slot is dropped, and from 495 the second. ``make late-drop``
-(``tests/cases/late_drop``) makes one response 1,000 cycles late and checks
+The block has no time-out. A late response holds back its slot's factor
+pass by as much as it is late. With the replay, every response may end up
+to 2,370 cycles after the deadline before a slot is dropped (the schedule
+model gives 2,376); release 1.2 left 543. ``make late-response``
+(``tests/cases/late_response``, run in CI) measures this on the RTL, whose
+testbench counts its deadline 50 cycles after the rx port takes field 1's
+first chip, so there the slack reads 2,320 cycles. ``make late-drop``
+(``tests/cases/late_drop``) makes one response 12,000 cycles late and checks
 that exactly the next slot is dropped, that DROP_COUNT counts it, and that
-the slot after it sends the right symbols.
+the slot after it sends the right symbols. A response late in every slot by
+more than about 460 cycles is no longer sustained, and the lateness then
+grows from slot to slot.
 
 Both streams are AXI4-Stream and take back-pressure:
 
-* resp_tready is low during a core reset and while the response macro still
-  holds a response that its slot needs, that is until both generator
-  phases of that slot are done or the slot is dropped. It is high otherwise,
-  also before the response's slot has started.
+* resp_tready is low during a core reset and after a response has ended,
+  until the block releases the response macro (*Joint detector interface*,
+  Responses). After the release it may fall in the middle of a response
+  while a beat's word still holds the previous slot's field 0 z, in spells
+  of up to 31 cycles. A response sent at one beat every 17 cycles or faster,
+  ending by its deadline, keeps every slot.
 * The block holds sym_tvalid and its data until sym_tready. While sym_tready
   is low the back-substitution waits and the burst macros are freed later.
   The testbench held sym_tready low for 15,000 cycles across a slot boundary,
