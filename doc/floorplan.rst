@@ -58,10 +58,10 @@ halo                      10           round every macro, no rows
 routing strip             14.72        between core and die, 32 sites
 core width                2,382.80     5 x 416.54 + 2 x 60 + 80 + 100, in whole
                                        sites
-core height               1,933.92     711 rows, from the utilization below
-die                       2,412.24 x   aspect 1.23
-                          1,967.56
-logic band                551.8        between the macro rows, edge to edge
+core height               1,939.36     713 rows, from the utilization below
+die                       2,412.24 x   aspect 1.22
+                          1,973.00
+logic band                565.4        between the macro rows, edge to edge
 ========================  ===========  =========================================
 
 A narrow channel keeps 40 um of rows between its two halos, and has about
@@ -95,19 +95,20 @@ its macros plus their halos, clipped where a macro sits at the core edge:
 um in all. Each row of macros blocks about 697 um of height, so the ten
 macros block 2,162.70 x 1,393.98 = 3.015 mm2 whatever the height.
 
-The netlist of release 1.3 (commit 17c8de4, two rotation cells and the
+The netlist frozen for release 1.3 (commit 17c8de4, two rotation cells and the
 replay) has 55,106 cells and 13,936 flops besides the SRAMs, and 0.761 mm2 of
 cells enter placement once the flops are scan flops and the taps are in. At
-48% the free area must be about 1.585 mm2. With the estimate of 3.015 mm2
-blocked by the macros that needed 710.4 rows, and 711 rows (1,933.92 um) meet
-the 6.9 um rule below. The floorplan check counts the halos of the new
-channel widths exactly, 3.032 mm2, and measures 48.3% (0.7607 mm2 over
-1.5765 mm2, run release-11), within its two points. Counted that way the rule
-would have given 713 rows (47.9%). Release 1.2's netlist at three cells
+48% the free area must be 1.586 mm2. The floorplan check counts each
+column's halo clipped at the core edge, as above, and gives 1.577 mm2 at 711
+rows and 1.606 mm2 at 713, while 712 rows leave the north macro row off the
+6.9 um rule below. So the core is 713 rows (1,939.36 um), and the check
+measures 47.4% (0.7612 mm2 over 1.6060 mm2, trial tr). A first layout at 711
+rows (run release-11) measured 48.3%, but its north macros stood 10.5 um from
+the core edge, outside their halo, which the check rejects. Release 1.2's netlist at three cells
 (0.943 mm2) kept 769 rows in a die of 2,412.24 x 2,125.32 um, and release
 1.0's at four (1.146 mm2) 835 rows. Only the band changes with the cell area,
 since the width is set by the macros and channels: it shrinks from 717.7
-um to 551.8 um, and the die from 5.127 to 4.746 mm2.
+um to 565.4 um, and the die from 5.127 to 4.759 mm2.
 
 Channels at two cells
 ~~~~~~~~~~~~~~~~~~~~~
@@ -130,9 +131,9 @@ mouth at one met2 track each.
 
 What remains is horizontal, in the south half of the band between columns 2
 and 4, where the sequencer's rotation store paths, the burst ports and the
-array meet. The band is 23% lower than at three cells, for the same
+array meet. The band is 21% lower than at three cells, for the same
 east-west traffic and the store's buses. Every edge has free tracks at the
-full capacity, and detailed routing ends with no violation (run release-11).
+full capacity, and detailed routing ends with no violation (run release-11, at 711 rows).
 
 Vertical placement
 ~~~~~~~~~~~~~~~~~~

@@ -964,6 +964,6 @@ total of the units     55,583      68,759      the flat build has 55,106
 
 The standard cells take 0.648 mm2 after synthesis and 0.761 mm2 once the
 flops are scan flops and the taps are in, which is the area that the
-utilization counts. At 48% that needs a core of 711 rows, so the die is
-2,412.24 x 1,967.56 um (4.746 mm2, release 1.2: 5.127 mm2). The derivation is
+utilization counts. At 48% that needs a core of 713 rows, so the die is
+2,412.24 x 1,973.00 um (4.759 mm2, release 1.2: 5.127 mm2). The derivation is
 in ``floorplan.rst``.

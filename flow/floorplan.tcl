@@ -10,7 +10,7 @@ read_constraints
 # The outline is a parameter until RTL freeze. The routing strip lies between
 # die and core, so macros sit flush with the core edge and no row is short.
 set die_width 2412.24
-set die_height 1967.56
+set die_height 1973.00
 if {[info exists ::env(JD_OUTLINE)]} {
   lassign $::env(JD_OUTLINE) die_width die_height
 }
