@@ -58,3 +58,7 @@ ci14,2026-12-23,90e9fbc,ci,,,,,,,.ci/run from an empty build folder in a clean c
 ci15,2026-12-23,2010589,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME beside release-10; 14 of 14 steps pass in 958 s (late-drop run also sign-off's extra bench)
 release-10,2026-12-23,2010589,signoff,1.806,0.00,0.128,0,0,3952991,make release from an empty build folder in a clean clone; run of record of release 1.2; SIGNOFF PASS (29 passed) and release bars SIGNOFF PASS (30 passed); rtl passes; every project check passes and rejects its bad case (correlate_rc met4 -1.8%; stage margins 0.348/0.42 at place); routed DEF identical to trial14a's; 67804 synthesized cells; 158.43 mW at tt; grt 3042 edges 4695 tracks over the adjusted capacity; 8200 s; see runs/release-10.rst
 ci16,2026-12-23,b9e84b2,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME with nothing else running; 14 of 14 steps pass in 910 s (model 32 function 366 walk port checks 28 late responses 13 late drop 7 flow 237 floorplan rules 27 equivalence 40 early sign-off 160)
+fl-v0,2026-12-23,8418ecf,grt,0.84,0.00,0.15,0,,,replay netlist at R = 2 with release 1.2's channels (60 60 120 60) and 711 rows; grt 10327 edges 13625 tracks over the adjusted capacity (919 at the factor channel's mouths) none over the full capacity
+fl-v1,2026-12-23,8418ecf,grt,1.66,0.00,0.15,0,,,factor channel 100 um and die 2452.24 wide at 699 rows; mouths clear but band overflow grows; 9854 edges 13578 tracks over the adjusted capacity
+fl-v2,2026-12-23,8418ecf,grt,1.36,0.00,0.15,0,,,channels 60 60 80 100 at 711 rows; 8591 edges 11540 tracks over the adjusted capacity none over the full capacity; chosen
+release-11,2026-12-23,5b9d0c9,signoff,1.418,0.00,0.118,0,0,4746244,make release in a clean clone stopped after sign-off; 711 rows; SIGNOFF FAIL (28 passed; ir failed on release 1.2's feed points); floorplan check rejected the north macro row outside its halo; 55096 synthesized cells; 143.94 mW at tt; 44679 cycles a slot; grt 6825 edges 9037 tracks over the adjusted capacity none over the full capacity; correlation and margins not run
