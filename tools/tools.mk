@@ -332,3 +332,33 @@ replay-limits-bad:
 	     LIMITS_DIR=$(LIMITS_DIR)/bad; then \
 	  echo "replay-limits passed the wrong expectations"; exit 1; \
 	else echo "replay-limits rejects the wrong expectations"; fi
+
+# Slot and response pairing after drops: each case of PAIRING_LIST on the
+# pairing bench, the testbench with the test of tests/pairing, one line a case.
+# A case passes on its pass line alone. A fail line, the bench's watchdog, a
+# crash or a run past PAIRING_TIMEOUT seconds fails it. PAIRING_CASES picks
+# cases by name, and the cases run one after another on two threads, builds
+# included. The committed bench must match what its generator writes now.
+PAIRING_DIR ?= $(JD_BUILD)/pairing
+PAIRING_LIST = tests/cases/pairing/cases.txt
+PAIRING_BENCH = tests/pairing/jd_pairing_tb.sv
+PAIRING_CASES ?= $(shell cut -d '|' -f 1 $(PAIRING_LIST))
+PAIRING_TIMEOUT ?= 600
+pairing_sources = --build-threads $(SIM_THREADS) tb/models/$(SRAM).sv $(RTL_FILES) $(PAIRING_BENCH) +test=pairing $(1)
+
+.PHONY: pairing
+pairing: SIM_THREADS = 2
+pairing:
+	@mkdir -p $(PAIRING_DIR) && python3 tests/pairing/make_bench.py $(PAIRING_DIR)/jd_pairing_tb.sv
+	@cmp -s $(PAIRING_DIR)/jd_pairing_tb.sv $(PAIRING_BENCH) \
+	  || { echo "pairing: $(PAIRING_BENCH) is not what tests/pairing/make_bench.py writes"; exit 1; }
+	@failed=0; for name in $(PAIRING_CASES); do \
+	  args=$$(grep "^$$name|" $(PAIRING_LIST) | cut -d "|" -f 2 || true); \
+	  if [ -z "$$args" ]; then echo "pairing $$name: FAIL, not a case of $(PAIRING_LIST)"; failed=1; continue; fi; \
+	  dir=$(PAIRING_DIR)/$$name; rm -rf $$dir && mkdir -p $$dir; start=$$(date +%s); \
+	  timeout $(PAIRING_TIMEOUT) $(call sim_command,$(call pairing_sources,$$args),jd_pairing_tb,tests/pairing,$$dir/run.log) || true; \
+	  seconds=$$(( $$(date +%s) - start )); first=$$(grep -m 1 -E "^BENCH (PASS|FAIL)" $$dir/run.log || true); \
+	  if [ "$$first" = "BENCH PASS" ]; then echo "pairing $$name: pass in $$seconds s"; \
+	  elif [ -n "$$first" ]; then echo "pairing $$name: FAIL in $$seconds s: $$first"; failed=1; \
+	  else echo "pairing $$name: FAIL in $$seconds s, no verdict ($$dir/run.log)"; failed=1; fi; \
+	done; exit $$failed
