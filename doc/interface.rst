@@ -118,7 +118,8 @@ soon can overrun the FIFO. Then:
 
 * the slot that the chip belongs to is dropped as an overrun (STATUS.OVERRUN,
   DROP_COUNT, and irq when IRQ_EN bit 1 is set), and its chips still
-  to come are discarded;
+  to come are discarded. This holds when the lost chip is the slot's first
+  chip, and when no chip follows the loss;
 * the slots started before it are not touched, and every symbol of theirs
   comes out;
 * the dropped slot takes its response by count and sends no symbol;
@@ -126,16 +127,20 @@ soon can overrun the FIFO. Then:
   like any other. Its own timing to the slots before it decides whether it
   meets the latency bound.
 
-This assumes that the FIFO holds chips of the dropped slot alone. When a
+A loss also drops every other slot that still has chips in the FIFO, since
+the block cannot tell which of them the lost chips belonged to. So when a
 slot's last chips still wait there as the next slot's chips overflow it, the
-earlier slot can be dropped as well. No testbench run builds that case.
+earlier slot is dropped as well. Each dropped slot counts once in
+DROP_COUNT and takes its own response.
 
 Responses
 ---------
 
 A response is 496 beats: beat 31k + c carries V[c][k], code k = 0 to 15,
 chip c = 0 to 30, with resp_tlast on beat 495. A response may be sent before
-the slot that it belongs to has started.
+the slot that it belongs to has started. Slots and responses are paired by
+48-bit counts, so either may run up to 2^47 - 1 ahead of the other. At one
+slot or one response every 100 ns that is over 160 days.
 
 resp_tready is low while core reset is active and high once it has ended.
 After a response's resp_tlast it stays low until the block releases the

@@ -795,7 +795,14 @@ Two slots can be in flight. These rules keep them apart.
 * A chip that finds no free word waits in the sample FIFO. When the FIFO
   overflows, the whole slot is dropped: its chips so far and to come are
   discarded, it is counted in ``DROP_COUNT``, and ``STATUS.OVERRUN`` and
-  the interrupt are raised. No partial field is processed.
+  the interrupt are raised. No partial field is processed. Every slot with
+  chips in the FIFO at the loss is dropped with it, and so is a slot whose
+  first chip is lost. The FIFO counts its losses, and lost first chips of
+  field 0, apart from its entries, so the burst writer learns of them with
+  no later chip. A slot whose first chip is lost, or still waits at the
+  head of the FIFO when it is dropped, never reaches the sequencer's
+  stages. The burst writer reports it as void, and the sequencer counts it
+  as started and dropped in the same cycle.
 * The FIFO is full for a chip when 16 entries are unread as its write side
   sees them. A read reaches the write side through the two-flop
   synchronizer on rx_clk, so it makes room only for a chip that reaches the
@@ -803,7 +810,8 @@ Two slots can be in flight. These rules keep them apart.
   The back-substitution frees its first z word 5 cycles after it starts.
 * Responses pair with slots by count: the n-th response taken after reset
   belongs to the n-th slot started after reset. A dropped slot still takes
-  its response, which is read and discarded.
+  its response, which is read and discarded. The counts are 48 bits wide,
+  so slots and responses may run up to 2^47 - 1 ahead of each other.
 * The response port takes the next response once u_resp is released. A slot
   releases it when its factor Schur steps end at D = 1 to 3, and at D = 4
   once the Schur replay streams step 2, by which time step 1's rotations in
@@ -868,8 +876,13 @@ core      Clears the sequencer, array, back-substitution, burst writer,
 ctl       Clears the registers and status to their reset values. Slots in
           flight keep their own copies of DEPTH, CODE_MASK and SCALE. Slots
           that start during or after it take the reset values.
-rx        Clears the sample FIFO on both sides. The slot being received is
-          dropped and counted in DROP_COUNT, and still takes its response.
+rx        Clears the sample FIFO on both sides. The slot being received,
+          and a slot whose first chip waits at the head of the FIFO, are
+          dropped and counted in DROP_COUNT, and still take their
+          responses. A first chip that the rx port takes in the last two
+          rx_clk cycles before rx_rst_n falls, or at the two edges after,
+          may be cleared with the FIFO before the core sees it. Its slot
+          is then not counted.
 ========  ===================================================================
 
 The FIFO's two sides are always reset together: each side takes the AND of

@@ -212,19 +212,23 @@ module jd (
   logic        fifo_r_valid;
   logic        fifo_r_ready;
   logic [26:0] fifo_r_data;
-  logic        fifo_r_lost;
+  logic [4:0]  fifo_r_losses;
+  logic [3:0]  fifo_r_lost_slots;
+  logic [4:0]  fifo_r_firsts;
 
   jd_rx_fifo u_rx_fifo (
-    .wclk    (rx_clk),
-    .wrst_n  (fifo_wrst_n),
-    .w_valid (rx_valid),
-    .w_data  ({rx_first, rx_field, rx_q, rx_i}),
-    .rclk    (clk_core),
-    .rrst_n  (fifo_rrst_n),
-    .r_valid (fifo_r_valid),
-    .r_ready (fifo_r_ready),
-    .r_data  (fifo_r_data),
-    .r_lost  (fifo_r_lost)
+    .wclk         (rx_clk),
+    .wrst_n       (fifo_wrst_n),
+    .w_valid      (rx_valid),
+    .w_data       ({rx_first, rx_field, rx_q, rx_i}),
+    .rclk         (clk_core),
+    .rrst_n       (fifo_rrst_n),
+    .r_valid      (fifo_r_valid),
+    .r_ready      (fifo_r_ready),
+    .r_data       (fifo_r_data),
+    .r_losses     (fifo_r_losses),
+    .r_lost_slots (fifo_r_lost_slots),
+    .r_firsts     (fifo_r_firsts)
   );
 
   logic [9:0]  free_ptr0;
@@ -240,6 +244,9 @@ module jd (
   logic        bw_field_done_field;
   logic        bw_drop_overrun;
   logic        bw_drop_framing;
+  logic        bw_void_overrun;
+  logic        bw_void_framing;
+  logic        bw_slot_waiting;
 
   jd_burst_writer u_burst_writer (
     .clk              (clk_core),
@@ -248,7 +255,9 @@ module jd (
     .r_valid          (fifo_r_valid),
     .r_ready          (fifo_r_ready),
     .r_data           (fifo_r_data),
-    .r_lost           (fifo_r_lost),
+    .r_losses         (fifo_r_losses),
+    .r_lost_slots     (fifo_r_lost_slots),
+    .r_firsts         (fifo_r_firsts),
     .cfg_enable       (cfg_enable),
     .free_ptr0        (free_ptr0),
     .free_ptr1        (free_ptr1),
@@ -262,7 +271,10 @@ module jd (
     .field_done       (bw_field_done),
     .field_done_field (bw_field_done_field),
     .drop_overrun     (bw_drop_overrun),
-    .drop_framing     (bw_drop_framing)
+    .drop_framing     (bw_drop_framing),
+    .void_overrun     (bw_void_overrun),
+    .void_framing     (bw_void_framing),
+    .slot_waiting     (bw_slot_waiting)
   );
 
   // Response input
@@ -410,6 +422,9 @@ module jd (
     .bw_field_done_field (bw_field_done_field),
     .bw_drop_overrun     (bw_drop_overrun),
     .bw_drop_framing     (bw_drop_framing),
+    .bw_void_overrun     (bw_void_overrun),
+    .bw_void_framing     (bw_void_framing),
+    .bw_slot_waiting     (bw_slot_waiting),
     .bw_w_req            (bw_w_req),
     .free_ptr0           (free_ptr0),
     .free_ptr1           (free_ptr1),

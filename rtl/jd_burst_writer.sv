@@ -5,6 +5,9 @@
 // waits in the FIFO while word w is not below the sequencer's free pointer for
 // that macro. A framing error, a lost chip or an rx reset drops the slot being
 // received, and its later chips are ignored until the next first chip of field 0.
+// A slot that never reaches the macros (its first chip lost at the FIFO, or
+// still waiting there when a loss or an rx reset comes) is reported as void,
+// and the sequencer counts it as started and dropped at once.
 module jd_burst_writer
   import jd_pkg::*;
 (
@@ -16,7 +19,9 @@ module jd_burst_writer
   input  logic        r_valid,
   output logic        r_ready,
   input  logic [26:0] r_data,
-  input  logic        r_lost,
+  input  logic [4:0]  r_losses,
+  input  logic [3:0]  r_lost_slots,
+  input  logic [4:0]  r_firsts,
 
   // register copy
   input  logic        cfg_enable,
@@ -38,7 +43,10 @@ module jd_burst_writer
   output logic        field_done,
   output logic        field_done_field,
   output logic        drop_overrun,
-  output logic        drop_framing
+  output logic        drop_framing,
+  output logic        void_overrun,
+  output logic        void_framing,
+  output logic        slot_waiting
 );
 
   typedef enum logic [1:0] {
@@ -91,74 +99,135 @@ module jd_burst_writer
   assign target_ptr = target_field ? free_ptr1 : free_ptr0;
   assign word_free = ({1'b0, target_word} < target_ptr);
 
+  // Losses
+  // loss_pending counts runs of lost chips whose next written entry has not
+  // been taken yet. A run counted there came after every entry already taken,
+  // and after the head too unless the head is the entry that follows it.
+  logic [4:0] losses_taken;
+  logic [4:0] loss_pending;
+  logic       head_marked;
+  logic       loss_after_head;
+  logic [3:0] lost_slots_seen;
+  logic [3:0] lost_slots_due;
+
+  assign loss_pending = r_losses - losses_taken;
+  assign head_marked = r_valid & head_lost;
+  assign loss_after_head = loss_pending != {4'd0, head_marked};
+
   // Head decision
   // Entries are looked at only while the write register is empty, so a drop never
   // races a pending write. Drops leave the entry in the FIFO and it is looked at
-  // again from the idle state on the next cycle.
+  // again from the idle state on the next cycle. Two drop events are at least two
+  // cycles apart, so that the register block, on clk_core / 2, sees each toggle.
+  logic event_gap;
   logic head_seen;
   logic do_drop;
-  logic drop_is_overrun;
   logic do_write;
   logic do_skip;
+  logic do_void;
   logic start_field;
+  logic loss_drop;
+  logic receiving_blocked;
+  logic void_lost;
+  logic reset_drop;
+  logic reset_void;
+  logic [4:0] firsts_taken;
+  logic [4:0] firsts_held;
+  logic [4:0] firsts_left;
+  logic [4:0] void_reset_due;
 
-  assign head_seen = r_valid & ~w_req & ~drop_rx & fifo_rst_n;
-
-  // Overflow seen at the FIFO's write side
-  logic lost_seen;
-  logic lost_rise;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lost_seen <= 1'b0;
-    end else begin
-      lost_seen <= r_lost;
-    end
-  end
-
-  assign lost_rise = r_lost & ~lost_seen & receiving & ~drop_rx & fifo_rst_n;
+  assign reset_drop = ~fifo_rst_n & ~drop_rx & ~event_gap & receiving;
+  assign reset_void = ~event_gap & ~reset_drop & (void_reset_due != 5'd0);
+  assign loss_drop = fifo_rst_n & ~drop_rx & ~event_gap & receiving
+                     & ((loss_pending != 5'd0) | (lost_slots_due != 4'd0));
+  assign void_lost = ~event_gap & ~reset_drop & ~reset_void & ~receiving & (lost_slots_due != 4'd0);
+  assign head_seen = r_valid & ~w_req & ~drop_rx & fifo_rst_n & ~event_gap & ~receiving_blocked
+                     & (void_reset_due == 5'd0) & (lost_slots_due == 4'd0);
 
   always_comb begin
     do_drop = 1'b0;
-    drop_is_overrun = 1'b0;
     do_write = 1'b0;
     do_skip = 1'b0;
+    do_void = 1'b0;
     start_field = 1'b0;
     if (head_seen) begin
-      if (head_lost && receiving) begin
-        do_drop = 1'b1;
-        drop_is_overrun = 1'b1;
-      end else begin
-        case (state)
-          RX_IDLE: begin
-            if (new_slot && cfg_enable) begin
+      case (state)
+        RX_IDLE: begin
+          if (new_slot && cfg_enable) begin
+            if (loss_after_head) begin
+              do_void = 1'b1;
+            end else begin
               do_write = word_free;
               start_field = word_free;
-            end else begin
-              do_skip = 1'b1;
             end
+          end else begin
+            do_skip = 1'b1;
           end
-          RX_FIELD: begin
-            if (head_first || (head_field != cur_field)) begin
-              do_drop = 1'b1;
-            end else begin
-              do_write = word_free;
-            end
+        end
+        RX_FIELD: begin
+          if (head_first || (head_field != cur_field)) begin
+            do_drop = 1'b1;
+          end else begin
+            do_write = word_free;
           end
-          default: begin
-            if (head_first && head_field) begin
-              do_write = word_free;
-              start_field = word_free;
-            end else begin
-              do_drop = 1'b1;
-            end
+        end
+        default: begin
+          if (head_first && head_field) begin
+            do_write = word_free;
+            start_field = word_free;
+          end else begin
+            do_drop = 1'b1;
           end
-        endcase
-      end
+        end
+      endcase
     end
   end
 
-  assign r_ready = do_write | do_skip;
+  assign r_ready = do_write | do_skip | do_void;
+
+  assign receiving_blocked = receiving & ((loss_pending != 5'd0) | (lost_slots_due != 4'd0));
+
+  // Loss accounting
+  // A first chip lost at the FIFO is due as a void slot before the writer looks
+  // at another entry, so slots keep their order. A slot whose first chip waits
+  // at the head is void if a loss comes after it. An rx reset voids every slot
+  // whose first chip is still in the FIFO, counted in the cycle before the
+  // read side clears.
+  logic [3:0] lost_slots_new;
+
+  assign lost_slots_new = fifo_rst_n ? r_lost_slots - lost_slots_seen : 4'd0;
+  assign firsts_held = r_firsts - firsts_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      losses_taken <= '0;
+      lost_slots_seen <= '0;
+      lost_slots_due <= '0;
+      firsts_taken <= '0;
+      firsts_left <= '0;
+      void_reset_due <= '0;
+      event_gap <= 1'b0;
+    end else begin
+      lost_slots_seen <= fifo_rst_n ? r_lost_slots : 4'd0;
+      lost_slots_due <= lost_slots_due + lost_slots_new - 4'(void_lost);
+      if (!fifo_rst_n) begin
+        losses_taken <= '0;
+      end else if (r_ready && head_lost) begin
+        losses_taken <= losses_taken + 5'd1;
+      end
+      if (!fifo_rst_n) begin
+        firsts_taken <= '0;
+        firsts_left <= '0;
+      end else begin
+        firsts_taken <= firsts_taken + 5'(r_ready & new_slot);
+        firsts_left <= firsts_held - 5'(r_ready & new_slot);
+      end
+      void_reset_due <= void_reset_due + (fifo_rst_n ? 5'd0 : firsts_left) - 5'(reset_void);
+      event_gap <= reset_drop | reset_void | loss_drop | do_drop | do_void | (void_lost & cfg_enable);
+    end
+  end
+
+  assign slot_waiting = (firsts_held != 5'd0) | (void_reset_due != 5'd0) | (lost_slots_due != 4'd0);
 
   // Receive state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -166,7 +235,7 @@ module jd_burst_writer
       state <= RX_IDLE;
       cur_field <= 1'b0;
       word_count <= 9'd0;
-    end else if (drop_rx || !fifo_rst_n || do_drop || lost_rise) begin
+    end else if (drop_rx || reset_drop || do_drop || loss_drop) begin
       state <= RX_IDLE;
       word_count <= 9'd0;
     end else if (do_write) begin
@@ -198,7 +267,7 @@ module jd_burst_writer
       w_addr <= target_word;
       w_data <= {head_q, 4'd0, head_i, 4'd0};
       w_last <= (target_word == 9'(M - 1));
-    end else if (drop_rx || !fifo_rst_n) begin
+    end else if (drop_rx || !fifo_rst_n || loss_drop) begin
       w_last <= 1'b0;
       w_req <= w_req & ~w_grant;
     end else if (w_grant) begin
@@ -210,10 +279,6 @@ module jd_burst_writer
   // Events
   // A field counts as complete once its last chip is in the macro. A drop of the
   // slot clears the last-chip mark, so a dropped field never reports.
-  logic drop_rx_reset;
-
-  assign drop_rx_reset = ~fifo_rst_n & receiving & ~drop_rx;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_start <= 1'b0;
@@ -221,12 +286,16 @@ module jd_burst_writer
       field_done_field <= 1'b0;
       drop_overrun <= 1'b0;
       drop_framing <= 1'b0;
+      void_overrun <= 1'b0;
+      void_framing <= 1'b0;
     end else begin
       slot_start <= do_write & start_field & ~target_field;
-      field_done <= w_req & w_grant & w_last & ~drop_rx & fifo_rst_n;
+      field_done <= w_req & w_grant & w_last & ~drop_rx & fifo_rst_n & ~loss_drop;
       field_done_field <= w_field;
-      drop_overrun <= (do_drop & drop_is_overrun) | lost_rise;
-      drop_framing <= (do_drop & ~drop_is_overrun) | drop_rx_reset;
+      drop_overrun <= loss_drop;
+      drop_framing <= do_drop | reset_drop;
+      void_overrun <= do_void | (void_lost & cfg_enable);
+      void_framing <= reset_void & cfg_enable;
     end
   end
 

@@ -1,8 +1,11 @@
 // Chip sample FIFO from rx_clk to clk_core, 16 entries with Gray-coded pointers.
 // The rx port is registered on rx_clk, and each registered chip is written if
 // the FIFO has room. A chip that finds it full is lost, and the next chip
-// written carries lost = 1. The read side shows the oldest entry while r_valid
-// is high and pops it on r_ready.
+// written carries lost = 1. Each run of lost chips, each lost first chip of
+// field 0 and each first chip of field 0 written are also counted and cross in
+// Gray code, so the core learns of a loss with no later chip, of every slot
+// whose first chip was lost, and of the slots whose first chips an rx reset
+// clears from the FIFO.
 module jd_rx_fifo (
   input  logic        wclk,
   input  logic        wrst_n,
@@ -14,7 +17,9 @@ module jd_rx_fifo (
   output logic        r_valid,
   input  logic        r_ready,
   output logic [26:0] r_data,
-  output logic        r_lost
+  output logic [4:0]  r_losses,
+  output logic [3:0]  r_lost_slots,
+  output logic [4:0]  r_firsts
 );
 
   localparam int DEPTH = 16;
@@ -63,6 +68,43 @@ module jd_rx_fifo (
     end
   end
 
+  // Loss and first-chip counts
+  // The loss counts move at the lost chip, at least one rx_clk cycle before
+  // the write pointer passes the next chip written, so the core sees a loss
+  // no later than the entry that follows it.
+  logic [4:0] loss_count;
+  logic [4:0] loss_gray;
+  logic [3:0] lost_slot_count;
+  logic [3:0] lost_slot_gray;
+  logic [4:0] first_count;
+  logic [4:0] first_gray;
+  logic       chip_starts_slot;
+
+  assign chip_starts_slot = chip_data[25] & ~chip_data[24];
+
+  always_ff @(posedge wclk or negedge wrst_n) begin
+    if (!wrst_n) begin
+      loss_count <= '0;
+      loss_gray <= '0;
+      lost_slot_count <= '0;
+      lost_slot_gray <= '0;
+      first_count <= '0;
+      first_gray <= '0;
+    end else if (chip_valid && full) begin
+      if (!lost) begin
+        loss_count <= loss_count + 5'd1;
+        loss_gray <= to_gray(loss_count + 5'd1);
+      end
+      if (chip_starts_slot) begin
+        lost_slot_count <= lost_slot_count + 4'd1;
+        lost_slot_gray <= 4'(to_gray(5'(lost_slot_count + 4'd1)));
+      end
+    end else if (chip_valid && chip_starts_slot) begin
+      first_count <= first_count + 5'd1;
+      first_gray <= to_gray(first_count + 5'd1);
+    end
+  end
+
   always_ff @(posedge wclk) begin
     if (chip_valid && !full) begin
       entries[write_count[3:0]] <= {lost, chip_data};
@@ -88,12 +130,40 @@ module jd_rx_fifo (
     .q     (write_gray_at_read)
   );
 
-  jd_sync #(.WIDTH(1)) u_sync_lost (
+  logic [4:0] loss_gray_at_read;
+  logic [3:0] lost_slot_gray_at_read;
+  logic [4:0] first_gray_at_read;
+
+  jd_sync #(.WIDTH(5)) u_sync_losses (
     .clk   (rclk),
     .rst_n (rrst_n),
-    .d     (lost),
-    .q     (r_lost)
+    .d     (loss_gray),
+    .q     (loss_gray_at_read)
   );
+
+  jd_sync #(.WIDTH(4)) u_sync_lost_slots (
+    .clk   (rclk),
+    .rst_n (rrst_n),
+    .d     (lost_slot_gray),
+    .q     (lost_slot_gray_at_read)
+  );
+
+  jd_sync #(.WIDTH(5)) u_sync_firsts (
+    .clk   (rclk),
+    .rst_n (rrst_n),
+    .d     (first_gray),
+    .q     (first_gray_at_read)
+  );
+
+  always_comb begin
+    for (int bit_index = 4; bit_index >= 0; bit_index--) begin
+      r_losses[bit_index] = ^(loss_gray_at_read >> bit_index);
+      r_firsts[bit_index] = ^(first_gray_at_read >> bit_index);
+    end
+    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+      r_lost_slots[bit_index] = ^(lost_slot_gray_at_read >> bit_index);
+    end
+  end
 
   // Read side
   // An entry is read only after its write pointer has crossed, so it has been

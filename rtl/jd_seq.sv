@@ -27,6 +27,9 @@ module jd_seq
   input  logic        bw_field_done_field,
   input  logic        bw_drop_overrun,
   input  logic        bw_drop_framing,
+  input  logic        bw_void_overrun,
+  input  logic        bw_void_framing,
+  input  logic        bw_slot_waiting,
   input  logic        bw_w_req,
   output logic [9:0]  free_ptr0,
   output logic [9:0]  free_ptr1,
@@ -178,11 +181,15 @@ module jd_seq
   localparam logic [9:0] Z_FIRST_WORD = 10'd160;
   localparam logic [9:0] ALL_FREE = 10'd512;
 
+  // Slots and responses are paired by serials of 48 bits, so either may run
+  // up to 2^47 - 1 ahead of the other.
+  localparam int SERIAL_BITS = 48;
+
   // Slot stages
 
   // receive stage
   logic        rx_valid;
-  logic [7:0]  rx_serial;
+  logic [SERIAL_BITS-1:0] rx_serial;
   logic [1:0]  rx_depth_m1;
   logic [15:0] rx_mask;
   logic [5:0]  rx_scale;
@@ -192,7 +199,7 @@ module jd_seq
 
   // pass stage
   logic        ps_valid;
-  logic [7:0]  ps_serial;
+  logic [SERIAL_BITS-1:0] ps_serial;
   logic [1:0]  ps_depth_m1;
   logic [15:0] ps_mask;
   logic [5:0]  ps_scale;
@@ -217,9 +224,9 @@ module jd_seq
   logic [1:0]  burst_held;
 
   // slot and response counts
-  logic [7:0]  slot_count;
-  logic [7:0]  resp_count;
-  logic [7:0]  resp_serial;
+  logic [SERIAL_BITS-1:0] slot_count;
+  logic [SERIAL_BITS-1:0] resp_count;
+  logic [SERIAL_BITS-1:0] resp_serial;
 
   // pass engine state, declared here for the stage logic
   typedef enum logic [3:0] {
@@ -261,13 +268,20 @@ module jd_seq
   assign eng_busy = (eng_state != E_IDLE);
   assign eng_replay = eng_phase[0];
 
+  // A void slot is one the burst writer never started: it counts and drops at once.
+  logic bw_void;
+  logic slot_counted;
+
+  assign bw_void = bw_void_overrun | bw_void_framing;
+  assign slot_counted = bw_slot_start | bw_void;
+
   // Response owner
   // The response's serial is taken on resp_done, one cycle after resp_held
   // rises, so the held response is judged only from the cycle after. A bad
   // response for a slot that has not started is released at once and counted
   // in doomed_ahead, and the slot is dropped when it starts.
-  logic [7:0] resp_ahead;
-  logic [2:0] doomed_ahead;
+  logic [SERIAL_BITS-1:0] resp_ahead;
+  logic [SERIAL_BITS-1:0] doomed_ahead;
   logic       rx_doomed;
   logic       resp_doom;
   logic       doom_kill;
@@ -286,10 +300,10 @@ module jd_seq
   assign own_rx = rx_valid & (rx_serial == resp_serial);
   assign own_ps = ps_valid & (ps_serial == resp_serial);
   assign resp_ahead = resp_serial - slot_count;
-  assign resp_unstarted = ~resp_ahead[7];
+  assign resp_unstarted = ~resp_ahead[SERIAL_BITS-1];
   assign resp_orphan = resp_present & ~own_rx & ~own_ps & ~resp_unstarted;
   assign resp_kill = resp_present & resp_bad & (own_rx | own_ps);
-  assign resp_doom = resp_present & resp_bad & resp_unstarted & ~own_rx & ~own_ps & ~bw_slot_start;
+  assign resp_doom = resp_present & resp_bad & resp_unstarted & ~own_rx & ~own_ps & ~slot_counted;
   assign doom_kill = rx_valid & rx_doomed;
   assign ps_resp_ok = resp_present & ~resp_bad & own_ps;
 
@@ -343,7 +357,7 @@ module jd_seq
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_valid <= 1'b0;
-      rx_serial <= 8'd0;
+      rx_serial <= '0;
       rx_depth_m1 <= 2'd0;
       rx_mask <= 16'd0;
       rx_scale <= 6'd0;
@@ -351,7 +365,7 @@ module jd_seq
       rx_f1_done <= 1'b0;
       rx_linked <= 1'b0;
       rx_doomed <= 1'b0;
-      slot_count <= 8'd0;
+      slot_count <= '0;
     end else begin
       if (f0_event) begin
         rx_f0_done <= 1'b1;
@@ -376,7 +390,7 @@ module jd_seq
         rx_doomed <= 1'b0;
       end
       if (bw_slot_start) begin
-        rx_doomed <= (doomed_ahead != 3'd0);
+        rx_doomed <= (doomed_ahead != '0);
         rx_valid <= 1'b1;
         rx_serial <= slot_count;
         rx_depth_m1 <= cfg_depth_m1;
@@ -385,7 +399,9 @@ module jd_seq
         rx_f0_done <= 1'b0;
         rx_f1_done <= 1'b0;
         rx_linked <= 1'b0;
-        slot_count <= slot_count + 8'd1;
+      end
+      if (slot_counted) begin
+        slot_count <= slot_count + 1'b1;
       end
     end
   end
@@ -394,7 +410,7 @@ module jd_seq
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ps_valid <= 1'b0;
-      ps_serial <= 8'd0;
+      ps_serial <= '0;
       ps_depth_m1 <= 2'd0;
       ps_mask <= 16'd0;
       ps_scale <= 6'd0;
@@ -428,22 +444,22 @@ module jd_seq
   // Responses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      resp_count <= 8'd0;
-      resp_serial <= 8'd0;
+      resp_count <= '0;
+      resp_serial <= '0;
       resp_release <= 1'b0;
       resp_z_pending <= 1'b0;
       field0_read <= 1'b0;
-      doomed_ahead <= 3'd0;
+      doomed_ahead <= '0;
     end else begin
       if (resp_doom && !resp_release) begin
-        doomed_ahead <= doomed_ahead + 3'd1;
+        doomed_ahead <= doomed_ahead + 1'b1;
       end
-      if (bw_slot_start && doomed_ahead != 3'd0) begin
-        doomed_ahead <= doomed_ahead - 3'd1 + 3'(resp_doom && !resp_release);
+      if (slot_counted && doomed_ahead != '0) begin
+        doomed_ahead <= doomed_ahead - 1'b1;
       end
       if (resp_done) begin
         resp_serial <= resp_count;
-        resp_count <= resp_count + 8'd1;
+        resp_count <= resp_count + 1'b1;
       end
       resp_release <= resp_present & ~resp_release & (resp_orphan | resp_kill | resp_doom | resp_reusable | (ps_kill & own_ps));
 
@@ -663,10 +679,10 @@ module jd_seq
       ev_resp_err_toggle <= 1'b0;
       ev_resp_drop_toggle <= 1'b0;
     end else begin
-      if (bw_drop && bw_drop_overrun) begin
+      if ((bw_drop && bw_drop_overrun) || bw_void_overrun) begin
         ev_overrun_toggle <= ~ev_overrun_toggle;
       end
-      if (bw_drop && !bw_drop_overrun) begin
+      if ((bw_drop && !bw_drop_overrun) || bw_void_framing) begin
         ev_framing_toggle <= ~ev_framing_toggle;
       end
       if (resp_done && resp_bad) begin
@@ -682,7 +698,8 @@ module jd_seq
     if (!rst_n) begin
       core_busy <= 1'b0;
     end else begin
-      core_busy <= rx_valid | ps_valid | eng_busy | (job_count != 2'd0) | bs_running | bs_start | tlast_pending;
+      core_busy <= rx_valid | ps_valid | eng_busy | (job_count != 2'd0) | bs_running | bs_start | tlast_pending
+                   | bw_slot_waiting;
     end
   end
 
