@@ -156,9 +156,11 @@ Pins
 =========================================  ======  ==========================
 ports                                      edge    stretch
 =========================================  ======  ==========================
-rx_*, resp_*                               west    the band's height
+rx_* (but rx_clk and rx_rst_n), resp_*     west    the band's height
 sym_*                                      east    the band's height
-axil_*, irq, scan_*, clocks, resets        south   the wide channel's mouth
+axil_*, irq, scan_*, the three clocks      south   the wide channel's mouth
+(clk_core, clk_ctl, rx_clk) and the three
+resets (core_rst_n, ctl_rst_n, rx_rst_n)
 =========================================  ======  ==========================
 
 Horizontal pins are on met3 and vertical pins on met2, one track apart. The

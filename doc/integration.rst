@@ -3,10 +3,9 @@ Integration notes
 
 ``jd`` is hardened flat as one block of 2,412.24 by 2,125.32 um. Its 230
 signal pins sit on the west (samples and responses), east (soft symbols)
-and south (registers, scan, clk_core, clk_ctl and the core and register
-resets) edges, and its supply comes in on met5 straps that run the full
-width of the block. rx_clk and rx_rst_n are on the west edge with the
-samples. These notes are for the engineers of the modem top. Figures come
+and south (registers, scan, the three clocks and the three resets) edges,
+and its supply comes in on met5 straps that run the full width of the
+block. These notes are for the engineers of the modem top. Figures come
 from run release-10 (``make release`` from an empty build folder at commit
 2010589), the run of release 1.2, with three rotation cells, except where
 the main branch's replay at two cells is named; the tables of

@@ -164,19 +164,22 @@ tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 
 # Pins
-# West and east pins face the logic band. The south pins enter through the
-# wide channel between columns 3 and 4.
+# West and east pins face the logic band. The south pins, the clocks and resets
+# among them, enter through the wide channel between columns 3 and 4.
 set band_y0 [expr {$south_y + $macro_height + $halo}]
 set band_y1 [expr {$north_y - $halo}]
 set mouth_x0 [expr {[lindex $column_x 2] + $macro_width}]
 set mouth_x1 [lindex $column_x 3]
 
+set south_ports {rx_clk rx_rst_n}
 set west {}
 set east {}
 set south {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
-  if {[string match rx_* $name] || [string match resp_* $name]} {
+  if {$name in $south_ports} {
+    lappend south $name
+  } elseif {[string match rx_* $name] || [string match resp_* $name]} {
     lappend west $name
   } elseif {[string match sym_* $name]} {
     lappend east $name

@@ -30,6 +30,10 @@ UTILIZATION_TARGET = 48.0
 UTILIZATION_TOLERANCE = 2.0
 SCAN_CHAINS = 8
 TOP_SIGNAL_LAYER = "met4"
+
+# Pin edges of doc/floorplan.rst: rx_* and resp_* west, sym_* east, and the
+# rest south, the clocks and resets of every domain among them
+SOUTH_PORTS = {"clk_core", "clk_ctl", "rx_clk", "core_rst_n", "ctl_rst_n", "rx_rst_n"}
 LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
 SITE_WIDTH_UM = 0.46
 ROW_HEIGHT_UM = 2.72
@@ -263,7 +267,9 @@ def main():
             continue
         signal_pins += 1
         plain = unescape(name)
-        if plain.startswith(("rx_", "resp_")):
+        if plain in SOUTH_PORTS:
+            ok = y is not None and abs(y - die[1]) < 2 and mouth[0] <= x <= mouth[1]
+        elif plain.startswith(("rx_", "resp_")):
             ok = x is not None and abs(x - die[0]) < 2 and band_bottom < y < band_top
         elif plain.startswith("sym_"):
             ok = x is not None and abs(x - die[2]) < 2 and band_bottom < y < band_top

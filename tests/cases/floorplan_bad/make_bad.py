@@ -18,3 +18,12 @@ pattern = r"(- sym_tdata\[0\] .*?PLACED \( )(-?\d+) (-?\d+)( \) )\S+"
 moved, count = re.subn(pattern, r"\g<1>0 \3\4W", text, count=1, flags=re.S)
 assert count == 1, "sym_tdata[0] not found"
 open(f"{out_dir}/pin_west.def", "w").write(moved)
+
+# rx_clk on the west edge, at rx_valid's place
+valid = re.search(r"- rx_valid .*?PLACED \( (-?\d+) (-?\d+) \) (\S+)", text, flags=re.S)
+assert valid, "rx_valid not found"
+pattern = r"(- rx_clk .*?PLACED \( )-?\d+ -?\d+( \) )\S+"
+moved, count = re.subn(pattern, rf"\g<1>{valid[1]} {int(valid[2]) + 2000}\g<2>{valid[3]}",
+                       text, count=1, flags=re.S)
+assert count == 1, "rx_clk not found"
+open(f"{out_dir}/rx_clk_west.def", "w").write(moved)

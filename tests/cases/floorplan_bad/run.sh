@@ -24,4 +24,5 @@ expect_fail() {
 
 expect_fail "$work/macro_unturned.def" "u_gen_a turned"
 expect_fail "$work/pin_west.def" "[0-9]* signal pins on their planned edges"
+expect_fail "$work/rx_clk_west.def" "[0-9]* signal pins on their planned edges"
 exit $failed
