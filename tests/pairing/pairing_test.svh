@@ -6,6 +6,7 @@
   int reset_delay = 200;
   int dropped_slots = 140;
   int bad_responses = 12;
+  int waiting_slots = 12;
 
   localparam int FAST_FIELD_EDGES = 2212;
   localparam int SECOND_SLOT_EDGES = 7404;
@@ -197,6 +198,54 @@
     final_checks(2, 1);
   endtask
 
+  // 1c-many: rx reset while the first chips of many one-chip slots wait
+  // behind A, then A's response, one short response for each waiting slot,
+  // and a slot C with its own
+  task automatic case_rx_reset_many();
+    longint unsigned start = rx_edges + 2;
+    longint unsigned a_first;
+    logic [31:0] flags;
+
+    $display("pairing %s: %0d one-chip slots wait at an rx reset", pairing_case, waiting_slots);
+    watchdog_cycles = 400000;
+    expect_slot(0, 0);
+    fork
+      begin
+        send_chips(0, 0, 0, 0, CHIPS, FAST_SPACING, start);
+        send_chips(0, 0, 1, 0, CHIPS, FAST_SPACING, start + FAST_FIELD_EDGES);
+        for (int slot = 0; slot < waiting_slots; slot++) begin
+          send_chip(1'b1, 1'b0, chip_words[2 * CHIPS + slot][23:0], FAST_SPACING,
+                    (slot == 0) ? start + SECOND_SLOT_EDGES : 0);
+        end
+        repeat (reset_delay) @(negedge rx_clk);
+        check_premise(responses_sent == 0 && response_beats == 0, "A's response began before the rx reset");
+        $display("cycle %0d: rx reset for %0d rx_clk cycles, %0d after the last first chip", cycle, reset_edges,
+                 reset_delay);
+        rx_rst_n = 1'b0;
+        repeat (reset_edges) @(negedge rx_clk);
+        rx_rst_n = 1'b1;
+        wait_core_cycles(100);
+        check_register(REG_DROP_COUNT, 32'(waiting_slots), "DROP_COUNT after rx reset");
+        check_drop_flags(STATUS_FRAMING, flags);
+
+        wait_for_slots(1);
+        expect_slot(2, 2);
+        send_framed_slot(2, 2, REAL_TIME_SPACING);
+      end
+      begin
+        wait_chips(0, 1, a_first);
+        send_response(0, BEATS, BEATS - 1, a_first + 90000);
+        for (int slot = 0; slot < waiting_slots; slot++) begin
+          send_response(1, 1, 0);
+        end
+        send_response(2);
+      end
+    join
+    wait_for_slots(2);
+    status_expected |= flags | STATUS_RESP_ERR;
+    final_checks(2, waiting_slots);
+  endtask
+
   // 2a: many framing drops, then a good slot, and every response after its
   // first chip. Among the first responses every fourth has its tlast 20
   // beats late, and the later ones are a single beat.
@@ -272,7 +321,9 @@
     void'($value$plusargs("reset_delay=%d", reset_delay));
     void'($value$plusargs("dropped_slots=%d", dropped_slots));
     void'($value$plusargs("bad_responses=%d", bad_responses));
-    if (bad_responses < 1 || bad_responses >= MAX_RUN_SLOTS || dropped_slots < 1) begin
+    void'($value$plusargs("waiting_slots=%d", waiting_slots));
+    if (bad_responses < 1 || bad_responses >= MAX_RUN_SLOTS || dropped_slots < 1
+        || waiting_slots < 1 || waiting_slots > 15) begin
       fail("run options out of range");
       finish_run();
     end
@@ -292,6 +343,7 @@
       "1b": case_overrun_last();
       "1c": case_rx_reset(1'b0);
       "1c-overflow": case_rx_reset(1'b1);
+      "1c-many": case_rx_reset_many();
       "2a": case_many_drops();
       "2b": case_bad_first();
       default: begin

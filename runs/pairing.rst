@@ -1,0 +1,77 @@
+Pairing runs before and after the FIFO drop mend
+=================================================
+
+The pairing runs (``tests/cases/pairing``, ``make pairing``) were written
+from the *Joint detector interface* and run first on the RTL of commit
+675acf3, where every one of the twelve failed. The burst writer then
+learned of a slot only when its first chip was written into a burst word,
+so a slot whose chips still waited in the sample FIFO was unknown to the
+core, and the slot and response counts were 8 bits wide. Commit 561bb83
+counts the FIFO's losses, lost first chips and written first chips across
+the clock crossing, voids every slot that never reaches the macros, and
+widens the pairing counts to 48 bits. All twelve pass on it.
+
+Before: commit 675acf3
+----------------------
+
+Each run took 1 to 2 s, because a run stops at its eighth error. The
+first failing line of each:
+
+===================  ============================================================
+case                 first failing line
+===================  ============================================================
+1a                   cycle 210981: DROP_COUNT after slot 3's chips reads 00000000,
+                     expected 00000001
+1a-late              cycle 158245: DROP_COUNT after slot 2's chips reads 00000000,
+                     expected 00000001
+1b                   cycle 139181: DROP_COUNT reads 00000000, expected 00000001
+1c                   cycle 39721: DROP_COUNT after rx reset reads 00000000,
+                     expected 00000001
+1c-210               cycle 40229: the same
+1c-700               cycle 42263: the same
+1c-210-700           cycle 42773: the same
+1c-overflow          cycle 61865: the same
+1c-overflow-210-700  cycle 64917: the same
+2a                   cycle 510000: watchdog: test pairing still running after
+                     510000 cycles
+2a-260               cycle 181872: slot 0 symbol 0: got tlast 0 tuser 15f tdata
+                     0bfaf273, expected tlast 0 tuser 15f tdata f898f99a
+2b                   cycle 112283: DROP_COUNT after slot 4's chips reads
+                     00000004, expected 00000005
+===================  ============================================================
+
+The later lines show the pairing itself going wrong. In 1a slot 5 sends
+wrong symbols from its first one (cycle 342951), and so does slot 4 in
+1a-late (cycle 290217) and slot C in every 1c case (cycle 227951). In 1b,
+BUSY also reads 1 and STATUS 0x01. In 2a the second response is never
+taken.
+
+The same test passes on that RTL when one stream runs less far ahead: 2a
+with 10, 100, 120 and 127 dropped slots, and 2b with 5 and 7 bad responses
+(``+dropped_slots=N`` and ``+bad_responses=N`` on a line of a case list).
+2a with 128 dropped slots hangs as with 140, and 2b with 8 bad responses
+fails on DROP_COUNT after slot 0's chips.
+
+After: commit 561bb83
+---------------------
+
+``make pairing`` on commit 561bb83 (the simulator on four threads) passed
+all twelve cases in 13 s. In 1a, slot 3 is dropped when its 17th chip
+meets the full FIFO, slot 4 when its own chips overflow it, and slots 5 and
+6 come out with their own symbols, 44,679 cycles after their last chips.
+The locked bench, coverage and mutants passed unchanged (sign-off with
+``--only lock,design,bench,coverage,mutants``: lines 98.5% and branches
+97.9% by the design's own bench, mutants 86.7% and 85.0%).
+
+Two mutants of the new logic survived the design's own bench there. Mutant
+21 holds bit 3 of the writer's count of slots voided by an rx reset at 0,
+which only matters with eight or more first chips in the FIFO at the reset.
+Case 1c-many was added for it: twelve one-chip slots wait behind slot A at
+the reset. On the mutated RTL it fails (DROP_COUNT after rx reset reads
+00000004, expected 0000000c), and it passes on commit 561bb83. Mutant 98
+counts every lost chip as a new run of losses. Since the writer now empties
+the FIFO within a few clk_core cycles of a loss, at most one chip is lost in
+a run while chips come at least 6 rx_clk cycles apart, as the interface
+requires, so no legal input can tell it apart. The pairing runs pass on it
+(1a, 1a-late, 1b and 1c-overflow were run). It is answered by that reasoning
+alone, and no run with chips closer than 6 rx_clk cycles was made.
