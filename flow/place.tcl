@@ -18,11 +18,13 @@ source $root/flow/scan_stitch.tcl
 
 # Repair
 # The fanout limit gives scan_en, the resets and wide enables a buffer tree.
-# It applies in the layout only, since the SDC sets none.
+# It applies in the layout only, since the SDC sets none. The slew and cap
+# margins are those of the global-route stage, so nets near their limits are
+# buffered here, where this stage's prediction sees the buffers.
 estimate_parasitics -placement
 buffer_ports
 set_max_fanout 24 [current_design]
-repair_design_free
+repair_design_free -slew_margin 20 -cap_margin 10
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 
