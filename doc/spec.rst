@@ -189,26 +189,39 @@ resolution of the CORDICs (about 2^-9) and the floor rounding of 16-bit rows,
 both applied up to 79 times to an entry. The Schur steps work on the normal
 equations, so the error grows steeply with the condition number of T.
 
-The model's tests (``model/test_model.py``) use TD-SCDMA-style slots: OVSF
-codes of spreading factor 16 (3GPP TS 25.223, section 6.2) times a complex
-scrambling code (section 6.4), one multipath channel of 2 to 16 taps, QPSK
-data and 20 dB SNR, at SCALE = 0x02. For channels with cond(T) up to 10 we
-require, and measure:
+The error of a symbol is the magnitude of the complex difference between its
+fixed-point soft symbol and the floating-point one, as a fraction of the rms
+magnitude of the slot's floating-point soft symbols. Since the block is
+bit-exact to the model, the model's figures are the block's.
 
-=====================================  ========  ==========
-error against floating point, D = 4    limit     measured
-=====================================  ========  ==========
-rms, over all symbols                  5%        1.6 to 4.2%
-largest single symbol                  15%       12.5%
-=====================================  ========  ==========
+We measure it on the model's test slots: OVSF codes of spreading factor 16
+(3GPP TS 25.223, section 6.2) times a complex scrambling code (section 6.4),
+one multipath channel, QPSK data and 20 dB SNR, at SCALE = 0x02, D = 4 and
+all codes active. ``model/accuracy_survey.py`` runs 240 of them, made by
+``make_slot`` (``model/td_signal.py``) with ``default_rng(100 T + S)`` for
+S = 1000 to 1039 and channels of T = 2, 4, 6, 8, 12 and 16 taps, and writes
+every slot's figures to ``model/accuracy_survey.txt``. The largest errors
+it finds are:
 
-Both are fractions of the rms soft symbol. Ill-conditioned slots are much
-worse. We ran 15 channels, three each of 2, 4, 8, 12 and 16 taps
-(``python3 model/jd_model.py --taps T --seed S`` with S = 100T to 100T + 2).
-Those with cond(T) between 17 and 42 gave 8 to 24% rms, and those between
-46 and 76 gave 40 to 58%. The error also grows as the inputs shrink, so
-SCALE should use the headroom described above. Slots at about half the
-amplitude gave 1.7 to 2 times the error.
+=====================  =====  =========  =============
+cond(T)                slots  rms error  largest error
+=====================  =====  =========  =============
+below 6.29             71     3.6%       11.8%
+up to 10, all          107    7.4%       27.1%
+above 10, up to 20     49     22.4%      97.9%
+above 20, up to 50     65     40.9%      171%
+above 50               19     152%       431%
+=====================  =====  =========  =============
+
+So 5% rms and 15% on the largest symbol hold for every slot of the survey
+with cond(T) below 6.29. The first miss is T = 2, S = 1006 (cond(T) 6.29,
+15.1% on one symbol), and up to cond(T) = 10 there are 19 misses in 107
+slots. The worst of them are T = 16, S = 1029 (cond(T) 9.19, 7.4% rms) and
+T = 4, S = 1012 (cond(T) 9.04, 27.1% on one symbol).
+
+The error also grows as the inputs shrink, so SCALE should use the headroom
+described above. Slots at about half the amplitude gave 1.7 to 2 times the
+error.
 
 Reciprocals and the back-substitution
 -------------------------------------

@@ -8,8 +8,9 @@ import jd_model as jd
 import td_signal as ts
 
 # Fixed-point soft symbols against the floating-point model at the same depth,
-# as a fraction of the rms soft symbol, for channels with cond(T) <= 10.
-# The cases below measure rms 0.016 to 0.042 and a largest error of 0.125.
+# as a fraction of the rms soft symbol. The slots below (cond(T) 1.5 to 6.9)
+# measure rms 0.016 to 0.042 and a largest error of 0.125. Other slots with
+# cond(T) <= 10 exceed these limits (model/accuracy_survey.txt).
 RMS_ERROR = 0.05
 MAX_ERROR = 0.15
 
