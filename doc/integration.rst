@@ -143,7 +143,9 @@ The sample FIFO takes the AND of core_rst_n and rx_rst_n on both of its
 sides, so either of these two reaches clk_core and rx_clk logic. The
 shortest pulses verified are those of the testbench: 24 clk_core cycles on
 core_rst_n, 110 rx_clk cycles on rx_rst_n and 10 clk_ctl cycles on
-ctl_rst_n. No port accepts a transfer while the logic behind it is in reset.
+ctl_rst_n. The ports of a domain take no transfer, and irq is low, from the
+third edge of the domain's clock after its reset pin falls through the
+second edge after it rises.
 
 ==========  ==================================================================
 reset       what it does alone
@@ -167,10 +169,13 @@ At power-up the top must keep this order:
 
 1. Start the three clocks with all three resets low.
 2. Release ctl_rst_n, and write DEPTH, CODE_MASK, SCALE and IRQ_EN. A write
-   applies to slots whose first chip reaches the core at least 4 clk_core
-   cycles after its write response.
+   to CTRL, DEPTH, CODE_MASK or SCALE applies to every slot whose first chip
+   the rx port samples at least 4 clk_core cycles after bvalid rises. A slot
+   whose first chip waits in the sample FIFO takes the values in force when
+   the chip leaves it.
 3. Release core_rst_n and rx_rst_n, in either order. The block ignores
-   chips until two rx_clk edges after both are high.
+   chips at the first two rx_clk edges after both resets are high, and
+   takes them from the third.
 4. Start the channel estimator's response stream with the first slot sent
    after that. Responses pair with slots by count from the end of the core
    reset.

@@ -67,9 +67,11 @@ rx_first with rx_field = 1 at any other time      framing: the slot is
                                                   dropped, or the chip is
                                                   ignored when no slot is
                                                   being received
-a chip without rx_first after 367 chips of a      framing: the slot is
-field, or whose rx_field differs from the field   dropped
-chips while no slot is being received             ignored, no flag
+a chip without rx_first after 367 chips of        framing: the slot is
+field 0, or whose rx_field differs from the       dropped
+field
+chips while no slot is being received, or after   ignored, no flag
+field 1's 367th chip
 chip finds the sample FIFO full                   overrun: the slot is
                                                   dropped
 CTRL.ENABLE low at a slot's first chip            the slot is not started;
@@ -102,6 +104,8 @@ beat, at most
 field 1's last chip to the slot's last symbol,  --     --             48,000
 at most
 ==============================================  =====  =============  ===========
+
+Chip times are counted from the rx_clk edge that samples the chip.
 
 With the fields at these times, each response by its deadline and
 sym_tready high, every slot is processed and its last symbol leaves within
@@ -181,8 +185,10 @@ no resp_tlast on beat 495                         later beats are taken and
                                                   discarded up to and with
                                                   the next resp_tlast;
                                                   STATUS.RESP_ERR; the slot
-                                                  is dropped
-response of a slot already dropped                taken and discarded
+                                                  is dropped at that tlast
+response of a slot already dropped                taken and discarded, with
+                                                  STATUS.RESP_ERR if its
+                                                  tlast is misplaced
 ================================================  ===========================
 
 A slot dropped for its response counts in DROP_COUNT like any other.
@@ -209,8 +215,10 @@ because the next response waits for field 0's z to be read (section
 Responses) and the next slot's factor generator waits for the stalled
 back-substitution. The limits below are the longest stalls after which no
 slot is dropped and every slot meets the latency bound less its own stall.
-They hold at ROT_CELLS = 2 and D = 4, with the frame timing above and each
-response's last beat by its deadline. They were measured on the RTL by
+They hold at ROT_CELLS = 2 and D = 4, with rx_clk at exactly 15.36 MHz, the
+frame timing above and each response's last beat by its deadline. They have
+no margin. With rx_clk 30 ppm fast, a stall of 5,209 cycles at field 1's
+symbols drops a slot. They were measured on the RTL by
 ``make replay-limits`` (``tests/cases/replay_limits``), one cycle more
 failing in each case, and the schedule model's figures are given beside
 them:
@@ -246,8 +254,9 @@ Registers
 Byte address, 32-bit registers on clk_ctl. Reads of undefined addresses
 return 0 and writes to them are ignored; both answer OKAY. wstrb selects
 bytes. Write address and data may come in any order, and the write takes
-place when both are in. A read and a write in the same cycle are both taken,
-and the read returns the value from before the write.
+place one clk_ctl cycle after both are in, in the cycle that raises bvalid.
+A read taken in or before that cycle returns the value from before the
+write. A read and a write in the same cycle are both taken.
 
 =======  ===========  ======  ==========  =======================================
 address  name         access  reset       fields
@@ -262,9 +271,12 @@ address  name         access  reset       fields
 0x1C     ZERO_PIVOT   RO      0x0         15:0: codes with a zero pivot in the
                                           last completed slot
 0x20     DROP_COUNT   RO      0x0         15:0: slots dropped, saturating;
-                                          cleared by writing any value
+                                          cleared by any write, whatever
+                                          its wstrb
 0x24     SLOT_COUNT   RO      0x0         15:0: slots completed, wrapping
-0x28     BUSY         RO      0x0         0: a slot is in flight
+0x28     BUSY         RO      0x0         0: a slot is in flight, from its
+                                          first chip until its last symbol
+                                          or its drop
 =======  ===========  ======  ==========  =======================================
 
 STATUS bits, each set by its event and cleared by writing 1:
@@ -282,7 +294,8 @@ bit  name      set when
 irq is high while (STATUS & IRQ_EN) is nonzero. An event and a write of 1
 to the same bit in the same cycle leave the bit set.
 
-A write to DEPTH, CODE_MASK or SCALE applies to slots whose first chip
-reaches the core at least 4 clk_core cycles after the write response. A
-slot already started keeps its copy. During ctl reset the AXI4-Lite ready
-signals are low and irq is low.
+A write to CTRL, DEPTH, CODE_MASK or SCALE applies to every slot whose first
+chip the rx port samples at least 4 clk_core cycles after bvalid rises. A
+slot whose first chip waits in the sample FIFO takes the values in force
+when the chip leaves it. A slot already started keeps its copy. During ctl
+reset the AXI4-Lite ready signals are low and irq is low.

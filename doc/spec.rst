@@ -877,7 +877,9 @@ synchronizer delays both assertion and release by two clock edges, so that
 every flop of the domain enters and leaves reset on its own clock edge and
 no flop feeding another domain changes between edges. With scan_mode high
 the synchronizer passes its reset pin straight through, so that shifting
-never clears a chain. What each reset does alone:
+never clears a chain. The ports of a domain take no transfer, and irq is
+low, from the third edge of the domain's clock after its reset pin falls
+through the second edge after it rises. What each reset does alone:
 
 ========  ===================================================================
 reset     effect

@@ -262,7 +262,8 @@ fails the run named, and the specification should then settle the point.
 * A ctl reset clears DROP_COUNT, SLOT_COUNT and ZERO_PIVOT along with the
   other registers (reset_ctl).
 * Register bits outside the listed fields read as 0, and a write with no
-  byte strobe set changes nothing (registers).
+  byte strobe set changes nothing, except on DROP_COUNT, which any write
+  clears (registers).
 * STATUS.PIVOT is set by a completed slot whose ZERO_PIVOT has a bit inside
   that slot's CODE_MASK. ZERO_PIVOT itself is taken from ``pivot.hex`` as it
   stands (every run).
