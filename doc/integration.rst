@@ -140,10 +140,12 @@ The three resets are active low and asynchronous at the pins. Each passes a
 two-flop synchronizer on the clock of its domain, which delays assertion and
 release by two clock edges, so the clocks must run while a reset is low.
 The sample FIFO takes the AND of core_rst_n and rx_rst_n on both of its
-sides, so either of these two reaches clk_core and rx_clk logic. The
-shortest pulses verified are those of the testbench: 24 clk_core cycles on
-core_rst_n, 110 rx_clk cycles on rx_rst_n and 10 clk_ctl cycles on
-ctl_rst_n. The ports of a domain take no transfer, and irq is low, from the
+sides, so either of these two reaches clk_core and rx_clk logic. Each reset
+pin must stay low for at least 16 clk_core cycles on core_rst_n (three
+rx_clk periods, because it also resets the sample FIFO's rx_clk side), 3
+rx_clk cycles on rx_rst_n and 2 clk_ctl cycles on ctl_rst_n. Each reset
+alone, at these lengths and amid traffic, gives the outcomes of the table
+below. The ports of a domain take no transfer, and irq is low, from the
 third edge of the domain's clock after its reset pin falls through the
 second edge after it rises.
 

@@ -900,6 +900,12 @@ rx        Clears the sample FIFO on both sides. The slot being received,
           is then not counted.
 ========  ===================================================================
 
+Each reset pin must stay low for at least 16 clk_core cycles on core_rst_n
+(three rx_clk periods, because it also resets the sample FIFO's rx_clk
+side), 3 rx_clk cycles on rx_rst_n and 2 clk_ctl cycles on ctl_rst_n. Each
+reset alone, at these lengths and amid traffic, gives the outcomes of the
+table above.
+
 The FIFO's two sides are always reset together: each side takes the AND of
 rx_rst_n and core_rst_n through its own synchronizer.
 

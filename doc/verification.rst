@@ -289,6 +289,9 @@ Not checked
   says the earlier slot can be dropped as well.
 * The 4-cycle rule for register writes before a slot's first chip is only
   kept, never probed at its edge.
+* Resets at the specification's shortest pulses (16 clk_core, 3 rx_clk and
+  2 clk_ctl cycles). The reset runs hold their pins low for 24 clk_core,
+  about 110 rx_clk and 10 clk_ctl cycles.
 * Chip spacings of 10 and 11 rx_clk cycles, and a response with gaps in
   tvalid outside the stall run.
 * Two of the four clamps are reached without being checked. The 24-bit
