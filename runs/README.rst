@@ -16,8 +16,11 @@ written by ``make signoff SIGNOFF_FLAGS=--record`` and holds the main
 figures of the run of record, which sign-off's record check compares later
 runs against.
 
-``release-10.rst`` is the record of the run of record of release 1.2, and
-``v1.2.rst`` its release note. ``release-9.rst`` and ``v1.1.rst`` are those
+``release-11.rst`` is the record of the first release run of the two-cell
+design, which failed sign-off on the IR feed points and the floorplan check
+on the north macro row, and ``tr.rst`` that of the trial of both fixes on
+the 713-row outline. ``release-10.rst`` is the record of the run of record
+of release 1.2, and ``v1.2.rst`` its release note. ``release-9.rst`` and ``v1.1.rst`` are those
 of release 1.1, and ``release-7.rst`` and ``v1.0.rst`` those of release
 1.0. ``area_um2`` of the release-8 and trial9 rows was first written as the
 standard-cell area alone and now holds the design area with the SRAMs, as

@@ -61,6 +61,6 @@ ci16,2026-12-23,b9e84b2,ci,,,,,,,.ci/run from an empty build folder in a clean c
 fl-v0,2026-12-23,8418ecf,grt,0.84,0.00,0.15,0,,,replay netlist at R = 2 with release 1.2's channels (60 60 120 60) and 711 rows; grt 10327 edges 13625 tracks over the adjusted capacity (919 at the factor channel's mouths) none over the full capacity
 fl-v1,2026-12-23,8418ecf,grt,1.66,0.00,0.15,0,,,factor channel 100 um and die 2452.24 wide at 699 rows; mouths clear but band overflow grows; 9854 edges 13578 tracks over the adjusted capacity
 fl-v2,2026-12-23,8418ecf,grt,1.36,0.00,0.15,0,,,channels 60 60 80 100 at 711 rows; 8591 edges 11540 tracks over the adjusted capacity none over the full capacity; chosen
-release-11,2026-12-23,5b9d0c9,signoff,1.418,0.00,0.118,0,0,4746244,make release in a clean clone stopped after sign-off; 711 rows; SIGNOFF FAIL (28 passed; ir failed on release 1.2's feed points); floorplan check rejected the north macro row outside its halo; 55096 synthesized cells; 143.94 mW at tt; 44679 cycles a slot; grt 6825 edges 9037 tracks over the adjusted capacity none over the full capacity; correlation and margins not run
-tr,2026-12-23,f5b43fb,eco,1.00,0.00,0.10,0,,4759350,713-row outline with the new IR feed points; flow report after the ECO; sign-off size grid placement macros power ir pass (IR 0.65% VDD 0.61% VSS; 143.59 mW at tt); floorplan check passes at 47.4%; grt 5922 edges 7716 tracks over the adjusted capacity none over the full capacity
+release-11,2026-12-23,5b9d0c9,signoff,1.418,0.00,0.118,0,0,4746244,make release in a clean clone stopped after sign-off; 711 rows; SIGNOFF FAIL (28 passed; ir failed on release 1.2's feed points); floorplan check rejected the north macro row outside its halo; 55096 synthesized cells; 143.94 mW at tt; 44679 cycles a slot; grt 6825 edges 9037 tracks over the adjusted capacity none over the full capacity; correlation and margins not run; see runs/release-11.rst
+tr,2026-12-23,f5b43fb,eco,1.00,0.00,0.10,0,,4759350,713-row outline with the new IR feed points; flow report after the ECO; sign-off size grid placement macros power ir pass (IR 0.65% VDD 0.61% VSS; 143.59 mW at tt); floorplan check passes at 47.4%; grt 5922 edges 7716 tracks over the adjusted capacity none over the full capacity; see runs/tr.rst
 ci18,2026-12-23,f5b43fb,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME beside trial tr's sign-off; 14 of 14 steps pass in 946 s (model 67 function 535 walk port checks 25 late responses 5 late drop 3 flow 153 floorplan rules 6 equivalence 25 early sign-off 93)
