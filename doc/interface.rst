@@ -55,28 +55,28 @@ rx_clk cycles is accepted. The first chip of a field has rx_first high, and
 every chip of the field carries its field number on rx_field. A slot is field
 0 followed by field 1.
 
-================================================  ===========================
-case                                              outcome
-================================================  ===========================
-rx_first with rx_field = 0                        a new slot starts; a slot
-                                                  still being received is
-                                                  dropped (framing)
-rx_first with rx_field = 1 after 367 chips of     field 1 starts
-field 0
-rx_first with rx_field = 1 at any other time      framing: the slot is
-                                                  dropped, or the chip is
-                                                  ignored when no slot is
-                                                  being received
-a chip without rx_first after 367 chips of        framing: the slot is
-field 0, or whose rx_field differs from the       dropped
-field
-chips while no slot is being received, or after   ignored, no flag
-field 1's 367th chip
-chip finds the sample FIFO full                   overrun: the slot is
-                                                  dropped
-CTRL.ENABLE low at a slot's first chip            the slot is not started;
-                                                  its chips are ignored
-================================================  ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - case
+     - outcome
+   * - rx_first with rx_field = 0
+     - a new slot starts; a slot still being received is dropped (framing)
+   * - rx_first with rx_field = 1 after 367 chips of field 0
+     - field 1 starts
+   * - rx_first with rx_field = 1 at any other time
+     - framing: the slot is dropped, or the chip is ignored when no slot is
+       being received
+   * - a chip without rx_first after 367 chips of field 0, or whose rx_field
+       differs from the field
+     - framing: the slot is dropped
+   * - chips while no slot is being received, or after field 1's 367th chip
+     - ignored, no flag
+   * - chip finds the sample FIFO full
+     - overrun: the slot is dropped
+   * - CTRL.ENABLE low at a slot's first chip
+     - the slot is not started; its chips are ignored
 
 A dropped slot sets its flag in ``STATUS`` (OVERRUN or FRAMING), counts in
 ``DROP_COUNT``, takes its response by count, and produces no symbols. Chips
