@@ -838,6 +838,17 @@ rejects a plan that keeps every slot (``make late-drop-bad``). The same
 run is sign-off's extra bench (``jd_late_drop_tb`` in ``signoff/jd.toml``),
 so it counts for coverage and for the mutants, though not at a release.
 
+``make pairing`` (``tests/cases/pairing``) runs thirteen cases in which
+slots are dropped where the other runs never drop them: slots whose chips
+overflow the sample FIFO behind a burst macro that is still held, whether or
+not a later chip follows, an rx reset while the first chips of one or twelve
+slots wait in the FIFO, and 140 or 260 dropped slots or 12 bad responses
+ahead of the other stream. Each checks DROP_COUNT, STATUS and irq, and that
+every slot after the drops is solved with its own response, bit-exact. Six
+of the cases are sign-off's extra bench (``jd_pairing_tb``). Every case
+failed on the RTL before the drop mend of commit 561bb83
+(``runs/pairing.rst``).
+
 ``make replay-limits`` (``tests/cases/replay_limits``) runs the replay
 schedule at the limits of its ports on a generated copy of the testbench with
 three tests added. Responses offered as early as resp_tready allows keep every
