@@ -68,7 +68,8 @@ Two mutants of the new logic survived the design's own bench there. Mutant
 which only matters with eight or more first chips in the FIFO at the reset.
 Case 1c-many was added for it: twelve one-chip slots wait behind slot A at
 the reset. On the mutated RTL it fails (DROP_COUNT after rx reset reads
-00000004, expected 0000000c), and it passes on commit 561bb83. Mutant 98
+00000004, expected 0000000c), it passes on commit 561bb83, and on the RTL
+of commit 675acf3 it fails as well (reads 00000000). Mutant 98
 counts every lost chip as a new run of losses. Since the writer now empties
 the FIFO within a few clk_core cycles of a loss, at most one chip is lost in
 a run while chips come at least 6 rx_clk cycles apart, as the interface
