@@ -274,43 +274,53 @@ Each stage's predicted setup slack must not beat the post-route extracted
 slack on the 1,000 worst endpoints by more than its margin, so a stage that
 shows at least its margin of slack can be expected to close after routing.
 ``make margins`` (``scripts/stage_margins.tcl``) checks this on a routed run.
-The CTS and global-route margins come from that comparison on the four-cell
-design's last trials (trial10 and trial11 at b8b3a42, with the fixes listed
-under the table), with about a fifth added to the larger excess (trial8 for
-CTS); the three-cell layouts stay within them. The placement margin was
-derived again on trial14a, the layout of the run of record of release 1.2,
-by the same rule: its largest excess, 0.35 ns, with about a fifth added.
-The earlier margins (1.75, 1.60 and 0.30 ns, from release-1) covered paths
-that hold repair after the tree had padded, and 1.05 ns (release 1.1)
-covered the register file's counters, which the constraints then timed
-without the tree allowance.
+The margins come from every layout of the two-cell RTL (commit 932abe9 and
+later) and every RC fit tried on it, and never from the run that they are
+checked on: trials ta to tf, six layouts with four fits, two of them before
+placement took the global-route stage's repair margins. Each margin is the
+largest excess found there with about a fifth added. Trial tg, whose fit
+the flow now uses, is left out, because the release run lays out the same
+netlist with the same fit and flow and so repeats it. The trials are in
+``runs/closure.rst`` (Two cells: RC fit and stage margins).
 
-=========  =======  =========  =========  =============================================
-stage      margin   largest    mean       reason
-                    excess     excess
-=========  =======  =========  =========  =============================================
-placement  0.42 ns  0.35 ns    -0.07 ns   ideal clocks, with 0.4 ns of tree allowance
-                                          on clk_core setup, and on the setup
-                                          between clk_core and clk_ctl. The largest
-                                          excess is on the rotation cells' row
-                                          writes, which the tree and hold repair
-                                          lengthen in the dense band. On trials 13b
-                                          and 14b, with other RC fits, they reached
-                                          0.88 and 0.85 ns, so a change that moves
-                                          the layout needs the margin derived anew
-CTS        0.62 ns  0.49 ns    +0.10 ns   real clock latencies, wires still estimated
-                                          from placement; the rotation cells' row
-                                          writes lose up to 0.5 ns to global routes
-                                          and hold repair at that stage (0.61 ns on
-                                          the four-cell trial8)
-global     0.35 ns  0.20 ns    +0.02 ns   routes known to the gcell; the largest excess
-route                                     is on the vectoring cell's held registers,
-                                          where detailed routes add coupling (0.34 ns
-                                          on the four-cell trial8)
-=========  =======  =========  =========  =============================================
+=========  =======  =========  ===========  ==========================================
+stage      margin   largest    from         reason
+                    excess
+=========  =======  =========  ===========  ==========================================
+placement  1.15 ns  0.95 ns    trial td     ideal clocks, with 0.4 ns of tree
+                                            allowance, and wires estimated from
+                                            placement. The excess is on the rotation
+                                            cells' row writes, deep CORDIC paths
+                                            across the dense band whose global routes
+                                            detour, and it follows the fit. With
+                                            trial ta's fit (td, te), whose met1
+                                            capacitance is 11% below tb2's, it
+                                            reaches 0.81 to 0.95 ns, and with the
+                                            other fits 0.30 to 0.75 ns
+CTS        1.30 ns  1.07 ns    trial td     real clock latencies, wires still
+                                            estimated from placement; the same row
+                                            writes, whose launch clocks also gain
+                                            up to 0.17 ns on their capture clocks
+                                            once the tree's wires are routed
+global     0.37 ns  0.30 ns    trial tb2    routes known to the gcell; detailed
+route                                       routes add coupling on the held
+                                            registers and a few inputs
+=========  =======  =========  ===========  ==========================================
 
-Four causes of the old excess were fixed in the flow rather than covered by
-the margins. Each run is in ``runs/closure.rst``.
+On the fit that the flow uses (trial tg) the excess is 0.48, 0.48 and
+0.17 ns. Earlier margins were 0.42, 0.62 and 0.35 ns (release 1.2, from
+trial14a and the four-cell trials), 1.05 ns at placement (release 1.1) and
+1.75, 1.60 and 0.30 ns (release-1).
+
+Five causes of excess were fixed in the flow rather than covered by the
+margins. Each run is in ``runs/closure.rst``.
+
+* Placement repaired slew and load with no margin, and the global-route
+  stage with 20% and 10%, so nets near their limits were buffered only at
+  global route. Two such buffers cost a row write 0.87 ns on trial td.
+  Placement now repairs with the same margins (trials te against td: the
+  largest placement excess from 0.95 to 0.81 ns, setup after the ECO from
+  +0.80 to +1.13 ns).
 
 * Setup repair after the tree resized every cell for area and took up to
   1.2 ns from paths that met at placement. It now neither sizes down nor

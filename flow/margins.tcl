@@ -4,6 +4,6 @@
 # after routing, on the 1,000 worst endpoints. The reason for each figure is
 # in doc/floorplan.rst, section "Stage margins".
 
-set setup_margin(place) 0.42
-set setup_margin(cts) 0.62
-set setup_margin(grt) 0.35
+set setup_margin(place) 1.15
+set setup_margin(cts) 1.30
+set setup_margin(grt) 0.37

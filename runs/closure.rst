@@ -480,3 +480,63 @@ overflow is above release-9's in tracks although the channel mouths are
 clear, and is left as found. Sign-off on 13b's layout (``--only
 rtl,slack,electrical``) passed all three checks, with setup +1.45 ns and
 hold +0.090 ns.
+
+Two cells: RC fit and stage margins
+-----------------------------------
+
+The first layouts of the two-cell RTL (commit 932abe9: the drop mend, the
+48-bit pairing counts and rx_clk on the south edge) were laid out with
+``make eco JD_THREADS=4`` in clean clones, each with the RC fit named, and
+then ``make correlate margins``. On trial ta, with the flow's fit of
+trial13b, the correlation failed:
+
+::
+
+    FAIL correlate_rc: worst layer met1, estimate +12.8% against extraction (limit 5%)
+    FAIL stage_margins: place over its margin at 32 endpoints; cts over its margin at 52 endpoints
+      (largest excess/margin in ns: place +0.748/0.42, cts +0.935/0.62, grt +0.129/0.35)
+
+By the rule above the fit came from a layout of this netlist. Two fits were
+written, on ta and on tb2 (trial12c's fit, commit df5c3db), and each was
+laid out (td and tc). The largest placement excess of td, 0.95 ns on
+``u_array.rot[0].u_cell.row_re[33][2]``, traced to two load_slew buffers
+that the global-route stage's repair, with a 20% slew margin, put on the
+row-write net (0.87 ns), where placement's repair, with none, had left it.
+Commit 035073e gives placement the same margins, and te, tf and tg lay out
+the netlist with it.
+
+=====  ==================  ==========  ===========  ===================  ============  ==========
+trial  RC fit              placement   correlation  largest excess       setup / hold  grt over
+                           repair      worst layer  place / cts / grt    after ECO     adjusted
+                           margins                  (ns)                 (ns)          (edges,
+                                                                                       tracks)
+=====  ==================  ==========  ===========  ===================  ============  ==========
+ta     trial13b's          none        met1 +12.8%  0.75 / 0.94 / 0.13   +1.25 / 0.11  6,420
+                                                                                       11,806
+tb2    trial12c's          none        met2 -5.9%   0.63 / 0.64 / 0.30   +0.83 / 0.12  6,793
+                                                                                       13,979
+tc     tb2's own           none        met1 +6.1%   0.30 / 0.27 / 0.20   +1.18 / 0.09  4,161
+                                                                                       7,544
+td     ta's own            none        met1 +4.9%   0.95 / 1.07 / 0.13   +0.80 / 0.13  6,534
+                                                                                       11,327
+te     ta's own            20% / 10%   met2 +3.2%   0.81 / 0.98 / 0.21   +1.13 / 0.12  5,929
+                                                                                       11,079
+tf     trial13b's          20% / 10%   met1 +9.0%   0.47 / 0.48 / 0.24   +1.24 / 0.14  6,334
+                                                                                       12,364
+tg     tb2's own           20% / 10%   met1 +4.0%   0.48 / 0.48 / 0.17   +1.43 / 0.13  4,090
+                                                                                       6,722
+=====  ==================  ==========  ===========  ===================  ============  ==========
+
+Slack is the flow's own report after the ECO. The correlation's paths stayed
+within 10% on every trial (te the closest, 9.3% on a clk_ctl counter). Every
+layout routed with no violations, and none left a global-route edge over its
+full capacity.
+
+Trial tg, placement's repair margins with the fit written on tb2, passes
+the correlation and has the most slack, the least overflow and the
+smallest excess, so the flow takes that fit. Its layout is what the
+release run repeats, so it is left out of the margins, which come from ta
+to tf: 1.15, 1.30 and 0.37 ns, the largest excess of each stage (td, td and
+tb2) with about a fifth added (``doc/floorplan.rst``, Stage margins).
+ta's fit gives the largest placement and CTS excess because it makes met1
+11% lighter than tb2's, which placement's estimates read.

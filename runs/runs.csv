@@ -64,3 +64,10 @@ fl-v2,2026-12-23,8418ecf,grt,1.36,0.00,0.15,0,,,channels 60 60 80 100 at 711 row
 release-11,2026-12-23,5b9d0c9,signoff,1.418,0.00,0.118,0,0,4746244,make release in a clean clone stopped after sign-off; 711 rows; SIGNOFF FAIL (28 passed; ir failed on release 1.2's feed points); floorplan check rejected the north macro row outside its halo; 55096 synthesized cells; 143.94 mW at tt; 44679 cycles a slot; grt 6825 edges 9037 tracks over the adjusted capacity none over the full capacity; correlation and margins not run; see runs/release-11.rst
 tr,2026-12-23,f5b43fb,eco,1.00,0.00,0.10,0,,4759350,713-row outline with the new IR feed points; flow report after the ECO; sign-off size grid placement macros power ir pass (IR 0.65% VDD 0.61% VSS; 143.59 mW at tt); floorplan check passes at 47.4%; grt 5922 edges 7716 tracks over the adjusted capacity none over the full capacity; see runs/tr.rst
 ci18,2026-12-23,f5b43fb,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME beside trial tr's sign-off; 14 of 14 steps pass in 946 s (model 67 function 535 walk port checks 25 late responses 5 late drop 3 flow 153 floorplan rules 6 equivalence 25 early sign-off 93)
+ta,2026-12-24,acbfc20,eco,1.25,0.00,0.11,0,0,,two-cell RTL with the drop mend and rx_clk south; trial13b's RC fit; correlate_rc FAIL met1 +12.8%; largest excess place 0.748 cts 0.935 grt 0.129; grt 6420 edges 11806 tracks over the adjusted capacity; see runs/closure.rst
+tb2,2026-12-24,932abe9,eco,0.83,0.00,0.12,0,0,,as ta with trial12c's RC fit; correlate_rc FAIL met2 -5.9%; largest excess place 0.630 cts 0.642 grt 0.304; grt 6793 edges 13979 tracks over the adjusted capacity
+tc,2026-12-24,5699105,eco,1.18,0.00,0.09,0,0,,as ta with tb2's own RC fit; correlate_rc FAIL met1 +6.1%; largest excess place 0.301 cts 0.266 grt 0.202; grt 4161 edges 7544 tracks over the adjusted capacity
+td,2026-12-24,5699105,eco,0.80,0.00,0.13,0,0,,as ta with ta's own RC fit; correlate_rc PASS met1 +4.9%; largest excess place 0.952 cts 1.065 grt 0.130 (row writes; two load_slew buffers 0.87 ns at global route); grt 6534 edges 11327 tracks over the adjusted capacity
+te,2026-12-24,035073e,eco,1.13,0.00,0.12,0,0,,placement repair with the global-route slew and cap margins; ta's own RC fit; correlate_rc PASS met2 +3.2%; paths 9.3%; largest excess place 0.806 cts 0.976 grt 0.205; grt 5929 edges 11079 tracks over the adjusted capacity
+tf,2026-12-24,7723112,eco,1.24,0.00,0.14,0,0,,as te with trial13b's RC fit; correlate_rc FAIL met1 +9.0%; largest excess place 0.468 cts 0.477 grt 0.241; grt 6334 edges 12364 tracks over the adjusted capacity
+tg,2026-12-24,7723112,eco,1.43,0.00,0.13,0,0,,as te with tb2's own RC fit; correlate_rc PASS met1 +4.0%; paths 7.3%; largest excess place 0.479 cts 0.475 grt 0.173; grt 4090 edges 6722 tracks over the adjusted capacity; fit taken by the flow; left out of the margins as the release run repeats it
