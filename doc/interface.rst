@@ -143,8 +143,8 @@ Responses
 A response is 496 beats: beat 31k + c carries V[c][k], code k = 0 to 15,
 chip c = 0 to 30, with resp_tlast on beat 495. A response may be sent before
 the slot that it belongs to has started. Slots and responses are paired by
-48-bit counts, so either may run up to 2^47 - 1 ahead of the other. At one
-slot or one response every 100 ns that is over 160 days.
+48-bit counts, so either may run up to 2^47 - 1 ahead of the other. Even
+at one response every clk_core cycle that takes over 20 days.
 
 resp_tready is low while core reset is active and high once it has ended.
 After a response's resp_tlast it stays low until the block releases the
