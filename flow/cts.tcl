@@ -82,11 +82,13 @@ proc balance_latency {clock} {
 # On release-5 sign-off read 0.59 ns of slew, over the 0.5 ns limit, at the end
 # of the 1.3 mm wire from the clk_core root buffer to its first leaf, and at the
 # end of the 350 um wire that the last rx_clk delay cell drove to its tree. The
-# small trees now get a clock buffer behind their delay cells, and clock wires
-# over 800 um get buffers. On release-8 those were data buffers (buf_6 and
+# small trees now get a clock buffer behind their delay cells, and long clock
+# wires get buffers. On release-8 those were data buffers (buf_6 and
 # buf_8), whose slow edges put the sym_out registers 0.57 ns after the
 # clock's mean, over the port limit of 0.5 ns, and one leaf of a gated branch
-# at 0.57 ns of slew.
+# at 0.57 ns of slew. On the two-cell layout an 800 um rx_clk net from the
+# south mouth into the band detoured to 1.79 mm round the band's crowded met3
+# and ended at 0.53 ns, so the repair now cuts clock wires at 500 um.
 foreach clock {clk_ctl rx_clk} {
   set port [[ord::get_db_block] findBTerm $clock]
   lassign [[$port getBBox] ll] port_x port_y
@@ -97,9 +99,9 @@ foreach clock {clk_ctl rx_clk} {
 foreach inst [[ord::get_db_block] getInsts] {
   set before_repair([$inst getName]) 1
 }
-repair_clock_nets -max_wire_length 800
+repair_clock_nets -max_wire_length 500
 
-# The repair picks small data buffers (buf_4 on trial9), whose 800 um wires
+# The repair picks small data buffers (buf_4 on trial9), whose long wires
 # still end at up to 0.95 ns of slew in sign-off, so each of its buffers
 # becomes a clkbuf_16.
 foreach inst [[ord::get_db_block] getInsts] {
