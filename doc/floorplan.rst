@@ -276,12 +276,13 @@ shows at least its margin of slack can be expected to close after routing.
 ``make margins`` (``scripts/stage_margins.tcl``) checks this on a routed run.
 The margins come from every layout of the two-cell RTL (commit 932abe9 and
 later) and every RC fit tried on it, and never from the run that they are
-checked on: trials ta to tf, six layouts with four fits, two of them before
-placement took the global-route stage's repair margins. Each margin is the
-largest excess found there with about a fifth added. Trial tg, whose fit
-the flow now uses, is left out, because the release run lays out the same
-netlist with the same fit and flow and so repeats it. The trials are in
-``runs/closure.rst`` (Two cells: RC fit and stage margins).
+checked on: trials ta to tg, seven layouts with four fits, four of them
+before placement took the global-route stage's repair margins and all
+before the CTS stage cut clock wires at 500 um. Each margin is the largest
+excess found there with about a fifth added. Trial th, the flow as it
+stands with the fit it uses, is left out, because the release run lays out
+the same netlist with the same fit and flow and so repeats it. The trials
+are in ``runs/closure.rst`` (Two cells: RC fit and stage margins).
 
 =========  =======  =========  ===========  ==========================================
 stage      margin   largest    from         reason
@@ -307,8 +308,8 @@ route                                       routes add coupling on the held
                                             registers and a few inputs
 =========  =======  =========  ===========  ==========================================
 
-On the fit that the flow uses (trial tg) the excess is 0.48, 0.48 and
-0.17 ns. Earlier margins were 0.42, 0.62 and 0.35 ns (release 1.2, from
+With the flow and fit as they stand (trial th) the excess is 0.73, 0.72
+and 0.29 ns. Earlier margins were 0.42, 0.62 and 0.35 ns (release 1.2, from
 trial14a and the four-cell trials), 1.05 ns at placement (release 1.1) and
 1.75, 1.60 and 0.30 ns (release-1).
 

@@ -525,6 +525,9 @@ tf     trial13b's          20% / 10%   met1 +9.0%   0.47 / 0.48 / 0.24   +1.24 /
                                                                                        12,364
 tg     tb2's own           20% / 10%   met1 +4.0%   0.48 / 0.48 / 0.17   +1.43 / 0.13  4,090
                                                                                        6,722
+th     tb2's own, clock    20% / 10%   met1 +1.8%   0.73 / 0.72 / 0.29   +1.08 / 0.13  4,136
+       wires cut at                                                                    counted
+       500 um
 =====  ==================  ==========  ===========  ===================  ============  ==========
 
 Slack is the flow's own report after the ECO. The correlation's paths stayed
@@ -534,9 +537,31 @@ full capacity.
 
 Trial tg, placement's repair margins with the fit written on tb2, passes
 the correlation and has the most slack, the least overflow and the
-smallest excess, so the flow takes that fit. Its layout is what the
-release run repeats, so it is left out of the margins, which come from ta
-to tf: 1.15, 1.30 and 0.37 ns, the largest excess of each stage (td, td and
-tb2) with about a fifth added (``doc/floorplan.rst``, Stage margins).
+smallest excess, so the flow takes that fit. The margins were taken from
+ta to tf: 1.15, 1.30 and 0.37 ns, the largest excess of each stage (td, td
+and tb2) with about a fifth added (``doc/floorplan.rst``, Stage margins).
 ta's fit gives the largest placement and CTS excess because it makes met1
 11% lighter than tb2's, which placement's estimates read.
+
+The first release run on that flow (release-12, commit 78d4e6f) repeated
+tg's layout and failed sign-off on one check:
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 281 s
+            fail slew/func/ss_100C_1v60: 4 pins over; worst antload39/A 0.5317 ns (at most 0.5),
+                 clkbuf_4_5__f_rx_clk/A 0.5317 ns (at most 0.5)
+
+All four pins are on ``clknet_3_1_0_rx_clk``, the rx_clk tree net from a
+clock buffer in the south-pin channel to a branch in the band. Its Steiner
+length was about 800 um, at the CTS stage's limit for clock wires, but the
+router took it north on met4 to y = 1,195 um and back, round the crowded
+met3 of the band's south half: 1,788 um and 0.32 pF. The flow's own
+extraction read 0.30 pF and passed it, just under the limit. Commit
+01251be cuts clock wires at 500 um. Trial th, that flow with tb2's fit,
+passed sign-off's electrical and slack checks (setup +1.257 ns, hold
++0.125 ns), the correlation (met1 +1.8%, paths 8.7%) and the margins
+(0.73, 0.72 and 0.29 ns), with +1.08 ns after the ECO by the flow's report.
+Its excess is within the margins derived from ta to tg, which tg does not
+change. The rest of release-12's checks passed: 28 of sign-off's, DRC and
+LVS among them, and every project check.
