@@ -162,8 +162,9 @@ ctl_rst_n   Sets every register and STATUS to its reset value. Slots in
             flight finish with their own copies of DEPTH, CODE_MASK and
             SCALE, and later slots take the reset values unless they are
             written again. The AXI4-Lite ready signals and irq are low.
-rx_rst_n    Clears the sample FIFO on both sides. The slot being received is
-            dropped with STATUS.FRAMING and counted in DROP_COUNT, and it
+rx_rst_n    Clears the sample FIFO on both sides. The slot being received,
+            and every slot whose first chip still waits in the FIFO, is
+            dropped with STATUS.FRAMING and counted in DROP_COUNT, and each
             still takes its response.
 ==========  ==================================================================
 

@@ -526,7 +526,7 @@ tf     trial13b's          20% / 10%   met1 +9.0%   0.47 / 0.48 / 0.24   +1.24 /
 tg     tb2's own           20% / 10%   met1 +4.0%   0.48 / 0.48 / 0.17   +1.43 / 0.13  4,090
                                                                                        6,722
 th     tb2's own, clock    20% / 10%   met1 +1.8%   0.73 / 0.72 / 0.29   +1.08 / 0.13  4,136
-       wires cut at                                                                    7,465  
+       wires cut at                                                                    7,465
        500 um
 =====  ==================  ==========  ===========  ===================  ============  ==========
 
