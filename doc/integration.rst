@@ -1,16 +1,15 @@
 Integration notes
 =================
 
-``jd`` is hardened flat as one block of 2,412.24 by 2,125.32 um. Its 230
+``jd`` is hardened flat as one block of 2,412.24 by 1,973.00 um. Its 230
 signal pins sit on the west (samples and responses), east (soft symbols)
 and south (registers, scan, the three clocks and the three resets) edges,
 and its supply comes in on met5 straps that run the full width of the
 block. These notes are for the engineers of the modem top. Figures come
-from run release-10 (``make release`` from an empty build folder at commit
-2010589), the run of release 1.2, with three rotation cells, except where
-the main branch's replay at two cells is named; the tables of
-port slacks and clock arrivals are printed by ``scripts/port_figures.py``
-from that run's sign-off folder.
+from run release-13 (``make release`` from an empty build folder at commit
+35a68e1), the run of release 1.3, with two rotation cells and the replay
+schedule. The tables of port slacks and clock arrivals are printed by
+``scripts/port_figures.py`` from that run's sign-off folder.
 
 Views
 -----
@@ -48,10 +47,10 @@ file                           content
 
 ``make handoff-check`` reads the views back. The abstract is compared with
 the routed DEF, and each Liberty view is timed as a cell in a test top with
-the block's budgets. On release-10 its 75 port slacks were within 8.7 ps of
+the block's budgets. On release-13 its 75 port slacks were within 8.6 ps of
 sign-off's at each of the three corners, each view written in a session of
 its own, and its 30 pin capacitances within 0.5 fF of the extraction's
-(``runs/release-10.rst``; the method is in the record *Hand-off views of
+(``runs/release-13.rst``; the method is in the record *Hand-off views of
 release-4 and their read-back*).
 
 Two rules apply when the top times the block from the views. The top must
@@ -83,23 +82,23 @@ relation to either, since it only crosses through the sample FIFO.
 The block's trees are deep. Inside it, clk_ctl and rx_clk carry delay cells.
 rx_clk's are set so that the sample FIFO's registers are clocked close to
 the clk_core registers; clk_ctl gets only as many as balance the hold slack
-of the paths in the two directions between clk_core and clk_ctl, so its
-registers are clocked about 0.7 ns before the clk_core registers at ss. The
+of the paths in the two directions between clk_core and clk_ctl, and its
+registers are clocked within 0.05 ns of the clk_core registers at ss. The
 mean arrival at the registers, from the clock pin with sign-off's drivers,
 was:
 
 ========  ============  ============  ============
 clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ============  ============  ============
-clk_core  4.214 ns      2.354 ns      1.571 ns
-clk_ctl   3.551 ns      1.988 ns      1.334 ns
-rx_clk    5.174 ns      2.890 ns      1.933 ns
+clk_core  4.493 ns      2.499 ns      1.667 ns
+clk_ctl   4.459 ns      2.484 ns      1.664 ns
+rx_clk    4.629 ns      2.602 ns      1.745 ns
 ========  ============  ============  ============
 
 The port budgets below count from that mean arrival, not from the pin. A
 top register that talks to a block port and is clocked at the time of the
-block's pin therefore launches about 4.2 ns early at ss for a clk_core port
-(3.6 ns for clk_ctl, 5.2 ns for rx_clk), which the Liberty views account
+block's pin therefore launches about 4.5 ns early at ss for a clk_core port
+(4.5 ns for clk_ctl, 4.6 ns for rx_clk), which the Liberty views account
 for.
 
 Port budgets and loads
@@ -114,19 +113,19 @@ are the worst that sign-off's table of endpoints lists for it.
 ========================  ====  ========  ========  ======  ===========  ==========
 ports                     dir   clock     budget    load    setup slack  hold slack
 ========================  ====  ========  ========  ======  ===========  ==========
-rx_valid, rx_first,       in    rx_clk    26.0 ns           34.47 ns     0.147 ns
+rx_valid, rx_first,       in    rx_clk    26.0 ns           34.31 ns     0.128 ns
 rx_field, rx_i, rx_q
-resp_tvalid, resp_tdata,  in    clk_core  4.5 ns            2.08 ns      0.148 ns
+resp_tvalid, resp_tdata,  in    clk_core  4.5 ns            2.09 ns      0.237 ns
 resp_tlast
-resp_tready               out   clk_core  4.5 ns    10 fF   4.76 ns      0.868 ns
-sym_tready                in    clk_core  7.0 ns            1.81 ns      0.191 ns
-sym_tvalid, sym_tdata,    out   clk_core  7.0 ns    25 fF   3.30 ns      0.326 ns
+resp_tready               out   clk_core  4.5 ns    10 fF   4.68 ns      0.863 ns
+sym_tready                in    clk_core  7.0 ns            1.26 ns      0.189 ns
+sym_tvalid, sym_tdata,    out   clk_core  7.0 ns    25 fF   3.73 ns      0.284 ns
 sym_tlast, sym_tuser
-axil_* inputs             in    clk_ctl   10.2 ns           9.79 ns      0.132 ns
-axil_* outputs, irq       out   clk_ctl   10.2 ns   15 fF   12.84 ns     0.251 ns
+axil_* inputs             in    clk_ctl   10.2 ns           9.57 ns      0.134 ns
+axil_* outputs, irq       out   clk_ctl   10.2 ns   15 fF   12.40 ns     0.261 ns
 ========================  ====  ========  ========  ======  ===========  ==========
 
-sym_tready carries the block's worst setup path (1.81 ns at ss, into the
+sym_tready carries the block's worst setup path (1.26 ns at ss, into the
 symbol output's ``sym_tdata`` registers), so the demodulator's 7.0 ns is the budget with least
 room. The resets have no budget. Each is bounded to
 12.8 ns from its pin to its synchronizers and has no hold check. scan_in and
@@ -194,12 +193,10 @@ Streams and slots
 The response of a slot (496 beats) must deliver its last beat at most
 8,000 clk_core cycles after the first chip of the slot's second field. Then,
 with sym_tready high, the last symbol leaves within 48,000 clk_core cycles
-of the slot's last chip. On the main branch after release 1.2 (two rotation
-cells and the replay schedule, commit 17c8de4), the testbench's workload
-run, six slots back to back at the frame timing (*Joint detector
-interface*, Frame timing) with each response at that deadline, measures
-44,679 cycles for every slot (run release-11, sign-off's bench). Release
-1.2 measured 43,356 at three cells.
+of the slot's last chip. The testbench's workload run, six slots back to
+back at the frame timing (*Joint detector interface*, Frame timing) with
+each response at that deadline, measures 44,679 cycles for every slot (run
+release-13, sign-off's bench). Release 1.2 measured 43,356 at three cells.
 
 The block has no time-out. A late response holds back its slot's factor
 pass by as much as it is late. With the replay, every response may end up
@@ -247,8 +244,7 @@ Scan
 ----
 
 The block is full scan with eight chains, scan_in[i] to scan_out[i]. The
-even chains hold 2,164 flops and the odd chains 2,165, 17,316 in all, and
-none inverts. The flops are walked rx_clk first, then clk_core, then clk_ctl, so
+chains hold 1,783 or 1,784 flops, 14,265 in all, and none inverts. The flops are walked rx_clk first, then clk_core, then clk_ctl, so
 chain 0 passes from rx_clk to clk_core and chain 7 from clk_core to clk_ctl.
 Each of these two changes has a lock-up latch (sky130_fd_sc_hd__dlxtn_1) on
 the launching clock. ``jd_scan_chains.txt`` gives the flop order.
@@ -258,39 +254,39 @@ In shift, scan_mode and scan_en are both high and all three clocks run at
 synchronizers, so that shifting never clears a chain, and the reset pins
 then reach the flops directly. The tester must therefore hold all three
 resets high while shifting. The clock gates take scan_en as their test
-enable. The shift mode was signed off with +18.49 ns of setup and +0.121 ns of
+enable. The shift mode was signed off with +18.57 ns of setup and +0.125 ns of
 hold slack.
 
 Supply
 ------
 
-The supply pins are the met5 straps VDD and VSS, 41 of each, which run from
+The supply pins are the met5 straps VDD and VSS, 37 of each, which run from
 the west to the east edge. They come in pairs of 3.2 um straps every 56 um,
 and a pair of 1.6 um straps lies at each end of each macro row. Signals use
 met1 to met4 only, so met5 between the straps is free for the chip.
 
 The IR analysis fed every strap only at its two ends (x = 1.00 and
-2,411.24 um), 82 points for each rail, and counted 4 mW for every SRAM. On
-that basis the block drops 0.58% on VDD (10.4 mV at u_gen_b) and 0.59% on
-VSS (10.6 mV at u_gen_b), against 3%. The top must feed every strap at both
+2,411.24 um), 74 points for each rail, and counted 4 mW for every SRAM. On
+that basis the block drops 0.65% on VDD (11.6 mV at u_gen_a) and 0.61% on
+VSS (10.9 mV at u_gen_b), against 3%. The top must feed every strap at both
 ends on met5. Its own drop up to those points adds to the block's, so with
-the same 3% per rail the top keeps 2.4% for itself.
+the same 3% per rail the top keeps 2.35% for itself.
 
 Power
 -----
 
-The block draws 159.3 mW at tt_025C_1v80 in the func mode, with the
+The block draws 145.2 mW at tt_025C_1v80 in the func mode, with the
 activity of the testbench's workload run: six slots back to back at depth
 4 with all 16 codes.
 
 ==============  ========
 part            mW
 ==============  ========
-registers       53.1
-logic           21.2
-clock tree      23.3
-SRAMs           61.7
-total           159.3
+registers       43.5
+logic           16.9
+clock tree      20.4
+SRAMs           64.4
+total           145.2
 ==============  ========
 
 Of the SRAMs' share, 40.0 mW is the 4 mW a macro that sign-off adds to what
