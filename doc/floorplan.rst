@@ -96,13 +96,16 @@ um in all. Each row of macros blocks about 697 um of height, so the ten
 macros block 2,162.70 x 1,393.98 = 3.015 mm2 whatever the height.
 
 The netlist frozen for release 1.3 (commit 17c8de4, two rotation cells and the
-replay) has 55,106 cells and 13,936 flops besides the SRAMs, and 0.761 mm2 of
-cells enter placement once the flops are scan flops and the taps are in. At
-48% the free area must be 1.586 mm2. The floorplan check counts each
+replay) had 55,106 cells and 13,936 flops besides the SRAMs, and 0.761 mm2 of
+cells entered placement once the flops were scan flops and the taps were
+in. At 48% the free area must be 1.586 mm2. The floorplan check counts each
 column's halo clipped at the core edge, as above, and gives 1.577 mm2 at 711
 rows and 1.606 mm2 at 713, while 712 rows leave the north macro row off the
 6.9 um rule below. So the core is 713 rows (1,939.36 um), and the check
-measures 47.4% (0.7612 mm2 over 1.6060 mm2, trial tr). A first layout at 711
+measured 47.4% (0.7612 mm2 over 1.6060 mm2, trial tr). The drop mend of
+commit 561bb83 brings the release's netlist to 56,280 cells and 14,265
+flops, and 0.7774 mm2, which the check measures at 48.4% on release-13,
+within its two points of 48%, so the outline stays. A first layout at 711
 rows (run release-11) measured 48.3%, but its north macros stood 10.5 um from
 the core edge, outside their halo, which the check rejects. Release 1.2's netlist at three cells
 (0.943 mm2) kept 769 rows in a die of 2,412.24 x 2,125.32 um, and release

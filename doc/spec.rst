@@ -969,35 +969,40 @@ section Replay schedule), because the requirements' bound failed at two cells
 with two passes a slot (run follow-r2). Commit 17c8de4 packs the
 sequencer's register arrays for the same comparison and changes no function.
 The units whose function should not change are proved equal to release 1.2's
-RTL (``make equiv-frozen``).
+RTL (``make equiv-frozen``). Commit 561bb83 counts and drops the slots whose
+chips are still in the sample FIFO or lost there, and widens the pairing
+counts to 48 bits, because the pairing runs failed (``runs/pairing.rst``).
 
 The requirements call their cell figures estimates, and the limits hold the
 synthesized count to 76,000 cells, twice the estimate of about 38,000. The
-frozen RTL synthesizes at ss_100C_1v60 to 55,106 standard cells and the 10
-SRAM macros, with 13,936 flops, 1.45 times the estimate (release 1.2 had
-67,804 at R = 3). The units, from the synthesis run that keeps them
-(``reports/units.rpt``, run release-11), are:
+RTL of release 1.3 synthesizes at ss_100C_1v60 to 56,280 standard cells and
+the 10 SRAM macros, with 14,265 flops, 1.48 times the estimate (release 1.2
+had 67,804 at R = 3). The units, from the synthesis run that keeps them
+(``reports/units.rpt``, run release-13), are:
 
 =====================  ==========  ==========  ================================
 unit                   R = 2       7aebfc1,    note
                        (1.3)       R = 3
 =====================  ==========  ==========  ================================
-jd_rot_cell            15,216 to   15,159 to   each; two of them (three in
-                       15,399      15,660      1.2), with the replay input
-jd_vec_cell            5,830       6,210
-jd_backsub             8,958       9,068
-jd_seq                 5,717       3,834       phases, rotation homes, write
-                                               queue and fetches
-jd_array               414         538
-jd_rx_fifo             917         935
-other units and top    3,132       2,040       registers, stream ports, SRAM
+jd_rot_cell            15,410 to   15,159 to   each; two of them (three in
+                       15,418      15,660      1.2), with the replay input
+jd_vec_cell            5,841       6,210
+jd_backsub             8,971       9,068
+jd_seq                 6,780       3,834       phases, rotation homes, write
+                                               queue and fetches, 48-bit
+                                               pairing counts
+jd_array               395         538
+jd_rx_fifo             1,103       935         with the loss and first-chip
+                                               counts
+other units and top    3,354       2,040       registers, stream ports, SRAM
                                                wrappers, the rotation store's
-                                               port selects, beat buffer
-total of the units     55,583      68,759      the flat build has 55,106
+                                               port selects, beat buffer,
+                                               burst writer
+total of the units     57,272      68,759      the flat build has 56,280
 =====================  ==========  ==========  ================================
 
-The standard cells take 0.648 mm2 after synthesis and 0.761 mm2 once the
-flops are scan flops and the taps are in, which is the area that the
-utilization counts. At 48% that needs a core of 713 rows, so the die is
+The standard cells take 0.777 mm2 once the flops are scan flops and the
+taps are in, which is the area that the utilization counts. At 48% that
+needs a core of 713 rows, so the die is
 2,412.24 x 1,973.00 um (4.759 mm2, release 1.2: 5.127 mm2). The derivation is
 in ``floorplan.rst``.
