@@ -75,3 +75,4 @@ release-12,2026-12-24,78d4e6f,signoff,1.6603,0.00,0.12455,0,0,4759300,make relea
 th,2026-12-24,01251be,eco,1.08,0.00,0.13,0,0,,clock wires cut at 500 um; tb2's RC fit; sign-off parasitics electrical slack pass (setup +1.2568 hold +0.12504); correlate_rc PASS met1 +1.8% paths 8.7%; largest excess place 0.732 cts 0.721 grt 0.286; grt 4136 edges 7465 tracks over the adjusted capacity
 release-13,2026-12-24,35a68e1,signoff,1.2568,0.00,0.12504,0,0,4759350,make release JD_THREADS=4 SIGNOFF_JOBS=8 in a clean clone from an empty build folder; run of record of release 1.3; SIGNOFF PASS (29 checks) and release bars PASS (30); layout identical to trial th; 55442 cells (56280 synthesized; 14265 flops); 145.16 mW at tt; IR 0.645% VDD 0.606% VSS; correlation met1 +1.8% paths 8.7%; margins 0.732 0.721 0.286 against 1.15 1.30 0.37; grt 4136 edges 7465 tracks over the adjusted capacity none over the full capacity; 2957 s; see runs/release-13.rst
 ci19,2026-12-24,4754ff6,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME; 15 of 15 steps pass in 470 s (model 25 function 262 walk port checks 18 late responses and late drop 6 pairing 15 flow 68 floorplan rules 13 equivalence 17 early sign-off 45)
+ci20,2026-12-24,ba1b276,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME at the release README; 15 of 15 steps pass in 482 s
