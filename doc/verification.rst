@@ -838,16 +838,21 @@ rejects a plan that keeps every slot (``make late-drop-bad``). The same
 run is sign-off's extra bench (``jd_late_drop_tb`` in ``signoff/jd.toml``),
 so it counts for coverage and for the mutants, though not at a release.
 
-``make pairing`` (``tests/cases/pairing``) runs thirteen cases in which
+``make pairing`` (``tests/cases/pairing``) runs twenty-one cases in which
 slots are dropped where the other runs never drop them: slots whose chips
 overflow the sample FIFO behind a burst macro that is still held, whether or
 not a later chip follows, an rx reset while the first chips of one or twelve
-slots wait in the FIFO, and 140 or 260 dropped slots or 12 bad responses
-ahead of the other stream. Each checks DROP_COUNT, STATUS and irq, and that
-every slot after the drops is solved with its own response, bit-exact. Six
-of the cases are sign-off's extra bench (``jd_pairing_tb``). Every case
-failed on the RTL before the drop mend of commit 561bb83
-(``runs/pairing.rst``).
+slots wait in the FIFO, an rx reset whose pin falls beside the rx_clk edge
+that samples a slot's only chip (from three edges before the fall to two
+after it), and 140 or 260 dropped slots or 12 bad responses ahead of the
+other stream. Each checks DROP_COUNT, STATUS and irq, and that every slot
+after the drops is solved with its own response, bit-exact. Six of the cases
+are sign-off's extra bench (``jd_pairing_tb``). The thirteen cases other
+than 1d each failed on the RTL before the drop mend of commit 561bb83
+(``runs/pairing.rst``). On commit c21b4f2 four of the eight 1d runs fail:
+the three with the chip on the last rx_clk edge before the fall or on one of
+the two edges after it, and the one with the chip an edge earlier and the
+fall 1 ns after that last edge (``tests/cases/pairing/README.rst``).
 
 ``make replay-limits`` (``tests/cases/replay_limits``) runs the replay
 schedule at the limits of its ports on a generated copy of the testbench with

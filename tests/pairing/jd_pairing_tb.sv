@@ -1410,6 +1410,8 @@ module jd_pairing_tb;
   int dropped_slots = 140;
   int bad_responses = 12;
   int waiting_slots = 12;
+  int race_chip = 0;
+  int race_fall = 32000;
 
   localparam int FAST_FIELD_EDGES = 2212;
   localparam int SECOND_SLOT_EDGES = 7404;
@@ -1649,6 +1651,109 @@ module jd_pairing_tb;
     final_checks(2, waiting_slots);
   endtask
 
+  // rx port and rx_rst_n around edge RACE_EDGE, for 1d
+  // Edge 209 comes 0.14 ns after a rising clk_core edge, so a fall up to
+  // 12.6 ns after it reaches the core side at the same edge as the FIFO write
+  // of a chip sampled on edge 208.
+  localparam longint unsigned RACE_EDGE = 209;
+  bit race_watch = 1'b0;
+  realtime race_edge_time = 0;
+  realtime race_next_time = 0;
+  realtime core_edge_time = 0;
+  realtime race_core_time = 0;
+  int port_chips = 0;
+  longint unsigned port_chip_edge = 0;
+  logic [2:0] port_chip_bits = '0;
+  int reset_low_edges = 0;
+
+  always @(posedge clk_core) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge rx_clk) begin
+    if (race_watch && rx_edges + 1 == RACE_EDGE) begin
+      race_edge_time = $realtime;
+      race_core_time = core_edge_time;
+    end
+    if (race_watch && rx_edges == RACE_EDGE) begin
+      race_next_time = $realtime;
+    end
+    if (race_watch && !rx_rst_n) begin
+      reset_low_edges++;
+    end
+    if (rx_valid) begin
+      port_chips++;
+      port_chip_edge = rx_edges + 1;
+      port_chip_bits = {rx_first, rx_field, rx_rst_n};
+    end
+  end
+
+  // 1d: a slot's only chip on edge RACE_EDGE + race_chip, rx_rst_n falling
+  // race_fall ps after edge RACE_EDGE, then a fast slot C
+  task automatic case_reset_race();
+    longint unsigned chip_edge = longint'(RACE_EDGE) + race_chip;
+    longint unsigned start;
+    realtime fall_time;
+    realtime rise_time;
+    logic [31:0] flags;
+
+    if (race_chip < -3 || race_chip > 2 || race_fall < 1 || race_fall > 65103
+        || reset_edges < 3 || reset_edges > 20) begin
+      fail("run options out of range for 1d");
+      finish_run();
+    end
+    $display("pairing %s: first chip on rx_clk edge %0d, rx_rst_n low %0d ps after edge %0d for %0d cycles",
+             pairing_case, chip_edge, race_fall, RACE_EDGE, reset_edges);
+    watchdog_cycles = 200000;
+    race_watch = 1'b1;
+    fork
+      begin
+        fork
+          send_chip(1'b1, 1'b0, chip_words[2 * CHIPS][23:0], FAST_SPACING, chip_edge);
+          begin
+            while (rx_edges + 1 < RACE_EDGE) @(negedge rx_clk);
+            @(posedge rx_clk);
+            #(race_fall / 1000.0);
+            rx_rst_n = 1'b0;
+            fall_time = $realtime;
+            repeat (reset_edges) @(posedge rx_clk);
+            #(race_fall / 1000.0);
+            rx_rst_n = 1'b1;
+            rise_time = $realtime;
+          end
+        join
+        $display("pairing %s: edge %0d at %0.3f ns (clk_core rose at %0.3f ns), rx_rst_n low from %0.3f to %0.3f ns",
+                 pairing_case, RACE_EDGE, race_edge_time, race_core_time, fall_time, rise_time);
+        check_premise(fall_time > race_edge_time && fall_time < race_next_time,
+                      $sformatf("rx_rst_n falls at %0.3f ns, not between edge %0d at %0.3f ns and the next at %0.3f ns",
+                                fall_time, RACE_EDGE, race_edge_time, race_next_time));
+        check_premise(port_chips == 1 && port_chip_edge == chip_edge,
+                      $sformatf("%0d chips at the rx port, the last on edge %0d", port_chips, port_chip_edge));
+        check_premise(port_chip_bits == {2'b10, race_chip <= 0},
+                      $sformatf("the chip has rx_first, rx_field and rx_rst_n %b", port_chip_bits));
+        check_premise(reset_low_edges == reset_edges,
+                      $sformatf("rx_rst_n is low at %0d rx_clk edges", reset_low_edges));
+
+        wait_core_cycles(100);
+        check_register(REG_DROP_COUNT, 32'h1, "DROP_COUNT after rx reset");
+        check_drop_flags(STATUS_FRAMING, flags);
+
+        start = rx_edges + 2;
+        expect_slot(1, 2);
+        $display("cycle %0d: slot C starts on rx_clk edge %0d", cycle, start);
+        send_chips(1, 2, 0, 0, CHIPS, FAST_SPACING, start);
+        send_chips(1, 2, 1, 0, CHIPS, FAST_SPACING, start + FAST_FIELD_EDGES);
+      end
+      begin
+        send_response(1);
+        send_response(2);
+      end
+    join
+    wait_for_slots(1);
+    status_expected |= flags;
+    final_checks(1, 1);
+  endtask
+
   // 2a: many framing drops, then a good slot, and every response after its
   // first chip. Among the first responses every fourth has its tlast 20
   // beats late, and the later ones are a single beat.
@@ -1725,6 +1830,8 @@ module jd_pairing_tb;
     void'($value$plusargs("dropped_slots=%d", dropped_slots));
     void'($value$plusargs("bad_responses=%d", bad_responses));
     void'($value$plusargs("waiting_slots=%d", waiting_slots));
+    void'($value$plusargs("race_chip=%d", race_chip));
+    void'($value$plusargs("race_fall=%d", race_fall));
     if (bad_responses < 1 || bad_responses >= MAX_RUN_SLOTS || dropped_slots < 1
         || waiting_slots < 1 || waiting_slots > 15) begin
       fail("run options out of range");
@@ -1747,6 +1854,7 @@ module jd_pairing_tb;
       "1c": case_rx_reset(1'b0);
       "1c-overflow": case_rx_reset(1'b1);
       "1c-many": case_rx_reset_many();
+      "1d": case_reset_race();
       "2a": case_many_drops();
       "2b": case_bad_first();
       default: begin
