@@ -138,8 +138,8 @@ Resets
 The three resets are active low and asynchronous at the pins. Each passes a
 two-flop synchronizer on the clock of its domain, which delays assertion and
 release by two clock edges, so the clocks must run while a reset is low.
-The sample FIFO takes the AND of core_rst_n and rx_rst_n on both of its
-sides, so either of these two reaches clk_core and rx_clk logic. Each reset
+core_rst_n clears the sample FIFO on both of its sides, so it reaches
+clk_core and rx_clk logic. rx_rst_n only closes the rx port. Each reset
 pin must stay low for at least 16 clk_core cycles on core_rst_n (three
 rx_clk periods, because it also resets the sample FIFO's rx_clk side), 3
 rx_clk cycles on rx_rst_n and 2 clk_ctl cycles on ctl_rst_n. Each reset
@@ -161,10 +161,10 @@ ctl_rst_n   Sets every register and STATUS to its reset value. Slots in
             flight finish with their own copies of DEPTH, CODE_MASK and
             SCALE, and later slots take the reset values unless they are
             written again. The AXI4-Lite ready signals and irq are low.
-rx_rst_n    Clears the sample FIFO on both sides. The slot being received,
-            and every slot whose first chip still waits in the FIFO, is
-            dropped with STATUS.FRAMING and counted in DROP_COUNT, and each
-            still takes its response.
+rx_rst_n    Closes the rx port. The slot being received, and every slot
+            whose first chip still waits in the FIFO, is dropped with
+            STATUS.FRAMING and counted in DROP_COUNT, and each still takes
+            its response.
 ==========  ==================================================================
 
 At power-up the top must keep this order:

@@ -812,7 +812,8 @@ Two slots can be in flight. These rules keep them apart.
   chips in the FIFO at the loss is dropped with it, and so is a slot whose
   first chip is lost. The FIFO counts its losses, and lost first chips of
   field 0, apart from its entries, so the burst writer learns of them with
-  no later chip. A slot whose first chip is lost, or still waits at the
+  no later chip. An rx reset is handled the same way, with
+  ``STATUS.FRAMING``. A slot whose first chip is lost, or still waits at the
   head of the FIFO when it is dropped, never reaches the sequencer's
   stages. The burst writer reports it as void, and the sequencer counts it
   as started and dropped in the same cycle.
@@ -891,13 +892,11 @@ core      Clears the sequencer, array, back-substitution, burst writer,
 ctl       Clears the registers and status to their reset values. Slots in
           flight keep their own copies of DEPTH, CODE_MASK and SCALE. Slots
           that start during or after it take the reset values.
-rx        Clears the sample FIFO on both sides. The slot being received,
-          and a slot whose first chip waits at the head of the FIFO, are
-          dropped and counted in DROP_COUNT, and still take their
-          responses. A first chip that the rx port takes in the last two
-          rx_clk cycles before rx_rst_n falls, or at the two edges after,
-          may be cleared with the FIFO before the core sees it. Its slot
-          is then not counted.
+rx        Closes the rx port. The chips taken before it stay in the
+          sample FIFO. The slot being received, and every slot whose first
+          chip was taken before the reset and is still in the FIFO, are
+          dropped with STATUS.FRAMING, counted in DROP_COUNT, and still
+          take their responses.
 ========  ===================================================================
 
 Each reset pin must stay low for at least 16 clk_core cycles on core_rst_n
@@ -906,8 +905,11 @@ side), 3 rx_clk cycles on rx_rst_n and 2 clk_ctl cycles on ctl_rst_n. Each
 reset alone, at these lengths and amid traffic, gives the outcomes of the
 table above.
 
-The FIFO's two sides are always reset together: each side takes the AND of
-rx_rst_n and core_rst_n through its own synchronizer.
+Only core_rst_n clears the sample FIFO, each side through its own
+synchronizer. The AND of rx_rst_n and core_rst_n passes a third synchronizer
+on rx_clk, whose output closes the rx port. The FIFO counts rx resets and
+marks the first chip written after each, so the burst writer finds every
+reset in its place among the chips, as it finds a loss.
 
 Modes. In ``func`` scan_mode and scan_en are 0. In ``shift`` both are 1 and
 every clock runs at 50 ns. The design is full scan with eight chains, stitched

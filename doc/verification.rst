@@ -310,7 +310,7 @@ Not checked
 * That a reset in test mode acts before the second clock edge. The reset
   checks look at the same edges as in functional mode, so they catch a
   bypass that keeps its domain out of reset, but not one that acts two
-  edges late. The sample FIFO's two synchronizers are not tried in test mode
+  edges late. The two synchronizers on rx_clk are not tried in test mode
   at all, because no output shows when the rx side is reset. An RTL copy
   whose four bypasses all pass 1 passed reset_rx even with scan_mode high
   during its rx reset, so that run keeps scan_mode low.

@@ -66,7 +66,7 @@ proc sync_flop {block sync stage} {
   return [lindex $found 0]
 }
 
-foreach sync {u_rst_core u_rst_ctl u_rst_fifo_rx u_rst_fifo_core} {
+foreach sync {u_rst_core u_rst_ctl u_rst_fifo_rx u_rst_rx_port} {
   set first [sync_flop $block $sync stage1_n]
   set second [sync_flop $block $sync stage2_n]
   set pin_net [[$first findITerm D] getNet]

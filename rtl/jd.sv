@@ -62,11 +62,11 @@ module jd (
 
   logic core_rst_sync_n;
   logic ctl_rst_sync_n;
-  logic fifo_rst_pin_n;
+  logic rx_port_pin_n;
   logic fifo_wrst_n;
-  logic fifo_rrst_n;
+  logic rx_port_open;
 
-  assign fifo_rst_pin_n = rx_rst_n & core_rst_n;
+  assign rx_port_pin_n = rx_rst_n & core_rst_n;
 
   jd_rst_sync u_rst_core (
     .clk       (clk_core),
@@ -82,14 +82,14 @@ module jd (
 
   jd_rst_sync u_rst_fifo_rx (
     .clk       (rx_clk),
-    .rst_pin_n (fifo_rst_pin_n),
+    .rst_pin_n (core_rst_n),
     .rst_n     (fifo_wrst_n)
   );
 
-  jd_rst_sync u_rst_fifo_core (
-    .clk       (clk_core),
-    .rst_pin_n (fifo_rst_pin_n),
-    .rst_n     (fifo_rrst_n)
+  jd_rst_sync u_rst_rx_port (
+    .clk       (rx_clk),
+    .rst_pin_n (rx_port_pin_n),
+    .rst_n     (rx_port_open)
   );
 
   // Clock gates
@@ -211,7 +211,8 @@ module jd (
 
   logic        fifo_r_valid;
   logic        fifo_r_ready;
-  logic [26:0] fifo_r_data;
+  logic [27:0] fifo_r_data;
+  logic [4:0]  fifo_r_breaks;
   logic [4:0]  fifo_r_losses;
   logic [3:0]  fifo_r_lost_slots;
   logic [4:0]  fifo_r_firsts;
@@ -219,13 +220,15 @@ module jd (
   jd_rx_fifo u_rx_fifo (
     .wclk         (rx_clk),
     .wrst_n       (fifo_wrst_n),
+    .port_open    (rx_port_open),
     .w_valid      (rx_valid),
     .w_data       ({rx_first, rx_field, rx_q, rx_i}),
     .rclk         (clk_core),
-    .rrst_n       (fifo_rrst_n),
+    .rrst_n       (core_rst_sync_n),
     .r_valid      (fifo_r_valid),
     .r_ready      (fifo_r_ready),
     .r_data       (fifo_r_data),
+    .r_breaks     (fifo_r_breaks),
     .r_losses     (fifo_r_losses),
     .r_lost_slots (fifo_r_lost_slots),
     .r_firsts     (fifo_r_firsts)
@@ -251,10 +254,10 @@ module jd (
   jd_burst_writer u_burst_writer (
     .clk              (clk_core),
     .rst_n            (core_rst_sync_n),
-    .fifo_rst_n       (fifo_rrst_n),
     .r_valid          (fifo_r_valid),
     .r_ready          (fifo_r_ready),
     .r_data           (fifo_r_data),
+    .r_breaks         (fifo_r_breaks),
     .r_losses         (fifo_r_losses),
     .r_lost_slots     (fifo_r_lost_slots),
     .r_firsts         (fifo_r_firsts),

@@ -6,8 +6,8 @@
 // that macro. A framing error, a lost chip or an rx reset drops the slot being
 // received, and its later chips are ignored until the next first chip of field 0.
 // A slot that never reaches the macros (its first chip lost at the FIFO, or
-// still waiting there when a loss or an rx reset comes) is reported as void,
-// and the sequencer counts it as started and dropped at once.
+// ahead of a loss or an rx reset in the FIFO) is reported as void, and the
+// sequencer counts it as started and dropped at once.
 module jd_burst_writer
   import jd_pkg::*;
 (
@@ -15,10 +15,10 @@ module jd_burst_writer
   input  logic        rst_n,
 
   // sample FIFO read side
-  input  logic        fifo_rst_n,
   input  logic        r_valid,
   output logic        r_ready,
-  input  logic [26:0] r_data,
+  input  logic [27:0] r_data,
+  input  logic [4:0]  r_breaks,
   input  logic [4:0]  r_losses,
   input  logic [3:0]  r_lost_slots,
   input  logic [4:0]  r_firsts,
@@ -61,12 +61,14 @@ module jd_burst_writer
   logic      w_last;
 
   // head entry
+  logic        head_broken;
   logic        head_lost;
   logic        head_first;
   logic        head_field;
   logic [11:0] head_q;
   logic [11:0] head_i;
 
+  assign head_broken = r_data[27];
   assign head_lost = r_data[26];
   assign head_first = r_data[25];
   assign head_field = r_data[24];
@@ -99,20 +101,24 @@ module jd_burst_writer
   assign target_ptr = target_field ? free_ptr1 : free_ptr0;
   assign word_free = ({1'b0, target_word} < target_ptr);
 
-  // Losses
-  // loss_pending counts runs of lost chips whose next written entry has not
-  // been taken yet. A run counted there came after every entry already taken,
-  // and after the head too unless the head is the entry that follows it.
+  // Breaks and losses
+  // break_pending counts rx resets, and loss_pending runs of lost chips, whose
+  // next written entry has not been taken yet. Each came after every entry
+  // already taken, and after the head too unless the head is the entry that
+  // follows it.
+  logic [4:0] breaks_taken;
+  logic [4:0] break_pending;
+  logic       break_after_head;
   logic [4:0] losses_taken;
   logic [4:0] loss_pending;
-  logic       head_marked;
   logic       loss_after_head;
   logic [3:0] lost_slots_seen;
   logic [3:0] lost_slots_due;
 
+  assign break_pending = r_breaks - breaks_taken;
+  assign break_after_head = break_pending != {4'd0, r_valid & head_broken};
   assign loss_pending = r_losses - losses_taken;
-  assign head_marked = r_valid & head_lost;
-  assign loss_after_head = loss_pending != {4'd0, head_marked};
+  assign loss_after_head = loss_pending != {4'd0, r_valid & head_lost};
 
   // Head decision
   // Entries are looked at only while the write register is empty, so a drop never
@@ -125,37 +131,36 @@ module jd_burst_writer
   logic do_write;
   logic do_skip;
   logic do_void;
+  logic void_break;
   logic start_field;
   logic loss_drop;
   logic receiving_blocked;
   logic void_lost;
   logic reset_drop;
-  logic reset_void;
   logic [4:0] firsts_taken;
   logic [4:0] firsts_held;
-  logic [4:0] firsts_left;
-  logic [4:0] void_reset_due;
 
-  assign reset_drop = ~fifo_rst_n & ~drop_rx & ~event_gap & receiving;
-  assign reset_void = ~event_gap & ~reset_drop & (void_reset_due != 5'd0);
-  assign loss_drop = fifo_rst_n & ~drop_rx & ~event_gap & receiving
+  assign reset_drop = ~drop_rx & ~event_gap & receiving & (break_pending != 5'd0);
+  assign loss_drop = ~drop_rx & ~event_gap & receiving & (break_pending == 5'd0)
                      & ((loss_pending != 5'd0) | (lost_slots_due != 4'd0));
-  assign void_lost = ~event_gap & ~reset_drop & ~reset_void & ~receiving & (lost_slots_due != 4'd0);
-  assign head_seen = r_valid & ~w_req & ~drop_rx & fifo_rst_n & ~event_gap & ~receiving_blocked
-                     & (void_reset_due == 5'd0) & (lost_slots_due == 4'd0);
+  assign void_lost = ~event_gap & ~receiving & (lost_slots_due != 4'd0);
+  assign head_seen = r_valid & ~w_req & ~drop_rx & ~event_gap & ~receiving_blocked
+                     & (lost_slots_due == 4'd0);
 
   always_comb begin
     do_drop = 1'b0;
     do_write = 1'b0;
     do_skip = 1'b0;
     do_void = 1'b0;
+    void_break = 1'b0;
     start_field = 1'b0;
     if (head_seen) begin
       case (state)
         RX_IDLE: begin
           if (new_slot && cfg_enable) begin
-            if (loss_after_head) begin
+            if (break_after_head || loss_after_head) begin
               do_void = 1'b1;
+              void_break = break_after_head;
             end else begin
               do_write = word_free;
               start_field = word_free;
@@ -185,49 +190,34 @@ module jd_burst_writer
 
   assign r_ready = do_write | do_skip | do_void;
 
-  assign receiving_blocked = receiving & ((loss_pending != 5'd0) | (lost_slots_due != 4'd0));
+  assign receiving_blocked = receiving
+                             & ((break_pending != 5'd0) | (loss_pending != 5'd0) | (lost_slots_due != 4'd0));
 
   // Loss accounting
   // A first chip lost at the FIFO is due as a void slot before the writer looks
   // at another entry, so slots keep their order. A slot whose first chip waits
-  // at the head is void if a loss comes after it. An rx reset voids every slot
-  // whose first chip is still in the FIFO, counted in the cycle before the
-  // read side clears.
-  logic [3:0] lost_slots_new;
-
-  assign lost_slots_new = fifo_rst_n ? r_lost_slots - lost_slots_seen : 4'd0;
+  // at the head is void if an rx reset or a loss comes after it.
   assign firsts_held = r_firsts - firsts_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      breaks_taken <= '0;
       losses_taken <= '0;
       lost_slots_seen <= '0;
       lost_slots_due <= '0;
       firsts_taken <= '0;
-      firsts_left <= '0;
-      void_reset_due <= '0;
       event_gap <= 1'b0;
     end else begin
-      lost_slots_seen <= fifo_rst_n ? r_lost_slots : 4'd0;
-      lost_slots_due <= lost_slots_due + lost_slots_new - 4'(void_lost);
-      if (!fifo_rst_n) begin
-        losses_taken <= '0;
-      end else if (r_ready && head_lost) begin
-        losses_taken <= losses_taken + 5'd1;
-      end
-      if (!fifo_rst_n) begin
-        firsts_taken <= '0;
-        firsts_left <= '0;
-      end else begin
-        firsts_taken <= firsts_taken + 5'(r_ready & new_slot);
-        firsts_left <= firsts_held - 5'(r_ready & new_slot);
-      end
-      void_reset_due <= void_reset_due + (fifo_rst_n ? 5'd0 : firsts_left) - 5'(reset_void);
-      event_gap <= reset_drop | reset_void | loss_drop | do_drop | do_void | (void_lost & cfg_enable);
+      lost_slots_seen <= r_lost_slots;
+      lost_slots_due <= lost_slots_due + (r_lost_slots - lost_slots_seen) - 4'(void_lost);
+      breaks_taken <= breaks_taken + 5'(r_ready & head_broken);
+      losses_taken <= losses_taken + 5'(r_ready & head_lost);
+      firsts_taken <= firsts_taken + 5'(r_ready & new_slot);
+      event_gap <= reset_drop | loss_drop | do_drop | do_void | (void_lost & cfg_enable);
     end
   end
 
-  assign slot_waiting = (firsts_held != 5'd0) | (void_reset_due != 5'd0) | (lost_slots_due != 4'd0);
+  assign slot_waiting = (firsts_held != 5'd0) | (lost_slots_due != 4'd0);
 
   // Receive state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -267,7 +257,7 @@ module jd_burst_writer
       w_addr <= target_word;
       w_data <= {head_q, 4'd0, head_i, 4'd0};
       w_last <= (target_word == 9'(M - 1));
-    end else if (drop_rx || !fifo_rst_n || loss_drop) begin
+    end else if (drop_rx || reset_drop || loss_drop) begin
       w_last <= 1'b0;
       w_req <= w_req & ~w_grant;
     end else if (w_grant) begin
@@ -290,12 +280,12 @@ module jd_burst_writer
       void_framing <= 1'b0;
     end else begin
       slot_start <= do_write & start_field & ~target_field;
-      field_done <= w_req & w_grant & w_last & ~drop_rx & fifo_rst_n & ~loss_drop;
+      field_done <= w_req & w_grant & w_last & ~drop_rx & ~reset_drop & ~loss_drop;
       field_done_field <= w_field;
       drop_overrun <= loss_drop;
       drop_framing <= do_drop | reset_drop;
-      void_overrun <= do_void | (void_lost & cfg_enable);
-      void_framing <= reset_void & cfg_enable;
+      void_overrun <= (do_void & ~void_break) | (void_lost & cfg_enable);
+      void_framing <= do_void & void_break;
     end
   end
 

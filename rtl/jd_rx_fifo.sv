@@ -1,14 +1,16 @@
 // Chip sample FIFO from rx_clk to clk_core, 16 entries with Gray-coded pointers.
 // The rx port is registered on rx_clk, and each registered chip is written if
-// the FIFO has room. A chip that finds it full is lost, and the next chip
-// written carries lost = 1. Each run of lost chips, each lost first chip of
-// field 0 and each first chip of field 0 written are also counted and cross in
-// Gray code, so the core learns of a loss with no later chip, of every slot
-// whose first chip was lost, and of the slots whose first chips an rx reset
-// clears from the FIFO.
+// the FIFO has room. An rx reset only closes the port: the FIFO keeps every
+// chip taken before it, and the next chip written carries broken = 1. A chip
+// that finds the FIFO full is lost, and the next chip written carries lost = 1.
+// Resets, runs of lost chips, lost first chips of field 0 and first chips of
+// field 0 written are also counted and cross in Gray code, so the core learns
+// of a reset or a loss with no later chip and of every slot whose first chip
+// was lost. Only the core reset clears the FIFO.
 module jd_rx_fifo (
   input  logic        wclk,
   input  logic        wrst_n,
+  input  logic        port_open,
   input  logic        w_valid,
   input  logic [25:0] w_data,
 
@@ -16,7 +18,8 @@ module jd_rx_fifo (
   input  logic        rrst_n,
   output logic        r_valid,
   input  logic        r_ready,
-  output logic [26:0] r_data,
+  output logic [27:0] r_data,
+  output logic [4:0]  r_breaks,
   output logic [4:0]  r_losses,
   output logic [3:0]  r_lost_slots,
   output logic [4:0]  r_firsts
@@ -29,6 +32,8 @@ module jd_rx_fifo (
   endfunction
 
   // Port registers
+  // port_open is the rx reset after its synchronizer, so a chip at the second
+  // rx_clk edge after the reset pin falls is still taken and written.
   logic        chip_valid;
   logic [25:0] chip_data;
 
@@ -37,20 +42,23 @@ module jd_rx_fifo (
       chip_valid <= 1'b0;
       chip_data <= '0;
     end else begin
-      chip_valid <= w_valid;
+      chip_valid <= w_valid & port_open;
       chip_data <= w_data;
     end
   end
 
   // Write side
-  logic [26:0] entries [0:DEPTH-1];
+  logic [27:0] entries [0:DEPTH-1];
   logic [4:0]  write_count;
   logic [4:0]  write_gray;
   logic [4:0]  read_gray_at_write;
   logic        full;
+  logic        written;
   logic        lost;
+  logic        broken;
 
   assign full = write_gray == {~read_gray_at_write[4:3], read_gray_at_write[2:0]};
+  assign written = chip_valid & ~full;
 
   always_ff @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) begin
@@ -68,10 +76,38 @@ module jd_rx_fifo (
     end
   end
 
+  // Reset breaks
+  // A break begins while the port is closed, unless one is already waiting for
+  // its next chip. The last chip taken before the reset can be written in the
+  // same cycle, and it goes ahead of the new break.
+  logic [4:0] break_count;
+  logic [4:0] break_gray;
+  logic       break_begins;
+
+  assign break_begins = ~port_open & (~broken | written);
+
+  always_ff @(posedge wclk or negedge wrst_n) begin
+    if (!wrst_n) begin
+      broken <= 1'b0;
+      break_count <= '0;
+      break_gray <= '0;
+    end else begin
+      if (break_begins) begin
+        break_count <= break_count + 5'd1;
+        break_gray <= to_gray(break_count + 5'd1);
+      end
+      if (!port_open) begin
+        broken <= 1'b1;
+      end else if (written) begin
+        broken <= 1'b0;
+      end
+    end
+  end
+
   // Loss and first-chip counts
-  // The loss counts move at the lost chip, at least one rx_clk cycle before
-  // the write pointer passes the next chip written, so the core sees a loss
-  // no later than the entry that follows it.
+  // The loss and break counts move at least one rx_clk cycle before the write
+  // pointer passes the next chip written, so the core sees each of them no
+  // later than the entry that follows it.
   logic [4:0] loss_count;
   logic [4:0] loss_gray;
   logic [3:0] lost_slot_count;
@@ -106,8 +142,8 @@ module jd_rx_fifo (
   end
 
   always_ff @(posedge wclk) begin
-    if (chip_valid && !full) begin
-      entries[write_count[3:0]] <= {lost, chip_data};
+    if (written) begin
+      entries[write_count[3:0]] <= {broken, lost, chip_data};
     end
   end
 
@@ -130,9 +166,18 @@ module jd_rx_fifo (
     .q     (write_gray_at_read)
   );
 
+  // Count crossings
+  logic [4:0] break_gray_at_read;
   logic [4:0] loss_gray_at_read;
   logic [3:0] lost_slot_gray_at_read;
   logic [4:0] first_gray_at_read;
+
+  jd_sync #(.WIDTH(5)) u_sync_breaks (
+    .clk   (rclk),
+    .rst_n (rrst_n),
+    .d     (break_gray),
+    .q     (break_gray_at_read)
+  );
 
   jd_sync #(.WIDTH(5)) u_sync_losses (
     .clk   (rclk),
@@ -157,6 +202,7 @@ module jd_rx_fifo (
 
   always_comb begin
     for (int bit_index = 4; bit_index >= 0; bit_index--) begin
+      r_breaks[bit_index] = ^(break_gray_at_read >> bit_index);
       r_losses[bit_index] = ^(loss_gray_at_read >> bit_index);
       r_firsts[bit_index] = ^(first_gray_at_read >> bit_index);
     end
