@@ -847,12 +847,12 @@ that samples a slot's only chip (from three edges before the fall to two
 after it), and 140 or 260 dropped slots or 12 bad responses ahead of the
 other stream. Each checks DROP_COUNT, STATUS and irq, and that every slot
 after the drops is solved with its own response, bit-exact. Six of the cases
-are sign-off's extra bench (``jd_pairing_tb``). The thirteen cases other
-than 1d each failed on the RTL before the drop mend of commit 561bb83
-(``runs/pairing.rst``). On commit c21b4f2 four of the eight 1d runs fail:
-the three with the chip on the last rx_clk edge before the fall or on one of
-the two edges after it, and the one with the chip an edge earlier and the
-fall 1 ns after that last edge (``tests/cases/pairing/README.rst``).
+and three of the 1d runs are sign-off's extra bench (``jd_pairing_tb``).
+The thirteen cases other than 1d each failed on the RTL before the drop
+mend of commit 561bb83, and four of the eight 1d runs failed on the RTL
+before the rx reset mend of commit 27376cd (``runs/pairing.rst``). A sweep
+of 1d over 114 placements of the chip and the fall
+(``tests/cases/pairing/race_sweep.txt``) passes as well.
 
 ``make replay-limits`` (``tests/cases/replay_limits``) runs the replay
 schedule at the limits of its ports on a generated copy of the testbench with
