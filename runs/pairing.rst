@@ -1,5 +1,5 @@
-Pairing runs before and after the FIFO drop mend
-=================================================
+Pairing runs before and after the drop mends
+============================================
 
 The pairing runs (``tests/cases/pairing``, ``make pairing``) were written
 from the *Joint detector interface* and run first on the RTL of commit
@@ -76,3 +76,64 @@ a run while chips come at least 6 rx_clk cycles apart, as the interface
 requires, so no legal input can tell it apart. The pairing runs pass on it
 (1a, 1a-late, 1b and 1c-overflow were run). It is answered by that reasoning
 alone, and no run with chips closer than 6 rx_clk cycles was made.
+
+The rx reset race: before and after commit 27376cd
+--------------------------------------------------
+
+Case 1d (``tests/cases/pairing/README.rst``) sends a single first chip of
+field 0 on an rx_clk edge from three before the fall of rx_rst_n to two
+after it. The rx port takes it in every run, so its slot must be dropped
+with FRAMING and take the first response. On the RTL of commit c21b4f2 the
+rx reset cleared both sides of the sample FIFO, each at its own
+synchronizer's time. A chip taken at the two edges after the fall was
+cleared in the port register, and a chip written shortly before the read
+side's reset, or after it, was cleared on the write side before the core
+counted it. Its slot was never counted, slot C after the reset took the
+chip's response, and every later slot would have stayed a response behind.
+
+Commit 27376cd makes the rx reset close the port only. Only the core reset
+clears the FIFO. The FIFO counts rx resets in Gray code and marks the first
+chip written after each, as it does for a loss, so the burst writer drops
+the slot being received and voids every slot whose first chip is ahead of
+the reset.
+
+The eight runs of ``cases.txt``, on commit 739528e (the test on the RTL of
+c21b4f2), each in about a second:
+
+===================  ============================================================
+run                  result
+===================  ============================================================
+1d-3before           pass
+1d-2before           pass
+1d-1before-early     cycle 1183: DROP_COUNT after rx reset reads 00000000,
+                     expected 00000001
+1d-1before-mid       pass
+1d-1before-late      pass
+1d-0                 cycle 1207: DROP_COUNT after rx reset reads 00000000,
+                     expected 00000001
+1d-1after            cycle 1193: DROP_COUNT after rx reset reads 00000000,
+                     expected 00000001
+1d-2after            cycle 1267: DROP_COUNT after rx reset reads 00000000,
+                     expected 00000001
+===================  ============================================================
+
+In each failing run STATUS then reads 0, and C's first symbol is wrong
+(``tdata edb809ba``, expected ``052dfa2a``), because C is solved with the
+one-chip slot's response. The sweep of ``race_sweep.txt`` (114 runs) gave:
+
+===========================  ===================  ===================
+runs                         739528e              27376cd
+===========================  ===================  ===================
+chip on edge -3 or -2        38 pass              38 pass
+chip on edge -1              14 pass, 5 fail      19 pass
+                             (fall up to 12.6 ns
+                             after edge 0)
+chip on edge 0, +1 or +2     57 fail              57 pass
+all, ROT_CELLS = 2           52 pass, 62 fail     114 pass
+all, ROT_CELLS = 4           not run              114 pass
+===========================  ===================  ===================
+
+On commit 27376cd all 21 cases of ``make pairing`` pass, at ROT_CELLS = 2
+and on a copy with ROT_CELLS = 4, and so do the twelve bench runs and the
+four-state reset check. Sign-off's bench, coverage and mutant checks passed
+with three 1d runs added to its extra bench (commit 3ccfe02).
