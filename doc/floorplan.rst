@@ -270,6 +270,22 @@ stage (the ``meta`` flop of ``jd_sync`` or ``stage1_n`` of ``jd_rst_sync``)
 ends on another flop of its domain instead. scan_en gets a buffer tree
 through a fanout limit of 24 during placement.
 
+RC fit
+------
+
+The flow estimates wires from the kit's layer values scaled by one factor a
+metal layer for capacitance and one for resistance
+(``flow/kit/layer_rc_fit.tcl``). ``scripts/correlate_rc.tcl`` writes the
+factors that would zero its layer errors on a routed layout, and the flow
+takes the mean of nine such fits, from trials ta to th and run release-14,
+all layouts of the two-cell RTL (``scripts/mean_rc_fit.py``). One layout's
+fit is a poor guide for the next: its met1 factor ranges from 0.71 to 0.83
+over the nine (5.1% standard deviation), because the share of met1 wire
+that the detailed router keeps from the global route moves from layout to
+layout. With tb2's fit, the highest of the nine, release-14 read met1 11.0%
+heavy. With the mean, trial tA, which the release run repeats, reads met1
++4.1%, met2 -1.1%, met3 -0.5% and met4 +1.3%.
+
 Stage margins
 -------------
 
@@ -282,10 +298,13 @@ later) and every RC fit tried on it, and never from the run that they are
 checked on: trials ta to tg, seven layouts with four fits, four of them
 before placement took the global-route stage's repair margins and all
 before the CTS stage cut clock wires at 500 um. Each margin is the largest
-excess found there with about a fifth added. Trial th, the flow as it
-stands with the fit it uses, is left out, because the release run lays out
-the same netlist with the same fit and flow and so repeats it. The trials
-are in ``runs/closure.rst`` (Two cells: RC fit and stage margins).
+excess found there with about a fifth added. The later layouts, th,
+release-14 and trial tB (the fit of release-14), stay within the excess of
+ta to tg, so the margins stand. Trial tA, the flow as it stands with the
+fit it uses, is left out, because the release run lays out the same netlist
+with the same fit and flow and so repeats it. The trials are in
+``runs/closure.rst`` (Two cells: RC fit and stage margins, and Release-14:
+the shift-mode crossing entry and the RC fit).
 
 =========  =======  =========  ===========  ==========================================
 stage      margin   largest    from         reason
@@ -311,8 +330,8 @@ route                                       routes add coupling on the held
                                             registers and a few inputs
 =========  =======  =========  ===========  ==========================================
 
-With the flow and fit as they stand (trial th) the excess is 0.73, 0.72
-and 0.29 ns. Earlier margins were 0.42, 0.62 and 0.35 ns (release 1.2, from
+With the flow and fit as they stand (trial tA) the excess is 0.43, 0.40
+and 0.13 ns. Earlier margins were 0.42, 0.62 and 0.35 ns (release 1.2, from
 trial14a and the four-cell trials), 1.05 ns at placement (release 1.1) and
 1.75, 1.60 and 0.30 ns (release-1).
 
