@@ -565,3 +565,60 @@ passed sign-off's electrical and slack checks (setup +1.257 ns, hold
 Its excess is within the margins derived from ta to tg, which tg does not
 change. The rest of release-12's checks passed: 28 of sign-off's, DRC and
 LVS among them, and every project check.
+
+Release-14: the shift-mode crossing entry and the RC fit
+--------------------------------------------------------
+
+The rx reset mend (commit 27376cd) changed the RTL for the first time since
+release 1.3. Release-14, ``make release JD_THREADS=4 SIGNOFF_JOBS=8`` in a
+clean clone of commit 3ccfe02, failed one sign-off check and one project
+check:
+
+::
+
+    FAIL  crossings    6 of 7 items passed, 183 s
+            fail other/core_rst_n: rx_rst_n: matches no crossing that an earlier entry has not taken
+    SIGNOFF FAIL jd (not signed off): 28 passed; failed: crossings
+    FAIL correlate_rc: worst layer met1, estimate +11.0% against extraction (limit 5%)
+
+Since the mend, rx_rst_n only closes the rx port, so in shift mode, where
+the reset synchronizers pass their pins straight through, it reaches no
+flop's clear, and the shift-mode entry named a pin that crossed nowhere.
+Commit b8432e3 takes rx_rst_n out of that entry, and the crossing check
+then passed on the same layout.
+
+The flat synthesis of the mended RTL came out 1,070 cells larger than
+release-13's (57,350), with units that did not change synthesized
+differently too, and its routed wire 6.8% longer (3.73 m). Global routing
+left 8,172 edges over the adjusted capacity (15,656 tracks), twice
+release-13's. The detailed router kept 80% of the global route's met1
+length on met1, against 83% on release-13, and the flow's fit, written on
+trial tb2's layout, had the highest met1 factor of every layout of the
+two-cell RTL. Over the nine of them the met1 factor that would zero the
+error ranges from 0.71 to 0.83 (5.1% standard deviation), so a fit taken
+from one layout is a poor guide to the next. Commit 26fce58 takes the mean
+of the nine (``scripts/mean_rc_fit.py``). Both trials ran ``make eco
+JD_THREADS=4`` and ``make correlate margins`` in clean clones of commit
+b8432e3:
+
+======  ====================  ===========  ===================  ============  ============
+run     RC fit                correlation  largest excess       setup / hold  grt over
+                              worst layer  place / cts / grt    after ECO     adjusted
+                              (paths)      (ns)                 (ns)          (edges,
+                                                                              tracks)
+======  ====================  ===========  ===================  ============  ============
+rel-14  tb2's own             met1 +11.0%  0.76 / 0.68 / 0.23   +1.30 / 0.10  8,172
+                              (8.1%)                                          15,656
+tA      mean of nine          met1 +4.1%   0.43 / 0.40 / 0.13   +1.33 / 0.10  4,546
+                              (3.3%)                                          7,521
+tB      release-14's own      met4 -5.0%   0.64 / 0.37 / 0.14   +1.24 / 0.11  6,019
+                              (5.6%)                                          11,291
+======  ====================  ===========  ===================  ============  ============
+
+The flow takes the mean. No layout in the table exceeds the excess of ta to
+tg, so the margins of 1.15, 1.30 and 0.37 ns stand. Everything else in
+release-14 passed: 28 of sign-off's checks (setup +1.389 ns at ss, hold
++0.128 ns at ff, DRC and LVS among them), the floorplan check, the paths'
+correlation, the margins, the equivalence, the scan shift, the reset
+check and the hand-off read-back, each with its bad case. The run was
+stopped in the release bars.

@@ -76,3 +76,6 @@ th,2026-12-24,01251be,eco,1.08,0.00,0.13,0,0,,clock wires cut at 500 um; tb2's R
 release-13,2026-12-24,35a68e1,signoff,1.2568,0.00,0.12504,0,0,4759350,make release JD_THREADS=4 SIGNOFF_JOBS=8 in a clean clone from an empty build folder; run of record of release 1.3; SIGNOFF PASS (29 checks) and release bars PASS (30); layout identical to trial th; 55442 cells (56280 synthesized; 14265 flops); 145.16 mW at tt; IR 0.645% VDD 0.606% VSS; correlation met1 +1.8% paths 8.7%; margins 0.732 0.721 0.286 against 1.15 1.30 0.37; grt 4136 edges 7465 tracks over the adjusted capacity none over the full capacity; 2957 s; see runs/release-13.rst
 ci19,2026-12-24,4754ff6,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME; 15 of 15 steps pass in 470 s (model 25 function 262 walk port checks 18 late responses and late drop 6 pairing 15 flow 68 floorplan rules 13 equivalence 17 early sign-off 45)
 ci20,2026-12-24,ba1b276,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME at the release README; 15 of 15 steps pass in 482 s
+release-14,2026-12-24,3ccfe02,signoff,1.3885,0.00,0.12785,0,0,4759350,make release JD_THREADS=4 SIGNOFF_JOBS=8 in a clean clone; first layout of the rx reset mend (27376cd); SIGNOFF FAIL (28 passed; crossings failed: rx_rst_n left in the shift-mode reset entry); correlate_rc FAIL met1 +11.0% (paths 8.1%); margins 0.759 0.678 0.234; 57350 synthesized cells; wire 3.73 m; grt 8172 edges 15656 tracks over the adjusted capacity; every other project check passed; stopped in the release bars; see runs/closure.rst
+tA,2026-12-24,b8432e3,eco,1.33,0.00,0.10,0,0,,RC fit the mean of nine layouts' fits (scripts/mean_rc_fit.py); correlate_rc PASS met1 +4.1% paths 3.3%; largest excess place 0.426 cts 0.395 grt 0.130; grt 4546 edges 7521 tracks over the adjusted capacity; fit taken by the flow (26fce58)
+tB,2026-12-24,b8432e3,eco,1.24,0.00,0.11,0,0,,RC fit of release-14's layout; correlate_rc FAIL met4 -5.0% paths 5.6%; largest excess place 0.643 cts 0.372 grt 0.144; grt 6019 edges 11291 tracks over the adjusted capacity
