@@ -135,5 +135,6 @@ all, ROT_CELLS = 4           not run              114 pass
 
 On commit 27376cd all 21 cases of ``make pairing`` pass, at ROT_CELLS = 2
 and on a copy with ROT_CELLS = 4, and so do the twelve bench runs and the
-four-state reset check. Sign-off's bench, coverage and mutant checks passed
-with three 1d runs added to its extra bench (commit 3ccfe02).
+four-state reset check. Three 1d runs joined sign-off's extra bench
+(commit 3ccfe02), and passed in the coverage and mutant checks of the
+release run release-15.

@@ -79,3 +79,4 @@ ci20,2026-12-24,ba1b276,ci,,,,,,,.ci/run from an empty build folder in a clean c
 release-14,2026-12-24,3ccfe02,signoff,1.3885,0.00,0.12785,0,0,4759350,make release JD_THREADS=4 SIGNOFF_JOBS=8 in a clean clone; first layout of the rx reset mend (27376cd); SIGNOFF FAIL (28 passed; crossings failed: rx_rst_n left in the shift-mode reset entry); correlate_rc FAIL met1 +11.0% (paths 8.1%); margins 0.759 0.678 0.234; 57350 synthesized cells; wire 3.73 m; grt 8172 edges 15656 tracks over the adjusted capacity; every other project check passed; stopped in the release bars; see runs/closure.rst
 tA,2026-12-24,b8432e3,eco,1.33,0.00,0.10,0,0,,RC fit the mean of nine layouts' fits (scripts/mean_rc_fit.py); correlate_rc PASS met1 +4.1% paths 3.3%; largest excess place 0.426 cts 0.395 grt 0.130; grt 4546 edges 7521 tracks over the adjusted capacity; fit taken by the flow (26fce58)
 tB,2026-12-24,b8432e3,eco,1.24,0.00,0.11,0,0,,RC fit of release-14's layout; correlate_rc FAIL met4 -5.0% paths 5.6%; largest excess place 0.643 cts 0.372 grt 0.144; grt 6019 edges 11291 tracks over the adjusted capacity
+release-15,2026-12-24,26fce58,signoff,1.5059,0.00,0.050195,0,0,4759350,make release JD_THREADS=4 SIGNOFF_JOBS=8 in a clean clone from an empty build folder; run of record of release 1.4 (rx reset mend); SIGNOFF PASS (29 checks) and release bars PASS (30); layout identical to trial tA; 55841 cells (56647 synthesized; 14297 flops); 145.59 mW at tt; IR 0.637% VDD 0.609% VSS; func hold +0.097 ff; shift hold +0.050; correlation met1 +4.1% paths 3.3%; margins 0.426 0.395 0.130 against 1.15 1.30 0.37; grt 4546 edges 7521 tracks over the adjusted capacity none over the full capacity; 3415 s; see runs/release-15.rst
