@@ -102,10 +102,10 @@ in. At 48% the free area must be 1.586 mm2. The floorplan check counts each
 column's halo clipped at the core edge, as above, and gives 1.577 mm2 at 711
 rows and 1.606 mm2 at 713, while 712 rows leave the north macro row off the
 6.9 um rule below. So the core is 713 rows (1,939.36 um), and the check
-measured 47.4% (0.7612 mm2 over 1.6060 mm2, trial tr). The drop mend of
-commit 561bb83 brings the release's netlist to 56,280 cells and 14,265
-flops, and 0.7774 mm2, which the check measures at 48.4% on release-13,
-within its two points of 48%, so the outline stays. A first layout at 711
+measured 47.4% (0.7612 mm2 over 1.6060 mm2, trial tr). The drop mends of
+commits 561bb83 and 27376cd bring the release's netlist to 56,647 cells and
+14,297 flops, and 0.7794 mm2, which the check measures at 48.5% on
+release-15, within its two points of 48%, so the outline stays. A first layout at 711
 rows (run release-11) measured 48.3%, but its north macros stood 10.5 um from
 the core edge, outside their halo, which the check rejects. Release 1.2's netlist at three cells
 (0.943 mm2) kept 769 rows in a die of 2,412.24 x 2,125.32 um, and release

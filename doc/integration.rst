@@ -6,8 +6,8 @@ signal pins sit on the west (samples and responses), east (soft symbols)
 and south (registers, scan, the three clocks and the three resets) edges,
 and its supply comes in on met5 straps that run the full width of the
 block. These notes are for the engineers of the modem top. Figures come
-from run release-13 (``make release`` from an empty build folder at commit
-35a68e1), the run of release 1.3, with two rotation cells and the replay
+from run release-15 (``make release`` from an empty build folder at commit
+26fce58), the run of release 1.4, with two rotation cells and the replay
 schedule. The tables of port slacks and clock arrivals are printed by
 ``scripts/port_figures.py`` from that run's sign-off folder.
 
@@ -47,10 +47,10 @@ file                           content
 
 ``make handoff-check`` reads the views back. The abstract is compared with
 the routed DEF, and each Liberty view is timed as a cell in a test top with
-the block's budgets. On release-13 its 75 port slacks were within 8.6 ps of
+the block's budgets. On release-15 its 75 port slacks were within 12.5 ps of
 sign-off's at each of the three corners, each view written in a session of
 its own, and its 30 pin capacitances within 0.5 fF of the extraction's
-(``runs/release-13.rst``; the method is in the record *Hand-off views of
+(``runs/release-15.rst``; the method is in the record *Hand-off views of
 release-4 and their read-back*).
 
 Two rules apply when the top times the block from the views. The top must
@@ -90,15 +90,15 @@ was:
 ========  ============  ============  ============
 clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ============  ============  ============
-clk_core  4.493 ns      2.499 ns      1.667 ns
-clk_ctl   4.459 ns      2.484 ns      1.664 ns
-rx_clk    4.629 ns      2.602 ns      1.745 ns
+clk_core  4.506 ns      2.512 ns      1.674 ns
+clk_ctl   4.533 ns      2.523 ns      1.690 ns
+rx_clk    5.293 ns      2.967 ns      1.990 ns
 ========  ============  ============  ============
 
 The port budgets below count from that mean arrival, not from the pin. A
 top register that talks to a block port and is clocked at the time of the
 block's pin therefore launches about 4.5 ns early at ss for a clk_core port
-(4.5 ns for clk_ctl, 4.6 ns for rx_clk), which the Liberty views account
+(4.5 ns for clk_ctl, 5.3 ns for rx_clk), which the Liberty views account
 for.
 
 Port budgets and loads
@@ -113,21 +113,22 @@ are the worst that sign-off's table of endpoints lists for it.
 ========================  ====  ========  ========  ======  ===========  ==========
 ports                     dir   clock     budget    load    setup slack  hold slack
 ========================  ====  ========  ========  ======  ===========  ==========
-rx_valid, rx_first,       in    rx_clk    26.0 ns           34.31 ns     0.128 ns
+rx_valid, rx_first,       in    rx_clk    26.0 ns           34.15 ns     0.165 ns
 rx_field, rx_i, rx_q
-resp_tvalid, resp_tdata,  in    clk_core  4.5 ns            2.09 ns      0.237 ns
+resp_tvalid, resp_tdata,  in    clk_core  4.5 ns            2.19 ns      0.170 ns
 resp_tlast
-resp_tready               out   clk_core  4.5 ns    10 fF   4.68 ns      0.863 ns
-sym_tready                in    clk_core  7.0 ns            1.26 ns      0.189 ns
-sym_tvalid, sym_tdata,    out   clk_core  7.0 ns    25 fF   3.73 ns      0.284 ns
+resp_tready               out   clk_core  4.5 ns    10 fF   5.23 ns      0.753 ns
+sym_tready                in    clk_core  7.0 ns            1.82 ns      0.097 ns
+sym_tvalid, sym_tdata,    out   clk_core  7.0 ns    25 fF   3.60 ns      0.331 ns
 sym_tlast, sym_tuser
-axil_* inputs             in    clk_ctl   10.2 ns           9.57 ns      0.134 ns
-axil_* outputs, irq       out   clk_ctl   10.2 ns   15 fF   12.40 ns     0.261 ns
+axil_* inputs             in    clk_ctl   10.2 ns           9.47 ns      0.143 ns
+axil_* outputs, irq       out   clk_ctl   10.2 ns   15 fF   12.68 ns     0.259 ns
 ========================  ====  ========  ========  ======  ===========  ==========
 
-sym_tready carries the block's worst setup path (1.26 ns at ss, into the
-symbol output's ``sym_tdata`` registers), so the demodulator's 7.0 ns is the budget with least
-room. The resets have no budget. Each is bounded to
+sym_tready has the least setup slack of the ports (1.82 ns at ss, into the
+symbol output's ``sym_tdata`` registers) and the block's worst hold in the
+func mode (0.097 ns at ff), so the demodulator's 7.0 ns is the budget with
+least room. The resets have no budget. Each is bounded to
 12.8 ns from its pin to its synchronizers and has no hold check. scan_in and
 scan_out are bounded to 12.8 ns in func (scan_out loaded with 10 fF), and
 have 20 ns budgets against clk_core at 50 ns in shift.
@@ -196,7 +197,7 @@ with sym_tready high, the last symbol leaves within 48,000 clk_core cycles
 of the slot's last chip. The testbench's workload run, six slots back to
 back at the frame timing (*Joint detector interface*, Frame timing) with
 each response at that deadline, measures 44,679 cycles for every slot (run
-release-13, sign-off's bench). Release 1.2 measured 43,356 at three cells.
+release-15, sign-off's bench). Release 1.2 measured 43,356 at three cells.
 
 The block has no time-out. A late response holds back its slot's factor
 pass by as much as it is late. With the replay, every response may end up
@@ -244,7 +245,7 @@ Scan
 ----
 
 The block is full scan with eight chains, scan_in[i] to scan_out[i]. The
-chains hold 1,783 or 1,784 flops, 14,265 in all, and none inverts. The flops are walked rx_clk first, then clk_core, then clk_ctl, so
+chains hold 1,787 or 1,788 flops, 14,297 in all, and none inverts. The flops are walked rx_clk first, then clk_core, then clk_ctl, so
 chain 0 passes from rx_clk to clk_core and chain 7 from clk_core to clk_ctl.
 Each of these two changes has a lock-up latch (sky130_fd_sc_hd__dlxtn_1) on
 the launching clock. ``jd_scan_chains.txt`` gives the flop order.
@@ -254,8 +255,8 @@ In shift, scan_mode and scan_en are both high and all three clocks run at
 synchronizers, so that shifting never clears a chain, and the reset pins
 then reach the flops directly. The tester must therefore hold all three
 resets high while shifting. The clock gates take scan_en as their test
-enable. The shift mode was signed off with +18.57 ns of setup and +0.125 ns of
-hold slack.
+enable. The shift mode was signed off with +16.98 ns of setup and +0.050 ns of
+hold slack, the hold on core_rst_n into its synchronizer's first stage.
 
 Supply
 ------
@@ -267,26 +268,26 @@ met1 to met4 only, so met5 between the straps is free for the chip.
 
 The IR analysis fed every strap only at its two ends (x = 1.00 and
 2,411.24 um), 74 points for each rail, and counted 4 mW for every SRAM. On
-that basis the block drops 0.65% on VDD (11.6 mV at u_gen_a) and 0.61% on
-VSS (10.9 mV at u_gen_b), against 3%. The top must feed every strap at both
+that basis the block drops 0.64% on VDD (11.5 mV at u_gen_a) and 0.61% on
+VSS (11.0 mV at u_gen_b), against 3%. The top must feed every strap at both
 ends on met5. Its own drop up to those points adds to the block's, so with
-the same 3% per rail the top keeps 2.35% for itself.
+the same 3% per rail the top keeps 2.36% for itself.
 
 Power
 -----
 
-The block draws 145.2 mW at tt_025C_1v80 in the func mode, with the
+The block draws 145.6 mW at tt_025C_1v80 in the func mode, with the
 activity of the testbench's workload run: six slots back to back at depth
 4 with all 16 codes.
 
 ==============  ========
 part            mW
 ==============  ========
-registers       43.5
-logic           16.9
-clock tree      20.4
+registers       43.6
+logic           17.7
+clock tree      20.0
 SRAMs           64.4
-total           145.2
+total           145.6
 ==============  ========
 
 Of the SRAMs' share, 40.0 mW is the 4 mW a macro that sign-off adds to what

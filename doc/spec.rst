@@ -977,33 +977,33 @@ counts to 48 bits, because the pairing runs failed (``runs/pairing.rst``).
 
 The requirements call their cell figures estimates, and the limits hold the
 synthesized count to 76,000 cells, twice the estimate of about 38,000. The
-RTL of release 1.3 synthesizes at ss_100C_1v60 to 56,280 standard cells and
-the 10 SRAM macros, with 14,265 flops, 1.48 times the estimate (release 1.2
+RTL of release 1.4 synthesizes at ss_100C_1v60 to 56,647 standard cells and
+the 10 SRAM macros, with 14,297 flops, 1.49 times the estimate (release 1.2
 had 67,804 at R = 3). The units, from the synthesis run that keeps them
-(``reports/units.rpt``, run release-13), are:
+(``reports/units.rpt``, run release-15), are:
 
 =====================  ==========  ==========  ================================
 unit                   R = 2       7aebfc1,    note
-                       (1.3)       R = 3
+                       (1.4)       R = 3
 =====================  ==========  ==========  ================================
-jd_rot_cell            15,410 to   15,159 to   each; two of them (three in
-                       15,418      15,660      1.2), with the replay input
-jd_vec_cell            5,841       6,210
-jd_backsub             8,971       9,068
-jd_seq                 6,780       3,834       phases, rotation homes, write
+jd_rot_cell            15,199 to   15,159 to   each; two of them (three in
+                       15,269      15,660      1.2), with the replay input
+jd_vec_cell            5,884       6,210
+jd_backsub             8,900       9,068
+jd_seq                 6,722       3,834       phases, rotation homes, write
                                                queue and fetches, 48-bit
                                                pairing counts
-jd_array               395         538
-jd_rx_fifo             1,103       935         with the loss and first-chip
-                                               counts
-other units and top    3,354       2,040       registers, stream ports, SRAM
+jd_array               366         538
+jd_rx_fifo             1,168       935         with the reset, loss and
+                                               first-chip counts
+other units and top    3,413       2,040       registers, stream ports, SRAM
                                                wrappers, the rotation store's
                                                port selects, beat buffer,
                                                burst writer
-total of the units     57,272      68,759      the flat build has 56,280
+total of the units     56,921      68,759      the flat build has 56,647
 =====================  ==========  ==========  ================================
 
-The standard cells take 0.777 mm2 once the flops are scan flops and the
+The standard cells take 0.779 mm2 once the flops are scan flops and the
 taps are in, which is the area that the utilization counts. At 48% that
 needs a core of 713 rows, so the die is
 2,412.24 x 1,973.00 um (4.759 mm2, release 1.2: 5.127 mm2). The derivation is
