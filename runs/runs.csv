@@ -80,3 +80,4 @@ release-14,2026-12-24,3ccfe02,signoff,1.3885,0.00,0.12785,0,0,4759350,make relea
 tA,2026-12-24,b8432e3,eco,1.33,0.00,0.10,0,0,,RC fit the mean of nine layouts' fits (scripts/mean_rc_fit.py); correlate_rc PASS met1 +4.1% paths 3.3%; largest excess place 0.426 cts 0.395 grt 0.130; grt 4546 edges 7521 tracks over the adjusted capacity; fit taken by the flow (26fce58)
 tB,2026-12-24,b8432e3,eco,1.24,0.00,0.11,0,0,,RC fit of release-14's layout; correlate_rc FAIL met4 -5.0% paths 5.6%; largest excess place 0.643 cts 0.372 grt 0.144; grt 6019 edges 11291 tracks over the adjusted capacity
 release-15,2026-12-24,26fce58,signoff,1.5059,0.00,0.050195,0,0,4759350,make release JD_THREADS=4 SIGNOFF_JOBS=8 in a clean clone from an empty build folder; run of record of release 1.4 (rx reset mend); SIGNOFF PASS (29 checks) and release bars PASS (30); layout identical to trial tA; 55841 cells (56647 synthesized; 14297 flops); 145.59 mW at tt; IR 0.637% VDD 0.609% VSS; func hold +0.097 ff; shift hold +0.050; correlation met1 +4.1% paths 3.3%; margins 0.426 0.395 0.130 against 1.15 1.30 0.37; grt 4546 edges 7521 tracks over the adjusted capacity none over the full capacity; 3415 s; see runs/release-15.rst
+ci21,2026-12-24,79dbf9f,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME at the release 1.4 README; 15 of 15 steps pass in 565 s (model 28 function 328 walk port checks 20 late responses and late drop 7 pairing 20 flow 78 floorplan rules 14 equivalence 19 early sign-off 51)
