@@ -838,21 +838,25 @@ rejects a plan that keeps every slot (``make late-drop-bad``). The same
 run is sign-off's extra bench (``jd_late_drop_tb`` in ``signoff/jd.toml``),
 so it counts for coverage and for the mutants, though not at a release.
 
-``make pairing`` (``tests/cases/pairing``) runs twenty-one cases in which
+``make pairing`` (``tests/cases/pairing``) runs twenty-two cases in which
 slots are dropped where the other runs never drop them: slots whose chips
 overflow the sample FIFO behind a burst macro that is still held, whether or
-not a later chip follows, an rx reset while the first chips of one or twelve
+not a later chip follows, slots whose first chip finds the FIFO full and is
+lost (1e, twice in one run), an rx reset while the first chips of one or twelve
 slots wait in the FIFO, an rx reset whose pin falls beside the rx_clk edge
 that samples a slot's only chip (from three edges before the fall to two
 after it), and 140 or 260 dropped slots or 12 bad responses ahead of the
 other stream. Each checks DROP_COUNT, STATUS and irq, and that every slot
-after the drops is solved with its own response, bit-exact. Six of the cases
-and three of the 1d runs are sign-off's extra bench (``jd_pairing_tb``).
-The thirteen cases other than 1d each failed on the RTL before the drop
+after the drops is solved with its own response, bit-exact. Seven of the
+cases and three of the 1d runs are sign-off's extra bench (``jd_pairing_tb``).
+The thirteen cases other than 1d and 1e each failed on the RTL before the drop
 mend of commit 561bb83, and four of the eight 1d runs failed on the RTL
 before the rx reset mend of commit 27376cd (``runs/pairing.rst``). A sweep
 of 1d over 114 placements of the chip and the fall
-(``tests/cases/pairing/race_sweep.txt``) passes as well.
+(``tests/cases/pairing/race_sweep.txt``) passes as well. Case 1e came after
+the RTL it tests, and fails on five one-line changes of the lost-slot count
+that pass every other case (``tests/cases/mutants/README.rst``, Lost-slot
+mutants); a sixth survives it.
 
 ``make replay-limits`` (``tests/cases/replay_limits``) runs the replay
 schedule at the limits of its ports on a generated copy of the testbench with

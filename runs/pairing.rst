@@ -138,3 +138,27 @@ and on a copy with ROT_CELLS = 4, and so do the twelve bench runs and the
 four-state reset check. Three 1d runs joined sign-off's extra bench
 (commit 3ccfe02), and passed in the coverage and mutant checks of the
 release run release-15.
+
+Lost first chips: case 1e
+-------------------------
+
+None of the 21 cases above loses a first chip at the sample FIFO. In 1a,
+1a-late, 1b and 1c-overflow the chip that finds the FIFO full is the 17th
+chip of a slot whose first chip waits at the head, and the burst writer
+empties the FIFO within a few clk_core cycles of the loss, so the next
+first chip always finds room. The writer's count of void slots due for
+lost first chips therefore never moved in any run, and a change that
+subtracts the newly lost slots from that count instead of adding them
+(``tests/cases/mutants/lost_01.patch``) passed all 21 cases and every other
+step of ``.ci/run`` on commit 1dc75ef.
+
+Case 1e (``tests/cases/pairing/README.rst``) fills the FIFO with 16 chips of
+a slot B that wait behind a held burst macro, so that the first chip of the
+next slot C is lost, and does so twice. B and C are dropped as overruns, each
+counts once in DROP_COUNT, and slot D after them is solved with its own
+response. The RTL is unchanged, and 1e passes on it. On lost_01, DROP_COUNT
+reads 16 (0x10) after round 0's C field 0 chips instead of 2, because the
+count due wraps from 0 to 15 and the writer voids 15 slots. The other lost
+mutants, their runs and the one that survives are in
+``tests/cases/mutants/README.rst`` (Lost-slot mutants). 1e joined sign-off's
+extra bench.

@@ -1651,6 +1651,72 @@ module jd_pairing_tb;
     final_checks(2, waiting_slots);
   endtask
 
+  // 1e: two rounds, each a fast slot H whose response comes 90,000 cycles
+  // after its first chip, then B's first chip and 15 more, which wait behind
+  // H and fill the FIFO, so that the first chip of a whole fast slot C is
+  // lost. Round 1's H starts once round 0's H is out and STATUS is cleared,
+  // and after round 1's C comes a slot D with its own response. Run slot 3r + k is H, B or C of
+  // round r for k = 0, 1, 2, and D is run slot 6.
+  localparam int FIFO_ENTRIES = 16;
+  localparam int LOST_ROUNDS = 2;
+
+  task automatic case_lost_first();
+    longint unsigned start;
+    longint unsigned h_first;
+    longint unsigned c_start;
+    logic [31:0] flags;
+
+    $display("pairing %s: %0d rounds, each with %0d chips of B filling the FIFO ahead of C's first chip",
+             pairing_case, LOST_ROUNDS, FIFO_ENTRIES);
+    watchdog_cycles = 600000;
+    fork
+      begin
+        for (int round = 0; round < LOST_ROUNDS; round++) begin
+          if (round > 0) begin
+            wait_for_slots(round);
+            reg_write(REG_STATUS, 32'h1F);
+          end
+          start = rx_edges + 2;
+          expect_slot(3 * round, (3 * round) % case_slots);
+          $display("cycle %0d: round %0d, slot H starts on rx_clk edge %0d", cycle, round, start);
+          send_chips(3 * round, (3 * round) % case_slots, 0, 0, CHIPS, FAST_SPACING, start);
+          send_chips(3 * round, (3 * round) % case_slots, 1, 0, CHIPS, FAST_SPACING, start + FAST_FIELD_EDGES);
+          send_chips(3 * round + 1, (3 * round + 1) % case_slots, 0, 0, FIFO_ENTRIES, FAST_SPACING,
+                     start + SECOND_SLOT_EDGES);
+          c_start = start + SECOND_SLOT_EDGES + FAST_SPACING * FIFO_ENTRIES;
+          $display("cycle %0d: round %0d, slot C starts on rx_clk edge %0d", cycle, round, c_start);
+          send_chips(3 * round + 2, (3 * round + 2) % case_slots, 0, 0, 1, FAST_SPACING, c_start);
+          check_premise(responses_sent == 3 * round && response_beats == 0,
+                        $sformatf("round %0d's H response began before C's first chip", round));
+          send_chips(3 * round + 2, (3 * round + 2) % case_slots, 0, 1, CHIPS - 1, FAST_SPACING);
+          check_register(REG_DROP_COUNT, 32'(2 * round + 2),
+                         $sformatf("DROP_COUNT after round %0d's C field 0 chips", round));
+          send_chips(3 * round + 2, (3 * round + 2) % case_slots, 1, 0, CHIPS, FAST_SPACING,
+                     c_start + FAST_FIELD_EDGES);
+          wait_core_cycles(100);
+          check_register(REG_DROP_COUNT, 32'(2 * round + 2), $sformatf("DROP_COUNT after round %0d's C", round));
+          check_drop_flags(STATUS_OVERRUN, flags);
+        end
+
+        wait_for_slots(LOST_ROUNDS);
+        expect_slot(3 * LOST_ROUNDS, (3 * LOST_ROUNDS) % case_slots);
+        send_framed_slot(3 * LOST_ROUNDS, (3 * LOST_ROUNDS) % case_slots, REAL_TIME_SPACING);
+      end
+      begin
+        for (int round = 0; round < LOST_ROUNDS; round++) begin
+          wait_chips(3 * round, 1, h_first);
+          send_response((3 * round) % case_slots, BEATS, BEATS - 1, h_first + 90000);
+          send_response((3 * round + 1) % case_slots);
+          send_response((3 * round + 2) % case_slots);
+        end
+        send_response((3 * LOST_ROUNDS) % case_slots);
+      end
+    join
+    wait_for_slots(LOST_ROUNDS + 1);
+    status_expected |= flags;
+    final_checks(LOST_ROUNDS + 1, 2 * LOST_ROUNDS);
+  endtask
+
   // rx port and rx_rst_n around edge RACE_EDGE, for 1d
   // Edge 209 comes 0.14 ns after a rising clk_core edge, so a fall up to
   // 12.6 ns after it reaches the core side at the same edge as the FIFO write
@@ -1855,6 +1921,7 @@ module jd_pairing_tb;
       "1c-overflow": case_rx_reset(1'b1);
       "1c-many": case_rx_reset_many();
       "1d": case_reset_race();
+      "1e": case_lost_first();
       "2a": case_many_drops();
       "2b": case_bad_first();
       default: begin
