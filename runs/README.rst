@@ -21,11 +21,13 @@ design, which failed sign-off on the IR feed points and the floorplan check
 on the north macro row, and ``tr.rst`` that of the trial of both fixes on
 the 713-row outline. ``release-15.rst`` is the record of the run of record
 of release 1.4 and ``v1.4.rst`` its release note (release-14, its first
-start, is recorded in ``closure.rst``). ``release-13.rst`` is the record of
+start, is recorded in ``closure.rst``); ``release-16.rst`` records the same
+sign-off repeated at commit ac9e7d3 with pairing case 1e in the extra bench.
+``release-13.rst`` is the record of
 the run of record of release 1.3 and ``v1.3.rst`` its release note
 (release-12, its first start, is recorded in ``closure.rst``), and
 ``pairing.rst`` that of the pairing runs before and after the drop mend and
-the rx reset mend. ``release-10.rst`` is the
+the rx reset mend, and of case 1e. ``release-10.rst`` is the
 record of the run of record of release 1.2, and ``v1.2.rst`` its release
 note. ``release-9.rst`` and ``v1.1.rst`` are those
 of release 1.1, and ``release-7.rst`` and ``v1.0.rst`` those of release

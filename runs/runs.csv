@@ -81,3 +81,6 @@ tA,2026-12-24,b8432e3,eco,1.33,0.00,0.10,0,0,,RC fit the mean of nine layouts' f
 tB,2026-12-24,b8432e3,eco,1.24,0.00,0.11,0,0,,RC fit of release-14's layout; correlate_rc FAIL met4 -5.0% paths 5.6%; largest excess place 0.643 cts 0.372 grt 0.144; grt 6019 edges 11291 tracks over the adjusted capacity
 release-15,2026-12-24,26fce58,signoff,1.5059,0.00,0.050195,0,0,4759350,make release JD_THREADS=4 SIGNOFF_JOBS=8 in a clean clone from an empty build folder; run of record of release 1.4 (rx reset mend); SIGNOFF PASS (29 checks) and release bars PASS (30); layout identical to trial tA; 55841 cells (56647 synthesized; 14297 flops); 145.59 mW at tt; IR 0.637% VDD 0.609% VSS; func hold +0.097 ff; shift hold +0.050; correlation met1 +4.1% paths 3.3%; margins 0.426 0.395 0.130 against 1.15 1.30 0.37; grt 4546 edges 7521 tracks over the adjusted capacity none over the full capacity; 3415 s; see runs/release-15.rst
 ci21,2026-12-24,79dbf9f,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME at the release 1.4 README; 15 of 15 steps pass in 565 s (model 28 function 328 walk port checks 20 late responses and late drop 7 pairing 20 flow 78 floorplan rules 14 equivalence 19 early sign-off 51)
+ci-lost01,2026-12-25,1dc75ef with lost_01.patch,ci,,,,,,,.ci/run in a clean clone of 1dc75ef with tests/cases/mutants/lost_01.patch applied (lost slots subtracted from the burst writer's count due) and an empty HOME; 15 of 15 steps pass (steps 1194 s: model 67 function 589 walk port checks 63 late responses and late drop 20 pairing 65 flow 195 floorplan rules 32 equivalence 42 early sign-off 121): no check saw the change
+ci23,2026-12-25,ac9e7d3,ci,,,,,,,.ci/run from an empty build folder in a clean clone with an empty HOME; 15 of 15 steps pass in 1254 s (model 77 function 635 walk port checks 54 late responses and late drop 23 pairing 59 flow 190 floorplan rules 40 equivalence 43 early sign-off 131); the machine about twice as slow as for ci21
+release-16,2026-12-25,ac9e7d3,signoff,1.5059,0.00,0.050195,0,0,4759350,make release JD_THREADS=4 SIGNOFF_JOBS=8 in a clean clone from an empty build folder; release-15's RTL and flow with pairing case 1e in sign-off's extra bench; SIGNOFF PASS (29 checks) and release bars PASS (30; record 16 of 16); every sign-off figure and runs/signoff.csv as release-15; coverage 98.5/97.9; mutants 90.0/90.0 survivors 11 25 28 98 105; correlation met1 +4.1% paths 3.3%; margins 0.426 0.395 0.130; 7923 s on a machine about twice as slow as for release-15; see runs/release-16.rst
